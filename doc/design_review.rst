@@ -1,0 +1,158 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by working
+concrete cases through it, and the revised plan, with the register ring,
+reset and readout rules, was reviewed again in the same way. Rows R1 to R14
+come from the first review and S1 to S5 from the second. Every fix is part
+of the design plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - R1
+     - A LOG_READ strobed at input beat 10 is acknowledged about 50 ring
+       cycles later, and its status overwrites a command that the host has
+       begun to shift in.
+     - serious
+     - The acknowledge fills a status hold register, and the next strobe
+       copies it into the shift register.
+     - bench run ring_protocol
+   * - R2
+     - The host configures after reset before the FFT engine streams. No
+       TLAST comes, so the first command is never applied and every later
+       strobe is ignored.
+     - serious
+     - A command is applied at once when no spectrum is being received.
+     - bench run config_idle
+   * - R3
+     - A ring reset arrives while the core holds request A, and the host
+       strobes B. A's acknowledge is taken for B, or the core copies a
+       hold register that B is rewriting.
+     - serious
+     - The core copies the command on the synchronized request and always
+       applies it. After a ring reset no strobe is accepted until the
+       acknowledge is low.
+     - bench run ring_resets
+   * - R4
+     - The front-end sees ``tready`` one or two cycles late and loads
+       density beats into a full output stage.
+     - serious
+     - A 32-beat FIFO at the east edge returns credits, and a column is
+       requested only when its eight beats fit.
+     - bench run backpressure
+   * - R5
+     - With count reads one cycle ahead and writes three after, a TLAST on
+       beat 507 puts the next beat 0's read on a pair in the cycle of an
+       outstanding write.
+     - serious
+     - The first spectrum of a new accumulation issues no count or history
+       reads, and readout reads take only free cycles.
+     - bench run short_spectra
+   * - R6
+     - Depth 4, threshold 3, duration 6, one cell above in spectra 0 to 3
+       and another in 4 to 7. The plan described one cell's persistence
+       but built a region timer, which fires at spectrum 5.
+     - serious
+     - The rule is that in each of N consecutive spectra some masked cell
+       is above threshold, with a single duration timer. A timer for each
+       of 32,768 cells would not fit the 29 macros.
+     - bench run region_rule
+   * - R7
+     - In a 300 by 230 um die, removing 8% of the height leaves no room for
+       two rows of slices and the stream channel.
+     - serious
+     - The die is about 315 by 242 um, and its north 8% (19.36 um) holds
+       only top logic.
+     - first floorplan, both outlines
+   * - R8
+     - The latency table left out the front-end's input registers on the
+       spectrum path and the flag return, which gives 18 cycles by its own
+       rule.
+     - minor
+     - Every register is listed, with one top cycle each for distribution
+       and return, for 16 of 19.
+     - bench workload, trigger_latency_cycles
+   * - R9
+     - A gap in tvalid makes a fixed read-ahead return the count read
+       early, and a readout read can take the cycle in between.
+     - minor
+     - The beat valid travels ahead of the codes at a fixed offset and
+       issues the reads.
+     - bench run tvalid_gaps
+   * - R10
+     - A mask write to local column 0 takes effect one spectrum late,
+       because that column's mask read comes before the settings point.
+     - minor
+     - Mask writes are done after the slice has read its last column and
+       apply from the next spectrum.
+     - bench run mask_edges
+   * - R11
+     - A count of 64 shifted left by two is 256 and wraps to 0.
+     - minor
+     - The density scaler saturates at 255.
+     - bench run density_saturation
+   * - R12
+     - The mask macro does not fit at the end of the datapath channel
+       (93.6 + 21.6 um against a slice about 105 um tall).
+     - minor
+     - It stands beside a history macro on the port side. Stacked there it
+       needs 105.6 um, which the slice floorplan must still settle.
+     - first slice floorplan
+   * - R13
+     - Both stages of a reset synchronizer need an asynchronous clear, and
+       no ASAP7 scan flop has one.
+     - minor
+     - The four flops stay out of the chains and are bypassed in
+       ``test_mode``.
+     - scan shift simulation
+   * - R14
+     - Counted from the ``clk`` pin, the trigger path misses 550 ps by
+       about 230 ps.
+     - not taken
+     - The budgets count from the mean clock arrival at the port
+       registers, so insertion delay is not charged. Each interface's
+       registers hang on one branch.
+     - sign-off clocks check, top
+   * - S1
+     - After a ring reset, the core's late acknowledge of a command that
+       it was still applying could be taken for the next command, which
+       was then lost yet reported done.
+     - serious
+     - A command whose request falls before it is done is completed but
+       not acknowledged, and the next rising request is a new command.
+     - bench run ring_resets
+   * - S2
+     - A reset asserted between clock edges reached synchronous-reset
+       flops mid-cycle, so the request and the command hold register could
+       clear at different edges and tear a command.
+     - serious
+     - Two plain flops follow each reset synchronizer, so assertion
+       reaches the logic on a clock edge.
+     - bench run ring_resets
+   * - S3
+     - The frame number and the duration count were undefined across an
+       abandoned spectrum.
+     - minor
+     - The frame number advances at every TLAST after reset, and every new
+       accumulation clears the duration count.
+     - bench run framing_errors
+   * - S4
+     - After reset the density stream sent uninitialized SRAM contents,
+       and after CLEAR it kept sending the old map.
+     - minor
+     - Columns that the first spectrum of an accumulation has not yet
+       written read as zero.
+     - bench run clear_readout
+   * - S5
+     - The trigger log could not be read while the input stopped inside a
+       spectrum.
+     - minor
+     - NOP and LOG_READ execute at once in every input state.
+     - bench run input_stall
