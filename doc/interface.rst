@@ -703,14 +703,15 @@ is taken again and applied, so a command whose handshake meets a core reset
 can be applied twice, and that is harmless because every command is
 idempotent. Settings applied before the reset are lost, and the host must
 send its configuration again. The status word delivered for a command whose
-handshake a core reset cuts is not specified. The shift register, the hold
-registers and the ignored-strobe count are not changed.
+handshake a core reset cuts is not specified. The shift register, the
+status hold register and the ignored-strobe count are not changed.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-A ring reset clears SR, the command and status hold registers, the request
-and the ignored-strobe count. After it, no strobe is accepted until the
+A ring reset clears SR, the status hold register, the request and the
+ignored-strobe count. The command hold register keeps its contents, because
+the core may still be copying it in the cycles after the request falls. After it, no strobe is accepted until the
 synchronized acknowledge is low, so an acknowledge of an earlier command
 can never be taken for a later one. A command whose request the core has
 already seen is applied once, completed and not acknowledged, and its
@@ -746,16 +747,16 @@ at least L+2 edges, which is 18 edges of ``clk`` and 10 edges of
 
 The core needs two of those edges. At the first, every flop with a reset
 clears, including the valid flop of every pipeline stage and the
-acknowledge, and every clock gate opens. At the second, any flop that is
-reset behind a clock gate clears. The request synchronizer has no reset and
+acknowledge, and every clock gate in front of flops with a reset opens.
+At the second, those flops clear. The request synchronizer has no reset and
 follows the ring's request within two edges. The SRAM contents need no
 reset, because after a reset the masks are rewritten, unwritten columns
 read as zero and log entries beyond the entry count read as 0. The density
 FIFO and the credit count that guards it are in the same domain and clear
-at the same edge. The remaining edges are margin for the reset's
-distribution to the partitions.
+at the same edge. The synchronized reset reaches the partitions without a
+register stage, so the remaining edges are margin.
 
-The ring needs one of its edges to clear SR, the hold registers, the
+The ring needs one of its edges to clear SR, the status hold register, the
 request and the ignored-strobe count, and two more to flush the
 acknowledge synchronizer, which has no reset. The core sees the request
 fall within three ``clk`` cycles. The crossing is kept safe by the

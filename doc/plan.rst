@@ -373,8 +373,9 @@ Clock gating
 
 Clock gates are dtg_clock_gate, around ICGx1_ASAP7_75t_R with its scan
 enable tied to ``scan_en``. They gate the count, history, readout and log
-pipelines. Each gate is enabled while the reset is asserted, so every flop
-behind it sees the reset edge.
+pipelines, the density FIFO and the ring's hold registers. A flop behind a
+gate has no reset, or its gate is enabled while the reset is asserted so
+that the flop sees the reset.
 
 Timing
 ------
