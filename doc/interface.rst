@@ -702,8 +702,9 @@ acknowledge falls. A request that is still high when the core leaves reset
 is taken again and applied, so a command whose handshake meets a core reset
 can be applied twice, and that is harmless because every command is
 idempotent. Settings applied before the reset are lost, and the host must
-send its configuration again. The status word delivered for a command whose
-handshake a core reset cuts is not specified. The shift register, the
+send its configuration again. The core's status register is not reset, so
+a status word delivered for a command whose handshake a core reset cuts is
+that of one of its applications. The shift register, the
 status hold register and the ignored-strobe count are not changed.
 
 Ring reset alone
