@@ -321,14 +321,15 @@ A single duration count c (8 bits, saturating at 255) follows the complete
 spectra. It is cleared by a core reset and before the first spectrum of
 every new accumulation is counted. For each complete spectrum c becomes c+1
 when the spectrum is over and 0 otherwise. The trigger fires when the
-spectrum is over, c after the update equals DURATION, and DURATION is not
-0. DURATION 0 disables the trigger.
+spectrum is over, the update moved c (it was not already held at 255), c
+after the update equals DURATION, and DURATION is not 0. DURATION 0
+disables the trigger.
 
-With DURATION below 255 a run of consecutive over spectra fires once, at
-its DURATION-th spectrum, and a spectrum that is not over restarts the
-count. With DURATION 255 the count stays at 255 once it gets there, so
-every further over spectrum of the run fires. A DURATION that is written
-below the present count fires nothing until the count restarts.
+A run of consecutive over spectra therefore fires once, at its
+DURATION-th spectrum, and a spectrum that is not over restarts the count.
+This holds for DURATION 255 as well, because a count held at 255 does not
+fire again. A DURATION that is written below the present count fires
+nothing until the count restarts.
 
 A trigger sets ``trig_pulse`` high for one ``clk`` cycle with
 ``trig_frame`` equal to the frame number of the triggering spectrum.

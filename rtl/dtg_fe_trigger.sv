@@ -30,6 +30,7 @@ module dtg_fe_trigger
 
   logic        check;
   logic        check_over;
+  logic        check_step;
   logic [3:0]  check_flags;
   logic [7:0]  run_count;
   logic        fire;
@@ -97,11 +98,13 @@ module dtg_fe_trigger
     if (ovr_valid_in[3]) begin
       check_over <= over;
       check_flags <= flags;
+      check_step <= record_new || run_count != 8'hff;
     end
   end
 
   // trigger
-  assign fire = check && check_over && run_count == record_duration && record_duration != '0;
+  // a count held at 255 does not fire again, so a duration of 255 triggers once per run
+  assign fire = check && check_over && check_step && run_count == record_duration && record_duration != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
