@@ -37,6 +37,22 @@ package dtg_model_pkg;
     logic [2:0] shift;
   } shift_version_t;
 
+  // a change of the status fields, with the cycles in which it may become visible
+  typedef struct {
+    longint order;
+    longint t_lo;
+    longint t_hi;
+    bit error_group;
+    bit log_group;
+    bit error_flag;
+    logic [7:0] error_count;
+    int log_count;
+    logic [7:0] log_pointer;
+    bit log_write;
+    logic [7:0] log_address;
+    logic [63:0] log_old;
+  } field_event_t;
+
   // one beat per display column
   localparam int SPECTRUM_BEATS = COLS;
 
@@ -46,6 +62,11 @@ package dtg_model_pkg;
 
   // cycles from a setting's application until every unit can have taken it
   localparam int SETTING_MARGIN = 8;
+
+  // a log write follows its TLAST within the trigger latency and a few cycles more
+  localparam int LOG_WRITE_MIN = 1;
+  localparam int LOG_WRITE_MAX = 24;
+  localparam int FIELD_EVENTS_KEPT = 64;
 
   class dtg_model;
 
@@ -94,6 +115,11 @@ package dtg_model_pkg;
     shift_version_t shift_versions [$];
     longint restart_count;
 
+    // status field history
+    field_event_t field_events [$];
+    field_event_t field_base;
+    longint field_sequence;
+
     function new();
       for (int column = 0; column < COLS; column++) begin
         mask[column] = '0;
@@ -104,6 +130,8 @@ package dtg_model_pkg;
       for (int entry = 0; entry < 256; entry++)
         log_entry[entry] = '0;
       restart_count = 0;
+      field_sequence = 0;
+      field_base = '{default: '0};
       reset(0);
     endfunction
 
@@ -129,17 +157,40 @@ package dtg_model_pkg;
       last_trigger_frame = '0;
       log_count = 0;
       log_pointer = '0;
-      shift_versions.delete();
-      begin
-        shift_version_t version;
-        version.t_lo = t;
-        version.t_hi = t;
-        version.shift = RESET_DENSITY_SHIFT;
-        shift_versions.push_back(version);
-      end
-      for (int column = 0; column < COLS; column++)
-        versions[column].delete();
+      add_shift_version(t, t);
+      record_fields(t, t, 1'b1, 1'b1, 1'b0, '0, '0);
       restart(t, t);
+    endfunction
+
+    function void add_shift_version(longint t_lo, longint t_hi);
+      shift_version_t version;
+      version.t_lo = t_lo;
+      version.t_hi = t_hi;
+      version.shift = density_shift;
+      shift_versions.push_back(version);
+      if (shift_versions.size() > VERSIONS_KEPT)
+        void'(shift_versions.pop_front());
+    endfunction
+
+    function void record_fields(longint t_lo, longint t_hi, bit error_group, bit log_group, bit log_write,
+                                logic [7:0] log_address, logic [63:0] log_old);
+      field_event_t event_entry;
+      field_sequence++;
+      event_entry.order = field_sequence;
+      event_entry.t_lo = t_lo;
+      event_entry.t_hi = t_hi;
+      event_entry.error_group = error_group;
+      event_entry.log_group = log_group;
+      event_entry.error_flag = error_flag;
+      event_entry.error_count = error_count;
+      event_entry.log_count = log_count;
+      event_entry.log_pointer = log_pointer;
+      event_entry.log_write = log_write;
+      event_entry.log_address = log_address;
+      event_entry.log_old = log_old;
+      field_events.push_back(event_entry);
+      if (field_events.size() > FIELD_EVENTS_KEPT)
+        field_base = field_events.pop_front();
     endfunction
 
     function void latch_settings();
@@ -238,6 +289,7 @@ package dtg_model_pkg;
       error_flag = 1'b1;
       if (error_count != 8'hff)
         error_count = error_count + 8'd1;
+      record_fields(t, t, 1'b1, 1'b0, 1'b0, '0, '0);
       restart(t, t);
     endfunction
 
@@ -252,22 +304,31 @@ package dtg_model_pkg;
       spectrum_first = spectrum_number == 0;
     endfunction
 
-    function void close_complete(ref beat_result_t result);
+    function void close_complete(longint t, ref beat_result_t result);
+      bit moved;
       result.over = slice_over != 0;
+      moved = 1'b0;
       if (result.over) begin
-        if (consecutive < 255)
+        if (consecutive < 255) begin
           consecutive++;
+          moved = 1'b1;
+        end
       end
       else
         consecutive = 0;
       result.flags = slice_over;
-      if (result.over && spectrum_duration != 0 && consecutive == spectrum_duration) begin
+      if (result.over && moved && spectrum_duration != 0 && consecutive == spectrum_duration) begin
+        logic [7:0] address;
+        logic [63:0] old_entry;
         result.trigger = 1'b1;
         last_trigger_frame = frame;
-        log_entry[log_pointer] = {12'b0, slice_over, frame};
+        address = log_pointer;
+        old_entry = log_entry[address];
+        log_entry[address] = {12'b0, slice_over, frame};
         log_pointer = log_pointer + 8'd1;
         if (log_count < 256)
           log_count++;
+        record_fields(t + LOG_WRITE_MIN, t + LOG_WRITE_MAX, 1'b0, 1'b1, 1'b1, address, old_entry);
       end
       spectrum_number++;
     endfunction
@@ -305,7 +366,7 @@ package dtg_model_pkg;
           if (last && beat_index == SPECTRUM_BEATS - 1) begin
             result.spectrum_end = 1'b1;
             result.complete = 1'b1;
-            close_complete(result);
+            close_complete(t, result);
             state = FRAMING_IDLE;
           end
           else if (last) begin
@@ -330,9 +391,9 @@ package dtg_model_pkg;
       return result;
     endfunction
 
-    // status bits 125:0 of a command applied between t_lo and t_hi
-    function logic [125:0] command(longint t_lo, longint t_hi, logic [3:0] opcode, logic [11:0] address,
-                                   logic [63:0] data);
+    // applies a command between t_lo and t_hi and gives the data field of its status
+    function logic [63:0] command(longint t_lo, longint t_hi, logic [3:0] opcode, logic [11:0] address,
+                                  logic [63:0] data);
       logic [63:0] status_data;
       status_data = '0;
       case (opcode)
@@ -367,15 +428,9 @@ package dtg_model_pkg;
               status_data = 64'(duration);
             end
             REG_DENSITY_SHIFT: begin
-              shift_version_t version;
               density_shift = data[2:0];
               status_data = 64'(density_shift);
-              version.t_lo = t_lo;
-              version.t_hi = t_hi;
-              version.shift = density_shift;
-              shift_versions.push_back(version);
-              if (shift_versions.size() > VERSIONS_KEPT)
-                void'(shift_versions.pop_front());
+              add_shift_version(t_lo, t_hi);
             end
             default: begin
             end
@@ -383,17 +438,16 @@ package dtg_model_pkg;
         end
         OP_MASK_WRITE:
           mask[address[8:0]] = data;
-        OP_LOG_READ:
-          status_data = log_read(address[7:0]);
         OP_CLEAR: begin
           error_flag = 1'b0;
           error_count = '0;
+          record_fields(t_lo, t_hi, 1'b1, 1'b0, 1'b0, '0, '0);
           restart(t_lo, t_hi);
         end
         default: begin
         end
       endcase
-      return {opcode, 8'b0, status_fields(), status_data};
+      return status_data;
     endfunction
 
     function logic [63:0] log_read(logic [7:0] address);
@@ -402,9 +456,86 @@ package dtg_model_pkg;
       return '0;
     endfunction
 
-    // status bits 113:64
-    function logic [49:0] status_fields();
-      return {error_flag, error_count, 9'(log_count), log_pointer, 24'b0};
+    // the last field event at or before index, or the base state
+    function field_event_t field_state(int index);
+      if (index < 0)
+        return field_base;
+      return field_events[index];
+    endfunction
+
+    // every status word (bits 125:0) that a command may return when it completes in [complete_lo, complete_hi];
+    // field events up to sequence applied_sequence came before the command and are always included
+    function void status_candidates(longint complete_lo, longint complete_hi, longint applied_sequence,
+                                    logic [3:0] opcode, logic [11:0] address, logic [63:0] status_data,
+                                    ref logic [125:0] candidates [$]);
+      int error_first;
+      int error_last;
+      int log_first;
+      int log_last;
+      candidates.delete();
+      error_first = -1;
+      error_last = -1;
+      log_first = -1;
+      log_last = -1;
+      for (int index = 0; index < field_events.size(); index++) begin
+        field_event_t event_entry;
+        bit surely;
+        bit maybe;
+        event_entry = field_events[index];
+        surely = event_entry.t_hi < complete_lo || event_entry.order <= applied_sequence;
+        maybe = surely || event_entry.t_lo <= complete_hi;
+        if (event_entry.error_group) begin
+          if (surely)
+            error_first = index;
+          if (maybe)
+            error_last = index;
+        end
+        if (event_entry.log_group) begin
+          if (event_entry.t_hi < complete_lo || (event_entry.order <= applied_sequence && !event_entry.log_write))
+            log_first = index;
+          if (maybe)
+            log_last = index;
+        end
+      end
+      if (error_last < error_first)
+        error_last = error_first;
+      if (log_last < log_first)
+        log_last = log_first;
+      for (int error_index = error_first; error_index <= error_last; error_index++) begin
+        field_event_t error_state;
+        if (error_index >= 0 && !field_events[error_index].error_group)
+          continue;
+        error_state = field_state(error_index);
+        for (int log_index = log_first; log_index <= log_last; log_index++) begin
+          field_event_t log_state;
+          logic [63:0] data;
+          logic [125:0] word;
+          bit duplicate;
+          if (log_index >= 0 && !field_events[log_index].log_group)
+            continue;
+          log_state = field_state(log_index);
+          data = status_data;
+          if (opcode == OP_LOG_READ) begin
+            logic [63:0] entry;
+            entry = log_entry[address[7:0]];
+            for (int later = field_events.size() - 1; later > log_index; later--)
+              if (field_events[later].log_write && field_events[later].log_address == address[7:0])
+                entry = field_events[later].log_old;
+            if (address[7:0] < log_state.log_count || log_state.log_count == 256)
+              data = entry;
+            else
+              data = '0;
+          end
+          word = {opcode, 8'b0, error_state.error_flag, error_state.error_count, 9'(log_state.log_count),
+                  log_state.log_pointer, 24'b0, data};
+          duplicate = 1'b0;
+          foreach (candidates[index])
+            if (candidates[index] == word)
+              duplicate = 1'b1;
+          if (!duplicate)
+            candidates.push_back(word);
+        end
+      end
     endfunction
 
     function logic [7:0] scale_cell(logic [7:0] count, logic [2:0] shift);
