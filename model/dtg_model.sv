@@ -559,7 +559,7 @@ package dtg_model_pkg;
       allowed = '0;
       for (int index = 0; index < shift_versions.size(); index++) begin
         longint next_hi;
-        next_hi = index + 1 < shift_versions.size() ? shift_versions[index + 1].t_hi : 64'h7fff_ffff_ffff_ffff;
+        next_hi = index + 1 < shift_versions.size() ? shift_versions[index + 1].t_hi : 64'h3fff_ffff_ffff_ffff;
         if (shift_versions[index].t_lo <= hi && next_hi + SETTING_MARGIN >= lo)
           allowed[shift_versions[index].shift] = 1'b1;
       end
@@ -580,7 +580,7 @@ package dtg_model_pkg;
       matched = '0;
       for (int index = 0; index < versions[column].size(); index++) begin
         longint next_hi;
-        next_hi = index + 1 < versions[column].size() ? versions[column][index + 1].t_hi : 64'h7fff_ffff_ffff_ffff;
+        next_hi = index + 1 < versions[column].size() ? versions[column][index + 1].t_hi : 64'h3fff_ffff_ffff_ffff;
         if (versions[column][index].t_lo <= hi && next_hi >= lo)
           for (int shift = 0; shift < 8; shift++)
             if (allowed[shift] && density_word(versions[column][index].counts, 3'(shift)) == observed)
