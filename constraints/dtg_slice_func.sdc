@@ -1,0 +1,59 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# mode
+# functional operation holds the scan enable and the test mode low
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so they carry twice the cell derate
+set memories [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_128x64}]
+if {[llength $memories] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late 1.10 -cell_delay $memories
+  set_timing_derate -early 0.90 -cell_check $memories
+  set_timing_derate -late 1.10 -cell_check $memories
+}
+
+# port loads
+set_load 5 [all_outputs]
+
+# port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set port_clock [at_mean_arrival clk]
+
+# column codes from the front-end
+set_input_delay {*}$port_clock -max 650 [get_ports {col_pre_valid col_pre_first col_pre_new col_valid col_code*}]
+set_input_delay {*}$port_clock -min 0 [get_ports {col_pre_valid col_pre_first col_pre_new col_valid col_code*}]
+
+# settings and mask writes
+set_input_delay {*}$port_clock -max 650 [get_ports {cfg_* mask_*}]
+set_input_delay {*}$port_clock -min 0 [get_ports {cfg_* mask_*}]
+
+# spectrum flag
+set_output_delay {*}$port_clock -max 650 [get_ports {ovr_valid ovr_flag}]
+set_output_delay {*}$port_clock -min 0 [get_ports {ovr_valid ovr_flag}]
+
+# readout
+set_input_delay {*}$port_clock -max 650 [get_ports {rdo_req rdo_col*}]
+set_input_delay {*}$port_clock -min 0 [get_ports {rdo_req rdo_col*}]
+set_output_delay {*}$port_clock -max 650 [get_ports {rdo_valid rdo_data*}]
+set_output_delay {*}$port_clock -min 0 [get_ports {rdo_valid rdo_data*}]
+
+# reset, synchronous at this level
+set_input_delay {*}$port_clock -max 650 [get_ports rst_n]
+set_input_delay {*}$port_clock -min 0 [get_ports rst_n]
+
+# scan and test
+set_input_delay {*}$port_clock -max 650 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$port_clock -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$port_clock -max 650 [get_ports scan_out*]
+set_output_delay {*}$port_clock -min 0 [get_ports scan_out*]
