@@ -1,0 +1,144 @@
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+SLVT_LIMIT_PCT = 32
+export THREADS PLATFORM_DIR
+
+include tools/tools.mk
+
+LEVELS = dtg_slice dtg_frontend dtg_top
+PARTITIONS = dtg_slice dtg_frontend
+
+# sources
+COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
+RTL_dtg_slice = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_slice*.sv)) \
+  rtl/dtg_sram_64x256.sv rtl/dtg_sram_256x128.sv rtl/dtg_sram_128x64.sv
+RTL_dtg_frontend = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_frontend*.sv rtl/dtg_fe_*.sv)) rtl/dtg_sram_256x64.sv
+RTL_dtg_top = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_top*.sv rtl/dtg_ring*.sv)) rtl/dtg_cmd_port.sv \
+  rtl/dtg_reset_sync.sv rtl/dtg_dens_fifo.sv rtl/dtg_slice.sv rtl/dtg_frontend.sv
+BLACKBOXES_dtg_top = dtg_slice dtg_frontend
+RESETS_dtg_slice = rst_n
+RESETS_dtg_frontend = rst_n
+RESETS_dtg_top = rst_n ring_rst_n
+
+# memories
+MACROS_dtg_slice = fakeram7_64x256 fakeram_256x128 fakeram7_128x64
+MACROS_dtg_frontend = fakeram_256x64
+MACROS_dtg_top =
+
+# cells at the slow corner, every threshold flavor; the first file sets the units
+FLAVORS = RVT LVT SLVT
+SLOW_LIBERTY = $(foreach flavor,$(FLAVORS),\
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib)
+CELL_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# DFFHQx4 has no scan twin, and scan flops come in after the floorplan. The weakest sizes are left out to ease
+# routing, as the kit's own flow does.
+LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+DONT_USE = $(LAYOUT_DONT_USE) SDF*
+export LAYOUT_DONT_USE
+
+FLOW_LIB = flow/lib/common.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
+FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl
+PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
+
+.PHONY: all synth floorplan place images ci ci-flow eqcheck clean FORCE
+FORCE:
+
+all: $(foreach level,$(PARTITIONS),place-$(level))
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(PARTITIONS),floorplan-$(level))
+place: $(foreach level,$(PARTITIONS),place-$(level))
+images: $(foreach level,$(PARTITIONS),runs/img/$(level)_placed.png)
+
+define synthesis
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $$@ $(RTL_$(1)) constraints/$(1)_func.sdc tools/synth.tcl tools/tools.mk \
+	  -- $(DONT_USE) $(BLACKBOXES_$(1)) $(RESETS_$(1)) $(MACROS_$(1)) $(FLAVORS)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	rm -rf $(BUILD)/$(1)/synth/stages
+	SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_TOP=$(1) SYNTH_SOURCES="$(RTL_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)" \
+	SYNTH_LEF="$(CELL_LEF) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	$(call SYNTH_RUN,$(BUILD)/$(1)/synth) > $(BUILD)/$(1)/synth/run.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/synth/run.log; exit 1; }
+	scripts/cell_mix.tcl $$@ $(SLVT_LIMIT_PCT) > $(BUILD)/$(1)/synth/cell_mix.txt \
+	  || { cat $(BUILD)/$(1)/synth/cell_mix.txt; exit 1; }
+	cat $(BUILD)/$(1)/synth/cell_mix.txt
+endef
+
+define layout
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
+global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
+place-$(1): $(BUILD)/$(1)/place/$(1).def
+
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
+	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc \
+	  -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
+	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
+
+$(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	  -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
+	$(call pnr_stage,$(1),global_place,flow/lib/global_place.tcl)
+
+$(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	  -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
+	$(call pnr_stage,$(1),place,flow/lib/place.tcl)
+
+runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
+	@mkdir -p runs/img
+	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+endef
+
+# one layout stage: the program's log, then the log's constraint check
+define pnr_stage
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2)/run.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(2)/run.log; exit 1; }
+	scripts/check_log.tcl $(BUILD)/$(1)/$(2)/run.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call layout,$(level))))
+
+# continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
+ci-flow: global-place-dtg_slice
+
+# scan_out is rewired by the chains, and scan_en and test_mode are held low as in functional operation
+EQUIV_LEVEL = dtg_slice
+eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
+	EQUIV_SOURCES="$(RTL_$(EQUIV_LEVEL))" EQUIV_REMOVE="scan_out" EQUIV_CONSTANTS="scan_en:0 test_mode:0" \
+	EQUIV_CLOCKS="clk" EQUIV_BUDGET_S=1200 \
+	EQUIV_LIBERTY="$(SLOW_LIBERTY) $(foreach macro,$(MACROS_$(EQUIV_LEVEL)),$(LIB_DIR)/$(macro).lib)" \
+	$(EQUIV_RUN) $(BUILD)/$(EQUIV_LEVEL)/equiv $(EQUIV_LEVEL) $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).v \
+	  $(BUILD)/$(EQUIV_LEVEL)/synth/stages
+
+ci: ci-flow eqcheck
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

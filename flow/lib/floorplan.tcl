@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+source flow/lib/pins.tcl
+source flow/$block_name/setup.tcl
+
+read_libraries $macros
+read_verilog $build_dir/synth/$top.v
+link_design $top
+read_constraints
+
+# outline, macros and pin plan
+source flow/$block_name/floorplan.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# scan flops
+source scripts/scan_swap.tcl
+
+# power grid
+source flow/lib/pdn.tcl
+
+# pins, placed after the grid so that they keep clear of its straps
+foreach group $pin_plan {
+  place_edge_pins {*}$group
+}
+
+source_hook floorplan
+source scripts/check_floorplan.tcl
+write_stage floorplan
+report_stage floorplan

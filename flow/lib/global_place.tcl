@@ -1,0 +1,17 @@
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+
+read_libraries $macros
+read_db $build_dir/floorplan/$block_name.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source_hook global_place
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+set check_rails 0
+source scripts/check_floorplan.tcl
+source scripts/check_constraints.tcl
+estimate_parasitics -placement
+write_stage global_place
+report_stage global_place
