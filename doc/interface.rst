@@ -623,7 +623,11 @@ Requests that meet
      - The write is done after the mask reads of every column that the
        slice has already been told of and before those of any later
        column. It is in force from the first spectrum whose beat 0 comes
-       after the command is applied.
+       after the command is applied. Where the slice gets two columns in
+       consecutive cycles (only the last column of a short spectrum and
+       beat 0 of the next one, in slice 0), the write takes the earlier
+       column's mask read, and that column is compared against an empty
+       mask. Its spectrum is abandoned, so no trigger depends on it.
    * - History read and write of one word at DEPTH 16
      - The aged and new codes of a column share a word. The read comes
        first and returns the codes of spectrum n-16, then the new codes
@@ -1010,6 +1014,11 @@ j with j mod 4 = s, as local columns k = j div 4 from 0 to 127.
 
 A mask write is performed after the mask read of every column whose
 ``col_pre_valid`` came in the same cycle as ``mask_valid`` or earlier, and
-before the mask read of any later column. After reset the slice writes
+before the mask read of any later column, with the one exception given
+under Requests that meet. A slice's columns are at least four cycles
+apart within a spectrum. After a short spectrum the next spectrum's
+columns can follow at once, so slice 0 can get columns in consecutive
+cycles. ``cfg_clear`` reaches the slices no later than the
+``col_pre_valid`` of the last column of the spectrum that caused it. After reset the slice writes
 zeros to all 128 mask words, which takes 128 cycles. Readout reads take
 only cycles in which the update does not use the pair.
