@@ -8,7 +8,5 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $::env(IMAGE)
+# cells and macros without the supply straps, which would hide them
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
