@@ -119,3 +119,4 @@ proc report_stage {stage} {
   }
   close $file
 }
+source flow/lib/pins.tcl

@@ -1,5 +1,4 @@
 source flow/lib/common.tcl
-source flow/lib/pins.tcl
 source flow/$block_name/setup.tcl
 
 read_libraries $macros

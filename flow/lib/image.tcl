@@ -8,5 +8,8 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(DEF)
 
-# cells and macros without the supply straps, which would hide them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# cells and macros without the supply straps, which would hide them, 1600 pixels along the longer side
+set die [[ord::get_db_block] getDieArea]
+set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longer / 1600.0}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE)

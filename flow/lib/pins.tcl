@@ -106,3 +106,21 @@ proc place_edge_pins {edge layers start end patterns} {
     }
   }
 }
+
+# patterns for bits low to high of a bus
+proc port_bits {name low high} {
+  set patterns {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend patterns "$name\\\[$bit\\\]"
+  }
+  return $patterns
+}
+
+# the per-slice ports of the front-end, in the order of the slice's own pins
+proc slice_ports {slice} {
+  set patterns {}
+  foreach name {mask_valid col_pre_valid col_valid ovr_valid ovr_flag rdo_req rdo_valid} {
+    lappend patterns "$name\\\[$slice\\\]"
+  }
+  concat $patterns [port_bits rdo_data [expr {64 * $slice}] [expr {64 * $slice + 63}]]
+}
