@@ -51,6 +51,7 @@ FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
 
 .PHONY: all synth floorplan place images ci ci-flow eqcheck clean FORCE
+.DELETE_ON_ERROR:
 FORCE:
 
 all: $(foreach level,$(PARTITIONS),place-$(level))

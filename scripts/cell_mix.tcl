@@ -9,7 +9,7 @@ if {![file readable $netlist]} {
   exit 2
 }
 
-set counts [dict create R 0 L 0 SL 0 macro 0 other 0]
+set counts [dict create R 0 L 0 SL 0 macro 0 partition 0 other 0]
 set registers 0
 set file [open $netlist]
 while {[gets $file line] >= 0} {
@@ -21,6 +21,8 @@ while {[gets $file line] >= 0} {
     }
   } elseif {[string match fakeram* $cell]} {
     dict incr counts macro
+  } elseif {[string match dtg_* $cell]} {
+    dict incr counts partition
   } else {
     dict incr counts other
   }
@@ -33,8 +35,9 @@ if {$cells == 0} {
   exit 2
 }
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
-puts [format "cells %d registers %d RVT %d LVT %d SLVT %d macros %d other %d" $cells $registers \
-  [dict get $counts R] [dict get $counts L] [dict get $counts SL] [dict get $counts macro] [dict get $counts other]]
+puts [format "cells %d registers %d RVT %d LVT %d SLVT %d macros %d partitions %d other %d" $cells $registers \
+  [dict get $counts R] [dict get $counts L] [dict get $counts SL] [dict get $counts macro] \
+  [dict get $counts partition] [dict get $counts other]]
 puts [format "slvt_share_pct %.1f limit %.1f" $share $limit]
 if {[dict get $counts other] > 0} {
   puts stderr "cell_mix: cells of no known library in $netlist"
