@@ -739,8 +739,9 @@ Minimum lengths
      - Minimum low time
      - Clock
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - ``clk`` running throughout
+     - 16 ``clk`` cycles and three ``ring_clk`` periods (32 ``clk`` cycles
+       at the functional clocks)
+     - ``clk`` and ``ring_clk`` running throughout
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - ``ring_clk`` running throughout
@@ -765,9 +766,13 @@ register stage, so the remaining edges are margin.
 The ring needs one of its edges to clear SR, the status hold register, the
 request and the ignored-strobe count, and two more to flush the
 acknowledge synchronizer, which has no reset. The core sees the request
-fall within three ``clk`` cycles. The crossing is kept safe by the
-handshake rules above and not by the reset's length, so neither reset has
-to last for any cycles of the other clock.
+fall within three ``clk`` cycles. A core reset that cuts an acknowledge
+short is the one case that involves the other clock. The ring may still
+sample the core's status register up to two ``ring_clk`` periods after
+the acknowledge falls, and after the reset the core can capture the
+still-raised request again and rewrite that register. The core reset
+therefore lasts at least three ``ring_clk`` periods, so that the ring has
+finished sampling before the core can complete the command again.
 
 Partition ports
 ---------------

@@ -324,7 +324,7 @@ the edges at which the ring's command and request registers change. The
 partitions see the core reset as a synchronous active-low ``rst_n``. All
 logic uses synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. ``rst_n`` must be low for at least 16 ``clk`` cycles
-and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
+and three ``ring_clk`` periods, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
 running. The interface document derives these lengths and gives what a
 reset of one domain does to the other (section Resets).
 
