@@ -1,0 +1,93 @@
+{
+ "top": "dtg_frontend",
+ "files": [
+  "rtl/dtg_pkg.sv",
+  "rtl/dtg_sync.sv",
+  "rtl/dtg_clock_gate.sv",
+  "rtl/dtg_fe_command.sv",
+  "rtl/dtg_fe_distribute.sv",
+  "rtl/dtg_fe_framing.sv",
+  "rtl/dtg_fe_log.sv",
+  "rtl/dtg_fe_mapper.sv",
+  "rtl/dtg_fe_readout.sv",
+  "rtl/dtg_fe_scaler.sv",
+  "rtl/dtg_fe_trigger.sv",
+  "rtl/dtg_frontend.sv",
+  "rtl/dtg_sram_256x64.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "dtg_tb",
+  "files": [
+   "rtl/dtg_cmd_port.sv",
+   "rtl/dtg_dens_fifo.sv",
+   "rtl/dtg_reset_sync.sv",
+   "rtl/dtg_ring.sv",
+   "rtl/dtg_slice.sv",
+   "rtl/dtg_slice_history.sv",
+   "rtl/dtg_slice_mask.sv",
+   "rtl/dtg_slice_readout.sv",
+   "rtl/dtg_slice_sequencer.sv",
+   "rtl/dtg_slice_update.sv",
+   "rtl/dtg_sram_128x64.sv",
+   "rtl/dtg_sram_256x128.sv",
+   "rtl/dtg_sram_64x256.sv",
+   "rtl/dtg_top.sv",
+   "tb/models/fakeram7_64x256.v",
+   "tb/models/fakeram_256x128.v",
+   "tb/models/fakeram7_128x64.v",
+   "model/dtg_model.sv",
+   "tb/dtg_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_frontend",
+  "plusargs": [
+   "+test=workload",
+   "+test=ring",
+   "+test=ring_reset",
+   "+test=core_reset",
+   "+test=backpressure",
+   "+test=framing",
+   "+test=duration",
+   "+test=gaps",
+   "+test=log",
+   "+test=clear"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/dtg_model.sv",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/dtg_frontend_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Dominoputer modules: washing machine and LED matrix display (bachelor thesis), sections 3.3.2 and 3.4"
+  ]
+ }
+}

@@ -1,0 +1,33 @@
+include = "signoff/dtg_slice.limits.toml"
+design = "designs/dtg_slice.json"
+
+[files]
+synth = "build/dtg_slice/synth/dtg_slice.v"
+def = "build/dtg_slice/final/dtg_slice.def"
+gds = "build/dtg_slice/final/dtg_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dtg_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtg_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
