@@ -72,6 +72,8 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 # asynchronous resets
 # rst_n and ring_rst_n only clear the first two stages of their reset synchronizers, whose release is retimed
 # to the clock, so each pin gets a bound of one core period and no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # hold at the synchronizers is not checked because the release is retimed
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -56,6 +56,8 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_sdo scan_out[15]}]
 # asynchronous resets
 # test mode takes the resets straight from the pins to every register of their domain, so the bound is half the
 # shift period, and hold is not checked because the resets are held inactive while the chains shift.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # resets stand still during a shift
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
