@@ -11,6 +11,8 @@ include tools/tools.mk
 
 LEVELS = dtg_slice dtg_frontend dtg_top
 PARTITIONS = dtg_slice dtg_frontend
+ABSTRACTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_ss.lib)
 
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
@@ -54,11 +56,11 @@ PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints
 .DELETE_ON_ERROR:
 FORCE:
 
-all: $(foreach level,$(PARTITIONS),place-$(level))
+all: $(foreach level,$(LEVELS),place-$(level))
 synth: $(foreach level,$(LEVELS),synth-$(level))
-floorplan: $(foreach level,$(PARTITIONS),floorplan-$(level))
-place: $(foreach level,$(PARTITIONS),place-$(level))
-images: $(foreach level,$(PARTITIONS),runs/img/$(level)_placed.png)
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png)
 
 define synthesis
 .PHONY: synth-$(1)
@@ -83,35 +85,44 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 endef
 
 define layout
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) abstract-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc \
-	  -- $(LAYOUT_DONT_USE)
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(ABSTRACTS_$(1)) FORCE
+	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard flow/$(1)/pdn.tcl) flow/$(1)/setup.tcl \
+	  flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
-	  -- $(LAYOUT_DONT_USE)
+	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 	$(call pnr_stage,$(1),global_place,flow/lib/global_place.tcl)
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
-	  -- $(LAYOUT_DONT_USE)
+	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	$(call pnr_stage,$(1),place,flow/lib/place.tcl)
 
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+
+$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	  -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
+	$(call pnr_stage,$(1),abstract,flow/lib/abstract.tcl)
+
 runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
 	@mkdir -p runs/img
-	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" QT_QPA_PLATFORM=offscreen \
+	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
 endef
@@ -125,7 +136,7 @@ define pnr_stage
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call layout,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice

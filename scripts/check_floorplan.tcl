@@ -71,12 +71,39 @@ foreach net_name {VDD VSS} {
 }
 
 # scan
+# A scan enable may reach its flops through a tree of buffers.
+proc on_scan_enable {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq "scan_en"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFFHQN* $master] && [lsearch -glob $scan_exclude [$inst getName]] < 0} {
-    lappend failures "flop [$inst getName] has no scan twin"
+  if {[string match DFFHQN* $master]} {
+    set excluded 0
+    foreach pattern $scan_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      lappend failures "flop [$inst getName] has no scan twin"
+    }
   }
-  if {[string match SDFH* $master] && [[[$inst findITerm SE] getNet] getName] ne "scan_en"} {
+  if {[string match SDFH* $master] && ![on_scan_enable [[$inst findITerm SE] getNet]]} {
     lappend failures "scan flop [$inst getName] is not on scan_en"
   }
 }

@@ -16,8 +16,9 @@ foreach flavor {RVT LVT SLVT} {
     $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
 }
 
-proc read_libraries {macros} {
-  global lef_dir lib_dir cell_flavors slow_liberty
+# partitions come as the abstract and slow-corner view written from their placed layout
+proc read_libraries {macros {partitions {}}} {
+  global lef_dir lib_dir cell_flavors slow_liberty build_dir
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach flavor $cell_flavors {
     read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -25,11 +26,17 @@ proc read_libraries {macros} {
   foreach macro $macros {
     read_lef $lef_dir/$macro.lef
   }
+  foreach partition $partitions {
+    read_lef [file dirname $build_dir]/$partition/abstract/$partition.lef
+  }
   foreach file $slow_liberty {
     read_liberty $file
   }
   foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
+  }
+  foreach partition $partitions {
+    read_liberty [file dirname $build_dir]/$partition/abstract/${partition}_ss.lib
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
@@ -120,3 +127,15 @@ proc report_stage {stage} {
   close $file
 }
 source flow/lib/pins.tcl
+
+# outline of a partition, from the abstract written from its placed layout
+proc partition_size {partition} {
+  global build_dir
+  set file [open [file dirname $build_dir]/$partition/abstract/$partition.lef]
+  set text [read $file]
+  close $file
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "no SIZE in the abstract of $partition"
+  }
+  list $width $height
+}

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 
-read_libraries $macros
+read_libraries $macros $partitions
 read_verilog $build_dir/synth/$top.v
 link_design $top
 read_constraints
@@ -16,8 +16,12 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 # scan flops
 source scripts/scan_swap.tcl
 
-# power grid
-source flow/lib/pdn.tcl
+# power grid, the partitions' own unless the level has one
+if {[file exists flow/$block_name/pdn.tcl]} {
+  source flow/$block_name/pdn.tcl
+} else {
+  source flow/lib/pdn.tcl
+}
 
 # pins, placed after the grid so that they keep clear of its straps
 foreach group $pin_plan {

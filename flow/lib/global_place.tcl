@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 
-read_libraries $macros
+read_libraries $macros $partitions
 read_db $build_dir/floorplan/$block_name.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -6,6 +6,9 @@ foreach flavor {R L SL} {
 foreach macro $::env(MACROS) {
   read_lef $platform_dir/lef/$macro.lef
 }
+foreach partition $::env(PARTITION_LEFS) {
+  read_lef $partition
+}
 read_def $::env(DEF)
 
 # cells and macros without the supply straps, which would hide them, 1600 pixels along the longer side
