@@ -1,5 +1,6 @@
 set top dtg_frontend
 set macros {fakeram_256x64}
+set partitions {}
 
 # outline
 # A column between the two halves of the slice array, as tall as a slice row pair with the stream channel

@@ -1,5 +1,6 @@
 set top dtg_slice
 set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
+set partitions {}
 
 # outline
 # The height holds a history macro above the mask macro (84 + 21.6 um) with a row gap between them, and the
