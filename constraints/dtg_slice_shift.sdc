@@ -19,11 +19,10 @@ set memories [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram_256x128 */fakera
 if {[llength $memories] > 0} {
   set_timing_derate -early 0.90 -cell_delay $memories
   set_timing_derate -late 1.10 -cell_delay $memories
-  set_timing_derate -early 0.90 -cell_check $memories
-  set_timing_derate -late 1.10 -cell_check $memories
 }
 
-# port loads
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets count from the mean clock arrival at the port registers

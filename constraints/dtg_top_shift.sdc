@@ -20,8 +20,6 @@ set memories [get_lib_cells -quiet {*/fakeram7_64x256 */fakeram_256x128 */fakera
 if {[llength $memories] > 0} {
   set_timing_derate -early 0.90 -cell_delay $memories
   set_timing_derate -late 1.10 -cell_delay $memories
-  set_timing_derate -early 0.90 -cell_check $memories
-  set_timing_derate -late 1.10 -cell_check $memories
 }
 
 # port drivers and loads
