@@ -11,8 +11,8 @@ include tools/tools.mk
 
 LEVELS = dtg_slice dtg_frontend dtg_top
 PARTITIONS = dtg_slice dtg_frontend
-ABSTRACTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
-VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_ss.lib)
+ABSTRACTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
 
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
@@ -56,7 +56,7 @@ PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints
 .DELETE_ON_ERROR:
 FORCE:
 
-all: $(foreach level,$(LEVELS),place-$(level))
+all: $(foreach level,$(LEVELS),place-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
@@ -85,7 +85,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 endef
 
 define layout
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) views-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
@@ -111,14 +111,20 @@ $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	$(call pnr_stage,$(1),place,flow/lib/place.tcl)
 
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
-$(BUILD)/$(1)/abstract/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
 	  -- $(LAYOUT_DONT_USE)
 
-$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract/inputs.sha
-	$(call pnr_stage,$(1),abstract,flow/lib/abstract.tcl)
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
+	$(call pnr_stage,$(1),views,flow/lib/views.tcl)
+
+$(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/views/inputs.sha
+	$(call pnr_view,$(1),TT)
+
+$(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/views/inputs.sha
+	$(call pnr_view,$(1),FF)
 
 runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
 	@mkdir -p runs/img
@@ -133,6 +139,13 @@ define pnr_stage
 	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2)/run.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(2)/run.log; exit 1; }
 	scripts/check_log.tcl $(BUILD)/$(1)/$(2)/run.log
+endef
+
+# a partition's timing view at another corner, in a session of its own
+define pnr_view
+	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) VIEW_CORNER=$(2) $(PNR_RUN) flow/lib/views.tcl \
+	  > $(BUILD)/$(1)/views/run_$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/views/run_$(2).log; exit 1; }
+	scripts/check_log.tcl $(BUILD)/$(1)/views/run_$(2).log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))

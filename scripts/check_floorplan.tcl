@@ -71,11 +71,12 @@ foreach net_name {VDD VSS} {
 }
 
 # scan
-# A scan enable may reach its flops through a tree of buffers.
+# A scan enable may reach its flops through a tree of buffers and inverter pairs.
 proc on_scan_enable {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  set inversions 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     if {[$net getName] eq "scan_en"} {
-      return 1
+      return [expr {$inversions % 2 == 0}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -83,13 +84,20 @@ proc on_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
   }
   return 0
 }
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFFHQN* $master]} {

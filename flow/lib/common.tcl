@@ -4,21 +4,24 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
-# standard cells of every threshold flavor at the slow corner
+# standard cells of every threshold flavor at one corner, the slow one unless a view of another is written
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+set view_names {SS slow TT typical FF fast}
 set cell_flavors {R L SL}
-set slow_liberty {}
+set corner_liberty {}
 foreach flavor {RVT LVT SLVT} {
-  lappend slow_liberty \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  lappend corner_liberty \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
 }
 
-# partitions come as the abstract and slow-corner view written from their placed layout
+# partitions come as the abstract and the view of this corner written from their placed layout; the memories
+# have one typical view for every corner
 proc read_libraries {macros {partitions {}}} {
-  global lef_dir lib_dir cell_flavors slow_liberty build_dir
+  global lef_dir lib_dir cell_flavors corner_liberty build_dir corner view_names
   read_lef $lef_dir/asap7_tech_1x_201209.lef
   foreach flavor $cell_flavors {
     read_lef $lef_dir/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -27,16 +30,16 @@ proc read_libraries {macros {partitions {}}} {
     read_lef $lef_dir/$macro.lef
   }
   foreach partition $partitions {
-    read_lef [file dirname $build_dir]/$partition/abstract/$partition.lef
+    read_lef [file dirname $build_dir]/$partition/views/$partition.lef
   }
-  foreach file $slow_liberty {
+  foreach file $corner_liberty {
     read_liberty $file
   }
   foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
   }
   foreach partition $partitions {
-    read_liberty [file dirname $build_dir]/$partition/abstract/${partition}_ss.lib
+    read_liberty [file dirname $build_dir]/$partition/views/${partition}_[dict get $view_names $corner].lib
   }
   set_dont_use $::env(LAYOUT_DONT_USE)
 }
@@ -131,7 +134,7 @@ source flow/lib/pins.tcl
 # outline of a partition, from the abstract written from its placed layout
 proc partition_size {partition} {
   global build_dir
-  set file [open [file dirname $build_dir]/$partition/abstract/$partition.lef]
+  set file [open [file dirname $build_dir]/$partition/views/$partition.lef]
   set text [read $file]
   close $file
   if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
