@@ -8,8 +8,8 @@ SIM_EXE ?= poppy
 SYNTH_RUN = $(SYNTH_EXE) --run-record $(1)/run.json tools/synth.tcl
 SYNTH_REF = $(SYNTH_EXE) ref
 
-# place and route: OpenROAD's command line, with a hook folder for the router's own settings
-PNR_RUN = FLOW_HOOKS=tools/hooks $(PNR_EXE) -no_init -threads $(THREADS) -exit
+# place and route: OpenROAD's command line
+PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # equivalence of a layout netlist with the RTL: folder, top, netlist, synthesis stages
 EQUIV_RUN = tools/equiv.sh
