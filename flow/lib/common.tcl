@@ -50,15 +50,6 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# hooks of the place and route program, kept apart from the flow
-proc source_hook {step} {
-  if {![info exists ::env(FLOW_HOOKS)]} return
-  set hook [file join $::env(FLOW_HOOKS) $step.tcl]
-  if {[file exists $hook]} {
-    source $hook
-  }
-}
-
 proc snap {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }

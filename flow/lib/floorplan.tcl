@@ -28,7 +28,6 @@ foreach group $pin_plan {
   place_edge_pins {*}$group
 }
 
-source_hook floorplan
 source scripts/check_floorplan.tcl
 write_stage floorplan
 report_stage floorplan

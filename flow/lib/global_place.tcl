@@ -5,7 +5,6 @@ read_libraries $macros $partitions
 read_db $build_dir/floorplan/$block_name.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source_hook global_place
 
 global_placement -timing_driven -routability_driven -density $place_density
 

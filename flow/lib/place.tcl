@@ -5,7 +5,6 @@ read_libraries $macros $partitions
 read_db $build_dir/global_place/$block_name.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source_hook place
 
 # electrical repair
 estimate_parasitics -placement
