@@ -52,7 +52,7 @@ FLOW_LIB = flow/lib/common.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
 
-.PHONY: all synth floorplan place images ci ci-flow eqcheck clean FORCE
+.PHONY: all synth floorplan place views images ci ci-flow eqcheck clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -60,6 +60,7 @@ all: $(foreach level,$(LEVELS),place-$(level)) $(foreach level,$(PARTITIONS),vie
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+views: $(foreach level,$(PARTITIONS),views-$(level))
 images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png)
 
 define synthesis
@@ -164,6 +165,17 @@ eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 	  $(BUILD)/$(EQUIV_LEVEL)/synth/stages
 
 ci: ci-flow eqcheck
+
+# constraints and taps of every level before routing: the slice on the layout that CI places, the others on
+# their synthesized netlists
+.PHONY: early early-dtg_slice early-dtg_frontend early-dtg_top
+early: early-dtg_slice early-dtg_frontend early-dtg_top
+early-dtg_slice: $(BUILD)/dtg_slice/global_place/dtg_slice.def
+	signoff run signoff/dtg_slice.toml --early $<
+early-dtg_frontend: $(BUILD)/dtg_frontend/synth/dtg_frontend.v
+	signoff run signoff/dtg_frontend.toml --early $<
+early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
+	signoff run signoff/dtg_top.toml --early $<
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -103,7 +103,7 @@ proc report_stage {stage} {
   global block_name build_dir
   set dir $build_dir/$stage
   file mkdir $dir
-  report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} > $dir/setup_paths.txt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $dir/setup_paths.txt
   report_checks -path_delay min -group_path_count 5 > $dir/hold_paths.txt
   set figures [utilization]
   dict set figures wns_ps [worst_slack -max]
