@@ -57,7 +57,7 @@ package dtg_model_pkg;
   localparam int SPECTRUM_BEATS = COLS;
 
   // the visibility window of a count store write, in cycles after its beat was on the input pins
-  localparam int UPDATE_LATENCY_MAX = 40;
+  localparam int UPDATE_LATENCY_MAX = 24;
   localparam int VERSIONS_KEPT = 24;
 
   // cycles from a setting's application until every unit can have taken it

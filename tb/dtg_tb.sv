@@ -11,10 +11,11 @@ module dtg_tb;
   localparam int RESET_ARRIVAL = 4;
   localparam int ACCEPT_AFTER_RISE = 4;
 
-  // no TLAST is sent while the end of INIT is uncertain
-  localparam int INIT_QUIET_LO = 150;
-  localparam int INIT_QUIET_HI = 182;
-  localparam int INIT_DONE_AT = 166;
+  // INIT ends 160 cycles after the core leaves reset, seen at the pins two cycles earlier;
+  // no TLAST is sent while that end is uncertain
+  localparam int INIT_QUIET_LO = 157;
+  localparam int INIT_QUIET_HI = 168;
+  localparam int INIT_DONE_AT = 162;
 
   // command crossing, in core cycles from the ring edge that strobes
   localparam int CAPTURE_LO = 1;
@@ -24,7 +25,7 @@ module dtg_tb;
   localparam int RESET_SEEN_MARGIN = 45;
 
   localparam int TRIGGER_LATENCY_LIMIT = 19;
-  localparam int DENSITY_LOOKBACK = 32;
+  localparam int DENSITY_LOOKBACK = FIFO_DEPTH - ROWS / 8 + 1;
   localparam int MAP_BEATS = COLS * ROWS / 8;
   localparam int LIVENESS_CYCLES = 1500;
 
@@ -88,6 +89,9 @@ module dtg_tb;
     .scan_out(scan_out)
   );
 
+  longint cycle;
+  longint ring_cycle;
+
   // errors
   int error_count;
   bit finishing;
@@ -99,9 +103,6 @@ module dtg_tb;
   endfunction
 
   // clocks
-  longint cycle;
-  longint ring_cycle;
-
   initial begin
     clk = 1'b0;
     wait (period_ns > 0.0);
@@ -165,6 +166,7 @@ module dtg_tb;
   bit stream_strict;
   bit stream_hold;
   bit reset_access;
+  int probe_offset;
   int gap_remaining;
 
   // windows in which no spectrum may open or close, so that a command's arrival is unambiguous
@@ -179,6 +181,7 @@ module dtg_tb;
   longint core_reset_fall;
   longint core_reset_rise;
   bit core_seen_reset;
+  bit core_has_run;
 
   // ring reset state
   bit ring_reset_request;
@@ -244,6 +247,9 @@ module dtg_tb;
   longint core_free_hi;
   int command_identity;
   int commands_applied;
+  int commands_held_init;
+  int commands_held_end;
+  int commands_retaken;
 
   // ring side view of the handshake
   bit ring_pending;
@@ -263,6 +269,7 @@ module dtg_tb;
   logic [127:0] sr_care [$];
   logic [127:0] sdi_history;
   int shifts_since_load;
+  logic [127:0] last_loaded_status;
 
   // ring driver
   typedef struct {
@@ -468,6 +475,15 @@ module dtg_tb;
     send = 1'b0;
     data = '0;
     last = 1'b0;
+    if (probe_offset > 0 && core_seen_reset && !core_in_reset && t == core_reset_rise + probe_offset) begin
+      // a lone TLAST just outside the uncertain end of INIT
+      probe_offset = 0;
+      s_axis_spec_tvalid = 1'b1;
+      s_axis_spec_tdata = 64'($urandom);
+      s_axis_spec_tlast = 1'b1;
+      take_beat(t, s_axis_spec_tdata, 1'b1);
+      return;
+    end
     if (reset_access && core_seen_reset && !core_in_reset &&
         (t == core_reset_rise + ACCEPT_AFTER_RISE - 1 || t == core_reset_rise + ACCEPT_AFTER_RISE)) begin
       // a TLAST in the last ignored cycle and in the first cycle that takes a beat
@@ -597,10 +613,14 @@ module dtg_tb;
                 core_command.opcode > OP_CLEAR;
     if (immediate)
       apply_command(core_command.capture_lo, core_command.capture_hi);
-    else if (model.in_init())
+    else if (model.in_init()) begin
       core_command.state = COMMAND_WAIT_INIT;
-    else if (model.spectrum_open())
+      commands_held_init++;
+    end
+    else if (model.spectrum_open()) begin
       core_command.state = COMMAND_WAIT_END;
+      commands_held_end++;
+    end
     else
       apply_command(core_command.capture_lo, core_command.capture_hi);
   endtask
@@ -671,6 +691,7 @@ module dtg_tb;
       command_t again;
       again = core_command;
       again.strobe_cycle = NEVER;
+      commands_retaken++;
       again.state = COMMAND_WAIT_CORE;
       core_queue.push_front(again);
       ring_complete_lo = NEVER;
@@ -718,7 +739,9 @@ module dtg_tb;
       end
     end
     judging = core_seen_reset && t >= core_reset_fall + RESET_ARRIVAL;
-    grace = core_seen_reset && t >= core_reset_fall && t < core_reset_fall + RESET_ARRIVAL;
+    if (core_accepting(t))
+      core_has_run = 1'b1;
+    grace = core_has_run && t >= core_reset_fall && t < core_reset_fall + RESET_ARRIVAL;
 
     // density ready
     if (tready_low_remaining > 0) begin
@@ -935,6 +958,7 @@ module dtg_tb;
       care[121:114] = '1;
       sr_value.push_back(value);
       sr_care.push_back(care);
+      last_loaded_status = value;
     end
     shifts_since_load = 0;
   endfunction
@@ -1128,8 +1152,8 @@ module dtg_tb;
           sr_care.delete(index);
         end
       if (sr_value.size() == 0) begin
-        fail($sformatf("ring_sdo %b does not match the expected shift register (%0d shifts after the last load)",
-                       ring_sdo, shifts_since_load));
+        fail($sformatf("ring_sdo %b does not match the expected shift register, %0d shifts after the strobe that loaded %h",
+                       ring_sdo, shifts_since_load, last_loaded_status));
         sr_value.push_back('0);
         sr_care.push_back('0);
       end
@@ -1302,6 +1326,11 @@ module dtg_tb;
       @(posedge ring_clk);
   endtask
 
+  task automatic wait_shift_start();
+    while (!ring_item_active)
+      @(posedge ring_clk);
+  endtask
+
   task automatic wait_beats_sent();
     wait_stream_done();
     wait_cycles(2);
@@ -1458,6 +1487,12 @@ module dtg_tb;
     item.expect_ignored = 1'b1;
     send_item(item);
     send_item(item);
+    // the ignored-strobe count saturates
+    item = '{default: '0};
+    item.no_shift = 1'b1;
+    item.expect_ignored = 1'b1;
+    for (int index = 0; index < 258; index++)
+      send_item(item);
     while (ring_items.size() > 0 || ring_item_active)
       @(posedge clk);
     queue_beats(COLS - 200, COLS - 201, 1);
@@ -1505,12 +1540,12 @@ module dtg_tb;
     configure(16'h1000, 16'h0100, 255, 4, 1, 0);
     send(OP_MASK_WRITE, 12'd100, row_bits(0, 63));
     wait_ring_done();
+    wait_stream_done();
     set_pattern(1, 20, 0, ROWS - 1, 2);
     add_hot(1, 100, 30, 4);
-    gap_percent = 1;
-    for (int index = 0; index < 70; index++)
-      queue_spectrum(1);
-    for (int offset = 0; offset < 11; offset++) begin
+
+    // with the input idle the command completes at once, so each offset meets another phase
+    for (int offset = 0; offset < 12; offset++) begin
       write_register(REG_THRESHOLD, offset % 2 == 0 ? 64'd2 : 64'd255);
       wait_strobe();
       wait_ring_cycles(offset);
@@ -1521,10 +1556,17 @@ module dtg_tb;
       send_item(item);
       wait_ring_done();
       ring_reset_poke = 1'b0;
+      queue_spectrum(1);
+      queue_spectrum(1);
+      wait_stream_done();
     end
 
-    // a ring reset in the middle of a shift
+    // a ring reset in the middle of a shift, with spectra streaming
+    gap_percent = 1;
+    for (int index = 0; index < 6; index++)
+      queue_spectrum(1);
     write_register(REG_DURATION, 64'd2);
+    wait_shift_start();
     wait_ring_cycles(60);
     ring_reset(RING_RESET_MIN + 3);
     ring_items.delete();
@@ -1633,6 +1675,31 @@ module dtg_tb;
     wait_stream_done();
     wait_cycles(random_range(2, 12));
     core_reset(CORE_RESET_MIN);
+
+    // right after the reset: a TLAST that INIT swallows, then a block that SYNC discards, then a spectrum
+    segments.delete();
+    segment_active = 1'b0;
+    probe_offset = INIT_QUIET_LO - 2;
+    while (probe_offset != 0)
+      @(posedge clk);
+    queue_beats(COLS, COLS - 1, 1);
+    queue_spectrum(1);
+    queue_spectrum(0);
+    wait_stream_done();
+    wait_cycles(2000);
+
+    // a TLAST just after INIT ends synchronizes, and the spectrum after it counts
+    core_reset(CORE_RESET_MIN);
+    segments.delete();
+    segment_active = 1'b0;
+    probe_offset = INIT_QUIET_HI + 1;
+    while (probe_offset != 0)
+      @(posedge clk);
+    queue_spectrum(1);
+    queue_spectrum(0);
+    wait_stream_done();
+    wait_cycles(1500);
+    core_reset(CORE_RESET_MIN);
     resync_input(0);
 
     // the frame count after the accesses: triggers now report it
@@ -1643,6 +1710,24 @@ module dtg_tb;
     for (int index = 0; index < 4; index++)
       queue_spectrum(index % 2 == 0 ? 1 : 0);
     reset_access = 1'b0;
+
+    // commands that arrive during INIT: the log read answers at once, the write waits for its end
+    wait_ring_done();
+    send(OP_LOG_READ, 12'd0, 64'd0);
+    wait_shift_start();
+    wait_ring_cycles(118);
+    core_reset(CORE_RESET_MIN);
+    segments.delete();
+    segment_active = 1'b0;
+    wait_ring_done();
+    write_register(REG_DENSITY_SHIFT, 64'd3);
+    wait_shift_start();
+    wait_ring_cycles(118);
+    core_reset(CORE_RESET_MIN);
+    resync_input(1);
+    wait_ring_done();
+    wait_stream_done();
+    queue_spectrum(1);
 
     // a core reset alone at its minimum length while a command shifts
     wait_ring_done();
@@ -2032,6 +2117,7 @@ module dtg_tb;
     stream_strict = 1'b0;
     stream_hold = 1'b0;
     reset_access = 1'b0;
+    probe_offset = 0;
     gap_remaining = 0;
     guard_lo.delete();
     guard_hi.delete();
@@ -2042,6 +2128,7 @@ module dtg_tb;
     core_reset_fall = 0;
     core_reset_rise = 0;
     core_seen_reset = 1'b0;
+    core_has_run = 1'b0;
     ring_reset_request = 1'b0;
     ring_reset_length = RING_RESET_MIN;
     ring_reset_counter = 0;
@@ -2081,6 +2168,9 @@ module dtg_tb;
     core_free_hi = 0;
     command_identity = 0;
     commands_applied = 0;
+    commands_held_init = 0;
+    commands_held_end = 0;
+    commands_retaken = 0;
     ring_pending = 1'b0;
     ring_pending_identity = 0;
     ring_settle_hi = 0;
@@ -2091,6 +2181,7 @@ module dtg_tb;
     cut_status.delete();
     status_hold_set_zero();
     ignored_count = 0;
+    last_loaded_status = '0;
     sr_clear();
     ring_items.delete();
     ring_item = '{default: '0};
@@ -2123,9 +2214,9 @@ module dtg_tb;
 
     if (error_count == 0 && commands_applied == 0)
       fail("bench: no command was applied");
-    $display("RESULT %s: %0d spectra complete, %0d triggers, %0d density columns checked (%0d maps), %0d commands, %0d ignored strobes, %0d cycles",
+    $display("RESULT %s: %0d spectra complete, %0d triggers, %0d density columns checked (%0d maps), %0d commands (%0d held in INIT, %0d held for a TLAST, %0d taken again after a core reset), %0d ignored strobes, %0d cycles",
              test_name, spectra_complete, trigger_count, density_columns_checked, density_maps_done,
-             commands_applied, ring_ignored_seen, cycle);
+             commands_applied, commands_held_init, commands_held_end, commands_retaken, ring_ignored_seen, cycle);
     finishing = 1'b1;
     if (error_count == 0)
       $display("BENCH PASS");
