@@ -111,6 +111,9 @@ $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	$(call pnr_stage,$(1),place,flow/lib/place.tcl)
+	scripts/cell_mix.tcl $(BUILD)/$(1)/place/$(1).v $(SLVT_LIMIT_PCT) > $(BUILD)/$(1)/place/cell_mix.txt \
+	  || { cat $(BUILD)/$(1)/place/cell_mix.txt; exit 1; }
+	cat $(BUILD)/$(1)/place/cell_mix.txt
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 

@@ -13,7 +13,8 @@ set counts [dict create R 0 L 0 SL 0 macro 0 partition 0 other 0]
 set registers 0
 set file [open $netlist]
 while {[gets $file line] >= 0} {
-  if {![regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s+\($} $line -> cell]} continue
+  if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s+\(} $line -> cell]} continue
+  if {$cell in {module input output inout wire assign}} continue
   if {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavor]} {
     dict incr counts $flavor
     if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
