@@ -11,9 +11,6 @@ package dtg_model_pkg;
   } framing_t;
 
   typedef struct {
-    bit accepted;
-    bit forwarded;
-    int column;
     bit spectrum_start;
     bit spectrum_end;
     bit complete;
@@ -103,7 +100,6 @@ package dtg_model_pkg;
 
     // trigger qualifier
     int consecutive;
-    logic [47:0] last_trigger_frame;
 
     // trigger log
     logic [63:0] log_entry [256];
@@ -113,7 +109,6 @@ package dtg_model_pkg;
     // readout view
     column_version_t versions [COLS][$];
     shift_version_t shift_versions [$];
-    longint restart_count;
 
     // status field history
     field_event_t field_events [$];
@@ -129,7 +124,6 @@ package dtg_model_pkg;
       end
       for (int entry = 0; entry < 256; entry++)
         log_entry[entry] = '0;
-      restart_count = 0;
       field_sequence = 0;
       field_base = '{default: '0};
       reset(0);
@@ -154,7 +148,6 @@ package dtg_model_pkg;
       spectrum_first = 1'b0;
       slice_over = '0;
       consecutive = 0;
-      last_trigger_frame = '0;
       log_count = 0;
       log_pointer = '0;
       add_shift_version(t, t);
@@ -205,7 +198,6 @@ package dtg_model_pkg;
     function void restart(longint t_lo, longint t_hi);
       column_version_t version;
       restart_pending = 1'b1;
-      restart_count++;
       version.t_lo = t_lo;
       version.t_hi = t_hi + UPDATE_LATENCY_MAX;
       version.counts = '0;
@@ -321,7 +313,6 @@ package dtg_model_pkg;
         logic [7:0] address;
         logic [63:0] old_entry;
         result.trigger = 1'b1;
-        last_trigger_frame = frame;
         address = log_pointer;
         old_entry = log_entry[address];
         log_entry[address] = {12'b0, slice_over, frame};
@@ -337,8 +328,6 @@ package dtg_model_pkg;
     function beat_result_t beat(longint t, logic [63:0] data, bit last);
       beat_result_t result;
       result = '{default: '0};
-      result.accepted = 1'b1;
-      result.column = -1;
       result.frame = frame;
       case (state)
         FRAMING_INIT: begin
@@ -358,11 +347,8 @@ package dtg_model_pkg;
             result.spectrum_start = 1'b1;
             open_spectrum();
           end
-          if (beat_index < SPECTRUM_BEATS - 1 || last) begin
-            result.forwarded = 1'b1;
-            result.column = beat_index;
+          if (beat_index < SPECTRUM_BEATS - 1 || last)
             update_column(t, beat_index, map_beat(data));
-          end
           if (last && beat_index == SPECTRUM_BEATS - 1) begin
             result.spectrum_end = 1'b1;
             result.complete = 1'b1;

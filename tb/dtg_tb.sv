@@ -235,9 +235,6 @@ module dtg_tb;
     longint complete_hi;
     longint applied_sequence;
     logic [63:0] status_data;
-    bit acknowledge;
-    bit status_unknown;
-    bit status_ready;
   } command_t;
 
   command_t core_queue [$];
@@ -256,7 +253,6 @@ module dtg_tb;
   int ring_pending_identity;
   longint ring_settle_hi;
   longint ring_complete_lo;
-  bit ring_pending_status_unknown;
   bit ring_pending_maybe_idle;
   logic [125:0] cut_status [$];
   logic [125:0] ring_pending_status [$];
@@ -655,7 +651,6 @@ module dtg_tb;
             ring_pending_status.push_back(cut_status[index]);
         end
         cut_status.delete();
-        core_command.status_ready = 1'b1;
       end
       core_command_active = 1'b0;
     end
@@ -999,18 +994,13 @@ module dtg_tb;
   function automatic void status_hold_from_pending();
     status_hold_value.delete();
     status_hold_care.delete();
-    if (!ring_pending_status_unknown && ring_pending_status.size() == 0)
+    if (ring_pending_status.size() == 0)
       fail("bench: the status of an acknowledged command is not known yet");
-    if (ring_pending_status_unknown) begin
-      status_hold_value.push_back('0);
-      status_hold_care.push_back('0);
+    foreach (ring_pending_status[index]) begin
+      status_hold_value.push_back({1'b1, 1'b0, ring_pending_status[index][125:122], 8'b0,
+                                   ring_pending_status[index][113:0]});
+      status_hold_care.push_back({1'b1, 1'b0, 4'hf, 8'h00, {114{1'b1}}});
     end
-    else
-      foreach (ring_pending_status[index]) begin
-        status_hold_value.push_back({1'b1, 1'b0, ring_pending_status[index][125:122], 8'b0,
-                                     ring_pending_status[index][113:0]});
-        status_hold_care.push_back({1'b1, 1'b0, 4'hf, 8'h00, {114{1'b1}}});
-      end
   endfunction
 
   function automatic longint strobe_core_cycle(int ring_cycles_ahead);
@@ -1090,13 +1080,9 @@ module dtg_tb;
     end
     command.strobe_cycle = strobe_time;
     command.state = COMMAND_WAIT_CORE;
-    command.acknowledge = 1'b1;
-    command.status_unknown = 1'b0;
-    command.status_ready = 1'b0;
     core_queue.push_back(command);
     ring_pending = 1'b1;
     ring_pending_identity = command.identity;
-    ring_pending_status_unknown = 1'b0;
     ring_pending_maybe_idle = 1'b0;
     ring_pending_status.delete();
     ring_complete_lo = NEVER;
@@ -1133,11 +1119,7 @@ module dtg_tb;
       sr_clear();
       status_hold_set_zero();
       ignored_count = 0;
-      if (ring_pending) begin
-        ring_pending = 1'b0;
-        if (core_command_active && core_command.identity == ring_pending_identity)
-          core_command.acknowledge = 1'b0;
-      end
+      ring_pending = 1'b0;
       ring_item_active = 1'b0;
     end
     judging = ring_seen_reset && ring_cycle >= ring_reset_fall + RESET_ARRIVAL;
@@ -2175,7 +2157,6 @@ module dtg_tb;
     ring_pending_identity = 0;
     ring_settle_hi = 0;
     ring_complete_lo = 0;
-    ring_pending_status_unknown = 1'b0;
     ring_pending_maybe_idle = 1'b0;
     ring_pending_status.delete();
     cut_status.delete();
