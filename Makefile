@@ -167,7 +167,13 @@ eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 	$(EQUIV_RUN) $(BUILD)/$(EQUIV_LEVEL)/equiv $(EQUIV_LEVEL) $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).v \
 	  $(BUILD)/$(EQUIV_LEVEL)/synth/stages
 
-ci: ci-flow eqcheck
+# the function checks of every level: lock, design description, testbench and mutants
+.PHONY: ci-function $(foreach level,$(LEVELS),ci-function-$(level))
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+$(foreach level,$(LEVELS),ci-function-$(level)):
+	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
+
+ci: ci-function ci-flow eqcheck early
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists

@@ -47,3 +47,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# scan ports carry no data in functional mode, where scan_en and test_mode are held low; they keep the
+# density budget so that the functional mode times them like the neighbouring interfaces
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
