@@ -95,6 +95,7 @@ module dtg_tb;
   // errors
   int error_count;
   bit finishing;
+  bit bench_started;
 
   function automatic void fail(string message);
     error_count++;
@@ -102,19 +103,15 @@ module dtg_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
-  // clocks
-  initial begin
-    clk = 1'b0;
-    wait (period_ns > 0.0);
+  // clocks, started once the bench state is set
+  task automatic run_clock();
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
     end
-  end
+  endtask
 
-  initial begin
-    ring_clk = 1'b0;
-    wait (ring_period_ns > 0.0);
+  task automatic run_ring_clock();
     #(ring_phase_ns);
     forever begin
       ring_clk = 1'b1;
@@ -122,7 +119,7 @@ module dtg_tb;
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0);
     end
-  end
+  endtask
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -934,7 +931,7 @@ module dtg_tb;
   endtask
 
   always @(negedge clk)
-    if (!finishing)
+    if (bench_started && !finishing)
       core_step();
 
   // ring clock step
@@ -1126,8 +1123,6 @@ module dtg_tb;
 
     // shift register output
     if (judging) begin
-      bit matched;
-      matched = 1'b0;
       for (int index = sr_value.size() - 1; index >= 0; index--)
         if (sr_care[index][127] && sr_value[index][127] !== ring_sdo) begin
           sr_value.delete(index);
@@ -1212,7 +1207,7 @@ module dtg_tb;
   endtask
 
   always @(negedge ring_clk)
-    if (!finishing)
+    if (bench_started && !finishing)
       ring_step();
 
   // test program helpers
@@ -1874,16 +1869,38 @@ module dtg_tb;
     for (int index = 0; index < 8; index++)
       add_hot(4, edge_columns[index], 12 + index, 2);
     stream_strict = 1'b1;
-    for (int index = 0; index < 44; index++)
+    for (int index = 0; index < 48; index++)
       queue_spectrum(4);
     for (int index = 0; index < 8; index++) begin
       send(OP_MASK_WRITE, 12'(edge_columns[index]), 64'h1 << (12 + index));
-      if (index % 2 == 1)
-        send(OP_MASK_WRITE, 12'(edge_columns[index - 1]), 64'h0);
+      send(OP_MASK_WRITE, 12'(edge_columns[index]), 64'h0);
     end
     for (int index = 0; index < 6; index++)
       send(OP_LOG_READ, 12'(2 + index), 64'd0);
     wait_stream_done();
+    stream_strict = 1'b0;
+    wait_ring_done();
+
+    // mask writes at spectrum ends meet the mask read of local column 127 of their own slice,
+    // whose cell alone is over
+    write_register(REG_DURATION, 64'd2);
+    wait_ring_done();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_pattern(5, 20, 0, 11, 2);
+      add_hot(5, COLS - SLICES + slice, 40, 2);
+      send(OP_MASK_WRITE, 12'(COLS - SLICES + slice), 64'h1 << 40);
+      wait_ring_done();
+      stream_strict = 1'b1;
+      for (int index = 0; index < 14; index++)
+        queue_spectrum(index % 7 < 3 ? 5 : 0);
+      for (int index = 0; index < 4; index++)
+        send(OP_MASK_WRITE, 12'(100 + slice), 64'h1 << index);
+      wait_stream_done();
+      wait_ring_done();
+      stream_strict = 1'b0;
+      send(OP_MASK_WRITE, 12'(COLS - SLICES + slice), 64'h0);
+      wait_ring_done();
+    end
     stream_strict = 1'b0;
     write_register(REG_DURATION, 64'd0);
     wait_ring_done();
@@ -2036,7 +2053,7 @@ module dtg_tb;
         test_framing();
       end
       "duration": begin
-        watchdog_cycles = 150000;
+        watchdog_cycles = 250000;
         test_duration();
       end
       "gaps": begin
@@ -2059,7 +2076,9 @@ module dtg_tb;
   // run
 
   initial begin
-    string name;
+    bench_started = 1'b0;
+    clk = 1'b0;
+    ring_clk = 1'b0;
     finishing = 1'b0;
     error_count = 0;
     cycle = 0;
@@ -2184,12 +2203,18 @@ module dtg_tb;
     end
     watchdog_cycles = 400000;
 
-    // both resets from the first edge, at their minimum lengths
+    // both resets from the first edge, at their minimum length
     ring_period_ns = 10.0;
     core_reset_length = CORE_RESET_MIN;
     core_reset_request = 1'b1;
     ring_reset_length = RING_RESET_MIN;
     ring_reset_request = 1'b1;
+    bench_started = 1'b1;
+    fork
+      run_clock();
+      run_ring_clock();
+      watchdog();
+    join_none
 
     run_test(test_name);
 
@@ -2207,13 +2232,12 @@ module dtg_tb;
   end
 
   // watchdog
-  initial begin
-    wait (period_ns > 0.0);
-    while (cycle < watchdog_cycles || watchdog_cycles == 0)
+  task automatic watchdog();
+    while (cycle < watchdog_cycles)
       #(period_ns * 1000.0);
     $display("ERROR watchdog: the run did not finish within %0d cycles", watchdog_cycles);
     $display("BENCH FAIL");
     $finish;
-  end
+  endtask
 
 endmodule
