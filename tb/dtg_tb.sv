@@ -1611,6 +1611,7 @@ module dtg_tb;
   endtask
 
   task automatic test_core_reset();
+    int fired_before;
     int held_offsets [8];
     int at_once_offsets [12];
     wait_resets_done();
@@ -1679,11 +1680,21 @@ module dtg_tb;
     core_reset(CORE_RESET_MIN);
     resync_input(0);
 
-    // the frame count after the accesses: triggers now report it
+    // the reset cleared the mask of column 100, so its hot cell fires nothing until it is written again
     configure(16'h1000, 16'h0100, 2, 4, 1, 0);
-    send(OP_MASK_WRITE, 12'd100, row_bits(0, 63));
     wait_ring_done();
     wait_stream_done();
+    fired_before = trigger_count;
+    queue_spectrum(1);
+    queue_spectrum(1);
+    wait_stream_done();
+    wait_cycles(30);
+    if (trigger_count != fired_before)
+      fail("a mask written before the core reset still fires");
+
+    // the frame count after the accesses: triggers now report it
+    send(OP_MASK_WRITE, 12'd100, row_bits(0, 63));
+    wait_ring_done();
     for (int index = 0; index < 4; index++)
       queue_spectrum(index % 2 == 0 ? 1 : 0);
     reset_access = 1'b0;
@@ -1912,9 +1923,11 @@ module dtg_tb;
 
   // random tvalid gaps
   task automatic test_gaps();
+    logic [15:0] mapper_scales [6];
+    logic [15:0] mapper_references [6];
     wait_resets_done();
     resync_input(0);
-    configure(16'h1000, 16'h0100, 5, 6, 1, 1);
+    configure(16'h1000, 16'h0100, 5, 4, 1, 1);
     send(OP_MASK_WRITE, 12'd64, row_bits(30, 39));
     send(OP_MASK_WRITE, 12'd447, row_bits(30, 39));
     wait_ring_done();
@@ -1927,14 +1940,39 @@ module dtg_tb;
     long_gap_percent = 8;
     tready_mode = 1;
     for (int index = 0; index < 24; index++)
-      queue_spectrum(index % 5 < 2 ? 1 : 0);
-    write_register(REG_THRESHOLD, 64'd3);
-    write_register(REG_REFERENCE, 64'h0f00);
-    write_register(REG_SCALE, 64'h0180);
+      queue_spectrum(index % 6 < 2 ? 1 : 0);
+    write_register(REG_THRESHOLD, 64'd6);
     write_register(REG_DURATION, 64'd2);
     write_register(REG_THRESHOLD, 64'd5);
+    write_register(REG_DURATION, 64'd1);
     send(OP_LOG_READ, 12'd0, 64'd0);
     send(OP_LOG_READ, 12'd1, 64'd0);
+    wait_stream_done();
+    wait_ring_done();
+
+    // the mapper over extreme and random reference and scale, seen through the counts
+    gap_percent = 5;
+    long_gap_percent = 0;
+    set_pattern(2, 0, 0, ROWS - 1, 100);
+    mapper_scales = '{16'h0000, 16'h0001, 16'hffff, 16'h8000, 16'h0100, 16'h0100};
+    mapper_references = '{16'h0000, 16'h0000, 16'hfff0, 16'h4000, 16'hffff, 16'h0000};
+    for (int index = 0; index < 10; index++) begin
+      logic [15:0] scale;
+      logic [15:0] reference;
+      if (index < 6) begin
+        scale = mapper_scales[index];
+        reference = mapper_references[index];
+      end
+      else begin
+        scale = 16'($urandom);
+        reference = 16'($urandom) >> random_range(0, 15);
+      end
+      write_register(REG_SCALE, 64'(scale));
+      write_register(REG_REFERENCE, 64'(reference));
+      wait_ring_done();
+      queue_spectrum(2);
+      wait_stream_done();
+    end
     finish_run();
     print_latency();
   endtask
@@ -2057,7 +2095,7 @@ module dtg_tb;
         test_duration();
       end
       "gaps": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 150000;
         test_gaps();
       end
       "log": begin
