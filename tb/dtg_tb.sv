@@ -6,7 +6,7 @@ module dtg_tb;
   import dtg_model_pkg::*;
 
   // reset timing at the pins, in cycles of the reset's own clock
-  localparam int CORE_RESET_MIN = 16;
+  localparam int CORE_RESET_CYCLES = 16;
   localparam int RING_RESET_MIN = 8;
   localparam int RESET_ARRIVAL = 4;
   localparam int ACCEPT_AFTER_RISE = 4;
@@ -40,6 +40,7 @@ module dtg_tb;
   // clocks and run options
   real period_ns;
   real ring_period_ns;
+  int core_reset_min;
   real ring_phase_ns;
   string test_name;
   int seed;
@@ -1575,7 +1576,7 @@ module dtg_tb;
     write_register(REG_THRESHOLD, 64'd255);
     wait_ring_cycles(90);
     fork
-      core_reset(CORE_RESET_MIN);
+      core_reset(core_reset_min);
       ring_reset(RING_RESET_MIN);
     join
     segments.delete();
@@ -1598,7 +1599,7 @@ module dtg_tb;
     write_register(REG_REFERENCE, 64'(reference));
     wait_strobe();
     wait_cycles(offset);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     segments.delete();
     segment_active = 1'b0;
     resync_input(2);
@@ -1652,7 +1653,7 @@ module dtg_tb;
     queue_spectrum(1);
     wait_stream_done();
     wait_cycles(random_range(2, 12));
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
 
     // right after the reset: a TLAST that INIT swallows, then a block that SYNC discards, then a spectrum
     segments.delete();
@@ -1667,7 +1668,7 @@ module dtg_tb;
     wait_cycles(2000);
 
     // a TLAST just after INIT ends synchronizes, and the spectrum after it counts
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     segments.delete();
     segment_active = 1'b0;
     probe_offset = INIT_QUIET_HI + 1;
@@ -1677,7 +1678,7 @@ module dtg_tb;
     queue_spectrum(0);
     wait_stream_done();
     wait_cycles(1500);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     resync_input(0);
 
     // the reset cleared the mask of column 100, so its hot cell fires nothing until it is written again
@@ -1704,14 +1705,14 @@ module dtg_tb;
     send(OP_LOG_READ, 12'd0, 64'd0);
     wait_shift_start();
     wait_ring_cycles(118);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     segments.delete();
     segment_active = 1'b0;
     wait_ring_done();
     write_register(REG_DENSITY_SHIFT, 64'd3);
     wait_shift_start();
     wait_ring_cycles(118);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     resync_input(1);
     wait_ring_done();
     wait_stream_done();
@@ -1721,7 +1722,7 @@ module dtg_tb;
     wait_ring_done();
     write_register(REG_DENSITY_SHIFT, 64'd2);
     wait_ring_cycles(40);
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     segments.delete();
     segment_active = 1'b0;
     resync_input(0);
@@ -2001,7 +2002,7 @@ module dtg_tb;
     wait_ring_done();
 
     // after a core reset the stale entries read as 0 until triggers write them again
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     resync_input(2);
     send(OP_LOG_READ, 12'd0, 64'd0);
     send(OP_LOG_READ, 12'd200, 64'd0);
@@ -2056,7 +2057,7 @@ module dtg_tb;
     wait_ring_done();
 
     // after a core reset with the input idle the map reads zero
-    core_reset(CORE_RESET_MIN);
+    core_reset(core_reset_min);
     wait_cycles(MAP_BEATS + 600);
     resync_input(0);
     queue_spectrum(2);
@@ -2161,7 +2162,7 @@ module dtg_tb;
     guard_lo.delete();
     guard_hi.delete();
     core_reset_request = 1'b0;
-    core_reset_length = CORE_RESET_MIN;
+    core_reset_length = 0;
     core_reset_counter = 0;
     core_in_reset = 1'b0;
     core_reset_fall = 0;
@@ -2241,9 +2242,13 @@ module dtg_tb;
     end
     watchdog_cycles = 400000;
 
-    // both resets from the first edge, at their minimum length
+    // both resets from the first edge, at their minimum length; the core reset also spans
+    // three ring_clk periods, which the specification rounds to 32 cycles at the functional clocks
     ring_period_ns = 10.0;
-    core_reset_length = CORE_RESET_MIN;
+    core_reset_min = int'($ceil(3.0 * ring_period_ns / period_ns)) + 2;
+    if (core_reset_min < CORE_RESET_CYCLES)
+      core_reset_min = CORE_RESET_CYCLES;
+    core_reset_length = core_reset_min;
     core_reset_request = 1'b1;
     ring_reset_length = RING_RESET_MIN;
     ring_reset_request = 1'b1;
