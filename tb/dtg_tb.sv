@@ -162,7 +162,6 @@ module dtg_tb;
   int gap_percent;
   int long_gap_percent;
   bit stream_strict;
-  bit stream_hold;
   bit reset_access;
   int probe_offset;
   int gap_remaining;
@@ -227,8 +226,6 @@ module dtg_tb;
     int state;
     longint capture_lo;
     longint capture_hi;
-    longint apply_lo;
-    longint apply_hi;
     longint complete_lo;
     longint complete_hi;
     longint applied_sequence;
@@ -488,12 +485,12 @@ module dtg_tb;
         take_beat(t, s_axis_spec_tdata, 1'b1);
       return;
     end
-    if (!segment_active && segments.size() > 0 && !stream_hold) begin
+    if (!segment_active && segments.size() > 0) begin
       segment = segments.pop_front();
       segment_active = 1'b1;
       segment_position = 0;
     end
-    if (segment_active && !stream_hold) begin
+    if (segment_active) begin
       if (segment.idle) begin
         segment_position++;
         if (segment_position >= segment.beats)
@@ -579,8 +576,6 @@ module dtg_tb;
   endfunction
 
   task automatic apply_command(longint apply_lo, longint apply_hi);
-    core_command.apply_lo = apply_lo;
-    core_command.apply_hi = apply_hi;
     core_command.status_data = model.command(apply_lo, apply_hi, core_command.opcode, core_command.address,
                                              core_command.data);
     core_command.applied_sequence = model.field_sequence;
@@ -1237,6 +1232,7 @@ module dtg_tb;
     item.opcode = opcode;
     item.address = address;
     item.data = data;
+    item.pad = chance(30) ? random_range(1, 40) : 0;
     if (opcode == OP_WRITE_REG && address == REG_REFERENCE)
       host_reference = data[15:0];
     if (opcode == OP_WRITE_REG && address == REG_SCALE)
@@ -2155,7 +2151,6 @@ module dtg_tb;
     gap_percent = 0;
     long_gap_percent = 0;
     stream_strict = 1'b0;
-    stream_hold = 1'b0;
     reset_access = 1'b0;
     probe_offset = 0;
     gap_remaining = 0;
