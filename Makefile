@@ -12,7 +12,9 @@ include tools/tools.mk
 LEVELS = dtg_slice dtg_frontend dtg_top
 PARTITIONS = dtg_slice dtg_frontend
 ABSTRACTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
-VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib \
+  $(BUILD)/$(level)/views/$(level)_fast.lib)
+LAYOUTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
 
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
@@ -51,8 +53,12 @@ export LAYOUT_DONT_USE
 FLOW_LIB = flow/lib/common.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
+ROUTE_INPUTS = $(FLOW_LIB) flow/lib/corners.tcl
 
-.PHONY: all synth floorplan place views images ci ci-flow eqcheck clean FORCE
+# layouts of the cells that the stream fills in; the memories have none and stay empty cells
+CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+.PHONY: all synth floorplan place views final images ci ci-flow eqcheck clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -61,7 +67,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png)
+final: $(foreach level,$(LEVELS),final-$(level))
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png)
 
 define synthesis
 .PHONY: synth-$(1)
@@ -86,7 +93,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 endef
 
 define layout
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) views-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) views-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
@@ -99,7 +106,8 @@ $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/$(1)/setup.tcl \
+	  constraints/$(1)_func.sdc \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
@@ -115,9 +123,49 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	  || { cat $(BUILD)/$(1)/place/cell_mix.txt; exit 1; }
 	cat $(BUILD)/$(1)/place/cell_mix.txt
 
+cts-$(1): $(BUILD)/$(1)/cts/$(1).def
+global-route-$(1): $(BUILD)/$(1)/global_route/$(1).def
+route-$(1): $(BUILD)/$(1)/route/$(1).def
+final-$(1): $(BUILD)/$(1)/final/$(1).gds
+
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
+	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
+
+$(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/global_route/$(1).def: $(BUILD)/$(1)/global_route/inputs.sha
+	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
+	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
+	$(call pnr_stage,$(1),final,flow/lib/final.tcl)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/stream_gds.py $(LAYOUTS_$(1))
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEF) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef) $(ABSTRACTS_$(1))" \
+	  -rd layouts="$(CELL_GDS) $(LAYOUTS_$(1))" -rd empty='fakeram.*' -rd design=$$< -rd stream=$$@ \
+	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { cat $(BUILD)/$(1)/final/stream.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/final/stream.log
+
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
-$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
+$(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
 	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
 	  -- $(LAYOUT_DONT_USE)
 
@@ -135,6 +183,12 @@ runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
 	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+
+runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def flow/lib/image.tcl
+	@mkdir -p runs/img
+	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image_routed.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/image_routed.log; exit 1; }
 endef
 
 # one layout stage: the program's log, then the log's constraint check
@@ -167,11 +221,11 @@ eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 	$(EQUIV_RUN) $(BUILD)/$(EQUIV_LEVEL)/equiv $(EQUIV_LEVEL) $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).v \
 	  $(BUILD)/$(EQUIV_LEVEL)/synth/stages
 
-# the function checks of every level: lock, design description, testbench and mutants
+# the function checks of every level: lock, design description, testbench, coverage and mutants
 .PHONY: ci-function $(foreach level,$(LEVELS),ci-function-$(level))
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)):
-	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
+	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
 
 ci: ci-function ci-flow eqcheck early
 
