@@ -17,18 +17,18 @@ foreach {name x y orientation} [list \
     u_count1 $east_column $top_row R0 \
     u_count3 $east_column 0 R0] {
   set inst [lindex [instances_of fakeram7_64x256 $name.*] 0]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
 # history ring and mask
-# The history macros stand on the outer edges with their pins toward the count columns. The mask macro sits
-# below the history macro on the port side.
+# The history macros stand on the outer edges with their pins toward the count columns, so the west one is
+# mirrored. The mask macro sits below the history macro on the port side.
 set history_height [microns [[[lindex [instances_of fakeram_256x128] 0] getMaster] getHeight]]
 set history_row [snap [expr {$die_height - $history_height}] 0.048]
 set history_east [snap [expr {$die_width - $history_width}] 0.048]
 place_macro -macro_name [[lindex [instances_of fakeram_256x128 u_hist0.*] 0] getName] \
-  -location [list 0 $history_row] -orientation MY
+  -location [list 0 $history_row] -orientation MY -exact
 place_macro -macro_name [[lindex [instances_of fakeram_256x128 u_hist1.*] 0] getName] \
-  -location [list $history_east $history_row] -orientation R0
+  -location [list $history_east $history_row] -orientation R0 -exact
 place_macro -macro_name [[lindex [instances_of fakeram7_128x64 u_mask.*] 0] getName] \
-  -location [list $history_east 0] -orientation R0
+  -location [list $history_east 0] -orientation R0 -exact

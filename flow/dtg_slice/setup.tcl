@@ -3,14 +3,18 @@ set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
 set partitions {}
 
 # outline
-# The height holds a history macro above the mask macro (84 + 21.6 um) with a row gap between them, and the
-# width two history columns, two count columns and the datapath channel. Both are whole rows and sites.
-set die_width 129.168
-set die_height 106.92
+# The height holds a history macro above the mask macro (84 + 21.6 um). The width holds two history columns,
+# two count columns, the datapath channel and the two pin channels beside the history macros, and sets the
+# starting utilization near 52%. Both are whole rows and sites.
+set die_width 116.64
+set die_height 105.84
 
 # macro spacing
-set history_gap 3.0
-set macro_halo 2.0
+# Each pin channel between a history and a count column is 3.5 um, which leaves 1.5 um of rows between the
+# halos for the history and mask inputs' hold buffers. The halo is 1 um beside the macros, where their M4
+# pins are, and two rows above and below them, where they have none.
+set history_gap 3.5
+set macro_halo {1.0 0.54}
 
 # power grid
 set strap_pitch 5.4
@@ -30,7 +34,7 @@ set port_ports {
 set pin_plan [list [list right M6 6 [expr {$die_height - 6}] $port_ports]]
 
 # placement
-set place_density 0.55
+set place_density 0.75
 set tap_distance 25
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -26,7 +26,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions, joined from the M7 straps onto their M6 pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dtg_slice dtg_frontend} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [concat $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen

@@ -25,7 +25,7 @@ set frontend_x [snap [expr {($slice_width + $east_column - $frontend_width) / 2}
 set frontend_y [snap [expr {($slice_height + $north_row - $frontend_height) / 2}] $partition_grid]
 
 # keep-out around partitions, wide enough for access to their M4 pins
-set macro_halo 1.08
+set macro_halo {1.08 1.08}
 
 # chip buses over the block
 # A third of the M7 tracks stays free for the chip, as stripes of 3.2 um in every 9.6 um across the outline.

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
 
 read_libraries $macros $partitions
-read_verilog $build_dir/synth/$top.v
+read_verilog [file join [file dirname $build_dir] $top synth $top.v]
 link_design $top
 read_constraints
 
@@ -10,8 +10,9 @@ read_constraints
 source flow/$block_name/floorplan.tcl
 
 # taps
+lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # scan flops
 source scripts/scan_swap.tcl
@@ -28,6 +29,7 @@ foreach group $pin_plan {
   place_edge_pins {*}$group
 }
 
+set check_utilization 1
 source scripts/check_floorplan.tcl
 write_stage floorplan
 report_stage floorplan

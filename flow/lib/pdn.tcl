@@ -19,7 +19,7 @@ add_pdn_connect -grid partition -layers {M5 M6}
 # macros
 # The memories' supply pins are M4 bars along their full width, joined to the M5 straps that pass over them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY MX R180} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
+  -halo [concat $macro_halo $macro_halo] -default
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
