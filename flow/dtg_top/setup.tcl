@@ -3,11 +3,14 @@ set macros {}
 set partitions {dtg_slice dtg_frontend}
 
 # outline
-# About 1.3 times as wide as tall, in whole sites and rows. The north strip of 8% of the height holds no
-# partition, so that the reduced outline can drop it with the partitions in place.
-set die_width 315.036
-set die_height 241.92
+# The base die is 1.28 times as wide as tall, in whole sites and rows. Its north strip of 8% of the height holds
+# no partition, so that the reduced outline drops it with every partition in place and every west, south and
+# east pin where it was.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set die_width 307.908
+set base_height 239.76
 set north_strip 19.44
+set die_height [expr {$outline eq "reduced" ? $base_height - $north_strip : $base_height}]
 
 # partition placement grid, the common multiple of the M4 and M6 pitches, so that partition pins stay on the
 # top's tracks
@@ -15,16 +18,17 @@ set partition_grid 0.192
 
 # partitions
 # The slices stand in two rows of two, slices 1 and 3 mirrored so that every slice's port edge faces the
-# front-end column between the halves. Slices 0 and 1 form the north row. The channels come out at about
-# 8.5 um between the rows and 11.7 um beside the front-end.
+# column between the halves. The front-end stands in the middle of that column, across the stream channel
+# between the slice rows, with a channel of just under 12 um to each side. The column above and below it holds
+# the top's own logic.
 lassign [partition_size dtg_slice] slice_width slice_height
 lassign [partition_size dtg_frontend] frontend_width frontend_height
-set north_row [snap [expr {$die_height - $north_strip - $slice_height}] $partition_grid]
+set north_row [snap [expr {$base_height - $north_strip - $slice_height}] $partition_grid]
 set east_column [snap [expr {$die_width - $slice_width}] $partition_grid]
 set frontend_x [snap [expr {($slice_width + $east_column - $frontend_width) / 2}] $partition_grid]
 set frontend_y [snap [expr {($slice_height + $north_row - $frontend_height) / 2}] $partition_grid]
 
-# keep-out around partitions, wide enough for access to their M4 pins
+# keep-out around partitions, wide enough for access to their M4 and M5 pins
 set macro_halo {1.08 1.08}
 
 # chip buses over the block
@@ -33,8 +37,9 @@ set bus_stripe_pitch 9.6
 set bus_stripe_width 3.2
 
 # pin plan
-# The streams enter and leave through the horizontal channel between the slice rows, the trigger leaves
-# through the north strip, and the ring, clocks, resets and scan come in from the south below the front-end.
+# The streams enter and leave through the channel between the slice rows, the trigger leaves through the north
+# edge and the ring, clocks, resets and scan come in from the south, both within the column between the
+# slices. The north pins keep their order and layer in the reduced outline.
 set stream_low [expr {$slice_height + 0.5}]
 set stream_high [expr {$north_row - 0.5}]
 set column_low [expr {$slice_width + 1.0}]
