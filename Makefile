@@ -209,6 +209,46 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
 
+# the top in the reduced outline: the same netlist and partitions in a die without the north strip, and the
+# comparison of its pins with those of the base outline
+REDUCED = $(BUILD)/dtg_top_reduced
+.PHONY: floorplan-dtg_top-reduced place-dtg_top-reduced pins-dtg_top-reduced
+floorplan-dtg_top-reduced: $(REDUCED)/floorplan/dtg_top.def
+place-dtg_top-reduced: $(REDUCED)/place/dtg_top.def
+pins-dtg_top-reduced: $(REDUCED)/pin_comparison.txt
+
+define reduced_stage
+	@mkdir -p $(REDUCED)/$(1)
+	OUTLINE=reduced BLOCK=dtg_top BUILD_DIR=$(REDUCED) $(PNR_RUN) $(2) > $(REDUCED)/$(1)/run.log 2>&1 \
+	  || { tail -40 $(REDUCED)/$(1)/run.log; exit 1; }
+	scripts/check_log.tcl $(REDUCED)/$(1)/run.log
+endef
+
+$(REDUCED)/floorplan/inputs.sha: $(BUILD)/dtg_top/synth/dtg_top.v $(ABSTRACTS_dtg_top) FORCE
+	@scripts/stamp.sh $@ $< $(FLOOR_INPUTS) flow/dtg_top/pdn.tcl flow/dtg_top/setup.tcl flow/dtg_top/floorplan.tcl \
+	  constraints/dtg_top_func.sdc $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
+
+$(REDUCED)/floorplan/dtg_top.def: $(REDUCED)/floorplan/inputs.sha
+	$(call reduced_stage,floorplan,flow/lib/floorplan.tcl)
+
+$(REDUCED)/global_place/inputs.sha: $(REDUCED)/floorplan/dtg_top.def FORCE
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/dtg_top/setup.tcl \
+	  constraints/dtg_top_func.sdc $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
+
+$(REDUCED)/global_place/dtg_top.def: $(REDUCED)/global_place/inputs.sha
+	$(call reduced_stage,global_place,flow/lib/global_place.tcl)
+
+$(REDUCED)/place/inputs.sha: $(REDUCED)/global_place/dtg_top.def FORCE
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/place.tcl flow/dtg_top/setup.tcl constraints/dtg_top_func.sdc \
+	  $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
+
+$(REDUCED)/place/dtg_top.def: $(REDUCED)/place/inputs.sha
+	$(call reduced_stage,place,flow/lib/place.tcl)
+
+$(REDUCED)/pin_comparison.txt: $(BUILD)/dtg_top/place/dtg_top.def $(REDUCED)/place/dtg_top.def scripts/compare_pins.tcl
+	scripts/compare_pins.tcl $(BUILD)/dtg_top/place/dtg_top.def $(REDUCED)/place/dtg_top.def > $@ || { cat $@; exit 1; }
+	cat $@
+
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice
 
@@ -241,4 +281,4 @@ early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
 	signoff run signoff/dtg_top.toml --early $<
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)

@@ -1,0 +1,136 @@
+#!/usr/bin/env tclsh
+# usage: compare_pins.tcl BASE.def REDUCED.def
+# Fails unless every west, south and east pin of the base outline is in the reduced outline at the same place, on
+# the same layer and with the same shape, and every north pin is on the new north edge, on its layer and in its
+# order along the edge.
+
+proc read_pins {path} {
+  if {![file readable $path]} {
+    puts stderr "compare_pins: cannot read $path"
+    exit 2
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> x0 y0 x1 y1]} {
+    puts stderr "compare_pins: no DIEAREA in $path"
+    exit 2
+  }
+  if {![regexp {\nPINS\s+(\d+)\s*;(.*?)\nEND PINS} $text -> count section]} {
+    puts stderr "compare_pins: no PINS section in $path"
+    exit 2
+  }
+
+  set pins {}
+  set entries 0
+  foreach entry [regexp -all -inline {\n\s*-\s[^;]*;} $section] {
+    incr entries
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} {
+      puts stderr "compare_pins: unreadable pin entry in $path: $entry"
+      exit 2
+    }
+    if {[regexp {\+\s*USE\s+(POWER|GROUND)} $entry]} continue
+    if {![regexp {\+\s*LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $entry -> layer \
+          left bottom right top]} {
+      puts stderr "compare_pins: pin $name in $path has no layer shape"
+      exit 2
+    }
+    if {![regexp {\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $entry -> x y orientation]} {
+      puts stderr "compare_pins: pin $name in $path is not placed"
+      exit 2
+    }
+    if {$orientation ne "N"} {
+      puts stderr "compare_pins: pin $name in $path has orientation $orientation, which this script does not read"
+      exit 2
+    }
+    set box [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    set edge ""
+    if {[lindex $box 0] == $x0} { set edge west }
+    if {[lindex $box 2] == $x1} { set edge east }
+    if {[lindex $box 1] == $y0} { set edge south }
+    if {[lindex $box 3] == $y1} { set edge north }
+    if {$edge eq ""} {
+      puts stderr "compare_pins: pin $name in $path is on no edge"
+      exit 2
+    }
+    dict set pins $name [list $edge $layer $box]
+  }
+  if {$entries != $count} {
+    puts stderr "compare_pins: $path declares $count pins, $entries read"
+    exit 2
+  }
+  return [list [list $x0 $y0 $x1 $y1] $pins]
+}
+
+if {[llength $argv] != 2} {
+  puts stderr "usage: compare_pins.tcl BASE.def REDUCED.def"
+  exit 2
+}
+lassign [read_pins [lindex $argv 0]] base_die base_pins
+lassign [read_pins [lindex $argv 1]] reduced_die reduced_pins
+set failures {}
+
+# outline
+lassign $base_die bx0 by0 bx1 by1
+lassign $reduced_die rx0 ry0 rx1 ry1
+if {$bx0 != $rx0 || $by0 != $ry0 || $bx1 != $rx1} {
+  lappend failures "the west, south or east die edge moved: $base_die against $reduced_die"
+}
+set drop [expr {$by1 - $ry1}]
+
+# pins by name
+foreach name [lsort [dict keys $reduced_pins]] {
+  if {![dict exists $base_pins $name]} {
+    lappend failures "pin $name is only in the reduced outline"
+  }
+}
+set counts {west 0 south 0 east 0 north 0}
+set north_base {}
+set north_reduced {}
+set north_shift 0
+foreach name [lsort [dict keys $base_pins]] {
+  lassign [dict get $base_pins $name] edge layer box
+  dict incr counts $edge
+  if {![dict exists $reduced_pins $name]} {
+    lappend failures "pin $name is missing from the reduced outline"
+    continue
+  }
+  lassign [dict get $reduced_pins $name] new_edge new_layer new_box
+  if {$new_edge ne $edge} {
+    lappend failures "pin $name moved from the $edge edge to the $new_edge edge"
+  } elseif {$new_layer ne $layer} {
+    lappend failures "pin $name moved from $layer to $new_layer"
+  } elseif {$edge eq "north"} {
+    lassign $box left bottom right top
+    lassign $new_box new_left new_bottom new_right new_top
+    if {$new_right - $new_left != $right - $left || $new_top - $new_bottom != $top - $bottom} {
+      lappend failures "pin $name changed its shape"
+    }
+    set north_shift [expr {max($north_shift, abs($new_left - $left))}]
+    lappend north_base [list $name $left]
+    lappend north_reduced [list $name $new_left]
+  } elseif {$new_box ne $box} {
+    lappend failures "pin $name on the $edge edge moved from $box to $new_box"
+  }
+}
+
+# north order
+set base_order [lmap entry [lsort -integer -index 1 $north_base] {lindex $entry 0}]
+set reduced_order [lmap entry [lsort -integer -index 1 $north_reduced] {lindex $entry 0}]
+if {$base_order ne $reduced_order} {
+  lappend failures "the north pins changed their order along the edge"
+}
+
+foreach edge {west south east} {
+  puts [format "compare_pins: %-5s %3d pins at the same place, layer and shape" $edge [dict get $counts $edge]]
+}
+puts [format "compare_pins: north %3d pins on the north edge, %.3f um lower, moved %.3f um along it at most" \
+  [dict get $counts north] [expr {$drop / 1000.0}] [expr {$north_shift / 1000.0}]]
+foreach failure $failures {
+  puts "compare_pins: $failure"
+}
+if {[llength $failures]} {
+  puts "compare_pins: FAIL, [llength $failures] differences"
+  exit 1
+}
+puts "compare_pins: PASS"
