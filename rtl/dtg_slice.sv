@@ -272,8 +272,19 @@ module dtg_slice
     assign pair_addr[pair] = update_write[pair] ? write_column[6:1] : (update_read[pair] ? read_column[6:1] : rdo_col_q[6:1]);
   end
 
+  // checks start at the first reset, because a random start state breaks these invariants until then
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(update_read[0] && update_write[0]));
       assert (!(update_read[1] && update_write[1]));
       assert (!(readout_read[0] && pair_busy[0]));

@@ -150,8 +150,19 @@ module dtg_slice_history (
   assign hist1_we = write1;
   assign hist1_addr = write1 ? write_addr : read_addr;
 
+  // checks start at the first reset, because a random start state breaks these invariants until then
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(read0 && write0));
       assert (!(read1 && write1));
     end

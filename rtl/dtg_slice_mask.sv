@@ -89,8 +89,19 @@ module dtg_slice_mask
     mask <= mask_rdata & {ROWS{read_done}};
   end
 
+  // checks start at the first reset, because a random start state breaks these invariants until then
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(write && read_issue));
       assert (!(sweeping && (read || write_request || write_wait || write_due || write_late)));
       assert (!(write_due && write_late));

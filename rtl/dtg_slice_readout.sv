@@ -142,8 +142,19 @@ module dtg_slice_readout
     end
   end
 
+  // checks start at the first reset, because a random start state breaks these invariants until then
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(second_try && pair_busy[column[0]]));
       assert (!(request && (delay != 3'd0 || (active && beat < 3'd4))));
     end
