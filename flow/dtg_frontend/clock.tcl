@@ -4,6 +4,16 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 
-# The memories' clock pins join the register tree after it is built, so that the macro tree does not
-# clock them ahead of the flops that feed them.
-set late_clock_sinks {*u_log.u_macro}
+# The clock-pin slew limit of 60 ps holds at the typical corner. Building to it at the slow corner leaves the
+# typical tree well inside it.
+set clock_sink_slew 60
+set clock_skew 30
+
+# The memories' clock pins stay in the tree, which clocks them within the registers' spread (281 to 294 ps
+# against 279 to 295 ps at SS on the first slice tree).
+
+# repair margins
+# The log memory's 50 ps hold holds at every corner, and flat timing reads hold a few ps worse than the
+# partition alone.
+set setup_margin 10
+set hold_margin 15

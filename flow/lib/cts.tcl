@@ -1,0 +1,44 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
+
+read_corner_libraries $macros $partitions
+read_db $build_dir/place/$block_name.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# port buffers
+# Every switching port gets a buffer next to its pin, so that no port meets logic directly and every level
+# drives its neighbour's wires with a known cell.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# clock tree
+# The memories stay on the clock net. The builder balances their clock pins with the registers, which a copy
+# of a leaf buffer hung on the tree afterwards did not: it loaded a weak branch and left the registers on it
+# 100 ps late.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_sink_slew $clock_sink_slew \
+  -max_skew $clock_skew
+
+# port budgets from the built tree
+# The constraints are read again now that the tree exists, so that each port delay counts from the register
+# nearest the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/${block_name}_func.sdc
+estimate_parasitics -placement
+report_stage cts/tree
+report_corners cts/tree
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_stage cts
+report_stage cts
+report_corners cts
