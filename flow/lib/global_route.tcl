@@ -1,0 +1,35 @@
+source flow/lib/common.tcl
+source flow/lib/corners.tcl
+source flow/$block_name/setup.tcl
+source flow/$block_name/clock.tcl
+
+read_corner_libraries $macros $partitions
+read_db $build_dir/cts/$block_name.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# global routing keeps a quarter of every layer's tracks for the detailed router
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# A route that ends with overflow stops the run here, ahead of detailed routing.
+file mkdir $build_dir/global_route
+global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route/routed
+report_corners global_route/routed
+
+# repair on the routed wires
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/global_route/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_stage global_route
+report_stage global_route
+report_corners global_route
