@@ -3,7 +3,8 @@ source flow/$block_name/setup.tcl
 
 # one corner a session, so that the view holds only that corner's delays
 read_libraries $macros $partitions
-read_db $build_dir/place/$block_name.odb
+read_db $build_dir/final/$block_name.odb
+set ::clock_tree_built 1
 
 # The views come from the constraints without their driving cells, which would otherwise be counted into
 # every arc from a port and hide hold at the top.
@@ -18,9 +19,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+read_spef $build_dir/final/$block_name.spef
 read_sdc $views_sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block_name.lef
