@@ -23,14 +23,14 @@ of the design plan and the interface document.
      - serious
      - The acknowledge fills a status hold register, and the next strobe
        copies it into the shift register.
-     - bench run ring_protocol
+     - bench run ring
    * - R2
      - The host configures after reset before the FFT engine streams. No
        TLAST comes, so the first command is never applied and every later
        strobe is ignored.
      - serious
      - A command is applied at once when no spectrum is being received.
-     - bench run config_idle
+     - bench run ring
    * - R3
      - A ring reset arrives while the core holds request A, and the host
        strobes B. A's acknowledge is taken for B, or the core copies a
@@ -39,7 +39,7 @@ of the design plan and the interface document.
      - The core copies the command on the synchronized request and always
        applies it. After a ring reset no strobe is accepted until the
        acknowledge is low.
-     - bench run ring_resets
+     - bench runs ring_reset and core_reset
    * - R4
      - The front-end sees ``tready`` one or two cycles late and loads
        density beats into a full output stage.
@@ -54,7 +54,7 @@ of the design plan and the interface document.
      - serious
      - The first spectrum of a new accumulation issues no count or history
        reads, and readout reads take only free cycles.
-     - bench run short_spectra
+     - bench run framing
    * - R6
      - Depth 4, threshold 3, duration 6, one cell above in spectra 0 to 3
        and another in 4 to 7. The plan described one cell's persistence
@@ -63,14 +63,14 @@ of the design plan and the interface document.
      - The rule is that in each of N consecutive spectra some masked cell
        is above threshold, with a single duration timer. A timer for each
        of 32,768 cells would not fit the 29 macros.
-     - bench run region_rule
+     - bench run duration
    * - R7
      - In a 300 by 230 um die, removing 8% of the height leaves no room for
        two rows of slices and the stream channel.
      - serious
      - The die is about 315 by 242 um, and its north 8% (19.36 um) holds
        only top logic.
-     - first floorplan, both outlines
+     - top floorplan in both outlines and the pin comparison (make place-dtg_top place-dtg_top-reduced pins-dtg_top-reduced)
    * - R8
      - The latency table left out the front-end's input registers on the
        spectrum path and the flag return, which gives 18 cycles by its own
@@ -78,40 +78,40 @@ of the design plan and the interface document.
      - minor
      - Every register is listed, with one top cycle each for distribution
        and return, for 16 of 19.
-     - bench workload, trigger_latency_cycles
+     - bench runs workload and gaps, figure trigger_latency_cycles
    * - R9
      - A gap in tvalid makes a fixed read-ahead return the count read
        early, and a readout read can take the cycle in between.
      - minor
      - The beat valid travels ahead of the codes at a fixed offset and
        issues the reads.
-     - bench run tvalid_gaps
+     - bench run gaps
    * - R10
      - A mask write to local column 0 takes effect one spectrum late,
        because that column's mask read comes before the settings point.
      - minor
      - Mask writes are done after the slice has read its last column and
        apply from the next spectrum.
-     - bench run mask_edges
+     - bench run duration
    * - R11
      - A count of 64 shifted left by two is 256 and wraps to 0.
      - minor
      - The density scaler saturates at 255.
-     - bench run density_saturation
+     - bench run backpressure
    * - R12
      - The mask macro does not fit at the end of the datapath channel
        (93.6 + 21.6 um against a slice about 105 um tall).
      - minor
      - It stands beside a history macro on the port side. Stacked there it
        needs 105.6 um, which the slice floorplan must still settle.
-     - first slice floorplan
+     - slice floorplan and its check (make floorplan-dtg_slice)
    * - R13
      - Both stages of a reset synchronizer need an asynchronous clear, and
        no ASAP7 scan flop has one.
      - minor
      - The four flops stay out of the chains and are bypassed in
        ``test_mode``.
-     - scan shift simulation
+     - scan shift simulation (make scan-sim)
    * - R14
      - Counted from the ``clk`` pin, the trigger path misses 550 ps by
        about 230 ps.
@@ -127,7 +127,7 @@ of the design plan and the interface document.
      - serious
      - A command whose request falls before it is done is completed but
        not acknowledged, and the next rising request is a new command.
-     - bench run ring_resets
+     - bench runs ring_reset and core_reset
    * - S2
      - A reset asserted between clock edges reached synchronous-reset
        flops mid-cycle, so the request and the command hold register could
@@ -135,24 +135,27 @@ of the design plan and the interface document.
      - serious
      - Two plain flops follow each reset synchronizer, so assertion
        reaches the logic on a clock edge.
-     - bench run ring_resets
+     - structure of dtg_reset_sync, read in the RTL. A zero-delay
+       simulation cannot show an assertion between edges, so the bench
+       runs ring_reset and core_reset only show that resets at every
+       handshake phase leave no torn command.
    * - S3
      - The frame number and the duration count were undefined across an
        abandoned spectrum.
      - minor
      - The frame number advances at every TLAST after reset, and every new
        accumulation clears the duration count.
-     - bench run framing_errors
+     - bench run framing
    * - S4
      - After reset the density stream sent uninitialized SRAM contents,
        and after CLEAR it kept sending the old map.
      - minor
      - Columns that the first spectrum of an accumulation has not yet
        written read as zero.
-     - bench run clear_readout
+     - bench runs clear and core_reset
    * - S5
      - The trigger log could not be read while the input stopped inside a
        spectrum.
      - minor
      - NOP and LOG_READ execute at once in every input state.
-     - bench run input_stall
+     - bench run ring
