@@ -13,3 +13,6 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
 # equivalence of a layout netlist with the RTL: folder, top, netlist, synthesis stages
 EQUIV_RUN = tools/equiv.sh
+
+# scan shift simulation: the option file that tests/scan/prepare.tcl writes, then the testbench's plusargs
+SCAN_SIM_RUN = $(SIM_EXE) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --seed 1 --top scan_shift_tb -f
