@@ -261,6 +261,61 @@ eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 	$(EQUIV_RUN) $(BUILD)/$(EQUIV_LEVEL)/equiv $(EQUIV_LEVEL) $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).v \
 	  $(BUILD)/$(EQUIV_LEVEL)/synth/stages
 
+# scan shift simulation through every chain of each level's netlist, the top's with its partitions' netlists
+# The cell models are made from the slow Liberty, because the kit's cell Verilog holds the RVT cells alone. The
+# clock gate has no function there and comes from tb/models.
+SCAN_STAGE ?= place
+SCAN_CHAINS_dtg_slice = 3
+SCAN_CHAINS_dtg_frontend = 2
+SCAN_CHAINS_dtg_top = 16
+SCAN_REPORT = $(BUILD)/$(1)/global_place/scan_chains.txt
+SCAN_NETLIST = $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).v
+SCAN_NETLISTS_dtg_slice = $(call SCAN_NETLIST,dtg_slice):1
+SCAN_NETLISTS_dtg_frontend = $(call SCAN_NETLIST,dtg_frontend):1
+SCAN_NETLISTS_dtg_top = $(call SCAN_NETLIST,dtg_top):1 $(call SCAN_NETLIST,dtg_slice):4 $(call SCAN_NETLIST,dtg_frontend):1
+SCAN_REPORTS_dtg_slice = $(call SCAN_REPORT,dtg_slice):0
+SCAN_REPORTS_dtg_frontend = $(call SCAN_REPORT,dtg_frontend):0
+SCAN_REPORTS_dtg_top = $(foreach offset,0 3 6 9,$(call SCAN_REPORT,dtg_slice):$(offset)) \
+  $(call SCAN_REPORT,dtg_frontend):12 $(call SCAN_REPORT,dtg_top):0
+SCAN_LEVELS_dtg_slice = dtg_slice
+SCAN_LEVELS_dtg_frontend = dtg_frontend
+SCAN_LEVELS_dtg_top = dtg_top dtg_slice dtg_frontend
+SCAN_MODELS = $(BUILD)/scan_sim/cells.v tests/scan/tap_cell.v $(sort $(wildcard tb/models/*.v))
+
+.PHONY: scan-sim scan-sim-cut $(foreach level,$(LEVELS),scan-sim-$(level))
+scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+
+$(BUILD)/scan_sim/cells.v: $(SLOW_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach file,$(SLOW_LIBERTY),read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@"
+
+# chain lengths and sources, then the simulation of one level
+define scan_simulation
+	tests/scan/prepare.tcl -out $(3) -top $(1) -chains $(SCAN_CHAINS_$(1)) \
+	  $(foreach netlist,$(2),-netlist $(netlist)) $(foreach report,$(SCAN_REPORTS_$(1)),-report $(report)) \
+	  $(foreach model,$(SCAN_MODELS),-model $(model))
+	$(SCAN_SIM_RUN) $(3)/run.f +results=$(3)/results.txt > $(3)/sim.log 2>&1 || { tail -20 $(3)/sim.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval scan-sim-$(level): \
+  $(foreach part,$(SCAN_LEVELS_$(level)),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)))
+$(foreach level,$(LEVELS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v
+	rm -rf $(BUILD)/scan_sim/$*
+	$(call scan_simulation,$*,$(SCAN_NETLISTS_$*),$(BUILD)/scan_sim/$*)
+	tests/scan/check.tcl $(BUILD)/scan_sim/$*/results.txt $(SCAN_CHAINS_$*)
+
+# the slice with the last flop of chain 1 cut from its chain, which the simulation must report
+scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/dtg_slice/$(SCAN_STAGE)/dtg_slice.def
+	rm -rf $(BUILD)/scan_sim/cut
+	@mkdir -p $(BUILD)/scan_sim/cut
+	tests/scan/cut_chain.tcl $(call SCAN_NETLIST,dtg_slice) $(call SCAN_REPORT,dtg_slice) 1 \
+	  $(BUILD)/scan_sim/cut/dtg_slice.v
+	$(call scan_simulation,dtg_slice,$(BUILD)/scan_sim/cut/dtg_slice.v:1,$(BUILD)/scan_sim/cut)
+	! tests/scan/check.tcl $(BUILD)/scan_sim/cut/results.txt 3 > $(BUILD)/scan_sim/cut/check.txt
+	grep -q "^scan check: chain 1 .* bits wrong" $(BUILD)/scan_sim/cut/check.txt
+	test "$$(grep -c 'bits shifted through' $(BUILD)/scan_sim/cut/check.txt)" = 2
+	@echo "scan-sim-cut: chain 1 fails, chains 0 and 2 shift"
+
 # the function checks of every level: lock, design description, testbench, coverage and mutants
 .PHONY: ci-function $(foreach level,$(LEVELS),ci-function-$(level))
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))

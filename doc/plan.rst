@@ -339,34 +339,52 @@ the reset synchronizers, which need a clear that no ASAP7 scan flop has,
 and the first stages of the request and acknowledge synchronizers. In
 ``test_mode`` the reset synchronizers are bypassed. No chain mixes clocks.
 
+Scan chains
+"""""""""""
+
+The chains are stitched after the first global placement of each level, by
+location, and both ends of every chain lie near its pins. The lengths below
+come from the chain reports of the stitched global placement of each level
+(``make place-<level>``), on which the scan shift simulation passed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 15 30 15 15 25
 
-   * - Chains
+   * - Chain
      - Level
      - Clock
-     - Length
-   * - 0 to 11
-     - slice s owns 3s to 3s+2
+     - Flops
+     - Run
+   * - 3s to 3s+2
+     - slice s, three each
      - ``clk``
-     - not measured yet
-   * - 12, 13
+     - 824 each
+     - slice placement
+   * - 12
      - front-end
      - ``clk``
-     - not measured yet
+     - 545
+     - front-end placement
+   * - 13
+     - front-end
+     - ``clk``
+     - 544
+     - front-end placement
    * - 14
      - top core flops
      - ``clk``
-     - not measured yet
+     - 2,869
+     - top placement
    * - 15
      - top ring flops
      - ``ring_clk``
-     - not measured yet
+     - 315
+     - top placement
 
-Chains are stitched after the first global placement, by location, and the
-RTL ties the partitions' ``scan_out`` low. Chain lengths are balanced
-within each level once the flop counts are known.
+Every SDFH stage inverts, so a chain of odd length returns the complement of
+the bits shifted in. The chains hold 14,161 flops, and six flops stay out of
+them.
 
 Clock gating
 ~~~~~~~~~~~~

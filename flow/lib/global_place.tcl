@@ -8,6 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# scan chains and the scan enable tree by location
+source scripts/scan_stitch.tcl
+
 set check_rails 0
 source scripts/check_floorplan.tcl
 source scripts/check_constraints.tcl
