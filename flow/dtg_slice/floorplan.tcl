@@ -22,12 +22,14 @@ foreach {name x y orientation} [list \
 
 # history ring and mask
 # The history macros stand on the outer edges with their pins toward the count columns, so the west one is
-# mirrored. The mask macro sits below the history macro on the port side.
+# mirrored. The mask macro sits below the history macro on the port side. The west history macro stands at the
+# south edge, so that the rows left above it feed the upper datapath while the mask feeds the lower one, and
+# neither half of the channel takes both.
 set history_height [microns [[[lindex [instances_of fakeram_256x128] 0] getMaster] getHeight]]
 set history_row [snap [expr {$die_height - $history_height}] 0.048]
 set history_east [snap [expr {$die_width - $history_width}] 0.048]
 place_macro -macro_name [[lindex [instances_of fakeram_256x128 u_hist0.*] 0] getName] \
-  -location [list 0 $history_row] -orientation MY -exact
+  -location [list 0 0] -orientation MY -exact
 place_macro -macro_name [[lindex [instances_of fakeram_256x128 u_hist1.*] 0] getName] \
   -location [list $history_east $history_row] -orientation R0 -exact
 place_macro -macro_name [[lindex [instances_of fakeram7_128x64 u_mask.*] 0] getName] \
