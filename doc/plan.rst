@@ -446,12 +446,15 @@ Liberty, so the channels next to macro pins leave room for hold buffers.
 Floorplan
 ---------
 
-Sizes
-~~~~~
-
-Areas are planned at 0.11 um2 a cell, which is an estimate. Utilization is
-standard-cell area over core area less macro area, measured by the
-project's own script. The macro sizes are those of the kit's LEF views.
+Every partition starts at 52% utilization, which is standard-cell area
+over core area less macro area, measured by the flow's own script at the
+floorplan from the synthesized netlist with its scan flops. The floorplan
+check holds the partitions to 50 to 54% there. The macro sizes are those of
+the kit's LEF views, and every macro has its signal pins on M4 along one
+edge, the left one in R0. The figures in this section come from the runs
+``make place-dtg_slice`` (commit a3118b5), ``make place-dtg_frontend``
+(commit ce29752), and ``make place-dtg_top`` and ``make
+pins-dtg_top-reduced`` (commit a3118b5).
 
 .. list-table::
    :header-rows: 1
@@ -483,121 +486,242 @@ project's own script. The macro sizes are those of the kit's LEF views.
      -
      - 1, 702.2 um2
 
+Partition sizes
+~~~~~~~~~~~~~~~
+
+The synthesized netlists came out far below the planning estimate, so the
+partitions are sized from the cell area that the floorplan measures.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 14 14 14 14 12
+   :widths: 16 14 14 14 16 14 12
 
    * - Partition
-     - Outline (um)
-     - Area (um2)
-     - Macros (um2)
-     - Free (um2)
      - Cells (um2)
+     - Macros (um2)
+     - Core at 52% (um2)
+     - Outline (um)
+     - Core (um2)
      - Utilization
    * - slice
-     - 129 x 105
-     - 13,545
+     - 1,536.3
      - 9,394.5
-     - 4,150.5
-     - 2,200
-     - 53%
+     - 12,348.9
+     - 116.64 x 105.84
+     - 12,345.2
+     - 52.07%
    * - front-end
-     - 33 x 140
-     - 4,620
+     - 835.6
      - 702.2
-     - 3,917.8
-     - 1,980
-     - 51%
+     - 2,309.2
+     - 50.922 x 45.36
+     - 2,309.8
+     - 51.98%
 
-The outlines are sized for the 52% starting utilization of the
-requirements and rounded to about 1 um, which leaves the slice one point
-above and the front-end one point below.
+Both outlines are whole sites (0.054 um) and rows (0.27 um), and the core
+is the whole outline.
 
-The die is about 315 um by 242 um (76,230 um2), 1.30 times as wide as tall.
-Its north 8%, 19.36 um, holds only top logic, because the later outline
-removes that strip while the partitions stay as they are. The four slices
-stand in a two by two array, and the front-end is a column between the two
-halves, so each slice's port edge faces the front-end across one channel.
-Slices 0 and 2 are west of it in orientation R0, and slices 1 and 3 east of
-it in MY.
+Inside a slice
+~~~~~~~~~~~~~~
+
+The slice height holds a history macro above the mask macro, 84 + 21.6 =
+105.6 um, which rounds up to 392 rows (105.84 um) and leaves 0.24 um
+between the two. Across the slice the history and count macros take 2 x
+16.72 + 2 x 33.25 = 99.94 um of the 116.64 um. Of the 16.7 um left, each
+pin channel between a history column and a count column takes 3.5 um and
+the datapath channel takes 9.71 um.
+
+The four count macros face the datapath channel with their pin edges. C0
+and C2 stand west of it in MY, C1 and C3 east of it in R0. C0 and C1 stand
+at the north edge and C2 and C3 at the south edge, so the update datapath
+for rows 0 to 31 lies in the north half of the channel and that for rows
+32 to 63 in the south half, and a strip of 12.24 um between the rows of
+count macros joins both halves to the pin channels. The history macros
+stand on the outer edges with their pins facing the count columns, so
+u_hist0 is mirrored (MY) on the west edge and u_hist1 stays in R0 on the
+east edge. The mask macro sits below u_hist1 on the port side in R0, with
+its pins toward the east pin channel. u_hist0 stands at the south edge, so
+the 21.84 um of rows above it feed the north half of the datapath while the
+mask feeds the south half. With u_hist0 at the north edge, a trial global
+route of the placed slice outside the flow, with a quarter of every
+layer's tracks kept back, ended with 1,847 overflowing gcell edges, 5.8%
+of the slice over capacity under the corner of u_hist0 and 212 mm of wire.
+With u_hist0 at the south edge it ended with 249 edges, 1.4% and 192 mm.
+
+Every macro has a keep-out of 1.0 um beside it, where its pins are, and of
+two rows (0.54 um) above and below it, where it has none. No row enters a
+keep-out, so no cell is placed there. The rows then cover 2,246 um2 of the
+slice, and the synthesized cells fill 68.4% of them at the floorplan, so
+global placement runs at a density of 0.75. The front-end's rows are
+filled to 55.4% and its placement density is 0.65.
+
+Each pin channel leaves rows of 1.5 um between the keep-outs. After the two
+end cells, a row there holds four BUFx2, so the 311 rows beside a history
+macro hold about 1,240 buffers. A history macro has 138 inputs and the mask
+macro 73. At about five buffers for the 50 ps of hold at each input, the
+west channel needs about 690 and the east channel about 1,060 buffers
+along its 392 rows, which hold about 1,560. The count macros have 264
+inputs each, whose buffers at that rate (5,280 BUFx2, 385 um2) share the
+datapath channel and the strip with the update logic. The slice has
+1,414 um2 left free of cells at the floorplan.
+
+Inside the front-end
+~~~~~~~~~~~~~~~~~~~~
+
+The log macro is 42 um tall, so the front-end is 45.36 um tall (168 rows)
+and 50.922 um wide for its 52%. The log stands at the south edge in the
+middle of the block, mirrored so that its pins face the east half, and the
+3.36 um of rows above it join the two halves. The ports of slices 0 and 2
+and the spectrum input are on the west edge, those of slices 1 and 3 and
+the density stream on the east edge, so every slice's ports face the
+front-end from its own side. The trigger leaves through the north edge, and
+the ring's commands and status pass through the south edge on either side
+of the log macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 14 16 70
+
+   * - Edge
+     - Layers
+     - Ports, from south to west or from west to east
+   * - west
+     - M4, M6
+     - slice 2 (1 to 13.5 um), spectrum, codes and settings (13.5 to
+       32 um), slice 0 (32 to 44.36 um)
+   * - east
+     - M4, M6
+     - slice 3 (1 to 12.5 um), density, mask writes and readout column
+       (12.5 to 32.5 um), slice 1 (32.5 to 44.36 um)
+   * - north
+     - M5
+     - trigger (1 to 49.9 um)
+   * - south
+     - M5
+     - clock, reset, test and commands (1 to 16 um), status (34.9 to
+       49.9 um)
+
+Top outline
+~~~~~~~~~~~
+
+The four slices stand in a two by two array, and the front-end stands in
+the column between the two halves. Slices 0 and 2 are west of it in R0 and
+slices 1 and 3 east of it in MY, slices 0 and 1 in the north row.
+Partitions are placed on a 0.192 um grid, the common multiple of the M4 and
+M6 pitches, so that their pins stay on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
 
    * - Direction
-     - Sum
-     - Left
+     - Sum (um)
+     - Die (um)
    * - across
-     - 2 x 129 + 33 + 2 x 12 = 315 um
-     - 0 um at the west and east edges
-   * - up, below the north strip
-     - 2 x 105 + 12 = 222 um of 242 - 19.36 = 222.64 um
-     - 0.64 um at the south edge
+     - 116.64 + 11.808 + 50.922 + 11.862 + 116.64 + 0.036
+     - 307.908
+   * - up
+     - 105.84 + 8.592 + 105.84 + 0.048 + 19.44
+     - 239.76
 
-With the channels at the 12 um limit, the slices reach the west, east and
-south edges of the die. A narrower channel leaves its difference as margin
-at those edges. The front-end column is 140 um tall, so 82.64 um of the
-column between the slices is left above and below it for top logic.
+The north strip of 19.44 um (72 rows) is 8.1% of the height and holds no
+partition. The stream channel between the slice rows is 8.592 um, and the
+channels between the front-end and the slices are 11.808 um and 11.862 um.
+The front-end spans 87.36 to 132.72 um in height, across the stream
+channel. The check of the floorplan takes as a channel the gap from each
+partition edge to the nearest partition facing it, and holds it to at most
+12 um.
 
-The top's own logic sits in the channels and around the front-end. The
-input registers take the west half of the horizontal channel and the
-density registers and FIFO its east half. The trigger output registers sit
-in the north strip in the base outline, and the ring, reset synchronizers
-and scan logic below the front-end. The top has 9,000 cells (990 um2) in
-about 17,400 um2 of channels, strip and column ends, of which about
-11,300 um2 remain in the reduced outline.
+The die is 1.28 times as wide as tall. With channels of at most 12 um and
+the partitions at 52%, the width is the slices' 233.28 um plus the
+front-end's width plus 24 um, and the front-end's width is its 2,309 um2
+over its height. A die of exactly 1.3 would need a front-end about 54.4 um
+wide and 42.4 um tall, which leaves 0.4 um above the 42 um log macro, less
+than its keep-out, so no row would join the two halves of the front-end.
+The rows that join them cost 0.016 of the aspect ratio. Because the front-end is short, the column
+between the slice halves is 74.59 um wide above and below it, and these
+two areas hold the top's own logic as in the plan, not plain channels. The
+density FIFO (2,129 cells), which does not fit in the east half of the
+stream channel, is placed in them beside the front-end.
+
+The top's own logic has 22,134 um2 outside the partitions, of which the
+north strip takes 5,986 um2, for 1,398 um2 of cells at the floorplan. The input registers sit in the west half of the stream channel,
+the density output registers in its east half, the trigger output
+registers in the north strip and the ring, reset synchronizers and scan
+logic below the front-end.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 14 10 12 64
 
    * - Edge
      - Pins
+     - Layers
      - Where
    * - west
      - 66
-     - spectrum input, at the end of the horizontal channel
+     - M4, M6
+     - spectrum input, within the stream channel (106.34 to 113.93 um)
    * - east
      - 67
-     - density output, at the end of the horizontal channel
+     - M4, M6
+     - density output, within the stream channel
    * - north
      - 49
-     - trigger, within the column between the slices
+     - M5
+     - trigger, within the column between the slices (117.64 to 190.23 um)
    * - south
      - 41
+     - M5
      - clocks, resets, ring and scan, within the column between the slices
 
-Because the slices reach the west, east and south edges, the top's pins
-there can only sit where a channel or the centre column meets the edge.
-The north pins are placed within the centre column too, since in the
-reduced outline the slices reach the north edge as well. A slice has 207
-signal ports for its port edge of 105 um, and the front-end 808 for its two
-long edges of 140 um. Both are far below the M4 and M6 track counts of
-those edges.
+The slices reach the west, east and south edges, so the top's pins there
+sit where the stream channel or the column meets the edge. The north pins
+stay within the column too, because in the reduced outline the slices
+reach the north edge as well. The slice's ports are on M6 only, since the
+history and mask macros cover its port edge, and the top's keep-out around
+every partition is 1.08 um.
 
-Inside a slice
-~~~~~~~~~~~~~~
+Placement results
+~~~~~~~~~~~~~~~~~
 
-The four count macros face a central datapath channel with their pin edges
-(pins on M4 along one edge). C0 and C2 stand on one side in MY and C1 and
-C3 on the other in R0. The update datapath for rows 0 to 31 lies between C0
-and C1, and that for rows 32 to 63 between C2 and C3. Across the slice the
-history and count macros take
-2 x 16.72 + 2 x 33.25 = 99.94 um, which leaves about 29 um for the datapath
-channel and the macro halos. The two count macros on a side take
-2 x 46.8 = 93.6 um of the 105 um height.
+Setup is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5%
+derates and 30 ps uncertainty. The top was placed on the partitions'
+abstracts and slow views written from their routed layouts, so its figures
+are estimates.
 
-The history macros stand on the outer edges, and the mask macro beside the
-history macro on the port side. At the end of the datapath channel it would
-need 93.6 + 21.6 = 115.2 um of height. Note that stacked on the history
-macro it needs 84 + 21.6 = 105.6 um, which is 0.6 um more than the planned
-slice height, so the slice's first floorplan, which has not run yet,
-settles either a slightly taller slice or the mask macro's place across the
-port side.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 18 16
+
+   * - Level
+     - Die (um)
+     - Utilization at the floorplan
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+   * - dtg_slice
+     - 116.64 x 105.84
+     - 52.07%
+     - +29.7
+     - 0
+   * - dtg_frontend
+     - 50.922 x 45.36
+     - 51.98%
+     - +27.1
+     - 0
+   * - dtg_top
+     - 307.908 x 239.76
+     - 6.31%
+     - +45.1
+     - 0
+   * - dtg_top, reduced outline
+     - 307.908 x 220.32
+     - 8.66%
+     - +26.5
+     - 0
 
 Power
 -----
@@ -646,29 +770,57 @@ Routing layers
 
 Partitions route on M1 to M6. The top routes on M1 to M7, and a third of
 the M7 tracks is left to the chip's buses by routing blockages in regular
-stripes. M7 runs vertically at a 64 nm pitch, so of about 4,920 tracks
-across 315 um some 1,640 are left free. The four 64-bit readout buses and
+stripes of 3.2 um in every 9.6 um. M7 runs vertically at a 64 nm pitch,
+so of the 4,811 tracks across 307.908 um the stripes cover 1,611 (33.5%). The four 64-bit readout buses and
 the code distribution use the rest. M8 and M9 carry only power.
 
 Outline change
 --------------
 
-After the base closes, a strip of 8% of the die height (19.36 um) is taken
-off the north edge, which gives a die of 315 um by 222.64 um. The
-partitions' netlists and layouts are frozen and may only move. The top
-keeps its logic and is placed, buffered and routed again within the same
-12 um channel limit. West, south and east pins keep their positions and
-layers. North pins move down with the edge in the same order and on the
-same layers. Both outlines are delivered, with a pin comparison that shows
-the three kept edges unchanged.
+After the base closes, the north strip of 19.44 um (8.1% of the height) is
+taken off, which gives a die of 307.908 um by 220.32 um. The partitions'
+netlists and layouts are frozen, and they stay where they are, so the north
+row ends 0.048 um below the new edge. The top keeps its logic and is
+placed, buffered and routed again within the same 12 um channel limit. The
+trigger output registers then move from the strip into the column above
+the front-end, which leaves the top 16,148 um2 outside the partitions.
+``make place-dtg_top-reduced`` places it, and ``make pins-dtg_top-reduced``
+compares its pins with those of the base outline by name, edge, layer and
+shape.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Edge
+     - Pins
+     - Result of the comparison (commit a3118b5)
+   * - west
+     - 66
+     - same place, layer and shape
+   * - south
+     - 41
+     - same place, layer and shape
+   * - east
+     - 67
+     - same place, layer and shape
+   * - north
+     - 49
+     - on the new edge, 19.44 um lower, same layer, order and position
+       along the edge
 
 Open points
 -----------
 
-* The floorplan derivation leaves no margin at the west, east and south
-  edges with 12 um channels, and 0.64 um vertically.
-* Stacking the mask macro on a history macro needs 0.6 um more than the
-  planned slice height.
+* The die is 1.28 times as wide as tall, below the 1.3 of the
+  requirements, because the front-end at 52% cannot be shorter than its
+  log macro and the rows above it.
+* The slices are 0.036 um from the east edge and 0.048 um from the north
+  edge of the reduced outline, and no channel can widen without the die.
+* Hold buffers for the count macros' inputs, at five an input, would take
+  385 um2 of the 1,414 um2 that the slice leaves free at the floorplan, in
+  the channel that holds the update datapath. The count is an estimate
+  from the typical-only Liberty.
 * Every SRAM timing figure, including the count loop's margin and the
   macros' hold, rests on the typical-only Liberty and is an estimate.
 * Cell counts, chain lengths, timing, power, IR drop and the testbench's
