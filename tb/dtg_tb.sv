@@ -143,16 +143,19 @@ module dtg_tb;
     int hot_column [8];
     int hot_row [8];
     int hot_bins [8];
+    int hot_step [8];
   } pattern_t;
 
   pattern_t patterns [32];
 
-  // input stream descriptors: beats with TLAST at last_at (-1 for none), or idle cycles
+  // input stream descriptors: beats with TLAST at last_at (-1 for none), or idle cycles,
+  // or idle up to the cycle resume_at when that is not negative
   typedef struct {
     bit idle;
     int beats;
     int last_at;
     int pattern;
+    longint resume_at;
   } segment_t;
 
   segment_t segments [$];
@@ -196,6 +199,7 @@ module dtg_tb;
   logic [47:0] expected_frame_out;
   int trigger_count;
   int trigger_latency_max;
+  int trigger_latency_last;
   int spectra_complete;
 
   // density stream checking
@@ -282,6 +286,7 @@ module dtg_tb;
   logic [127:0] ring_word;
   int ring_strobes;
   int ring_ignored_seen;
+  longint ring_strobe_due;
 
   // shadow of the settings a test has written, for making stimulus
   logic [15:0] host_reference;
@@ -353,7 +358,8 @@ module dtg_tb;
     for (int index = 0; index < pattern.hot_count; index++)
       if (pattern.hot_column[index] == column)
         for (int bin = 0; bin < pattern.hot_bins[index]; bin++)
-          data[16*bin +: 16] = magnitude_for_row(pattern.reference, pattern.scale, pattern.hot_row[index]);
+          data[16*bin +: 16] = magnitude_for_row(pattern.reference, pattern.scale,
+                                                 pattern.hot_row[index] + bin * pattern.hot_step[index]);
     return data;
   endfunction
 
@@ -373,7 +379,14 @@ module dtg_tb;
     patterns[index].hot_column[slot] = column;
     patterns[index].hot_row[slot] = row;
     patterns[index].hot_bins[slot] = bin_count;
+    patterns[index].hot_step[slot] = 0;
     patterns[index].hot_count = slot + 1;
+  endfunction
+
+  // four bins of a column in rows row, row + step, row + 2 step and row + 3 step
+  function automatic void add_hot_rows(int index, int column, int row, int step);
+    add_hot(index, column, row, 4);
+    patterns[index].hot_step[patterns[index].hot_count - 1] = step;
   endfunction
 
   function automatic void queue_beats(int beats, int last_at, int pattern);
@@ -382,6 +395,7 @@ module dtg_tb;
     item.beats = beats;
     item.last_at = last_at;
     item.pattern = pattern;
+    item.resume_at = -1;
     segments.push_back(item);
   endfunction
 
@@ -395,6 +409,18 @@ module dtg_tb;
     item.beats = cycles;
     item.last_at = -1;
     item.pattern = 0;
+    item.resume_at = -1;
+    segments.push_back(item);
+  endfunction
+
+  // the next segment starts in cycle t
+  function automatic void queue_idle_until(longint t);
+    segment_t item;
+    item.idle = 1'b1;
+    item.beats = 0;
+    item.last_at = -1;
+    item.pattern = 0;
+    item.resume_at = t;
     segments.push_back(item);
   endfunction
 
@@ -443,7 +469,9 @@ module dtg_tb;
     foreach (segments[index]) begin
       if (t > hi)
         break;
-      if (segments[index].idle)
+      if (segments[index].idle && segments[index].resume_at >= 0)
+        t = max_time(t, segments[index].resume_at);
+      else if (segments[index].idle)
         t += segments[index].beats;
       else begin
         if (t >= lo && t <= hi)
@@ -485,10 +513,16 @@ module dtg_tb;
         take_beat(t, s_axis_spec_tdata, 1'b1);
       return;
     end
-    if (!segment_active && segments.size() > 0) begin
+    while (!segment_active && segments.size() > 0) begin
       segment = segments.pop_front();
       segment_active = 1'b1;
       segment_position = 0;
+      if (segment.idle && segment.resume_at >= 0) begin
+        if (segment.resume_at < t)
+          fail($sformatf("bench: a stream segment due in cycle %0d started late", segment.resume_at));
+        segment.beats = int'(segment.resume_at - t);
+        segment_active = segment.beats > 0;
+      end
     end
     if (segment_active) begin
       if (segment.idle) begin
@@ -596,11 +630,13 @@ module dtg_tb;
     end
   endtask
 
+  // these do not wait for a spectrum boundary, so the stream needs no guard around them
+  function automatic bit applied_at_once(logic [3:0] opcode);
+    return opcode == OP_NOP || opcode == OP_LOG_READ || opcode > OP_CLEAR;
+  endfunction
+
   task automatic decide_command(longint t);
-    bit immediate;
-    immediate = core_command.opcode == OP_NOP || core_command.opcode == OP_LOG_READ ||
-                core_command.opcode > OP_CLEAR;
-    if (immediate)
+    if (applied_at_once(core_command.opcode))
       apply_command(core_command.capture_lo, core_command.capture_hi);
     else if (model.in_init()) begin
       core_command.state = COMMAND_WAIT_INIT;
@@ -812,6 +848,7 @@ module dtg_tb;
           fail($sformatf("trigger latency %0d cycles", latency));
         if (latency > trigger_latency_max)
           trigger_latency_max = int'(latency);
+        trigger_latency_last = int'(latency);
         expected_frame_out = expected_trigger_frame[0];
         void'(expected_trigger_time.pop_front());
         void'(expected_trigger_frame.pop_front());
@@ -1032,7 +1069,8 @@ module dtg_tb;
       return ring_busy_certain(strobe_time + 2);
     if (!ring_idle_certain(strobe_time - 2))
       return 1'b0;
-    if (!ring_item.no_shift && !stream_boundary_free(strobe_time + CAPTURE_LO - 3, strobe_time + CAPTURE_HI + 3))
+    if (!ring_item.no_shift && !applied_at_once(ring_item.opcode) &&
+        !stream_boundary_free(strobe_time + CAPTURE_LO - 3, strobe_time + CAPTURE_HI + 3))
       return 1'b0;
     return 1'b1;
   endfunction
@@ -1081,8 +1119,10 @@ module dtg_tb;
     ring_complete_lo = NEVER;
     ring_settle_hi = NEVER;
     sr_load_status(1'b0);
-    guard_lo.push_back(strobe_time + CAPTURE_LO - 3);
-    guard_hi.push_back(strobe_time + CAPTURE_HI + 3);
+    if (!applied_at_once(command.opcode)) begin
+      guard_lo.push_back(strobe_time + CAPTURE_LO - 3);
+      guard_hi.push_back(strobe_time + CAPTURE_HI + 3);
+    end
   endtask
 
   task automatic ring_step();
@@ -1159,10 +1199,10 @@ module dtg_tb;
         ring_bits_left = ring_item.no_shift ? 0 : 128;
         ring_word = {ring_item.opcode, ring_item.address, 48'($urandom) << 16 | 48'($urandom), ring_item.data};
         ring_phase = 0;
-        if (!ring_item.no_shift && !ring_item.expect_ignored) begin
-          strobe_time = strobe_core_cycle(ring_pad_left + ring_bits_left);
-          guard_lo.push_back(strobe_time + CAPTURE_LO - 3);
-          guard_hi.push_back(strobe_time + CAPTURE_HI + 3);
+        ring_strobe_due = strobe_core_cycle(ring_pad_left + ring_bits_left);
+        if (!ring_item.no_shift && !ring_item.expect_ignored && !applied_at_once(ring_item.opcode)) begin
+          guard_lo.push_back(ring_strobe_due + CAPTURE_LO - 3);
+          guard_hi.push_back(ring_strobe_due + CAPTURE_HI + 3);
         end
       end
     end
@@ -1910,6 +1950,39 @@ module dtg_tb;
       wait_ring_done();
     end
     stream_strict = 1'b0;
+
+    // hits only in rows whose mask bit is clear, over every row in two columns of each slice
+    write_register(REG_THRESHOLD, 64'd0);
+    write_register(REG_DURATION, 64'd1);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send(OP_MASK_WRITE, 12'(40 + slice), 64'h5555_5555_5555_5555);
+      send(OP_MASK_WRITE, 12'(308 + slice), 64'haaaa_aaaa_aaaa_aaaa);
+    end
+    wait_ring_done();
+    for (int index = 0; index < 8; index++) begin
+      set_pattern(6 + index, 0, 0, 0, 0);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        add_hot_rows(6 + index, 40 + slice, 8 * index + 1, 2);
+        add_hot_rows(6 + index, 308 + slice, 8 * index, 2);
+      end
+    end
+    set_pattern(14, 0, 0, 0, 0);
+    add_hot(14, 42, 62, 1);
+    fired_before = trigger_count;
+    for (int index = 0; index < 8; index++)
+      queue_spectrum(6 + index);
+    wait_stream_done();
+    wait_cycles(30);
+    if (trigger_count != fired_before)
+      fail($sformatf("hits in rows whose mask bit is clear gave %0d triggers", trigger_count - fired_before));
+
+    // one hit in a row whose mask bit is set
+    queue_spectrum(14);
+    wait_stream_done();
+    wait_cycles(30);
+    if (trigger_count - fired_before != 1)
+      fail($sformatf("a hit in a masked row gave %0d triggers, expected 1", trigger_count - fired_before));
+
     write_register(REG_DURATION, 64'd0);
     wait_ring_done();
     queue_spectrum(0);
@@ -1974,6 +2047,28 @@ module dtg_tb;
     print_latency();
   endtask
 
+  // a run of over spectra at DURATION 255 fires once, and the count held at 255 fires no more
+  task automatic test_duration_hold();
+    int fired_before;
+    wait_resets_done();
+    resync_input(0);
+    configure(16'h1000, 16'h0100, 0, 4, 255, 0);
+    send(OP_MASK_WRITE, 12'd6, 64'h1 << 21);
+    wait_ring_done();
+    wait_stream_done();
+    set_pattern(1, 0, 0, 0, 0);
+    add_hot(1, 6, 21, 1);
+    fired_before = trigger_count;
+    for (int index = 0; index < 258; index++)
+      queue_spectrum(1);
+    wait_stream_done();
+    wait_cycles(30);
+    if (trigger_count - fired_before != 1)
+      fail($sformatf("258 over spectra at DURATION 255 gave %0d triggers, expected 1", trigger_count - fired_before));
+    finish_run();
+    print_latency();
+  endtask
+
   // log wrap beyond 256 triggers
   task automatic test_log();
     wait_resets_done();
@@ -1994,6 +2089,22 @@ module dtg_tb;
     for (int index = 0; index < 40; index++)
       send(OP_LOG_READ, 12'(index * 7), 64'd0);
     send(OP_NOP, 12'd0, 64'd0);
+    wait_stream_done();
+    wait_ring_done();
+
+    // A log read applied one cycle before a log write must still return the entry it read. The strobe is
+    // known once its shift starts, so each trigger is placed at a further offset from it, and the offsets
+    // span the whole capture window.
+    for (int offset = 0; offset <= CAPTURE_HI + 2; offset++) begin
+      send(OP_LOG_READ, 12'(offset * 11), 64'd0);
+      while (ring_items.size() > 0 || !ring_item_active)
+        @(posedge clk);
+      queue_idle_until(ring_strobe_due + offset - trigger_latency_last - (COLS - 1));
+      queue_spectrum(1);
+      queue_beats(1, 0, 2);
+      while (ring_item_active)
+        @(posedge clk);
+    end
     wait_stream_done();
     wait_ring_done();
 
@@ -2095,8 +2206,12 @@ module dtg_tb;
         watchdog_cycles = 150000;
         test_gaps();
       end
+      "duration_hold": begin
+        watchdog_cycles = 200000;
+        test_duration_hold();
+      end
       "log": begin
-        watchdog_cycles = 300000;
+        watchdog_cycles = 350000;
         test_log();
       end
       "clear": begin
@@ -2177,6 +2292,7 @@ module dtg_tb;
     expected_frame_out = '0;
     trigger_count = 0;
     trigger_latency_max = 0;
+    trigger_latency_last = 0;
     spectra_complete = 0;
     density_beat = 0;
     for (int index = 0; index < 64; index++) begin
@@ -2226,6 +2342,7 @@ module dtg_tb;
     ring_word = '0;
     ring_strobes = 0;
     ring_ignored_seen = 0;
+    ring_strobe_due = 0;
     host_reference = RESET_REFERENCE;
     host_scale = RESET_SCALE;
     workload_first_start = 0;
