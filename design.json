@@ -72,6 +72,7 @@
    "+test=framing",
    "+test=duration",
    "+test=gaps",
+   "+test=duration_hold",
    "+test=log",
    "+test=clear"
   ]
