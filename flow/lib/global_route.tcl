@@ -13,7 +13,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # global routing keeps a quarter of every layer's tracks for the detailed router
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# A route that ends with overflow stops the run here, ahead of detailed routing.
+# Global routing stops the run here, ahead of detailed routing, when an edge is left short of tracks. Use
+# beyond the quarter kept back is allowed, and the congestion report lists where.
 file mkdir $build_dir/global_route
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
 estimate_parasitics -global_routing
