@@ -49,3 +49,8 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition takes test_mode with the top's other test controls; the slice has no reset synchronizer or other test-mode logic of its own"
