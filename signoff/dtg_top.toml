@@ -55,3 +55,40 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_port.ack", "u_ring.req"]
+reason = "the four-phase request and acknowledge of the register ring, each through a two-flop dtg_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.meta_n", "u_core_reset.settled_n"]
+reason = "the core reset pin clears the two asynchronous stages of its synchronizer, whose release is retimed to clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta_n", "u_ring_reset.settled_n"]
+reason = "the ring reset pin clears the two asynchronous stages of its synchronizer, whose release is retimed to ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+reason = "in test_mode each reset synchronizer is bypassed and the pin drives the domain's synchronous reset, so that the tester controls reset; test_mode is 0 in functional operation"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_opcode", "u_ring.command_address", "u_ring.command_data"]
+to = ["u_cmd_port.cfg_cmd_op", "u_cmd_port.cfg_cmd_addr", "u_cmd_port.cfg_cmd_data"]
+reason = "the command hold register is loaded with the request and stays unchanged until the acknowledge has fallen; the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_port.status_opcode", "u_cmd_port.status_counters", "u_cmd_port.status_data"]
+to = ["u_ring.hold_opcode", "u_ring.hold_counters", "u_ring.hold_data"]
+reason = "the core's status register is loaded before the acknowledge rises and holds while it is high; the ring copies it on the synchronized acknowledge"
