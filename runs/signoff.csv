@@ -1,0 +1,29 @@
+name,figure,value
+dtg_frontend,bench_spectrum_cycles,512
+dtg_frontend,bench_trigger_latency_cycles,16
+dtg_frontend,cell_area_um2,1018.92
+dtg_frontend,core_area_um2,2309.82
+dtg_frontend,die_area_um2,2309.82
+dtg_frontend,excepted_endpoints,0
+dtg_frontend,exceptions,4
+dtg_frontend,hold_slack_ns,0.013867
+dtg_frontend,period_ns,1
+dtg_frontend,power_mw,5.88804
+dtg_frontend,setup_slack_ns,0.044362
+dtg_frontend,synth_cells,5120
+dtg_frontend,timed_endpoints,5196
+dtg_frontend,wire_length_um,44464.5
+dtg_slice,bench_spectrum_cycles,512
+dtg_slice,bench_trigger_latency_cycles,16
+dtg_slice,cell_area_um2,1806.37
+dtg_slice,core_area_um2,10464.8
+dtg_slice,die_area_um2,12345.2
+dtg_slice,excepted_endpoints,0
+dtg_slice,exceptions,4
+dtg_slice,hold_slack_ns,0.00882
+dtg_slice,period_ns,1
+dtg_slice,power_mw,31.1681
+dtg_slice,setup_slack_ns,0.068033
+dtg_slice,synth_cells,8520
+dtg_slice,timed_endpoints,12862
+dtg_slice,wire_length_um,171108
