@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the flow at the commit named. Setup and hold are at the slow corner (SS, 0.63 V,
 100 C) with 5% derates, 10% on the memories and 30 ps (setup) and 8 ps (hold) uncertainty, in functional
-mode. Before the clock tree, clocks are ideal and hold is not repaired, so the hold column is for
-information only. Area is standard-cell area with taps, macros excluded. Overflow and DRC are empty where
+mode. Before the clock tree, clocks are ideal and hold is not repaired, so the hold column of a placement
+run is for information only. Routed runs give the flow's extracted timing, with hold at the fast corner
+(FF). Overflow is the count of global-route edges short of tracks, and DRC the detailed router's
+violations. Area is standard-cell area with taps, macros excluded. Overflow and DRC are empty where
 the run did not route.
 
 .. list-table::
@@ -54,9 +56,81 @@ the run did not route.
      -
      - 1,690
      - 9.7%
+   * - resized-placement
+     - 8f476ba
+     - dtg_slice
+     - detailed placement
+     - +29.7
+     - 0
+     - +6.0
+     - -
+     - -
+     - 1,671
+     - 54.4%
+   * - resized-placement
+     - 8f476ba
+     - dtg_frontend
+     - detailed placement
+     - +27.1
+     - 0
+     - -10.0
+     - -
+     - -
+     - 881
+     - 53.6%
+   * - resized-placement
+     - 8f476ba
+     - dtg_top
+     - detailed placement
+     - +45.1
+     - 0
+     - +9.7
+     - -
+     - -
+     - 1,619
+     - 6.9%
+   * - routed-final
+     - b21f9c5
+     - dtg_slice
+     - GDS, sign-off PASS
+     - +65.2
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0
+     - 2,246 with fill
+     - -
+   * - routed-final
+     - b21f9c5
+     - dtg_frontend
+     - GDS, sign-off PASS
+     - +44.0
+     - 0
+     - +13.2 (FF)
+     - none
+     - 0
+     - 1,508 with fill
+     - -
+   * - routed-final
+     - b0f7978
+     - dtg_top
+     - GDS
+     - +84.1
+     - 0
+     - +8.9 (FF)
+     - none
+     - 0
+     - 20,609 with fill
+     - -
 
 Records
 -------
 
 ``2026-12-25-trial-netlist.rst``
   First synthesis of every level, the cell counts, the choice of ROWS and the first placement.
+
+``2026-12-25-mutants.rst``
+  The surviving mutants, the tests that now catch them, and why the rest cannot be caught at the pins.
+
+``2026-12-25-partition-signoff.rst``
+  The partitions at 52% utilization taken to GDS, the first whole sign-off runs, and their pass.
