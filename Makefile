@@ -280,7 +280,8 @@ SCAN_REPORTS_dtg_top = $(foreach offset,0 3 6 9,$(call SCAN_REPORT,dtg_slice):$(
 SCAN_LEVELS_dtg_slice = dtg_slice
 SCAN_LEVELS_dtg_frontend = dtg_frontend
 SCAN_LEVELS_dtg_top = dtg_top dtg_slice dtg_frontend
-SCAN_MODELS = $(BUILD)/scan_sim/cells.v tests/scan/tap_cell.v $(sort $(wildcard tb/models/*.v))
+SCAN_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \
+  $(sort $(wildcard tb/models/*.v))
 
 .PHONY: scan-sim scan-sim-cut $(foreach level,$(LEVELS),scan-sim-$(level))
 scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
@@ -288,6 +289,12 @@ scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
 $(BUILD)/scan_sim/cells.v: $(SLOW_LIBERTY)
 	@mkdir -p $(@D)
 	yosys -q -p "$(foreach file,$(SLOW_LIBERTY),read_liberty -ignore_miss_func $(file);) write_verilog -noattr $@"
+
+# The netlist writer drops the clock gates, which have no function in the Liberty, and the clock tree resizes
+# them, so every size gets the model of tb/models/ICGx1_ASAP7_75t_R.v.
+$(BUILD)/scan_sim/clock_gates.v: $(SLOW_LIBERTY) scripts/clock_gate_models.tcl
+	@mkdir -p $(@D)
+	scripts/clock_gate_models.tcl $@ ICGx1_ASAP7_75t_R $(SLOW_LIBERTY)
 
 # chain lengths and sources, then the simulation of one level
 define scan_simulation
@@ -299,13 +306,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval scan-sim-$(level): \
   $(foreach part,$(SCAN_LEVELS_$(level)),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)))
-$(foreach level,$(LEVELS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v
+$(foreach level,$(LEVELS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v
 	rm -rf $(BUILD)/scan_sim/$*
 	$(call scan_simulation,$*,$(SCAN_NETLISTS_$*),$(BUILD)/scan_sim/$*)
 	tests/scan/check.tcl $(BUILD)/scan_sim/$*/results.txt $(SCAN_CHAINS_$*)
 
 # the slice with the last flop of chain 1 cut from its chain, which the simulation must report
-scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/dtg_slice/$(SCAN_STAGE)/dtg_slice.def
+scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v $(BUILD)/dtg_slice/$(SCAN_STAGE)/dtg_slice.def
 	rm -rf $(BUILD)/scan_sim/cut
 	@mkdir -p $(BUILD)/scan_sim/cut
 	tests/scan/cut_chain.tcl $(call SCAN_NETLIST,dtg_slice) $(call SCAN_REPORT,dtg_slice) 1 \
