@@ -342,5 +342,60 @@ early-dtg_frontend: $(BUILD)/dtg_frontend/synth/dtg_frontend.v
 early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
 	signoff run signoff/dtg_top.toml --early $<
 
+# the project's own checks of the final layouts, beside sign-off
+FINAL_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def)
+FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+CHECK_TIMEOUT = timeout 1800
+
+# flat setup and hold of the top with the partitions' netlists and extracted wires, at both corners
+FLAT = $(BUILD)/flat_timing
+MODES = func shift
+
+define flat_timing
+	@mkdir -p $(2)
+	FLAT_MODE=$(1) FLAT_BUILD=$(3) FLAT_REPORTS=$(2) FLAT_SDC=$(4) $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl \
+	  > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
+	scripts/check_log.tcl $(2)/$(1).log
+endef
+
+.PHONY: flat-timing flat-timing-bad $(foreach mode,$(MODES),flat-timing-$(mode))
+flat-timing: $(foreach mode,$(MODES),flat-timing-$(mode))
+$(foreach mode,$(MODES),flat-timing-$(mode)): flat-timing-%: $(FINAL_LAYOUTS)
+	rm -f $(FLAT)/flat_$*.txt
+	$(call flat_timing,$*,$(FLAT),$(BUILD),)
+	cat $(FLAT)/flat_$*.txt
+
+# Copies of the layouts without the top's extracted wires, and with every second net left out of the slice's,
+# must stop the run, and a 600 ps clock must fail it.
+flat-timing-bad: $(FINAL_LAYOUTS)
+	rm -rf $(FLAT)/missing $(FLAT)/bare $(FLAT)/tight
+	@mkdir -p $(FLAT)/missing/dtg_top/final $(FLAT)/bare/dtg_slice/final $(FLAT)/tight
+	$(foreach level,$(PARTITIONS),mkdir -p $(FLAT)/missing/$(level); \
+	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/missing/$(level)/final;)
+	ln -s $(abspath $(BUILD)/dtg_top/final/dtg_top.v) $(FLAT)/missing/dtg_top/final/dtg_top.v
+	! $(MAKE) --no-print-directory flat-timing-run-missing > $(FLAT)/missing/make.log 2>&1
+	grep -q "cannot read .*dtg_top.spef" $(FLAT)/missing/func.log
+	$(foreach level,dtg_top dtg_frontend,mkdir -p $(FLAT)/bare/$(level); \
+	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/bare/$(level)/final;)
+	ln -s $(abspath $(BUILD)/dtg_slice/final/dtg_slice.v) $(FLAT)/bare/dtg_slice/final/dtg_slice.v
+	awk '/^\*D_NET/ { nets++; skip = nets % 2 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(BUILD)/dtg_slice/final/dtg_slice.spef > $(FLAT)/bare/dtg_slice/final/dtg_slice.spef
+	! $(MAKE) --no-print-directory flat-timing-run-bare > $(FLAT)/bare/make.log 2>&1
+	grep -q "loaded drivers have no parasitics" $(FLAT)/bare/func.log
+	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 600 /' constraints/dtg_top_func.sdc \
+	  > $(FLAT)/tight/dtg_top_func.sdc
+	grep -q "period 600 " $(FLAT)/tight/dtg_top_func.sdc
+	! $(MAKE) --no-print-directory flat-timing-run-tight > $(FLAT)/tight/make.log 2>&1
+	grep -q "^flat timing func slow: setup wns -.* fail$$" $(FLAT)/tight/flat_func.txt
+	@echo "flat-timing-bad: a missing SPEF and a slice SPEF short of half its nets stop the run, and a 600 ps clock fails setup"
+
+.PHONY: flat-timing-run-missing flat-timing-run-bare flat-timing-run-tight
+flat-timing-run-missing:
+	$(call flat_timing,func,$(FLAT)/missing,$(FLAT)/missing,)
+flat-timing-run-bare:
+	$(call flat_timing,func,$(FLAT)/bare,$(FLAT)/bare,)
+flat-timing-run-tight:
+	$(call flat_timing,func,$(FLAT)/tight,$(BUILD),$(FLAT)/tight/dtg_top_func.sdc)
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)
