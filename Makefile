@@ -347,6 +347,34 @@ FINAL_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def)
 FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
 CHECK_TIMEOUT = timeout 1800
 
+# four-state simulation of the top from both resets at their minimum lengths
+XCHECK = $(BUILD)/xcheck
+XCHECK_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \
+  $(sort $(wildcard tb/models/*.v))
+
+define xcheck_simulation
+	rm -rf $(1)
+	@mkdir -p $(1)
+	printf '%s\n' $(XCHECK_MODELS) $(2) tests/xcheck/xcheck_tb.sv > $(1)/run.f
+	$(CHECK_TIMEOUT) $(XCHECK_SIM_RUN) $(1)/run.f +results=$(1)/results.txt > $(1)/sim.log 2>&1 \
+	  || { tail -20 $(1)/sim.log; exit 1; }
+endef
+
+.PHONY: xcheck xcheck-cut
+xcheck: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
+	$(call xcheck_simulation,$(XCHECK)/dtg_top,$(FINAL_NETLISTS))
+	tests/xcheck/check.tcl $(XCHECK)/dtg_top/results.txt
+
+# the top with the front-end's reset pin left open, which must leave the trigger and the density stream unknown
+xcheck-cut: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
+	@mkdir -p $(XCHECK)/cut_netlist
+	tests/xcheck/cut_reset.tcl $(BUILD)/dtg_top/final/dtg_top.v u_frontend rst_n $(XCHECK)/cut_netlist/dtg_top.v
+	$(call xcheck_simulation,$(XCHECK)/cut,$(filter-out %/dtg_top.v,$(FINAL_NETLISTS)) $(XCHECK)/cut_netlist/dtg_top.v)
+	! tests/xcheck/check.tcl $(XCHECK)/cut/results.txt > $(XCHECK)/cut/check.txt
+	grep -q "^xcheck: trig_pulse unknown" $(XCHECK)/cut/check.txt
+	grep -q "^xcheck: m_axis_dens_tvalid unknown" $(XCHECK)/cut/check.txt
+	@echo "xcheck-cut: without the front-end's reset, trig_pulse and m_axis_dens_tvalid are unknown"
+
 # flat setup and hold of the top with the partitions' netlists and extracted wires, at both corners
 FLAT = $(BUILD)/flat_timing
 MODES = func shift
