@@ -425,5 +425,47 @@ flat-timing-run-bare:
 flat-timing-run-tight:
 	$(call flat_timing,func,$(FLAT)/tight,$(BUILD),$(FLAT)/tight/dtg_top_func.sdc)
 
+# targets that sign-off does not judge: threshold mix, starting utilization, channels, the chip's M7 tracks,
+# pin edges and the IR drop shared between the levels
+TARGETS = $(BUILD)/targets
+SIGNOFF_OUT = $(BUILD)/signoff
+
+# floorplan checks of each level at the floorplan and on the final layout; check_targets.tcl reads their logs
+define floorplan_targets
+	for level in $(LEVELS); do for stage in floorplan final; do \
+	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
+	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_targets.tcl > $(1)/$${level}_$$stage.log 2>&1; \
+	done; done; true
+endef
+
+.PHONY: targets targets-bad
+targets: $(FINAL_LAYOUTS)
+	rm -rf $(TARGETS)
+	@mkdir -p $(TARGETS)
+	$(call floorplan_targets,$(TARGETS),)
+	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(SIGNOFF_OUT) > $(TARGETS)/targets.txt \
+	  || { cat $(TARGETS)/targets.txt; exit 1; }
+	cat $(TARGETS)/targets.txt
+
+# every target missed once: SLVT cells in place of the others, the layouts broken by
+# tests/cases/targets/break_layout.tcl, and sign-off reports whose drops are raised
+TARGET_LINES = 20
+targets-bad: $(FINAL_LAYOUTS)
+	rm -rf $(TARGETS)/bad
+	@mkdir -p $(TARGETS)/bad
+	$(foreach level,$(LEVELS),mkdir -p $(TARGETS)/bad/netlists/$(level)/final; \
+	  sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(BUILD)/$(level)/final/$(level).v \
+	  > $(TARGETS)/bad/netlists/$(level)/final/$(level).v;)
+	$(call floorplan_targets,$(TARGETS)/bad,tests/cases/targets/break_layout.tcl)
+	$(foreach level,$(PARTITIONS),tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/$(level)/report.json \
+	  $(TARGETS)/bad/signoff/$(level)/report.json 1.6;)
+	tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/dtg_top/report.json $(TARGETS)/bad/signoff/dtg_top/report.json 2.4
+	! scripts/check_targets.tcl -logs $(TARGETS)/bad -signoff $(TARGETS)/bad/signoff \
+	  -netlists $(TARGETS)/bad/netlists > $(TARGETS)/bad/targets.txt
+	cat $(TARGETS)/bad/targets.txt
+	! grep -q "^pass" $(TARGETS)/bad/targets.txt
+	test "$$(grep -v '^FAIL  floorplan_other' $(TARGETS)/bad/targets.txt | grep -c '^FAIL')" = $(TARGET_LINES)
+	@echo "targets-bad: all $(TARGET_LINES) target lines fail"
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)
