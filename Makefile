@@ -467,5 +467,29 @@ targets-bad: $(FINAL_LAYOUTS)
 	test "$$(grep -v '^FAIL  floorplan_other' $(TARGETS)/bad/targets.txt | grep -c '^FAIL')" = $(TARGET_LINES)
 	@echo "targets-bad: all $(TARGET_LINES) target lines fail"
 
+# Sign-off: every level rebuilt to its final layout and views, the sign-off command on each level in turn,
+# then the project's own checks. Every step runs, each failure is listed in failed.txt, and the run fails at
+# the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line
+# that names $(MAKE).
+SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),final-$(level)) \
+	  $(foreach level,$(PARTITIONS),views-$(level))
+	@mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/failed.txt
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1 || echo "signoff $$level" >> $(SIGNOFF_OUT)/failed.txt; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final > $(SIGNOFF_OUT)/$$check.log 2>&1 \
+	    || echo "make $$check" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: " $(SIGNOFF_OUT)/$$check.log || true; \
+	done
+	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
+	@echo "signoff: every level and every check passed"
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)
