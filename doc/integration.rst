@@ -26,7 +26,7 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz in scan shift
    * - ``rst_n``
-     - low for at least 16 ``clk`` cycles and three ``ring_clk`` periods
+     - low for at least 16 ``clk`` cycles and five ``ring_clk`` periods
      - asynchronous assertion and release, synchronized inside
    * - ``ring_rst_n``
      - low for at least 8 ``ring_clk`` cycles

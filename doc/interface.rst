@@ -156,7 +156,9 @@ BUFx2_ASAP7_75t_R driver and a 5 fF load.
 In scan shift both clocks run at 10 ns and ``scan_en`` and ``test_mode`` are
 1. Chains 3s to 3s+2 belong to slice s (s = 0 to 3), chains 12 and 13 to the
 front-end, chain 14 to the top's core flops and chain 15 to the top's ring
-flops.
+flops. With ``scan_en`` low, each ``scan_out`` bit shows the last flop of its
+chain, which is a data register, so its value carries no meaning in
+functional operation and may be unknown after reset.
 
 Data formats
 ------------
@@ -739,7 +741,7 @@ Minimum lengths
      - Minimum low time
      - Clock
    * - ``rst_n``
-     - 16 ``clk`` cycles and three ``ring_clk`` periods (32 ``clk`` cycles
+     - 16 ``clk`` cycles and five ``ring_clk`` periods (50 ``clk`` cycles
        at the functional clocks)
      - ``clk`` and ``ring_clk`` running throughout
    * - ``ring_rst_n``
@@ -773,6 +775,14 @@ the acknowledge falls, and after the reset the core can capture the
 still-raised request again and rewrite that register. The core reset
 therefore lasts at least three ``ring_clk`` periods, so that the ring has
 finished sampling before the core can complete the command again.
+
+When both resets start together from an unknown state, as at power-up,
+the ring's request holds an unknown value until the ring reset clears it
+at the third or fourth ``ring_clk`` edge, and the core's request
+synchronizer shows the cleared request two ``clk`` edges later. The core
+reset therefore lasts at least five ``ring_clk`` periods, so that the core
+leaves reset only after its synchronized request is known to be low and
+cannot capture a command from the uninitialized hold register.
 
 Partition ports
 ---------------

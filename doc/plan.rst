@@ -324,7 +324,7 @@ the edges at which the ring's command and request registers change. The
 partitions see the core reset as a synchronous active-low ``rst_n``. All
 logic uses synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. ``rst_n`` must be low for at least 16 ``clk`` cycles
-and three ``ring_clk`` periods, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
+and five ``ring_clk`` periods, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
 running. The interface document derives these lengths and gives what a
 reset of one domain does to the other (section Resets).
 
@@ -689,7 +689,8 @@ Placement results
 ~~~~~~~~~~~~~~~~~
 
 Setup is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5%
-derates and 30 ps uncertainty. The top was placed on the partitions'
+derates and 30 ps uncertainty, from the run resized-placement in the runs
+table. The top was placed on the partitions'
 abstracts and slow views written from their routed layouts, so its figures
 are estimates.
 
@@ -817,11 +818,17 @@ Open points
   log macro and the rows above it.
 * The slices are 0.036 um from the east edge and 0.048 um from the north
   edge of the reduced outline, and no channel can widen without the die.
-* Hold buffers for the count macros' inputs, at five an input, would take
-  385 um2 of the 1,414 um2 that the slice leaves free at the floorplan, in
-  the channel that holds the update datapath. The count is an estimate
-  from the typical-only Liberty.
+* Hold repair after the clock tree added 1,696 buffers in the slice
+  (run routed-final in the runs table), and the slice still routed with
+  no violation and passed sign-off.
 * Every SRAM timing figure, including the count loop's margin and the
   macros' hold, rests on the typical-only Liberty and is an estimate.
-* Cell counts, chain lengths, timing, power, IR drop and the testbench's
-  figures are not measured yet.
+* The block has 44,880 cells at first synthesis against the planned
+  107,000, with ROWS at its largest accepted value (run trial-placement).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and
+is recorded in the run records with that reason.

@@ -2355,9 +2355,9 @@ module dtg_tb;
     watchdog_cycles = 400000;
 
     // both resets from the first edge, at their minimum length; the core reset also spans
-    // three ring_clk periods, which the specification rounds to 32 cycles at the functional clocks
+    // five ring_clk periods, which the specification gives as 50 cycles at the functional clocks
     ring_period_ns = 10.0;
-    core_reset_min = int'($ceil(3.0 * ring_period_ns / period_ns)) + 2;
+    core_reset_min = int'($ceil(5.0 * ring_period_ns / period_ns));
     if (core_reset_min < CORE_RESET_CYCLES)
       core_reset_min = CORE_RESET_CYCLES;
     core_reset_length = core_reset_min;

@@ -10,12 +10,16 @@ if {![file readable $results]} {
 }
 
 set expected {trig_pulse m_axis_dens_tvalid m_axis_dens_tlast ring_sdo}
+# with scan_en low a scan output shows the last flop of its chain, a data register that no reset clears,
+# so it is reported but is not a control output
+set reported {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend expected "scan_out\[$chain\]"
+  lappend reported "scan_out\[$chain\]"
 }
 
 set failures 0
 set seen [dict create]
+set reported_seen [dict create]
 set summary 0
 set handle [open $results]
 set number 0
@@ -26,6 +30,11 @@ while {[gets $handle line] >= 0} {
     if {[dict exists $seen $name]} {
       puts "xcheck: $name is reported twice"
       incr failures
+    }
+    if {$name in $reported} {
+      puts "xcheck: $name, a data output with scan_en low, unknown in $unknown of $judged cycles (not judged)"
+      dict set reported_seen $name 1
+      continue
     }
     dict set seen $name 1
     if {$judged == 0} {
@@ -57,6 +66,12 @@ if {!$summary} {
 }
 foreach name $expected {
   if {![dict exists $seen $name]} {
+    puts "xcheck: $name is missing"
+    incr failures
+  }
+}
+foreach name $reported {
+  if {![dict exists $reported_seen $name]} {
     puts "xcheck: $name is missing"
     incr failures
   }

@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam int CORE_RESET_CYCLES = 32;
+  localparam int CORE_RESET_CYCLES = 50;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_BITS = 128;
   localparam int BEATS = 512;
