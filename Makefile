@@ -480,7 +480,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/failed.txt
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1 || echo "signoff $$level" >> $(SIGNOFF_OUT)/failed.txt; \
+	  signoff run signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || echo "signoff $$level" >> $(SIGNOFF_OUT)/failed.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done
 	for check in $(SIGNOFF_CHECKS); do \

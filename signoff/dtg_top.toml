@@ -1,4 +1,5 @@
 include = "signoff/dtg_top.limits.toml"
+patience = 2
 design = "design.json"
 
 [files]
