@@ -43,7 +43,7 @@ same layouts. The RTL is frozen (doc/plan.rst, RTL freeze). Open:
   not routed or signed off, and the hand-off views and the ECO for it are not built yet.
 - Survivors of the mutant check that no test at the pins can catch are listed in `runs/2026-12-25-mutants.rst`.
 
-`signoff/pending` holds any miss with its figure. `runs/` records each run that decided something.
+No sign-off item is pending, so there is no `signoff/pending`. `runs/` records each run that decided something.
 
 ## Use
 
