@@ -112,9 +112,9 @@ the run did not route.
      - 1,508 with fill
      - -
    * - routed-final
-     - b0f7978
+     - 1aa3dbf
      - dtg_top
-     - GDS
+     - GDS, sign-off PASS
      - +84.1
      - 0
      - +8.9 (FF)
@@ -134,3 +134,7 @@ Records
 
 ``2026-12-25-partition-signoff.rst``
   The partitions at 52% utilization taken to GDS, the first whole sign-off runs, and their pass.
+
+``2026-12-25-top-signoff.rst``
+  The top's crossings, its sign-off pass, the project's own checks, and the reset length that the four-state
+  simulation showed to be too short.

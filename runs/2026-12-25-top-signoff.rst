@@ -1,0 +1,66 @@
+Top level to GDS, sign-off and the project's own checks
+=======================================================
+
+The top was built on the routed partitions' abstracts and per-corner timing views, taken through its clock
+tree, routing, fill, extraction and a GDS with the partitions merged (``make final-dtg_top``), and the sign-off
+command ran every check on it at commit 1aa3dbf.
+
+Crossings
+---------
+
+A first ``--only structure,crossings`` run found 469 crossings with no entry:
+
+.. code-block:: text
+
+   FAIL  crossings  fail unlisted/func: 469 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to
+         u_ring_reset.settled_n (ring_clk), rst_n (asynchronous) to u_slice3.rst_n (clk), u_cmd_port.ack (clk)
+         to u_ring.u_ack_sync.meta (ring_clk) and 7 more
+
+They are the ring's request and acknowledge synchronizers, the two reset synchronizers, the command and status
+hold registers sampled under the handshake, and the test-mode bypass of the reset synchronizers. Each got an
+entry in ``signoff/dtg_top.toml`` with its reason. The bypass is listed as "other", which the command takes on
+its reason and prints as not verified, because in functional operation ``test_mode`` is 0.
+
+Result
+------
+
+.. code-block:: text
+
+   SIGNOFF PASS dtg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.079821 hold_slack_ns=0.010934 power_mw=132.59 die_area_um2=73824
+
+The levels check found the partitions' own passing runs on the same GDS and RTL. The top's static drop of 0.93%
+(VDD) and 0.88% (VSS) was fed over all of its top straps, which the command does by default, so it does not yet
+show the drop from the supply bumps.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   flat timing func slow: setup wns 43.95 ps tns 0.00 ps, hold wns 12.72 ps tns 0.00 ps, pass
+   flat timing func fast: setup wns 270.97 ps tns 0.00 ps, hold wns 8.93 ps tns 0.00 ps, pass
+   flat timing shift slow: setup wns 798.93 ps tns 0.00 ps, hold wns 12.72 ps tns 0.00 ps, pass
+   flat timing shift fast: setup wns 907.06 ps tns 0.00 ps, hold wns 8.93 ps tns 0.00 ps, pass
+   pass  ir_drop_sum        dtg_slice     VSS 0.566% in the partition and 0.883% at the top, 1.448% of at most 3.0%
+   check_targets: every target met
+
+The scan shift simulation passed on all 3, 2 and 16 chains of the final netlists.
+
+The four-state reset simulation (``make xcheck``) first showed a fault of the specification. With both
+resets applied together from an unknown start at their minimum lengths, the core left reset at about 36 ns,
+while the ring cleared its request at its fourth edge (35.3 ns) and the core's request synchronizer held a known
+value only at about 37 ns. The core then captured an unknown command in its first cycle, and the mask stores
+became unknown. The core reset's minimum was raised from three to five ``ring_clk`` periods (50 ``clk`` cycles
+at the functional clocks), with the testbench and the reset simulation changed to match, and no RTL change.
+The run then passed. The same run showed the scan outputs unknown after reset, because with ``scan_en`` low
+each shows the last flop of its chain, a data register. The specification now says so, and the check reports
+them without judging them.
+
+.. code-block:: text
+
+   xcheck: trig_pulse known in all 9101 cycles
+   xcheck: m_axis_dens_tvalid known in all 9101 cycles
+   xcheck: m_axis_dens_tlast known in all 9101 cycles
+   xcheck: ring_sdo known in all 907 cycles
+   xcheck: no control output unknown after the resets
