@@ -98,7 +98,7 @@ floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 
-$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(ABSTRACTS_$(1)) FORCE
+$(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
 	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard flow/$(1)/pdn.tcl) flow/$(1)/setup.tcl \
 	  flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
@@ -171,6 +171,9 @@ $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
 	$(call pnr_stage,$(1),views,flow/lib/views.tcl)
+
+# the abstract's session also writes the slow view
+$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/views/$(1).lef ;
 
 $(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/views/inputs.sha
 	$(call pnr_view,$(1),TT)
