@@ -64,3 +64,24 @@ them without judging them.
    xcheck: m_axis_dens_tlast known in all 9101 cycles
    xcheck: ring_sdo known in all 907 cycles
    xcheck: no control output unknown after the resets
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone at commit ca20448, which rebuilt every level from the RTL to
+GDS, ran the sign-off command on each level and then the project's own checks. A first attempt stopped at the
+top's floorplan, because the top waited only for the partitions' abstracts and not for their fast views. The
+Makefile now builds both views first.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtg_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtg_frontend: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtg_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   scan check: all 16 chains shift
+   xcheck: no control output unknown after the resets
+   check_targets: every target met
+   signoff: every level and every check passed
+
+The record check compared every level's figures with ``runs/signoff.csv`` and found them within 2%. The lock
+check did not apply in that clone, which has no locked limits beside it.

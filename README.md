@@ -34,7 +34,8 @@ on the SRAMs' typical-only Liberty are estimates.
 
 Every level (dtg_slice, dtg_frontend, dtg_top) gives SIGNOFF PASS, and the project's own checks (scan shift
 through all 16 chains, the four-state reset simulation, flat timing, the floorplan and IR targets) pass on the
-same layouts. The RTL is frozen (doc/plan.rst, RTL freeze). Open:
+same layouts. `make signoff` in a fresh clone at commit ca20448 rebuilt every level to GDS and passed all of
+these (`runs/2026-12-25-top-signoff.rst`). The RTL is frozen (doc/plan.rst, RTL freeze). Open:
 
 - The block is 42% of the planned cell count. No logic was added to reach the size.
 - The outline is 1.28 times as wide as tall, because the front-end at 52% cannot be shorter than its log macro.
