@@ -470,11 +470,41 @@ targets-bad: $(FINAL_LAYOUTS)
 	test "$$(grep -v '^FAIL  floorplan_other' $(TARGETS)/bad/targets.txt | grep -c '^FAIL')" = $(TARGET_LINES)
 	@echo "targets-bad: all $(TARGET_LINES) target lines fail"
 
+# The top's supply bumps are sign-off's power sources. Their feed points are derived from the M9 straps of the
+# final layout, and the [power] table committed in the top's sign-off file must equal the derived one.
+BUMPS = $(BUILD)/bumps
+BUMP_CONFIG ?= signoff/dtg_top.toml
+BUMP_INPUTS = $(BUILD)/dtg_top/final/dtg_top.def $(ABSTRACTS_dtg_top) scripts/bump_sources.tcl
+
+define bump_sources
+BUMP_LEFS="$(CELL_LEF) $(ABSTRACTS_dtg_top)" BUMP_DEF=$(1) BUMP_OUT=$(2)/sources.toml \
+	  $(PNR_RUN) scripts/bump_sources.tcl > $(2)/sources.log 2>&1
+endef
+
+.PHONY: bump-sources bump-sources-bad
+bump-sources: $(BUMP_INPUTS)
+	@mkdir -p $(BUMPS)
+	$(call bump_sources,$<,$(BUMPS)) || { tail -5 $(BUMPS)/sources.log; exit 1; }
+	awk '/^\[power\]$$/ { keep = 1 } keep && /^$$/ { exit } keep' $(BUMP_CONFIG) > $(BUMPS)/committed.toml
+	diff -u $(BUMPS)/committed.toml $(BUMPS)/sources.toml \
+	  || { echo "bump-sources: the [power] table of $(BUMP_CONFIG) differs from $(BUMPS)/sources.toml"; exit 1; }
+	@echo "bump-sources: the feed points in $(BUMP_CONFIG) match the final layout"
+
+# a copy of the final layout without its M9 straps must stop the generator
+bump-sources-bad: $(BUMP_INPUTS)
+	rm -rf $(BUMPS)/bad
+	@mkdir -p $(BUMPS)/bad
+	awk '!/^ *NEW M9 [0-9]+ /' $< > $(BUMPS)/bad/dtg_top.def
+	! grep -qE '^ *(\+ ROUTED|NEW) M9 ' $(BUMPS)/bad/dtg_top.def
+	! $(call bump_sources,$(BUMPS)/bad/dtg_top.def,$(BUMPS)/bad)
+	grep "^bump sources: VDD has 0 straps on M9" $(BUMPS)/bad/sources.log
+	@echo "bump-sources-bad: the layout without M9 straps gives no feed points"
+
 # Sign-off: every level rebuilt to its final layout and views, the sign-off command on each level in turn,
 # then the project's own checks. Every step runs, each failure is listed in failed.txt, and the run fails at
 # the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line
 # that names $(MAKE).
-SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets
+SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources
 
 .PHONY: signoff
 signoff:
@@ -490,7 +520,7 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final > $(SIGNOFF_OUT)/$$check.log 2>&1 \
 	    || echo "make $$check" >> $(SIGNOFF_OUT)/failed.txt; \
-	  grep -h "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: " $(SIGNOFF_OUT)/$$check.log || true; \
+	  grep -h "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: " $(SIGNOFF_OUT)/$$check.log || true; \
 	done
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
 	@echo "signoff: every level and every check passed"
