@@ -193,8 +193,20 @@ Power and routing over the block
 The block's mesh is on M8 and M9, and the supply bumps above the block are
 its power sources. Static IR drop inside the block is at most 3% per rail,
 of which 2.0% is allowed from the bumps to the partitions and 1.0% inside
-them. The SRAM macros are budgeted at 40.2 mW in all, and the cell power is not
-measured yet.
+them. The block draws an estimated 132.6 mW at the typical corner in its
+sign-off workload.
+
+The block expects 48 supply bumps over the base outline, in 8 columns by 6
+rows at a 38.4 um pitch, with VDD and VSS alternating along rows and
+columns and VDD in the south-west corner. In the block's coordinates the
+columns are at x = 25.6 + 38.4 i um and the rows at y = 23.88 + 38.4 j um.
+Each bump's pad lands on the M9 strap of its own net 1.6 um from its site
+(east for VDD, west for VSS). The IR drop was signed off with every pad
+fed along 16 um of that strap, so a pad must be at least that long on the
+strap and joined to it by vias over that length. A bump fed at one point
+gives more than the allowed drop. The feed points are listed in the
+[power] table of signoff/dtg_top.toml. The reduced outline has no bump
+list yet.
 
 The block routes on M1 to M7 and leaves a third of the M7 tracks free for
 the chip's buses, in regular stripes across the whole outline. M7 runs

@@ -763,8 +763,57 @@ from the bumps to the partition pins.
      - 9.8
      - 40.2
 
-The cell power comes from the testbench's sustained workload and is not
-measured yet, nor is any IR drop.
+In the sign-off workload the block draws 132.6 mW at the typical corner.
+Of this the partitions take 130.6 mW, 31.17 mW for each slice and 5.89 mW
+for the front-end, as their own sign-off runs measured them.
+
+The supply bumps stand in an area array of 8 columns by 6 rows at a pitch
+of 38.4 um, twice the 19.2 um pitch of each net's M9 straps. VDD and VSS
+alternate along every row and column, which gives 24 bumps to each net, and
+the bump in the south-west corner is VDD. The columns are at
+x = 25.6 + 38.4 i um (i = 0 to 7) and the rows at y = 23.88 + 38.4 j um
+(j = 0 to 5). Every column lies midway between a VDD strap and the VSS
+strap 3.2 um west of it, so each pad lands on a strap of its own net 1.6 um
+from its site. A pad is 20 um across and is joined to that strap by vias
+along its whole length. Sign-off therefore takes each bump as five feed
+points 4 um apart along the strap. scripts/bump_sources.tcl derives the
+points from the final layout, and make bump-sources fails when the list in
+the top's sign-off configuration differs from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static IR drop
+     - VDD
+     - VSS
+     - Limit
+   * - top, from the bumps to the partition pins
+     - 1.84%
+     - 1.73%
+     - 2.0%
+   * - slice
+     - 0.31%
+     - 0.57%
+     - 1.0%
+   * - front-end
+     - 0.34%
+     - 0.44%
+     - 1.0%
+   * - top and slice together
+     - 2.15%
+     - 2.30%
+     - 3.0%
+
+The top's figures come from its power and IR sign-off with the bump
+sources above, and the partitions' from their own sign-off runs. All of
+them rest on the SRAMs' typical-only Liberty, and the top's also on the
+partitions' abstracts, so they are estimates. The sum adds each level's
+worst point, although the two lie in different places. At the top both
+rails are worst at slice 2. Taken as one point each, the same bumps read
+2.55% on VDD and 1.85% on VSS, because the whole bump current then enters
+a 1.6 um strap at one spot. The result therefore holds only for pads that
+are fed along their strap as described.
 
 Routing layers
 --------------
