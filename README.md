@@ -27,7 +27,7 @@ on the SRAMs' typical-only Liberty are estimates.
 | Channels | at most 12 um | 11.862 um widest | make targets |
 | M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | make targets |
 | SLVT share | at most 32% of cells | 0.1% (slice), 6.1% (front-end), 2.2% (top) | make targets |
-| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | 0.57% (slice), 0.44% (front-end), 0.93% (top, fed over its top straps) | sign-off ir, make targets |
+| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | 0.57% (slice), 0.44% (front-end), 1.84% (top, fed from 48 bumps at a 38.4 um pitch); 2.30% worst sum | sign-off ir |
 | Size | about 107,000 cells | 44,880 cells at first synthesis, with ROWS at its largest value | trial-placement |
 
 ## What is closed and what is open
@@ -39,7 +39,8 @@ these (`runs/2026-12-25-top-signoff.rst`). The RTL is frozen (doc/plan.rst, RTL 
 
 - The block is 42% of the planned cell count. No logic was added to reach the size.
 - The outline is 1.28 times as wide as tall, because the front-end at 52% cannot be shorter than its log macro.
-- The top's IR drop was measured with its grid fed over all its top straps, not from the supply bumps.
+- The top's IR drop from the bumps (1.84% on VDD) leaves 0.16 points to its 2.0% share, and each bump is modelled as
+  a 20 um pad fed at five points along its strap.
 - The reduced outline (the north 8% removed) is floorplanned and placed with its pin comparison passing, but is
   not routed or signed off, and the hand-off views and the ECO for it are not built yet.
 - Survivors of the mutant check that no test at the pins can catch are listed in `runs/2026-12-25-mutants.rst`.
