@@ -85,3 +85,34 @@ Makefile now builds both views first.
 
 The record check compared every level's figures with ``runs/signoff.csv`` and found them within 2%. The lock
 check did not apply in that clone, which has no locked limits beside it.
+
+Supply bumps
+------------
+
+The top's first drop of 0.93% (VDD) and 0.88% (VSS) was fed over all of its M9 straps, which shows little.
+The bumps are now the sources: 48 in 8 columns by 6 rows at a 38.4 um pitch, 24 for each net, alternating,
+each a 20 um pad fed at five points along its own net's M9 strap (``scripts/bump_sources.tcl``, ``make
+bump-sources``). A single point a bump failed, because the drop solver leaves each point's current one way
+along its strap to the nearest M8 crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources (``--only power,ir``, 132.6 mW at TT)
+     - VDD
+     - VSS
+   * - every M9 strap, full length
+     - 0.93%
+     - 0.88%
+   * - 40 um grid, one point a bump
+     - 3.10%
+     - 2.65%
+   * - 38.4 um array, one point a bump
+     - 2.55%
+     - 1.85%
+   * - 38.4 um array, 20 um pads (committed)
+     - 1.84%
+     - 1.73%
+
+Both rails are worst over slice 2. With the slice's own drop the sums are 2.15% (VDD) and 2.30% (VSS) against
+3%. The margin on the top's 2.0% share is 0.16 points on VDD.
