@@ -116,3 +116,16 @@ along its strap to the nearest M8 crossing.
 
 Both rails are worst over slice 2. With the slice's own drop the sums are 2.15% (VDD) and 2.30% (VSS) against
 3%. The margin on the top's 2.0% share is 0.16 points on VDD.
+
+The top was then signed off whole again on the bump sources, in the same fresh clone's build at commit
+1a7b37b:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 760 s
+   SIGNOFF PASS dtg_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   pass  ir_drop_sum        dtg_slice     VSS 0.566% in the partition and 1.730% at the top, 2.296% of at most 3.0%
+   check_targets: every target met
+   bump-sources: the feed points in signoff/dtg_top.toml match the final layout
+
+CI (``bash .ci/run`` with an empty HOME) passed in a fresh clone of the same commit.

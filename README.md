@@ -11,7 +11,7 @@ ASAP7 at 1.0 GHz as one front-end partition, four slice partitions and a top lev
 ## Targets and results
 
 Sign-off figures come from whole `signoff run` passes of each level: the slice and the front-end at commit
-b21f9c5, the top at commit 1aa3dbf on those partitions (run routed-final in `runs/README.rst`). Figures that rest
+b21f9c5, the top at commit 1a7b37b with its supply bumps as sources (run routed-final in `runs/README.rst`, record `runs/2026-12-25-top-signoff.rst`). Figures that rest
 on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Specified | Measured | Run |
