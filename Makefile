@@ -50,7 +50,7 @@ LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
-FLOW_LIB = flow/lib/common.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
+FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
 ROUTE_INPUTS = $(FLOW_LIB) flow/lib/corners.tcl

@@ -5,18 +5,11 @@ set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
 # standard cells of every threshold flavor at one corner, the slow one unless a view of another is written
+source flow/lib/liberty.tcl
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 set view_names {SS slow TT typical FF fast}
 set cell_flavors {R L SL}
-set corner_liberty {}
-foreach flavor {RVT LVT SLVT} {
-  lappend corner_liberty \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-}
+set corner_liberty [cell_liberty $lib_dir $corner]
 
 # partitions come as the abstract and the view of this corner written from their placed layout; the memories
 # have one typical view for every corner

@@ -1,18 +1,3 @@
-# standard cells of every threshold flavor at one process corner (SS, TT or FF)
-proc cell_liberty {code} {
-  global lib_dir
-  set files {}
-  foreach flavor {RVT LVT SLVT} {
-    lappend files \
-      $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${code}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${code}_nldm_220122.lib.gz \
-      $lib_dir/asap7sc7p5t_AO_${flavor}_${code}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_OA_${flavor}_${code}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${flavor}_${code}_nldm_220123.lib
-  }
-  return $files
-}
-
 # The slow and the fast corner in one session, for the clock tree, the repairs and routing. The memories have a
 # typical view only, read at both; the partitions come as the view of each corner written from their routed
 # layout.
@@ -32,7 +17,7 @@ proc read_corner_libraries {macros {partitions {}}} {
     read_lef [file dirname $build_dir]/$partition/views/$partition.lef
   }
   dict for {name code} $layout_corners {
-    foreach file [cell_liberty $code] {
+    foreach file [cell_liberty $lib_dir $code] {
       read_liberty -corner $name $file
     }
     foreach macro $macros {
