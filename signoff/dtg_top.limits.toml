@@ -67,3 +67,7 @@ max = 512
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 19
+
+[[goal]]
+figure = "die_area_um2"
+max = 73830
