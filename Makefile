@@ -15,6 +15,8 @@ ABSTRACTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(leve
 VIEWS_dtg_top = $(ABSTRACTS_dtg_top) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib \
   $(BUILD)/$(level)/views/$(level)_fast.lib)
 LAYOUTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
+# the top lengthens the partitions' scan chains, whose lengths come from their stitching reports
+CHAIN_REPORTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/global_place/scan_chains.txt)
 
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
@@ -105,13 +107,15 @@ $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FOR
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
-$(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def FORCE
+$(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def $(CHAIN_REPORTS_$(1)) FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/$(1)/setup.tcl \
 	  constraints/$(1)_func.sdc \
-	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+	  $(VIEWS_$(1)) $(CHAIN_REPORTS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 	$(call pnr_stage,$(1),global_place,flow/lib/global_place.tcl)
+
+$(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \

@@ -4,7 +4,7 @@ set die [$block getDieArea]
 
 # chain plan, scan_in bit and clock
 # Gated branches count with their master clock. The partitions' chains pass through the top as the RTL wires
-# them, so the top stitches only its own two.
+# them, and the top lengthens them with its own flops below.
 if {![info exists scan_chains]} {
   set scan_chains [dict get {
     dtg_slice {0 clk 1 clk 2 clk}
@@ -217,6 +217,105 @@ foreach {chain clock} $scan_chains {
   }
 }
 
+# partition chains
+# A partition's chain leaves through a scan output of the level. The level's own flops nearest the way from the
+# partition's pin to that output are added behind it, so that every chain of a clock holds about as many flops
+# as the others, and the rest go to the level's own chains. Placement may have buffered the way to the output,
+# and those buffers go when the chain is stitched.
+set extensions [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain] || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set buffers {}
+  set partition_pin ""
+  while {$partition_pin eq ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
+    set driver_master [[$driver getInst] getMaster]
+    if {[$driver_master isBlock]} {
+      set partition_pin $driver
+    } elseif {[string match BUF* [$driver_master getName]]} {
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$partition_pin eq ""} continue
+
+  set partition [[[$partition_pin getInst] getMaster] getName]
+  set partition_report [file join [file dirname $build_dir] $partition global_place scan_chains.txt]
+  if {![regexp {^scan_out\[(\d+)\]$} [[$partition_pin getMTerm] getName] -> partition_chain]} {
+    error "scan: scan_out\[$chain\] comes from [$partition_pin getName], not from a partition's scan output"
+  }
+  set handle [open $partition_report]
+  set found 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+) } $line -> number clock length] && $number == $partition_chain} {
+      set found 1
+      break
+    }
+  }
+  close $handle
+  if {!$found} {
+    error "scan: no chain $partition_chain in $partition_report"
+  }
+  dict set extensions $chain [dict create pin $partition_pin clock $clock partition_length $length \
+    point [center $partition_pin] port $bterm buffers $buffers]
+}
+
+set extension_flops [dict create]
+dict for {clock flops} $flops_by_clock {
+  set clock_extensions [dict keys [dict filter $extensions script {chain extension} {
+    expr {[dict get $extension clock] eq $clock}
+  }]]
+  if {![llength $clock_extensions]} continue
+  set own_chains [expr {[dict exists $chains_by_clock $clock] ? [llength [dict get $chains_by_clock $clock]] : 0}]
+  set total [llength $flops]
+  foreach chain $clock_extensions {
+    incr total [dict get $extensions $chain partition_length]
+  }
+  set chain_count [expr {[llength $clock_extensions] + $own_chains}]
+  set quotas [dict create]
+  set index 0
+  foreach chain [lsort -integer $clock_extensions] {
+    set target [expr {$total / $chain_count + ($index < $total % $chain_count)}]
+    dict set quotas $chain [expr {max(0, $target - [dict get $extensions $chain partition_length])}]
+    incr index
+  }
+
+  # each flop to the chain whose pin-to-output path it lengthens least, the cheapest pairs first
+  set pairs {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    foreach chain $clock_extensions {
+      set pin_point [dict get $extensions $chain point]
+      set port_point [port_center [dict get $extensions $chain port]]
+      set detour [expr {[manhattan $pin_point [list $x $y]] + [manhattan [list $x $y] $port_point] \
+        - [manhattan $pin_point $port_point]}]
+      lappend pairs [list $detour $chain $flop]
+    }
+  }
+  set taken [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair detour chain flop
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $taken $name] || [dict get $quotas $chain] == 0} continue
+    dict set taken $name 1
+    dict lappend extension_flops $chain $flop
+    dict incr quotas $chain -1
+  }
+  dict set flops_by_clock $clock [lmap flop $flops {
+    if {[dict exists $taken [[lindex $flop 0] getName]]} continue
+    set flop
+  }]
+}
+
 # chains
 # Each clock's flops are cut into sectors of equal count around the middle of its chain pins, one sector a
 # chain in the order of the pins along their edge, so that both ends of every chain lie near its pins.
@@ -255,9 +354,20 @@ dict for {clock chains} $chains_by_clock {
   }
 }
 
+dict for {chain extension} $extensions {
+  set flops [expr {[dict exists $extension_flops $chain] ? [dict get $extension_flops $chain] : {}}]
+  dict set chain_flops $chain [chain_order $flops [dict get $extension point] \
+    [port_center [dict get $extension port]] 60]
+}
+
 set constants {}
-foreach {chain clock} $scan_chains {
+set all_chains $scan_chains
+dict for {chain extension} $extensions {
+  lappend all_chains $chain [dict get $extension clock]
+}
+foreach {chain clock} $all_chains {
   set order [dict get $chain_flops $chain]
+  if {![llength $order]} continue
 
   # A chain that ends on the first stage of a synchronizer passes data of another clock to its port, which
   # the crossing check refuses.
@@ -268,15 +378,35 @@ foreach {chain clock} $scan_chains {
       error "scan: chain $chain ends on [[lindex $order end 0] getName], which samples [$source getName] of another clock"
     }
   }
-  set scan_in [dict get $chain_ports $chain scan_in]
-  set scan_out [dict get $chain_ports $chain scan_out]
-
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $net
+  # a partition's pin takes the first added flop in place of the scan output
+  if {[dict exists $extensions $chain]} {
+    set scan_out [dict get $extensions $chain port]
+    set partition_pin [dict get $extensions $chain pin]
+    set link [$partition_pin getNet]
+    foreach buffer [dict get $extensions $chain buffers] {
+      set buffer_output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$buffer_output ne [$scan_out getNet]} {
+        odb::dbNet_destroy $buffer_output
+      }
+    }
+    $partition_pin disconnect
+    if {$link ne [$scan_out getNet]} {
+      odb::dbNet_destroy $link
+    }
+    set net [odb::dbNet_create $block "scan_link_$chain"]
+    $partition_pin connect $net
+    set previous [dict get $extensions $chain point]
+  } else {
+    set scan_in [dict get $chain_ports $chain scan_in]
+    set scan_out [dict get $chain_ports $chain scan_out]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    set previous [port_center $scan_in]
   }
-  set previous [port_center $scan_in]
   set wire 0
   foreach flop $order {
     lassign $flop inst x y
@@ -300,12 +430,19 @@ foreach {chain clock} $scan_chains {
       set driver $iterm
     }
   }
-  if {$driver eq ""} {
-    error "scan: scan_out\[$chain\] has no driver"
+  if {$driver ne ""} {
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
   }
-  set driver_inst [$driver getInst]
-  set driver_master [[$driver_inst getMaster] getName]
-  if {[string match BUF* $driver_master]} {
+  if {$driver eq "" && [dict exists $extensions $chain]} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation {*}[lrange [lindex $order end] 1 2]
+    $buffer setPlacementStatus PLACED
+  } elseif {$driver eq ""} {
+    error "scan: scan_out\[$chain\] has no driver"
+  } elseif {[string match BUF* $driver_master]} {
     set buffer_input [$driver_inst findITerm A]
     set constant [$buffer_input getNet]
     $buffer_input disconnect

@@ -1,8 +1,10 @@
 #!/usr/bin/env tclsh
 # usage: prepare.tcl -out DIR -top MODULE -chains N [-netlist FILE:COPIES]... [-report FILE:OFFSET]... [-model FILE]...
 # Writes DIR/run.f for the scan shift testbench: the chain lengths from the stitching reports, numbered from each
-# report's offset, and the sources. Fails on a line of a report that it cannot read, a chain that is missing or
-# given twice, and a sum of chain lengths that differs from the scan flops in the netlists.
+# report's offset, and the sources. A chain that several reports give is their segments in series, such as a
+# partition's chain lengthened by the top. Fails on a line of a report that it cannot read, a chain that is
+# missing or given twice in one report, and a sum of chain lengths that differs from the scan flops in the
+# netlists.
 
 proc fail {message} {
   puts stderr "scan prepare: $message"
@@ -38,6 +40,7 @@ foreach entry $reports {
   }
   set handle [open $file]
   set number 0
+  set seen {}
   while {[gets $handle line] >= 0} {
     incr number
     if {![regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+) wire_um ([0-9.]+)$} $line \
@@ -45,10 +48,11 @@ foreach entry $reports {
       fail "$file:$number: unparsed line: $line"
     }
     set index [expr {$chain + $offset}]
-    if {[dict exists $lengths $index]} {
+    if {$index in $seen} {
       fail "$file:$number: chain $index is given twice"
     }
-    dict set lengths $index $length
+    lappend seen $index
+    dict incr lengths $index $length
   }
   close $handle
 }
