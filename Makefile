@@ -354,6 +354,14 @@ FINAL_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def)
 FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
 CHECK_TIMEOUT = timeout 1800
 
+# placed size: standard cells of each final layout and of the whole block, four slices, the front-end and the top
+.PHONY: size
+size: $(FINAL_LAYOUTS) scripts/placed_size.tcl
+	scripts/placed_size.tcl dtg_slice:$(BUILD)/dtg_slice/final/dtg_slice.v:4 \
+	  dtg_frontend:$(BUILD)/dtg_frontend/final/dtg_frontend.v:1 dtg_top:$(BUILD)/dtg_top/final/dtg_top.v:1 \
+	  > $(BUILD)/placed_size.txt || { cat $(BUILD)/placed_size.txt; exit 1; }
+	cat $(BUILD)/placed_size.txt
+
 # four-state simulation of the top from both resets at their minimum lengths
 XCHECK = $(BUILD)/xcheck
 XCHECK_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \

@@ -8,7 +8,7 @@ raises a trigger when, in each of a programmed number of consecutive
 spectra, some masked cell of that map is above a threshold. The same map is
 read out as 8-bit density for the display. The block is built in ASAP7 at
 1.0 GHz as one front-end partition, four copies of one slice partition and
-a top level, with about 107,000 cells and 29 SRAM macros.
+a top level, with about 65,000 placed standard cells and 29 SRAM macros.
 
 What is seen at the ports and in the registers is specified in the
 Lefkada-DTG interface document. This plan gives the structure behind it.
@@ -55,40 +55,61 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 18 40 16
+   :widths: 10 13 16 37 12 12
 
    * - Level
      - Module
      - Instances
      - Contents
-     - Cells, estimated
+     - Cells, synthesized
+     - Cells, placed
    * - top
      - dtg_top
      - 1
      - input and output registers, code distribution, readout and flag
        pipelines, register ring and command port, density FIFO, reset
        synchronizers, scan ports
-     - 9,000 own
+     - 5,680 own
+     - 12,177 own
    * - front-end
      - dtg_frontend
      - ``u_frontend``
      - framing, bin mapper, command engine and settings, trigger qualifier
        (duration timer, frame counter), trigger log, readout sequencer and
        density scaler
-     - 18,000
+     - 5,120
+     - 7,178
    * - slice
      - dtg_slice
      - ``u_slice0`` to ``u_slice3``
      - count store and its update pipeline, history ring, mask store,
        threshold compare, readout engine
-     - 20,000 each
+     - 8,520 each
+     - 11,391 each
+   * - block
+     -
+     -
+     -
+     - 44,880
+     - 64,919
 
 The sizing parameter ROWS in the package dtg_pkg is 64. The requirements
 accept 32 to 64 rows in steps of 32, since the count store takes two
 64x256 macros for each 32 rows. Macros, clock gates and synchronizers are
 instantiated only through the wrappers dtg_sram_*, dtg_clock_gate,
-dtg_sync and dtg_reset_sync. The cell counts above are the planning
-estimates, and the synthesized counts are not measured yet.
+dtg_sync and dtg_reset_sync.
+
+The synthesized counts come from the first synthesis of each level. The
+placed counts are the standard cells of each level's final layout
+(``make size``), with the clock tree, port, repair and hold buffers and
+without taps, end caps and fill. Buffers and inverters are 40% of the
+slice's placed cells, 46% of the front-end's and 62% of the top's own,
+where the scan enable tree, the port buffers and the hold buffers on the
+partitions' boundaries sit. The requirements estimated about 107,000
+cells (20,000 a slice, 18,000 for the front-end and 9,000 for the top).
+Every unit and macro is at its specified size and ROWS is at its largest
+accepted value, so the measured 64,919 placed cells are the design's size,
+and no logic is added to reach the estimate.
 
 Memories
 --------
@@ -343,48 +364,55 @@ Scan chains
 """""""""""
 
 The chains are stitched after the first global placement of each level, by
-location, and both ends of every chain lie near its pins. The lengths below
-come from the chain reports of the stitched global placement of each level
-(``make place-<level>``), on which the scan shift simulation passed.
+location, and both ends of every chain lie near its pins. Each partition
+stitches its own chains. The top then lengthens each partition chain with
+its own core flops that lie nearest the way from the partition's scan
+output to the top's scan output, and puts the rest of its core flops in
+chain 14, so that the 15 ``clk`` chains hold 923 or 924 flops each
+(13,846 core flops over 15 chains). The longest chain sets the shift
+cycles of every pattern. The lengths below come from the chain reports of
+the stitched global placement of each level (``make place-<level>``), and
+the scan shift simulation passed through all 16 chains of the final
+netlists (``make scan-sim SCAN_STAGE=final``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 30 15 15 25
+   :widths: 12 36 12 20 20
 
    * - Chain
-     - Level
+     - Segments
      - Clock
      - Flops
-     - Run
+     - Total
    * - 3s to 3s+2
-     - slice s, three each
+     - slice s chain 0 to 2, then top core flops
      - ``clk``
-     - 824 each
-     - slice placement
+     - 824 + 99 (chain 0: 824 + 100)
+     - 923 (chain 0: 924)
    * - 12
-     - front-end
+     - front-end chain 0, then top core flops
      - ``clk``
-     - 545
-     - front-end placement
+     - 545 + 378
+     - 923
    * - 13
-     - front-end
+     - front-end chain 1, then top core flops
      - ``clk``
-     - 544
-     - front-end placement
+     - 544 + 379
+     - 923
    * - 14
      - top core flops
      - ``clk``
-     - 2,869
-     - top placement
+     - 923
+     - 923
    * - 15
      - top ring flops
      - ``ring_clk``
      - 315
-     - top placement
+     - 315
 
 Every SDFH stage inverts, so a chain of odd length returns the complement of
 the bits shifted in. The chains hold 14,161 flops, and six flops stay out of
-them.
+them. The ring chain is on its own clock, which no other chain mixes in.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -872,8 +900,9 @@ Open points
   no violation and passed sign-off.
 * Every SRAM timing figure, including the count loop's margin and the
   macros' hold, rests on the typical-only Liberty and is an estimate.
-* The block has 44,880 cells at first synthesis against the planned
-  107,000, with ROWS at its largest accepted value (run trial-placement).
+* The block has 64,919 placed cells (44,880 at first synthesis) against
+  the requirements' estimate of 107,000, with ROWS at its largest accepted
+  value.
 
 RTL freeze
 ----------
