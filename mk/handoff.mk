@@ -1,0 +1,148 @@
+# hand-off views for chip integration
+HANDOFF = $(BUILD)/handoff
+HANDOFF_OUTLINES = base reduced
+HANDOFF_BUILD_base = $(BUILD)/dtg_top
+HANDOFF_BUILD_reduced = $(BUILD)/dtg_top_reduced
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VIEW_SS = slow
+HANDOFF_VIEW_TT = typical
+HANDOFF_VIEW_FF = fast
+HANDOFF_MODES = func shift
+HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/corners.tcl
+
+HANDOFF_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(HANDOFF_VIEW_$(corner)).lib))
+
+# file names of one block's hand-off
+define handoff_files
+$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(HANDOFF_VIEW_$(corner)).lib) $(1).v \
+  $(1)_ss_tt_ff.spef $(1)_pins.txt $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+endef
+
+# one layout session: BLOCK, the folder of its final stage, the hand-off folder, the script, the log's name, then
+# further settings
+define handoff_session
+	@mkdir -p $(3)/work
+	$(6) BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_DIR=$(3) $(PNR_RUN) $(4) > $(3)/work/$(5).log 2>&1 \
+	  || { tail -20 $(3)/work/$(5).log; exit 1; }
+	scripts/check_log.tcl $(3)/work/$(5).log
+endef
+
+# The final netlist is written without the fill cells. Copy it only if it still holds none.
+define handoff_netlist
+	@mkdir -p $(dir $(2))
+	! grep -q 'FILLER' $(1) || { echo "handoff: $(1) holds fill cells"; exit 1; }
+	cp $(1) $(2)
+endef
+
+# views of a block written from its final layout: block, build folder, hand-off folder, settings
+define handoff_written
+$(3)/work/layout.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(ABSTRACTS_dtg_top)) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_layout.tcl flow/$(1)/setup.tcl \
+	  -- $(4) $(LAYOUT_DONT_USE)
+
+$(3)/$(1)_pins.txt: $(3)/work/layout.sha
+	$(call handoff_session,$(1),$(2),$(3),scripts/handoff_layout.tcl,layout,$(4) \
+	  $(if $(filter dtg_top,$(1)),HANDOFF_ABSTRACT=1))
+
+$(3)/work/liberty.sha: $(2)/final/$(1).odb $(2)/final/$(1).spef $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl flow/$(1)/setup.tcl \
+	  constraints/$(1)_func.sdc -- $(4) $(LAYOUT_DONT_USE)
+
+$(3)/work/sdc.sha: $(2)/final/$(1).odb $(2)/final/$(1).spef $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl flow/$(1)/setup.tcl \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) -- $(4) $(LAYOUT_DONT_USE)
+
+$(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc): $(3)/$(1)_%.sdc: $(3)/work/sdc.sha scripts/handoff_check_sdc.tcl
+	$(call handoff_session,$(1),$(2),$(3),scripts/handoff_sdc.tcl,sdc_$$*,$(4) HANDOFF_MODE=$$*)
+	scripts/handoff_check_sdc.tcl $$@ || { mv $$@ $$@.rejected; exit 1; }
+
+# each hand-off SDC read alone at every corner, which fails on a line that does not read or matches nothing
+$(3)/work/sdc_timing.txt: $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc) scripts/handoff_timing.tcl
+	rm -f $$@
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  log=$(3)/work/timing_$$$${mode}_$$$$corner.log; \
+	  $(4) BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_SDC=$(3)/$(1)_$$$$mode.sdc VIEW_CORNER=$$$$corner \
+	    $(PNR_RUN) scripts/handoff_timing.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  scripts/check_log.tcl $$$$log > /dev/null || exit 1; \
+	  grep "^handoff timing " $$$$log >> $$@ || exit 1; \
+	done; done
+	cat $$@
+
+$(3)/$(1)_ss_tt_ff.spef: $(2)/final/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(1).v: $(2)/final/$(1).v
+	$$(call handoff_netlist,$$<,$$@)
+
+$(3)/$(1).gds: $(2)/final/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# the top in one outline: outline, then the settings of its sessions
+define handoff_top
+HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,dtg_top))
+$(call handoff_written,dtg_top,$(HANDOFF_BUILD_$(1)),$(HANDOFF)/$(1),$(2))
+
+# the abstract comes from the session that writes the pin table
+$(HANDOFF)/$(1)/dtg_top.lef: $(HANDOFF)/$(1)/dtg_top_pins.txt ;
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dtg_top_$(HANDOFF_VIEW_$(corner)).lib): \
+    $(HANDOFF)/$(1)/dtg_top_%.lib: $(HANDOFF)/$(1)/work/liberty.sha
+	$$(call handoff_session,dtg_top,$(HANDOFF_BUILD_$(1)),$(HANDOFF)/$(1),scripts/handoff_liberty.tcl,liberty_$$*,$(2) \
+	  VIEW_CORNER=$$(if $$(filter slow,$$*),SS,$$(if $$(filter typical,$$*),TT,FF)))
+
+$(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1)) $(if $(filter reduced,$(1)),$(HANDOFF)/$(1)/pin_comparison.txt) \
+    $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl
+	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt,$$^))
+	cat $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF)/$(1)/manifest.txt
+endef
+
+# a partition, the same in both outlines: the abstract and timing models of its own views, the rest written here
+define handoff_partition
+HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1)))
+$(call handoff_written,$(1),$(BUILD)/$(1),$(HANDOFF)/$(1),)
+
+$(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(HANDOFF_VIEW_$(corner)).lib): \
+    $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1)) $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl
+	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt,$$^))
+	cat $$@
+endef
+
+$(eval $(call handoff_top,base,OUTLINE=base))
+$(eval $(call handoff_top,reduced,OUTLINE=reduced))
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_partition,$(level))))
+
+# the reduced outline's pins against the base outline's, both final
+HANDOFF_NORTH_STRIP = 19.44
+HANDOFF_PIN_LAYOUTS = $(HANDOFF_BUILD_base)/final/dtg_top.def $(HANDOFF_BUILD_reduced)/final/dtg_top.def
+
+$(HANDOFF)/reduced/pin_comparison.txt: $(HANDOFF_PIN_LAYOUTS) scripts/compare_pins.tcl
+	@mkdir -p $(@D)
+	scripts/compare_pins.tcl $(HANDOFF_PIN_LAYOUTS) $(HANDOFF_NORTH_STRIP) > $@ || { cat $@; mv $@ $@.rejected; exit 1; }
+
+.PHONY: handoff handoff-partitions handoff-sdc-bad
+handoff: $(foreach outline,$(HANDOFF_OUTLINES),handoff-$(outline)) handoff-partitions
+handoff-partitions: $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/manifest.txt)
+
+# copies of the base outline's hand-off SDC with a line from each case of tests/cases/handoff in front, each of
+# which the check must refuse
+HANDOFF_BAD_CASES = $(sort $(wildcard tests/cases/handoff/*.sdc))
+handoff-sdc-bad: $(HANDOFF)/base/dtg_top_func.sdc $(HANDOFF_BAD_CASES) scripts/handoff_check_sdc.tcl
+	rm -rf $(HANDOFF)/bad
+	@mkdir -p $(HANDOFF)/bad
+	test -n "$(HANDOFF_BAD_CASES)"
+	$(foreach case,$(HANDOFF_BAD_CASES),cat $(case) $< > $(HANDOFF)/bad/$(notdir $(case)); \
+	  ! scripts/handoff_check_sdc.tcl $(HANDOFF)/bad/$(notdir $(case)) > $(HANDOFF)/bad/$(basename $(notdir $(case))).txt; \
+	  cat $(HANDOFF)/bad/$(basename $(notdir $(case))).txt;)
+	grep -q "runs source: source " $(HANDOFF)/bad/source_helper.txt
+	@echo "handoff-sdc-bad: the check refuses each of the $(words $(HANDOFF_BAD_CASES)) copies"

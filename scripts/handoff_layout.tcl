@@ -1,0 +1,101 @@
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+read_libraries $macros $partitions
+read_def $build_dir/final/$block_name.def
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+
+# pin table
+set table [open $handoff_dir/${block_name}_pins.txt w]
+puts $table [format "%-28s %-9s %-5s %-5s %10s %10s %8s %8s" pin direction edge layer x_um y_um width_um height_um]
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    error "pin [$bterm getName] has [llength $boxes] shapes, the table takes one"
+  }
+  set box [lindex $boxes 0]
+  set left [microns [$box xMin]]
+  set lower [microns [$box yMin]]
+  set right [microns [$box xMax]]
+  set upper [microns [$box yMax]]
+  if {$left == 0} {
+    set edge west
+  } elseif {$right == $width} {
+    set edge east
+  } elseif {$lower == 0} {
+    set edge south
+  } elseif {$upper == $height} {
+    set edge north
+  } else {
+    error "pin [$bterm getName] lies on no edge"
+  }
+  set x [expr {($left + $right) / 2}]
+  set y [expr {($lower + $upper) / 2}]
+  set along [expr {$edge in {west east} ? $y : $x}]
+  lappend rows [list [lsearch {west south east north} $edge] $along [format "%-28s %-9s %-5s %-5s %10.3f %10.3f %8.3f %8.3f" \
+    [$bterm getName] [string tolower [$bterm getIoType]] $edge [[$box getTechLayer] getName] $x $y \
+    [expr {$right - $left}] [expr {$upper - $lower}]]]
+}
+foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
+  puts $table [lindex $row 2]
+}
+close $table
+puts "handoff: [llength $rows] pins of $block_name in ${block_name}_pins.txt"
+
+# abstract
+# As in the partitions' abstracts, each layer in use is blocked over the outline, and above M2 the blockage ends
+# at the outline. The M7 blockage leaves the chip's bus stripes open, because the chip routes its buses there.
+if {[info exists ::env(HANDOFF_ABSTRACT)]} {
+  set abstract $handoff_dir/$block_name.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set file [open $abstract]
+  set lines [split [read $file] \n]
+  close $file
+  set layer ""
+  set blockage 0
+  set edited {}
+  set stripes 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set blockage 1
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$blockage && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+              && [regexp {^M[3-9]$} $layer]} {
+      set x0 [expr {max($x0, 0)}]
+      set y0 [expr {max($y0, 0)}]
+      set x1 [expr {min($x1, $width)}]
+      set y1 [expr {min($y1, $height)}]
+      if {$layer eq "M7"} {
+        for {set period 0} {$period * $bus_stripe_pitch < $x1} {incr period} {
+          set left [expr {max($x0, $period * $bus_stripe_pitch + $bus_stripe_width)}]
+          set right [expr {min($x1, ($period + 1) * $bus_stripe_pitch)}]
+          if {$right > $left} {
+            lappend edited [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+          }
+          incr stripes
+        }
+        continue
+      }
+      set line [format "%sRECT  %s %s %s %s ;" $indent $x0 $y0 $x1 $y1]
+    }
+    lappend edited $line
+  }
+  if {!$stripes} {
+    error "the abstract of $block_name has no M7 blockage to open the bus stripes in"
+  }
+  set file [open $abstract w]
+  puts -nonewline $file [join $edited \n]
+  close $file
+  puts "handoff: abstract of $block_name with $stripes bus stripes open on M7"
+}

@@ -1,0 +1,1 @@
+read_sdc constraints/dtg_top_func.sdc
