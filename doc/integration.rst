@@ -381,6 +381,9 @@ every file's size, view and corner. NAME stands for ``dtg_top``,
    * - ``NAME_shift.sdc``
      - constraints of scan shift
      - all
+   * - ``dtg_top.png``
+     - a picture of the top's final layout without the supply straps
+     - all
    * - ``pin_comparison.txt``
      - the reduced outline's pins against the base outline's (reduced
        outline only)

@@ -83,11 +83,17 @@ endef
 
 # the top in one outline: outline, then the settings of its sessions
 define handoff_top
-HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,dtg_top))
+HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,dtg_top) dtg_top.png)
 $(call handoff_written,dtg_top,$(HANDOFF_BUILD_$(1)),$(HANDOFF)/$(1),$(2))
 
 # the abstract comes from the session that writes the pin table
 $(HANDOFF)/$(1)/dtg_top.lef: $(HANDOFF)/$(1)/dtg_top_pins.txt ;
+
+$(HANDOFF)/$(1)/dtg_top.png: $(HANDOFF_BUILD_$(1))/final/dtg_top.def $(ABSTRACTS_dtg_top) flow/lib/image.tcl
+	@mkdir -p $(HANDOFF)/$(1)/work
+	BLOCK=dtg_top DEF=$$< IMAGE=$$@ MACROS="" PARTITION_LEFS="$(ABSTRACTS_dtg_top)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/image.tcl > $(HANDOFF)/$(1)/work/image.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/work/image.log; exit 1; }
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dtg_top_$(HANDOFF_VIEW_$(corner)).lib): \
     $(HANDOFF)/$(1)/dtg_top_%.lib: $(HANDOFF)/$(1)/work/liberty.sha

@@ -12,7 +12,7 @@ set names [lsort [lrange $argv 1 end]]
 
 # kinds of view by file name, first match wins
 set kinds {
-  *.gds {layout (GDSII), as streamed at the final stage} -
+  *.gds {layout (GDSII), cells merged, memories empty} -
   *.lef {abstract (LEF): pins, supply pins and blockages} -
   *_slow.lib {timing model (Liberty), functional mode} {SS, 0.63 V, 100 C}
   *_typical.lib {timing model (Liberty), functional mode} {TT, 0.70 V, 25 C}
@@ -23,6 +23,7 @@ set kinds {
   *_func.sdc {constraints (SDC), functional mode} {every corner}
   *_shift.sdc {constraints (SDC), scan shift mode} {every corner}
   pin_comparison.txt {pins against the base outline} -
+  *.png {picture of the final layout without supply straps} -
 }
 
 set failures 0
