@@ -36,6 +36,7 @@ define handoff_netlist
 endef
 
 # views of a block written from its final layout: block, build folder, hand-off folder, settings
+# The final stage writes the database, netlist and parasitics beside the DEF, so the DEF stands for all four.
 define handoff_written
 $(3)/work/layout.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(ABSTRACTS_dtg_top)) FORCE
 	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_layout.tcl flow/$(1)/setup.tcl \
@@ -45,12 +46,12 @@ $(3)/$(1)_pins.txt: $(3)/work/layout.sha
 	$(call handoff_session,$(1),$(2),$(3),scripts/handoff_layout.tcl,layout,$(4) \
 	  $(if $(filter dtg_top,$(1)),HANDOFF_ABSTRACT=1))
 
-$(3)/work/liberty.sha: $(2)/final/$(1).odb $(2)/final/$(1).spef $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl flow/$(1)/setup.tcl \
+$(3)/work/liberty.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl flow/$(1)/setup.tcl \
 	  constraints/$(1)_func.sdc -- $(4) $(LAYOUT_DONT_USE)
 
-$(3)/work/sdc.sha: $(2)/final/$(1).odb $(2)/final/$(1).spef $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl flow/$(1)/setup.tcl \
+$(3)/work/sdc.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl flow/$(1)/setup.tcl \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) -- $(4) $(LAYOUT_DONT_USE)
 
 $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc): $(3)/$(1)_%.sdc: $(3)/work/sdc.sha scripts/handoff_check_sdc.tcl
@@ -69,12 +70,12 @@ $(3)/work/sdc_timing.txt: $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc)
 	done; done
 	cat $$@
 
-$(3)/$(1)_ss_tt_ff.spef: $(2)/final/$(1).spef
+$(3)/$(1)_ss_tt_ff.spef: $(2)/final/$(1).def
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(2)/final/$(1).spef $$@
 
-$(3)/$(1).v: $(2)/final/$(1).v
-	$$(call handoff_netlist,$$<,$$@)
+$(3)/$(1).v: $(2)/final/$(1).def
+	$$(call handoff_netlist,$(2)/final/$(1).v,$$@)
 
 $(3)/$(1).gds: $(2)/final/$(1).gds
 	@mkdir -p $$(@D)

@@ -59,7 +59,7 @@ foreach path $argv {
   if {[llength $findings]} {
     incr failures
   } else {
-    puts "handoff_check_sdc: $path stands alone, with $clocks create_clock lines"
+    puts "handoff_check_sdc: $path stands alone, with [expr {$clocks == 1 ? "one clock" : "$clocks clocks"}]"
   }
 }
 exit [expr {$failures > 0}]
