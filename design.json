@@ -74,7 +74,8 @@
    "+test=gaps",
    "+test=duration_hold",
    "+test=log",
-   "+test=clear"
+   "+test=clear",
+   "+test=frame_carry"
   ]
  },
  "spec": "doc/interface.rst",

@@ -109,6 +109,8 @@ package dtg_model_pkg;
     // readout view
     column_version_t versions [COLS][$];
     shift_version_t shift_versions [$];
+    bit zero_since_restart;
+    longint restart_t_lo;
 
     // status field history
     field_event_t field_events [$];
@@ -124,6 +126,7 @@ package dtg_model_pkg;
       end
       for (int entry = 0; entry < 256; entry++)
         log_entry[entry] = '0;
+      zero_since_restart = 1'b0;
       field_sequence = 0;
       field_base = '{default: '0};
       reset(0);
@@ -198,6 +201,10 @@ package dtg_model_pkg;
     function void restart(longint t_lo, longint t_hi);
       column_version_t version;
       restart_pending = 1'b1;
+      if (zero_since_restart && restart_t_lo <= t_lo)
+        return;
+      zero_since_restart = 1'b1;
+      restart_t_lo = t_lo;
       version.t_lo = t_lo;
       version.t_hi = t_hi + UPDATE_LATENCY_MAX;
       version.counts = '0;
@@ -205,7 +212,14 @@ package dtg_model_pkg;
         add_version(column, version);
     endfunction
 
+    // A version equal to the newest one and starting no earlier changes no window that the readout can
+    // match, so it is not stored. Runs of one-beat frames would otherwise push every older version out.
     function void add_version(int column, column_version_t version);
+      if (versions[column].size() > 0 && versions[column][$].counts == version.counts &&
+          versions[column][$].t_lo <= version.t_lo)
+        return;
+      if (version.counts != '0)
+        zero_since_restart = 1'b0;
       versions[column].push_back(version);
       if (versions[column].size() > VERSIONS_KEPT)
         void'(versions[column].pop_front());

@@ -29,6 +29,9 @@ module dtg_tb;
   localparam int MAP_BEATS = COLS * ROWS / 8;
   localparam int LIVENESS_CYCLES = 1500;
 
+  // the first frame number with bit 21 set, 2,097,152 TLASTs after reset
+  localparam logic [47:0] CARRY_FRAME = 48'h20_0000;
+
   localparam int COMMAND_WAIT_CORE = 0;
   localparam int COMMAND_WAIT_CAPTURE = 1;
   localparam int COMMAND_WAIT_INIT = 2;
@@ -42,6 +45,7 @@ module dtg_tb;
   real ring_period_ns;
   int core_reset_min;
   real ring_phase_ns;
+  int ring_pause_periods;
   string test_name;
   int seed;
   longint watchdog_cycles;
@@ -119,6 +123,10 @@ module dtg_tb;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0);
+      if (ring_pause_periods > 0) begin
+        #(ring_period_ns * real'(ring_pause_periods));
+        ring_pause_periods = 0;
+      end
     end
   endtask
 
@@ -148,12 +156,13 @@ module dtg_tb;
 
   pattern_t patterns [32];
 
-  // input stream descriptors: beats with TLAST at last_at (-1 for none), or idle cycles,
-  // or idle up to the cycle resume_at when that is not negative
+  // input stream descriptors: beats with TLAST at last_at (-1 for none) or on every beat, or idle
+  // cycles, or idle up to the cycle resume_at when that is not negative
   typedef struct {
     bit idle;
     int beats;
     int last_at;
+    bit every_last;
     int pattern;
     longint resume_at;
   } segment_t;
@@ -197,6 +206,7 @@ module dtg_tb;
   longint expected_trigger_time [$];
   logic [47:0] expected_trigger_frame [$];
   logic [47:0] expected_frame_out;
+  logic [47:0] fired_frames [$];
   int trigger_count;
   int trigger_latency_max;
   int trigger_latency_last;
@@ -394,6 +404,7 @@ module dtg_tb;
     item.idle = 1'b0;
     item.beats = beats;
     item.last_at = last_at;
+    item.every_last = 1'b0;
     item.pattern = pattern;
     item.resume_at = -1;
     segments.push_back(item);
@@ -403,11 +414,18 @@ module dtg_tb;
     queue_beats(COLS, COLS - 1, pattern);
   endfunction
 
+  // one-beat frames of zero magnitudes, each a short spectrum
+  function automatic void queue_frames(int frames);
+    queue_beats(frames, -1, 0);
+    segments[$].every_last = 1'b1;
+  endfunction
+
   function automatic void queue_idle(int cycles);
     segment_t item;
     item.idle = 1'b1;
     item.beats = cycles;
     item.last_at = -1;
+    item.every_last = 1'b0;
     item.pattern = 0;
     item.resume_at = -1;
     segments.push_back(item);
@@ -419,6 +437,7 @@ module dtg_tb;
     item.idle = 1'b1;
     item.beats = 0;
     item.last_at = -1;
+    item.every_last = 1'b0;
     item.pattern = 0;
     item.resume_at = t;
     segments.push_back(item);
@@ -531,8 +550,8 @@ module dtg_tb;
           segment_active = 1'b0;
       end
       else begin
-        last = segment.last_at == segment_position;
-        data = make_beat(segment.pattern, segment_position % COLS);
+        last = segment.every_last || segment.last_at == segment_position;
+        data = segment.every_last ? 64'd0 : make_beat(segment.pattern, segment_position % COLS);
         boundary = 1'b0;
         if (core_accepting(t)) begin
           if (model.state == FRAMING_IDLE || last)
@@ -850,6 +869,7 @@ module dtg_tb;
           trigger_latency_max = int'(latency);
         trigger_latency_last = int'(latency);
         expected_frame_out = expected_trigger_frame[0];
+        fired_frames.push_back(expected_trigger_frame[0]);
         void'(expected_trigger_time.pop_front());
         void'(expected_trigger_frame.pop_front());
         trigger_count++;
@@ -2069,6 +2089,59 @@ module dtg_tb;
     print_latency();
   endtask
 
+  // triggers on both sides of the carry into bit 21 of the frame number
+  task automatic test_frame_carry();
+    int frames;
+    int fired_before;
+    wait_resets_done();
+    resync_input(0);
+    configure(16'h1000, 16'h0100, 0, 4, 1, 0);
+    send(OP_MASK_WRITE, 12'd0, 64'h1);
+    wait_ring_done();
+    wait_stream_done();
+    set_pattern(1, 0, 0, 0, 0);
+    add_hot(1, 0, 0, 1);
+    tready_mode = 1;
+    fired_before = trigger_count;
+
+    // One-beat frames, the shortest that the input takes, bring the frame number to the carry at one per
+    // cycle. No pin presets the counter, and each further bit would double the run, so bits 22 to 47
+    // stay at 0 here.
+    frames = int'(CARRY_FRAME - 1 - model.frame);
+    queue_frames(frames);
+
+    // The density stream is held and ring_clk stopped for most of the frames, and the test waits out a
+    // single delay, all to shorten the simulation. The ring has no command in flight then.
+    tready_low_remaining = frames - 4000;
+    ring_pause_periods = (frames - 3000) / 10;
+    #(real'(frames - 1000) * period_ns);
+    while (!(segment_active && segment.every_last && segment.beats - segment_position <= 600))
+      @(posedge clk);
+
+    // DURATION 2 is captured inside the spectrum below the carry and taken at its TLAST, so that the
+    // spectrum above the carry fires as well
+    write_register(REG_DURATION, 64'd2);
+    wait_shift_start();
+    queue_idle_until(ring_strobe_due - COLS / 2);
+    queue_spectrum(1);
+    queue_spectrum(1);
+    queue_spectrum(1);
+    wait_stream_done();
+    wait_ring_done();
+    wait_cycles(30);
+    if (trigger_count - fired_before != 2)
+      fail($sformatf("%0d triggers across the frame number carry, expected 2", trigger_count - fired_before));
+    else if (fired_frames[fired_before] != CARRY_FRAME - 1 || fired_frames[fired_before + 1] != CARRY_FRAME)
+      fail($sformatf("triggers at frames %h and %h, expected %h and %h", fired_frames[fired_before],
+                     fired_frames[fired_before + 1], CARRY_FRAME - 1, CARRY_FRAME));
+
+    // a core reset returns trig_frame to 0
+    core_reset(core_reset_min);
+    resync_input(0);
+    finish_run();
+    print_latency();
+  endtask
+
   // log wrap beyond 256 triggers
   task automatic test_log();
     wait_resets_done();
@@ -2218,6 +2291,10 @@ module dtg_tb;
         watchdog_cycles = 150000;
         test_clear();
       end
+      "frame_carry": begin
+        watchdog_cycles = 2200000;
+        test_frame_carry();
+      end
       default:
         fail($sformatf("unknown test %s", name));
     endcase
@@ -2235,6 +2312,7 @@ module dtg_tb;
     ring_cycle = 0;
     period_ns = 0.0;
     ring_period_ns = 0.0;
+    ring_pause_periods = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("seed=%d", seed))
@@ -2290,6 +2368,7 @@ module dtg_tb;
     expected_trigger_time.delete();
     expected_trigger_frame.delete();
     expected_frame_out = '0;
+    fired_frames.delete();
     trigger_count = 0;
     trigger_latency_max = 0;
     trigger_latency_last = 0;
