@@ -18,6 +18,13 @@ LAYOUTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level)
 # the top lengthens the partitions' scan chains, whose lengths come from their stitching reports
 CHAIN_REPORTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/global_place/scan_chains.txt)
 
+# the top's build folder for the own checks, dtg_top_reduced for the reduced outline, whose checks keep their
+# results in folders with its suffix
+TOP_DIR ?= dtg_top
+TOP_SUFFIX = $(TOP_DIR:dtg_top%=%)
+TOP_OUTLINE = $(if $(TOP_SUFFIX),reduced,base)
+TOP_FINAL = $(BUILD)/$(TOP_DIR)/final/dtg_top
+
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
 RTL_dtg_slice = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_slice*.sv)) \
@@ -95,7 +102,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 endef
 
 define layout
-.PHONY: floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1) views-$(1)
+.PHONY: floorplan-$(1) global-place-$(1) place-$(1) views-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def
 global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
@@ -127,46 +134,6 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	  || { cat $(BUILD)/$(1)/place/cell_mix.txt; exit 1; }
 	cat $(BUILD)/$(1)/place/cell_mix.txt
 
-cts-$(1): $(BUILD)/$(1)/cts/$(1).def
-global-route-$(1): $(BUILD)/$(1)/global_route/$(1).def
-route-$(1): $(BUILD)/$(1)/route/$(1).def
-final-$(1): $(BUILD)/$(1)/final/$(1).gds
-
-$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
-
-$(BUILD)/$(1)/cts/$(1).def: $(BUILD)/$(1)/cts/inputs.sha
-	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
-
-$(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
-
-$(BUILD)/$(1)/global_route/$(1).def: $(BUILD)/$(1)/global_route/inputs.sha
-	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
-
-$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-	  constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
-
-$(BUILD)/$(1)/route/$(1).def: $(BUILD)/$(1)/route/inputs.sha
-	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
-
-$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
-	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
-
-$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final/inputs.sha
-	$(call pnr_stage,$(1),final,flow/lib/final.tcl)
-
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/stream_gds.py $(LAYOUTS_$(1))
-	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$(CELL_LEF) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef) $(ABSTRACTS_$(1))" \
-	  -rd layouts="$(CELL_GDS) $(LAYOUTS_$(1))" -rd empty='fakeram.*' -rd design=$$< -rd stream=$$@ \
-	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { cat $(BUILD)/$(1)/final/stream.log; exit 1; }
-	tail -1 $(BUILD)/$(1)/final/stream.log
-
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
@@ -190,10 +157,54 @@ runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
 	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image.log; exit 1; }
+endef
 
-runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(1).def flow/lib/image.tcl
+# clock tree to the stream, in the folder $(1) of block $(2)
+define back_end
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts/$(2).def
+global-route-$(1): $(BUILD)/$(1)/global_route/$(2).def
+route-$(1): $(BUILD)/$(1)/route/$(2).def
+final-$(1): $(BUILD)/$(1)/final/$(2).gds
+
+$(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+
+$(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
+	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
+
+$(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+
+$(BUILD)/$(1)/global_route/$(2).def: $(BUILD)/$(1)/global_route/inputs.sha
+	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
+
+$(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(2).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+
+$(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
+	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
+
+$(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/$(2)/setup.tcl constraints/$(2)_func.sdc \
+	  $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+
+$(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
+	$(call pnr_stage,$(1),final,flow/lib/final.tcl)
+
+$(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/$(2).def scripts/stream_gds.py $(LAYOUTS_$(2))
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(CELL_LEF) $(foreach macro,$(MACROS_$(2)),$(LEF_DIR)/$(macro).lef) $(ABSTRACTS_$(2))" \
+	  -rd layouts="$(CELL_GDS) $(LAYOUTS_$(2))" -rd empty='fakeram.*' -rd design=$$< -rd stream=$$@ \
+	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { cat $(BUILD)/$(1)/final/stream.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/final/stream.log
+
+runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(2).def flow/lib/image.tcl
 	@mkdir -p runs/img
-	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
+	BLOCK=$(2) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(2))" PARTITION_LEFS="$(ABSTRACTS_$(2))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image_routed.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image_routed.log; exit 1; }
 endef
@@ -201,7 +212,7 @@ endef
 # one layout stage: the program's log, then the log's constraint check
 define pnr_stage
 	@mkdir -p $(BUILD)/$(1)/$(2)
-	BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2)/run.log 2>&1 \
+	$(PNR_ENV_$(1)) BLOCK=$(or $(BLOCK_$(1)),$(1)) BUILD_DIR=$(BUILD)/$(1) $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2)/run.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(2)/run.log; exit 1; }
 	scripts/check_log.tcl $(BUILD)/$(1)/$(2)/run.log
 endef
@@ -215,46 +226,53 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call back_end,$(level),$(level))))
 
-# the top in the reduced outline: the same netlist and partitions in a die without the north strip, and the
-# comparison of its pins with those of the base outline
+# the top in the reduced outline
+# An ECO on the base top's placed database takes the north strip off and places the top's cells again, and the
+# base top's own stages take it from the clock tree to the stream.
 REDUCED = $(BUILD)/dtg_top_reduced
-.PHONY: floorplan-dtg_top-reduced place-dtg_top-reduced pins-dtg_top-reduced
-floorplan-dtg_top-reduced: $(REDUCED)/floorplan/dtg_top.def
-place-dtg_top-reduced: $(REDUCED)/place/dtg_top.def
-pins-dtg_top-reduced: $(REDUCED)/pin_comparison.txt
+BASE_PLACED = $(BUILD)/dtg_top/place/dtg_top
+BLOCK_dtg_top_reduced = dtg_top
+PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb
+.PHONY: place-dtg_top_reduced
+place-dtg_top_reduced: $(REDUCED)/place/dtg_top.def
 
-define reduced_stage
-	@mkdir -p $(REDUCED)/$(1)
-	OUTLINE=reduced BLOCK=dtg_top BUILD_DIR=$(REDUCED) $(PNR_RUN) $(2) > $(REDUCED)/$(1)/run.log 2>&1 \
-	  || { tail -40 $(REDUCED)/$(1)/run.log; exit 1; }
-	scripts/check_log.tcl $(REDUCED)/$(1)/run.log
-endef
-
-$(REDUCED)/floorplan/inputs.sha: $(BUILD)/dtg_top/synth/dtg_top.v $(ABSTRACTS_dtg_top) FORCE
-	@scripts/stamp.sh $@ $< $(FLOOR_INPUTS) flow/dtg_top/pdn.tcl flow/dtg_top/setup.tcl flow/dtg_top/floorplan.tcl \
-	  constraints/dtg_top_func.sdc $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
-
-$(REDUCED)/floorplan/dtg_top.def: $(REDUCED)/floorplan/inputs.sha
-	$(call reduced_stage,floorplan,flow/lib/floorplan.tcl)
-
-$(REDUCED)/global_place/inputs.sha: $(REDUCED)/floorplan/dtg_top.def FORCE
-	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/dtg_top/setup.tcl \
-	  constraints/dtg_top_func.sdc $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
-
-$(REDUCED)/global_place/dtg_top.def: $(REDUCED)/global_place/inputs.sha
-	$(call reduced_stage,global_place,flow/lib/global_place.tcl)
-
-$(REDUCED)/place/inputs.sha: $(REDUCED)/global_place/dtg_top.def FORCE
-	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/place.tcl flow/dtg_top/setup.tcl constraints/dtg_top_func.sdc \
-	  $(VIEWS_dtg_top) -- $(LAYOUT_DONT_USE) reduced
+$(REDUCED)/place/inputs.sha: $(BASE_PLACED).def FORCE
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/eco.tcl flow/dtg_top/eco.tcl flow/dtg_top/setup.tcl \
+	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl constraints/dtg_top_func.sdc $(VIEWS_dtg_top) \
+	  -- $(LAYOUT_DONT_USE) $(PNR_ENV_dtg_top_reduced)
 
 $(REDUCED)/place/dtg_top.def: $(REDUCED)/place/inputs.sha
-	$(call reduced_stage,place,flow/lib/place.tcl)
+	$(call pnr_stage,dtg_top_reduced,place,flow/lib/eco.tcl)
+	scripts/cell_mix.tcl $(REDUCED)/place/dtg_top.v $(SLVT_LIMIT_PCT) > $(REDUCED)/place/cell_mix.txt \
+	  || { cat $(REDUCED)/place/cell_mix.txt; exit 1; }
+	cat $(REDUCED)/place/cell_mix.txt
 
-$(REDUCED)/pin_comparison.txt: $(BUILD)/dtg_top/place/dtg_top.def $(REDUCED)/place/dtg_top.def scripts/compare_pins.tcl
-	scripts/compare_pins.tcl $(BUILD)/dtg_top/place/dtg_top.def $(REDUCED)/place/dtg_top.def > $@ || { cat $@; exit 1; }
-	cat $@
+$(eval $(call back_end,dtg_top_reduced,dtg_top))
+
+# pins of the two final layouts: the west, south and east ones unchanged, the north ones lower by the strip
+PINS = $(BUILD)/pins
+NORTH_STRIP = 19.44
+FINAL_PAIR = $(BUILD)/dtg_top/final/dtg_top.def $(REDUCED)/final/dtg_top.def
+
+.PHONY: compare-pins compare-pins-bad
+compare-pins: $(FINAL_PAIR) scripts/compare_pins.tcl
+	@mkdir -p $(PINS)
+	scripts/compare_pins.tcl $(FINAL_PAIR) $(NORTH_STRIP) > $(PINS)/comparison.txt || { cat $(PINS)/comparison.txt; exit 1; }
+	cat $(PINS)/comparison.txt
+
+# a copy of the reduced layout with one west pin moved a track north must fail the comparison
+compare-pins-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_west_pin.tcl
+	rm -rf $(PINS)/bad
+	@mkdir -p $(PINS)/bad
+	tests/cases/pins/move_west_pin.tcl $(REDUCED)/final/dtg_top.def $(PINS)/bad/dtg_top.def
+	! scripts/compare_pins.tcl $(BUILD)/dtg_top/final/dtg_top.def $(PINS)/bad/dtg_top.def $(NORTH_STRIP) \
+	  > $(PINS)/bad/comparison.txt
+	cat $(PINS)/bad/comparison.txt
+	grep -q "^compare_pins: pin .* on the west edge moved from" $(PINS)/bad/comparison.txt
+	test "$$(grep -c 'moved from' $(PINS)/bad/comparison.txt)" = 1
+	@echo "compare-pins-bad: the moved west pin fails the comparison"
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice
@@ -287,11 +305,17 @@ SCAN_REPORTS_dtg_top = $(foreach offset,0 3 6 9,$(call SCAN_REPORT,dtg_slice):$(
 SCAN_LEVELS_dtg_slice = dtg_slice
 SCAN_LEVELS_dtg_frontend = dtg_frontend
 SCAN_LEVELS_dtg_top = dtg_top dtg_slice dtg_frontend
+# the reduced top keeps the base top's chains, whose stitching report stands for it
+SCAN_CHAINS_dtg_top_reduced = $(SCAN_CHAINS_dtg_top)
+SCAN_NETLISTS_dtg_top_reduced = $(REDUCED)/$(SCAN_STAGE)/dtg_top.v:1 $(call SCAN_NETLIST,dtg_slice):4 \
+  $(call SCAN_NETLIST,dtg_frontend):1
+SCAN_REPORTS_dtg_top_reduced = $(SCAN_REPORTS_dtg_top)
+SCAN_TOPS = $(LEVELS) dtg_top_reduced
 SCAN_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \
   $(sort $(wildcard tb/models/*.v))
 
-.PHONY: scan-sim scan-sim-cut $(foreach level,$(LEVELS),scan-sim-$(level))
-scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+.PHONY: scan-sim scan-sim-cut $(foreach level,$(SCAN_TOPS),scan-sim-$(level))
+scan-sim: $(foreach level,$(PARTITIONS) $(TOP_DIR),scan-sim-$(level))
 
 $(BUILD)/scan_sim/cells.v: $(SLOW_LIBERTY)
 	@mkdir -p $(@D)
@@ -305,7 +329,7 @@ $(BUILD)/scan_sim/clock_gates.v: $(SLOW_LIBERTY) scripts/clock_gate_models.tcl
 
 # chain lengths and sources, then the simulation of one level
 define scan_simulation
-	tests/scan/prepare.tcl -out $(3) -top $(1) -chains $(SCAN_CHAINS_$(1)) \
+	tests/scan/prepare.tcl -out $(3) -top $(or $(BLOCK_$(1)),$(1)) -chains $(SCAN_CHAINS_$(1)) \
 	  $(foreach netlist,$(2),-netlist $(netlist)) $(foreach report,$(SCAN_REPORTS_$(1)),-report $(report)) \
 	  $(foreach model,$(SCAN_MODELS),-model $(model))
 	$(SCAN_SIM_RUN) $(3)/run.f +results=$(3)/results.txt > $(3)/sim.log 2>&1 || { tail -20 $(3)/sim.log; exit 1; }
@@ -313,7 +337,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval scan-sim-$(level): \
   $(foreach part,$(SCAN_LEVELS_$(level)),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)))
-$(foreach level,$(LEVELS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v
+scan-sim-dtg_top_reduced: $(REDUCED)/$(SCAN_STAGE)/dtg_top.def \
+  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)
+$(foreach level,$(SCAN_TOPS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v
 	rm -rf $(BUILD)/scan_sim/$*
 	$(call scan_simulation,$*,$(SCAN_NETLISTS_$*),$(BUILD)/scan_sim/$*)
 	tests/scan/check.tcl $(BUILD)/scan_sim/$*/results.txt $(SCAN_CHAINS_$*)
@@ -350,8 +376,8 @@ early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
 	signoff run signoff/dtg_top.toml --early $<
 
 # the project's own checks of the final layouts, beside sign-off
-FINAL_LAYOUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def)
-FINAL_NETLISTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).def) $(TOP_FINAL).def
+FINAL_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v) $(TOP_FINAL).v
 CHECK_TIMEOUT = timeout 1800
 
 # placed size: standard cells of each final layout and of the whole block, four slices, the front-end and the top
@@ -363,7 +389,7 @@ size: $(FINAL_LAYOUTS) scripts/placed_size.tcl
 	cat $(BUILD)/placed_size.txt
 
 # four-state simulation of the top from both resets at their minimum lengths
-XCHECK = $(BUILD)/xcheck
+XCHECK = $(BUILD)/xcheck$(TOP_SUFFIX)
 XCHECK_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \
   $(sort $(wildcard tb/models/*.v))
 
@@ -383,7 +409,7 @@ xcheck: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
 # the top with the front-end's reset pin left open, which must leave the trigger and the density stream unknown
 xcheck-cut: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
 	@mkdir -p $(XCHECK)/cut_netlist
-	tests/xcheck/cut_reset.tcl $(BUILD)/dtg_top/final/dtg_top.v u_frontend rst_n $(XCHECK)/cut_netlist/dtg_top.v
+	tests/xcheck/cut_reset.tcl $(TOP_FINAL).v u_frontend rst_n $(XCHECK)/cut_netlist/dtg_top.v
 	$(call xcheck_simulation,$(XCHECK)/cut,$(filter-out %/dtg_top.v,$(FINAL_NETLISTS)) $(XCHECK)/cut_netlist/dtg_top.v)
 	! tests/xcheck/check.tcl $(XCHECK)/cut/results.txt > $(XCHECK)/cut/check.txt
 	grep -q "^xcheck: trig_pulse unknown" $(XCHECK)/cut/check.txt
@@ -391,12 +417,12 @@ xcheck-cut: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
 	@echo "xcheck-cut: without the front-end's reset, trig_pulse and m_axis_dens_tvalid are unknown"
 
 # flat setup and hold of the top with the partitions' netlists and extracted wires, at both corners
-FLAT = $(BUILD)/flat_timing
+FLAT = $(BUILD)/flat_timing$(TOP_SUFFIX)
 MODES = func shift
 
 define flat_timing
 	@mkdir -p $(2)
-	FLAT_MODE=$(1) FLAT_BUILD=$(3) FLAT_REPORTS=$(2) FLAT_SDC=$(4) $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl \
+	FLAT_MODE=$(1) FLAT_BUILD=$(3) FLAT_TOP_DIR=$(TOP_DIR) FLAT_REPORTS=$(2) FLAT_SDC=$(4) $(CHECK_TIMEOUT) $(PNR_RUN) scripts/flat_timing.tcl \
 	  > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 	scripts/check_log.tcl $(2)/$(1).log
 endef
@@ -412,13 +438,13 @@ $(foreach mode,$(MODES),flat-timing-$(mode)): flat-timing-%: $(FINAL_LAYOUTS)
 # must stop the run, and a 600 ps clock must fail it.
 flat-timing-bad: $(FINAL_LAYOUTS)
 	rm -rf $(FLAT)/missing $(FLAT)/bare $(FLAT)/tight
-	@mkdir -p $(FLAT)/missing/dtg_top/final $(FLAT)/bare/dtg_slice/final $(FLAT)/tight
+	@mkdir -p $(FLAT)/missing/$(TOP_DIR)/final $(FLAT)/bare/dtg_slice/final $(FLAT)/tight
 	$(foreach level,$(PARTITIONS),mkdir -p $(FLAT)/missing/$(level); \
 	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/missing/$(level)/final;)
-	ln -s $(abspath $(BUILD)/dtg_top/final/dtg_top.v) $(FLAT)/missing/dtg_top/final/dtg_top.v
+	ln -s $(abspath $(TOP_FINAL).v) $(FLAT)/missing/$(TOP_DIR)/final/dtg_top.v
 	! $(MAKE) --no-print-directory flat-timing-run-missing > $(FLAT)/missing/make.log 2>&1
 	grep -q "cannot read .*dtg_top.spef" $(FLAT)/missing/func.log
-	$(foreach level,dtg_top dtg_frontend,mkdir -p $(FLAT)/bare/$(level); \
+	$(foreach level,$(TOP_DIR) dtg_frontend,mkdir -p $(FLAT)/bare/$(level); \
 	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/bare/$(level)/final;)
 	ln -s $(abspath $(BUILD)/dtg_slice/final/dtg_slice.v) $(FLAT)/bare/dtg_slice/final/dtg_slice.v
 	awk '/^\*D_NET/ { nets++; skip = nets % 2 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
@@ -442,15 +468,22 @@ flat-timing-run-tight:
 
 # targets that sign-off does not judge: threshold mix, starting utilization, channels, the chip's M7 tracks,
 # pin edges and the IR drop shared between the levels
-TARGETS = $(BUILD)/targets
+TARGETS = $(BUILD)/targets$(TOP_SUFFIX)
 SIGNOFF_OUT = $(BUILD)/signoff
 
 # floorplan checks of each level at the floorplan and on the final layout; check_targets.tcl reads their logs
+# The reduced top has no floorplan of its own, so only its final layout is checked.
+TOP_STAGES = $(if $(TOP_SUFFIX),final,floorplan final)
+
 define floorplan_targets
-	for level in $(LEVELS); do for stage in floorplan final; do \
+	for level in $(PARTITIONS); do for stage in floorplan final; do \
 	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
 	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_targets.tcl > $(1)/$${level}_$$stage.log 2>&1; \
-	done; done; true
+	done; done; \
+	for stage in $(TOP_STAGES); do \
+	  OUTLINE=$(TOP_OUTLINE) BLOCK=dtg_top BUILD_DIR=$(BUILD)/$(TOP_DIR) TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
+	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_targets.tcl > $(1)/dtg_top_$$stage.log 2>&1; \
+	done; true
 endef
 
 .PHONY: targets targets-bad
@@ -458,7 +491,8 @@ targets: $(FINAL_LAYOUTS)
 	rm -rf $(TARGETS)
 	@mkdir -p $(TARGETS)
 	$(call floorplan_targets,$(TARGETS),)
-	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(SIGNOFF_OUT) > $(TARGETS)/targets.txt \
+	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(SIGNOFF_OUT) -netlists $(BUILD) -layouts $(BUILD) \
+	  -top $(TOP_DIR) > $(TARGETS)/targets.txt \
 	  || { cat $(TARGETS)/targets.txt; exit 1; }
 	cat $(TARGETS)/targets.txt
 
@@ -468,15 +502,18 @@ TARGET_LINES = 20
 targets-bad: $(FINAL_LAYOUTS)
 	rm -rf $(TARGETS)/bad
 	@mkdir -p $(TARGETS)/bad
-	$(foreach level,$(LEVELS),mkdir -p $(TARGETS)/bad/netlists/$(level)/final; \
+	$(foreach level,$(PARTITIONS),mkdir -p $(TARGETS)/bad/netlists/$(level)/final; \
 	  sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(BUILD)/$(level)/final/$(level).v \
 	  > $(TARGETS)/bad/netlists/$(level)/final/$(level).v;)
+	mkdir -p $(TARGETS)/bad/netlists/$(TOP_DIR)/final
+	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(TOP_FINAL).v > $(TARGETS)/bad/netlists/$(TOP_DIR)/final/dtg_top.v
 	$(call floorplan_targets,$(TARGETS)/bad,tests/cases/targets/break_layout.tcl)
 	$(foreach level,$(PARTITIONS),tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/$(level)/report.json \
 	  $(TARGETS)/bad/signoff/$(level)/report.json 1.6;)
-	tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/dtg_top/report.json $(TARGETS)/bad/signoff/dtg_top/report.json 2.4
+	tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/$(TOP_DIR)/report.json \
+	  $(TARGETS)/bad/signoff/$(TOP_DIR)/report.json 2.4
 	! scripts/check_targets.tcl -logs $(TARGETS)/bad -signoff $(TARGETS)/bad/signoff \
-	  -netlists $(TARGETS)/bad/netlists > $(TARGETS)/bad/targets.txt
+	  -netlists $(TARGETS)/bad/netlists -layouts $(BUILD) -top $(TOP_DIR) > $(TARGETS)/bad/targets.txt
 	cat $(TARGETS)/bad/targets.txt
 	! grep -q "^pass" $(TARGETS)/bad/targets.txt
 	test "$$(grep -v '^FAIL  floorplan_other' $(TARGETS)/bad/targets.txt | grep -c '^FAIL')" = $(TARGET_LINES)
@@ -484,9 +521,9 @@ targets-bad: $(FINAL_LAYOUTS)
 
 # The top's supply bumps are sign-off's power sources. Their feed points are derived from the M9 straps of the
 # final layout, and the [power] table committed in the top's sign-off file must equal the derived one.
-BUMPS = $(BUILD)/bumps
-BUMP_CONFIG ?= signoff/dtg_top.toml
-BUMP_INPUTS = $(BUILD)/dtg_top/final/dtg_top.def $(ABSTRACTS_dtg_top) scripts/bump_sources.tcl
+BUMPS = $(BUILD)/bumps$(TOP_SUFFIX)
+BUMP_CONFIG ?= signoff/$(TOP_DIR).toml
+BUMP_INPUTS = $(TOP_FINAL).def $(ABSTRACTS_dtg_top) scripts/bump_sources.tcl
 
 define bump_sources
 BUMP_LEFS="$(CELL_LEF) $(ABSTRACTS_dtg_top)" BUMP_DEF=$(1) BUMP_OUT=$(2)/sources.toml \
@@ -512,19 +549,21 @@ bump-sources-bad: $(BUMP_INPUTS)
 	grep "^bump sources: VDD has 0 straps on M9" $(BUMPS)/bad/sources.log
 	@echo "bump-sources-bad: the layout without M9 straps gives no feed points"
 
-# Sign-off: every level rebuilt to its final layout and views, the sign-off command on each level in turn,
-# then the project's own checks. Every step runs, each failure is listed in failed.txt, and the run fails at
-# the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line
-# that names $(MAKE).
+# Sign-off: every level rebuilt to its final layout and views, then the reduced outline, the sign-off command on
+# each level in turn and on the reduced top, then the project's own checks on both outlines and the comparison
+# of their pins. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
+# failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources
+REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources
+SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: "
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),final-$(level)) \
-	  $(foreach level,$(PARTITIONS),views-$(level))
+	  $(foreach level,$(PARTITIONS),views-$(level)) final-dtg_top_reduced
 	@mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/failed.txt
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) dtg_top_reduced; do \
 	  signoff run signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || echo "signoff $$level" >> $(SIGNOFF_OUT)/failed.txt; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
@@ -532,8 +571,16 @@ signoff:
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final > $(SIGNOFF_OUT)/$$check.log 2>&1 \
 	    || echo "make $$check" >> $(SIGNOFF_OUT)/failed.txt; \
-	  grep -h "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: " $(SIGNOFF_OUT)/$$check.log || true; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$$check.log || true; \
 	done
+	for check in $(REDUCED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final TOP_DIR=dtg_top_reduced \
+	    > $(SIGNOFF_OUT)/$${check}_reduced.log 2>&1 || echo "make $$check TOP_DIR=dtg_top_reduced" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}_reduced.log || true; \
+	done
+	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_OUT)/compare-pins.log 2>&1 \
+	  || echo "make compare-pins" >> $(SIGNOFF_OUT)/failed.txt
+	grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/compare-pins.log || true
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
 	@echo "signoff: every level and every check passed"
 

@@ -1,13 +1,14 @@
 #!/usr/bin/env tclsh
-# usage: check_targets.tcl -logs DIR -signoff DIR [-netlists DIR] [-layouts DIR]
+# usage: check_targets.tcl -logs DIR -signoff DIR [-netlists DIR] [-layouts DIR] [-top FOLDER]
 # The specification's targets that sign-off does not judge, one line each, from the final netlists, the logs of
 # scripts/floorplan_targets.tcl (LEVEL_STAGE.log in -logs) and each level's sign-off report (LEVEL/report.json in
-# -signoff). Exits 1 when any target is missed or cannot be read.
+# -signoff). The top's netlist, layout and report are in the folder -top (dtg_top, or dtg_top_reduced for the
+# reduced outline). Exits 1 when any target is missed or cannot be read.
 package require json
 
-set options [dict create -netlists build -layouts build]
+set options [dict create -netlists build -layouts build -top dtg_top]
 foreach {option value} $argv {
-  if {$option ni {-logs -signoff -netlists -layouts}} {
+  if {$option ni {-logs -signoff -netlists -layouts -top}} {
     puts stderr "check_targets: unknown option $option"
     exit 2
   }
@@ -29,6 +30,11 @@ set ir_total_limit 3.0
 set rails {VDD VSS}
 set misses 0
 
+proc folder {level} {
+  global options
+  expr {$level eq "dtg_top" ? [dict get $options -top] : $level}
+}
+
 proc result {passed target level text} {
   global misses
   if {!$passed} {
@@ -39,7 +45,7 @@ proc result {passed target level text} {
 
 # threshold mix of the final netlists
 foreach level $levels {
-  set netlist [file join [dict get $options -netlists] $level final $level.v]
+  set netlist [file join [dict get $options -netlists] [folder $level] final $level.v]
   set status [catch {exec [file join [file dirname [info script]] cell_mix.tcl] $netlist $slvt_limit 2>@1} output]
   if {[regexp {slvt_share_pct ([0-9.]+)} $output -> share] && [regexp {^cells (\d+)} $output -> cells]} {
     result [expr {$status == 0}] slvt_share $level [format "%.1f%% of %d cells, at most %.0f%%" $share $cells $slvt_limit]
@@ -172,21 +178,21 @@ foreach level $levels {
 # static IR drop of each level and rail from its sign-off report, which must be of the current layout
 proc drops {level} {
   global options rails
-  set report [file join [dict get $options -signoff] $level report.json]
+  set report [file join [dict get $options -signoff] [folder $level] report.json]
   if {![file readable $report]} {
     error "cannot read $report"
   }
   set handle [open $report]
   set data [json::json2dict [read $handle]]
   close $handle
-  set layout [file join [dict get $options -layouts] $level final $level.def]
+  set layout [file join [dict get $options -layouts] [folder $level] final $level.def]
   if {![file readable $layout]} {
     error "cannot read $layout"
   }
   set hash [lindex [exec sha256sum $layout] 0]
   set recorded ""
   dict for {name value} [dict get $data inputs] {
-    if {[string match */$level/final/$level.def $name]} {
+    if {[string match */[folder $level]/final/$level.def $name]} {
       set recorded $value
     }
   }

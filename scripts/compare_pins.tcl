@@ -1,8 +1,9 @@
 #!/usr/bin/env tclsh
-# usage: compare_pins.tcl BASE.def REDUCED.def
-# Fails unless every west, south and east pin of the base outline is in the reduced outline at the same place, on
-# the same layer and with the same shape, and every north pin is on the new north edge, on its layer and in its
-# order along the edge.
+# usage: compare_pins.tcl BASE.def REDUCED.def STRIP_UM
+# Fails unless the reduced die is the base die less a north strip of STRIP_UM, every west, south and east pin of
+# the base outline is in the reduced outline at the same place, on the same layer and with the same shape, and
+# every north pin is on the new north edge, on its layer, in its order along the edge and with its shape moved
+# down by exactly the strip.
 
 proc read_pins {path} {
   if {![file readable $path]} {
@@ -12,6 +13,10 @@ proc read_pins {path} {
   set file [open $path]
   set text [read $file]
   close $file
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]} {
+    puts stderr "compare_pins: no database units in $path"
+    exit 2
+  }
   if {![regexp {DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> x0 y0 x1 y1]} {
     puts stderr "compare_pins: no DIEAREA in $path"
     exit 2
@@ -59,15 +64,19 @@ proc read_pins {path} {
     puts stderr "compare_pins: $path declares $count pins, $entries read"
     exit 2
   }
-  return [list [list $x0 $y0 $x1 $y1] $pins]
+  return [list $units [list $x0 $y0 $x1 $y1] $pins]
 }
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: compare_pins.tcl BASE.def REDUCED.def"
+if {[llength $argv] != 3 || ![string is double -strict [lindex $argv 2]]} {
+  puts stderr "usage: compare_pins.tcl BASE.def REDUCED.def STRIP_UM"
   exit 2
 }
-lassign [read_pins [lindex $argv 0]] base_die base_pins
-lassign [read_pins [lindex $argv 1]] reduced_die reduced_pins
+lassign [read_pins [lindex $argv 0]] units base_die base_pins
+lassign [read_pins [lindex $argv 1]] reduced_units reduced_die reduced_pins
+if {$units != $reduced_units} {
+  puts stderr "compare_pins: the layouts have different database units"
+  exit 2
+}
 set failures {}
 
 # outline
@@ -77,6 +86,11 @@ if {$bx0 != $rx0 || $by0 != $ry0 || $bx1 != $rx1} {
   lappend failures "the west, south or east die edge moved: $base_die against $reduced_die"
 }
 set drop [expr {$by1 - $ry1}]
+set strip [expr {round([lindex $argv 2] * $units)}]
+if {$drop != $strip} {
+  lappend failures [format "the north edge moved down %.3f um, the strip is %.3f um" \
+    [expr {double($drop) / $units}] [expr {double($strip) / $units}]]
+}
 
 # pins by name
 foreach name [lsort [dict keys $reduced_pins]] {
@@ -103,8 +117,9 @@ foreach name [lsort [dict keys $base_pins]] {
   } elseif {$edge eq "north"} {
     lassign $box left bottom right top
     lassign $new_box new_left new_bottom new_right new_top
-    if {$new_right - $new_left != $right - $left || $new_top - $new_bottom != $top - $bottom} {
-      lappend failures "pin $name changed its shape"
+    set lowered [list $left [expr {$bottom - $strip}] $right [expr {$top - $strip}]]
+    if {$new_box ne $lowered} {
+      lappend failures "pin $name on the north edge moved from $box to $new_box, not to $lowered"
     }
     set north_shift [expr {max($north_shift, abs($new_left - $left))}]
     lappend north_base [list $name $left]
@@ -125,7 +140,7 @@ foreach edge {west south east} {
   puts [format "compare_pins: %-5s %3d pins at the same place, layer and shape" $edge [dict get $counts $edge]]
 }
 puts [format "compare_pins: north %3d pins on the north edge, %.3f um lower, moved %.3f um along it at most" \
-  [dict get $counts north] [expr {$drop / 1000.0}] [expr {$north_shift / 1000.0}]]
+  [dict get $counts north] [expr {double($drop) / $units}] [expr {double($north_shift) / $units}]]
 foreach failure $failures {
   puts "compare_pins: $failure"
 }

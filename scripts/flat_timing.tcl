@@ -6,7 +6,14 @@ set build [file normalize $::env(FLAT_BUILD)]
 set report_dir [file normalize $::env(FLAT_REPORTS)]
 set lib_dir [file join $::env(PLATFORM_DIR) lib NLDM]
 set top dtg_top
+set folders [dict create $top $top]
+if {[info exists ::env(FLAT_TOP_DIR)] && $::env(FLAT_TOP_DIR) ne ""} {
+  dict set folders $top $::env(FLAT_TOP_DIR)
+}
 set partitions {dtg_slice dtg_frontend}
+foreach level $partitions {
+  dict set folders $level $level
+}
 set instances {u_slice0 dtg_slice u_slice1 dtg_slice u_slice2 dtg_slice u_slice3 dtg_slice u_frontend dtg_frontend}
 set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram_256x64}
 set corners {slow SS fast FF}
@@ -26,9 +33,9 @@ source flow/lib/liberty.tcl
 
 # every input is checked before the session reads any of them
 need $sdc
-foreach level [concat $top $partitions] {
-  need $build/$level/final/$level.v
-  need $build/$level/final/$level.spef
+dict for {level folder} $folders {
+  need $build/$folder/final/$level.v
+  need $build/$folder/final/$level.spef
 }
 
 # libraries
@@ -48,7 +55,7 @@ dict for {name code} $corners {
 foreach level $partitions {
   read_verilog $build/$level/final/$level.v
 }
-read_verilog $build/$top/final/$top.v
+read_verilog $build/[dict get $folders $top]/final/$top.v
 link_design $top
 dict for {instance level} $instances {
   if {[llength [get_cells -quiet $instance/*]] == 0} {
@@ -58,7 +65,7 @@ dict for {instance level} $instances {
 
 # parasitics
 dict for {name code} $corners {
-  read_spef -corner $name $build/$top/final/$top.spef
+  read_spef -corner $name $build/[dict get $folders $top]/final/$top.spef
   dict for {instance level} $instances {
     read_spef -corner $name -path $instance $build/$level/final/$level.spef
   }

@@ -1,2 +1,139 @@
-# engineering changes on the routed top
-# The reduced outline is a run of its own from this level's setup, so this file holds no edits.
+# reduced outline
+# The change starts from the base top's placed database and keeps its logic and scan chains.
+if {$outline ne "reduced"} {
+  error "eco: the outline change needs OUTLINE=reduced"
+}
+set block [ord::get_db_block]
+set base_top [[$block getDieArea] yMax]
+
+# outline, tracks, partitions and bus stripes
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+# the floorplan script places the partitions again, which a fixed instance refuses
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+source flow/$block_name/floorplan.tcl
+set strip [expr {$base_top - [[$block getDieArea] yMax]}]
+if {$strip != round($north_strip * [$block getDbUnitsPerMicron])} {
+  error "eco: the die lost [microns $strip] um, the north strip is $north_strip um"
+}
+
+# taps
+tapcell_ripup
+lassign $macro_halo halo_x halo_y
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# power grid
+# The base grid and its M9 supply pins end at the old north edge, so both are removed and built again.
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach pin [[$block findBTerm $net_name] getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+}
+source flow/$block_name/pdn.tcl
+
+# north pins
+# Each pin on the old north edge is drawn again with the same layer and shape, lower by the strip, so that
+# its order and place along the edge stay.
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    set boxes [$pin getBoxes]
+    if {[[lindex $boxes 0] yMax] != $base_top} continue
+    set status [$pin getPlacementStatus]
+    set shapes [lmap box $boxes {list [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $strip}] \
+      [$box xMax] [expr {[$box yMax] - $strip}]}]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $pin {*}$shape
+    }
+    $pin setPlacementStatus $status
+    incr moved
+  }
+}
+puts "eco: $moved north pins moved down [microns $strip] um"
+
+# buffers
+# Repair buffers sized for the base placement are taken out and the nets buffered again once the cells are
+# placed. The scan enable tree belongs to the stitched chains and stays.
+set repair_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(rebuffer|load_slew|max_length)\d+$} [$inst getName]] &&
+      [string match BUF* [[$inst getMaster] getName]]} {
+    lappend repair_buffers [$inst getName]
+  }
+}
+# remove_buffers without names strips every buffer in the design
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+puts "eco: [llength $repair_buffers] repair buffers removed"
+
+# channels beside the front-end
+# With the column above the front-end shorter, the placer packed the density and readout logic into the
+# channel east of the front-end, and the north to south routes through it overflowed M3, M5 and M7 there.
+# Both side channels, 10 um past the front-end's ends, are held to a low cell density in global placement.
+# The blockages go again before legalization, which would count the taps under them as misplaced.
+set frontend_box [[lindex [instances_of dtg_frontend u_frontend] 0] getBBox]
+set channel_low [expr {[microns [$frontend_box yMin]] - 10.0}]
+set channel_high [expr {[microns [$frontend_box yMax]] + 10.0}]
+set channel_blockages [list \
+  [create_blockage -region [list $slice_width $channel_low [microns [$frontend_box xMin]] $channel_high] -max_density 25] \
+  [create_blockage -region [list [microns [$frontend_box xMax]] $channel_low $east_column $channel_high] -max_density 25]]
+
+# placement of the top's cells
+global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# port buffers
+# Timing-driven placement put its own buffers on some ports, which the clock tree stage then takes as port
+# buffers and setup repair later removed (ring_rst_n met logic directly). Those are replaced by the
+# level's port buffer, kept from repair by dont_touch.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend port_nets [$bterm getNet]
+  }
+}
+set port_repair_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(rebuffer|load_slew|max_length|split)\d+$} [$inst getName]] ||
+      ![string match BUF* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] in $port_nets} {
+      lappend port_repair_buffers [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $port_repair_buffers]} {
+  remove_buffers {*}$port_repair_buffers
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "eco: [llength $port_repair_buffers] placement buffers on ports replaced, [llength $port_buffers] port buffers"
+
+# electrical repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose

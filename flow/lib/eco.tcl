@@ -1,0 +1,16 @@
+source flow/lib/common.tcl
+source flow/$block_name/setup.tcl
+
+read_libraries $macros $partitions
+read_db $::env(ECO_START)
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the level's changes, which end with a legal placement
+source flow/$block_name/eco.tcl
+
+source scripts/check_floorplan.tcl
+source scripts/check_constraints.tcl
+estimate_parasitics -placement
+write_stage place
+report_stage place
