@@ -29,16 +29,16 @@ dtg_slice,timed_endpoints,12862
 dtg_slice,wire_length_um,171108
 dtg_top,bench_spectrum_cycles,512
 dtg_top,bench_trigger_latency_cycles,16
-dtg_top,cell_area_um2,2017.39
+dtg_top,cell_area_um2,2011.89
 dtg_top,core_area_um2,73824
 dtg_top,die_area_um2,73824
 dtg_top,excepted_endpoints,1880
 dtg_top,exceptions,16
-dtg_top,hold_slack_ns,0.010934
+dtg_top,hold_slack_ns,0.014349
 dtg_top,max_delays_ns,6
 dtg_top,period_ns,1
-dtg_top,power_mw,132.594
-dtg_top,setup_slack_ns,0.079821
+dtg_top,power_mw,132.764
+dtg_top,setup_slack_ns,0.092537
 dtg_top,synth_cells,5680
 dtg_top,timed_endpoints,15012
-dtg_top,wire_length_um,134526
+dtg_top,wire_length_um,135640
