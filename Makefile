@@ -169,7 +169,7 @@ final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
 	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
-	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	  constraints/$(2)_func.sdc $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
 	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
@@ -235,11 +235,14 @@ REDUCED = $(BUILD)/dtg_top_reduced
 BASE_PLACED = $(BUILD)/dtg_top/place/dtg_top
 BLOCK_dtg_top_reduced = dtg_top
 PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb
+# The ECO marks cells dont_touch, which its placed DEF does not show, so the clock tree stage also follows the
+# ECO's scripts.
+ECO_INPUTS_dtg_top_reduced = flow/lib/eco.tcl flow/dtg_top/eco.tcl
 .PHONY: place-dtg_top_reduced
 place-dtg_top_reduced: $(REDUCED)/place/dtg_top.def
 
 $(REDUCED)/place/inputs.sha: $(BASE_PLACED).def FORCE
-	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) flow/lib/eco.tcl flow/dtg_top/eco.tcl flow/dtg_top/setup.tcl \
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(ECO_INPUTS_dtg_top_reduced) flow/dtg_top/setup.tcl \
 	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl constraints/dtg_top_func.sdc $(VIEWS_dtg_top) \
 	  -- $(LAYOUT_DONT_USE) $(PNR_ENV_dtg_top_reduced)
 

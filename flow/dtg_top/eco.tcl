@@ -137,3 +137,18 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# logic gates
+# Setup repair in the clock tree stage rebuilt the gates ahead of the density FIFO's count from other cells,
+# which the frozen logic check rejects. The top's logic gates are kept from repair from here on, so that later
+# stages only buffer, and size registers, buffers, inverters and clock gates.
+set logic_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  if {![regexp {^(BUF|INV|ICG|DFF|SDF|DLL|TAP|FILLER|DECAP)} [$master getName]]} {
+    lappend logic_gates [$inst getName]
+  }
+}
+set_dont_touch [get_cells $logic_gates]
+puts "eco: [llength $logic_gates] logic gates kept from repair"
