@@ -266,6 +266,10 @@ A spectrum ends in one of three ways.
      - 0 to 510
      - yes, and the input is in DISCARD from the next beat
 
+A beat taken with TLAST in IDLE is a short spectrum of one beat, so TLAST
+may come on every beat. Each such spectrum forwards its beat to column 0,
+counts a framing error and starts a new accumulation.
+
 Every forwarded beat updates the count store of its column. Only complete
 spectra are judged for the trigger. A framing error increments an 8-bit
 error count that saturates at 255, sets a sticky error flag, and starts a
@@ -431,6 +435,10 @@ The core takes one command at a time. When the request falls before the
 command is done, which only a ring reset can cause, the core still
 completes the command but does not acknowledge it, and it then takes the
 next rising request as a new command.
+
+``ring_clk`` may stop while the handshake is idle and no strobe is being
+shifted in. The core does not use it, and the ring resumes where it
+stopped when the clock returns.
 
 Command word
 ~~~~~~~~~~~~
