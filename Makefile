@@ -256,11 +256,11 @@ $(eval $(call back_end,dtg_top_reduced,dtg_top))
 
 # pins of the two final layouts: the west, south and east ones unchanged, the north ones lower by the strip
 PINS = $(BUILD)/pins
-NORTH_STRIP = 19.44
+NORTH_STRIP = $(shell sed -n 's/^set north_strip //p' flow/dtg_top/setup.tcl)
 FINAL_PAIR = $(BUILD)/dtg_top/final/dtg_top.def $(REDUCED)/final/dtg_top.def
 
 .PHONY: compare-pins compare-pins-bad
-compare-pins: $(FINAL_PAIR) scripts/compare_pins.tcl
+compare-pins: $(FINAL_PAIR) scripts/compare_pins.tcl flow/dtg_top/setup.tcl
 	@mkdir -p $(PINS)
 	scripts/compare_pins.tcl $(FINAL_PAIR) $(NORTH_STRIP) > $(PINS)/comparison.txt || { cat $(PINS)/comparison.txt; exit 1; }
 	cat $(PINS)/comparison.txt
