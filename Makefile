@@ -552,13 +552,15 @@ bump-sources-bad: $(BUMP_INPUTS)
 	grep "^bump sources: VDD has 0 straps on M9" $(BUMPS)/bad/sources.log
 	@echo "bump-sources-bad: the layout without M9 straps gives no feed points"
 
+include mk/handoff.mk
+
 # Sign-off: every level rebuilt to its final layout and views, then the reduced outline, the sign-off command on
 # each level in turn and on the reduced top, then the project's own checks on both outlines and the comparison
 # of their pins. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
 # failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
-SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources
+SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources
-SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: "
+SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^handoff: "
 
 .PHONY: signoff
 signoff:
@@ -584,6 +586,9 @@ signoff:
 	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_OUT)/compare-pins.log 2>&1 \
 	  || echo "make compare-pins" >> $(SIGNOFF_OUT)/failed.txt
 	grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/compare-pins.log || true
+	$(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 \
+	  || echo "make handoff" >> $(SIGNOFF_OUT)/failed.txt
+	grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/handoff.log || true
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
 	@echo "signoff: every level and every check passed"
 

@@ -130,15 +130,15 @@ $(eval $(call handoff_top,reduced,OUTLINE=reduced))
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_partition,$(level))))
 
 # the reduced outline's pins against the base outline's, both final
-HANDOFF_NORTH_STRIP = 19.44
 HANDOFF_PIN_LAYOUTS = $(HANDOFF_BUILD_base)/final/dtg_top.def $(HANDOFF_BUILD_reduced)/final/dtg_top.def
 
 $(HANDOFF)/reduced/pin_comparison.txt: $(HANDOFF_PIN_LAYOUTS) scripts/compare_pins.tcl
 	@mkdir -p $(@D)
-	scripts/compare_pins.tcl $(HANDOFF_PIN_LAYOUTS) $(HANDOFF_NORTH_STRIP) > $@ || { cat $@; mv $@ $@.rejected; exit 1; }
+	scripts/compare_pins.tcl $(HANDOFF_PIN_LAYOUTS) $(NORTH_STRIP) > $@ || { cat $@; mv $@ $@.rejected; exit 1; }
 
 .PHONY: handoff handoff-partitions handoff-sdc-bad
 handoff: $(foreach outline,$(HANDOFF_OUTLINES),handoff-$(outline)) handoff-partitions
+	@echo "handoff: the views of both outlines and of both partitions are in $(HANDOFF)"
 handoff-partitions: $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/manifest.txt)
 
 # copies of the base outline's hand-off SDC with a line from each case of tests/cases/handoff in front, each of
