@@ -42,3 +42,18 @@ dtg_top,setup_slack_ns,0.092537
 dtg_top,synth_cells,5680
 dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,135640
+dtg_top_reduced,bench_spectrum_cycles,512
+dtg_top_reduced,bench_trigger_latency_cycles,16
+dtg_top_reduced,cell_area_um2,2016.09
+dtg_top_reduced,core_area_um2,67838.3
+dtg_top_reduced,die_area_um2,67838.3
+dtg_top_reduced,excepted_endpoints,1880
+dtg_top_reduced,exceptions,16
+dtg_top_reduced,hold_slack_ns,0.012683
+dtg_top_reduced,max_delays_ns,6
+dtg_top_reduced,period_ns,1
+dtg_top_reduced,power_mw,132.697
+dtg_top_reduced,setup_slack_ns,0.094349
+dtg_top_reduced,synth_cells,5680
+dtg_top_reduced,timed_endpoints,15012
+dtg_top_reduced,wire_length_um,143340
