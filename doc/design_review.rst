@@ -68,9 +68,10 @@ of the design plan and the interface document.
      - In a 300 by 230 um die, removing 8% of the height leaves no room for
        two rows of slices and the stream channel.
      - serious
-     - The die is about 315 by 242 um, and its north 8% (19.36 um) holds
+     - The die is 307.908 by 239.76 um, and its north 8% (19.44 um) holds
        only top logic.
-     - top floorplan in both outlines and the pin comparison (make place-dtg_top place-dtg_top-reduced pins-dtg_top-reduced)
+     - both outlines routed and signed off, and the pin comparison of their
+       final layouts (make final-dtg_top final-dtg_top_reduced compare-pins)
    * - R8
      - The latency table left out the front-end's input registers on the
        spectrum path and the flag return, which gives 18 cycles by its own

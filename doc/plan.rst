@@ -481,8 +481,7 @@ check holds the partitions to 50 to 54% there. The macro sizes are those of
 the kit's LEF views, and every macro has its signal pins on M4 along one
 edge, the left one in R0. The figures in this section come from the runs
 ``make place-dtg_slice`` (commit a3118b5), ``make place-dtg_frontend``
-(commit ce29752), and ``make place-dtg_top`` and ``make
-pins-dtg_top-reduced`` (commit a3118b5).
+(commit ce29752), and ``make place-dtg_top`` (commit a3118b5).
 
 .. list-table::
    :header-rows: 1
@@ -746,11 +745,6 @@ are estimates.
      - 6.31%
      - +45.1
      - 0
-   * - dtg_top, reduced outline
-     - 307.908 x 220.32
-     - 8.66%
-     - +26.5
-     - 0
 
 Power
 -----
@@ -856,15 +850,37 @@ Outline change
 --------------
 
 After the base closes, the north strip of 19.44 um (8.1% of the height) is
-taken off, which gives a die of 307.908 um by 220.32 um. The partitions'
-netlists and layouts are frozen, and they stay where they are, so the north
-row ends 0.048 um below the new edge. The top keeps its logic and is
-placed, buffered and routed again within the same 12 um channel limit. The
-trigger output registers then move from the strip into the column above
-the front-end, which leaves the top 16,148 um2 outside the partitions.
-``make place-dtg_top-reduced`` places it, and ``make pins-dtg_top-reduced``
-compares its pins with those of the base outline by name, edge, layer and
-shape.
+taken off, which gives a die of 307.908 um by 220.32 um (67,838 um2). The
+change is an ECO on the base top's placed database, with its scan chains
+(``flow/dtg_top/eco.tcl``, ``make place-dtg_top_reduced``), and the base
+top's clock tree, routing and final stages finish it
+(``make final-dtg_top_reduced``). The RTL and the base design's scripts
+are unchanged, so make rebuilds the base database first.
+
+The ECO takes these steps:
+
+#. The level's floorplan script sets the new die, rows, tracks and M7 bus
+   stripes, and the taps and end caps are placed again.
+#. The grid is removed and built again by the level's grid script for the
+   new height.
+#. The 49 north pins are drawn again 19.44 um lower, on their layers and in
+   their order. The other pins stay as they are.
+#. The repair buffers of the base placement are removed, and the top's
+   cells are placed and legalized again. Buffers on ports become fixed port
+   buffers, and the top's logic gates are kept from later repair, so that
+   its logic stays that of the base top.
+
+The partitions' netlists, layouts, abstracts and timing views are the
+signed-off ones. No partition moves, because the north row already ends
+0.048 um below the new edge, so the channels keep their widths (8.592 um
+between the slice rows, 11.808 um and 11.862 um beside the front-end). The
+column above the front-end is shorter, so global placement holds the
+channels beside the front-end to 25% density, which keeps them free for
+the routes between the two halves of the column. The first placement
+without that limit overflowed by 633 tracks east of the front-end after
+global routing, and with it by 22.
+
+``make compare-pins`` compares the two final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -872,7 +888,7 @@ shape.
 
    * - Edge
      - Pins
-     - Result of the comparison (commit a3118b5)
+     - Result of the comparison
    * - west
      - 66
      - same place, layer and shape
@@ -884,8 +900,42 @@ shape.
      - same place, layer and shape
    * - north
      - 49
-     - on the new edge, 19.44 um lower, same layer, order and position
-       along the edge
+     - on the new edge, 19.44 um lower, same layer, order and shape
+
+In the reduced grid, M7 has 32 straps to a rail, clear of the bus stripes,
+and M9 16, as in the base. M8 has 12 straps to a rail instead of 13. The
+supply bumps are derived again from the M9 straps. They stay an array of
+8 by 6 at 38.4 um with 20 um pads and the same columns, and the rows are
+centred on the reduced die at y = 14.16 + 38.4 j um (j = 0 to 5). The
+base rows would put the north pads' edge at 225.88 um, past the new edge.
+The drop figures come from the reduced top's whole sign-off run at commit
+fc09333 and the partitions' own runs, and are estimates for the reasons
+given under Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static IR drop, reduced outline
+     - VDD
+     - VSS
+     - Limit
+   * - top, from the bumps to the partition pins
+     - 1.66%
+     - 1.38%
+     - 2.0%
+   * - top and slice together
+     - 1.97%
+     - 1.95%
+     - 3.0%
+   * - top and front-end together
+     - 2.00%
+     - 1.83%
+     - 3.0%
+
+The reduced top has its own sign-off configuration,
+``signoff/dtg_top_reduced.toml``, with a ``[frozen]`` table that keeps
+the logic, the ports and the pin order of the base top's placed layout.
 
 Open points
 -----------
