@@ -123,6 +123,29 @@ the run did not route.
      - 20,609 with fill
      - -
 
+   * - balanced-chains
+     - e91e500
+     - dtg_top
+     - GDS, sign-off PASS
+     - +98.5
+     - 0
+     - +14.6 (FF)
+     - none
+     - 0
+     - 20,512 with fill
+     - -
+   * - reduced-outline
+     - fc09333
+     - dtg_top_reduced
+     - GDS, sign-off PASS
+     - +91.5
+     - 0
+     - +12.9 (FF)
+     - none
+     - 0
+     - 14,797 with fill
+     - -
+
 Records
 -------
 
@@ -138,3 +161,9 @@ Records
 ``2026-12-25-top-signoff.rst``
   The top's crossings, its sign-off pass, the project's own checks, and the reset length that the four-state
   simulation showed to be too short.
+
+``2026-12-25-closure.rst``
+  The balanced scan chains at the top, their shift simulation and sign-off, and the placed size of every level.
+
+``2026-12-25-reduced-outline.rst``
+  The reduced outline built as an ECO on the base top's placed database, its routing and sign-off set-up.
