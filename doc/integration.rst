@@ -51,9 +51,10 @@ streaming through a reset.
 
 The chip's clock tree must be balanced to the block's own insertion
 delay, which the timing models give as the clock tree path of each clock
-pin. With a 20 ps transition at the pin the models give these figures,
-the earliest and latest register under the 5% derates (``make handoff`` on
-the layouts of run routed-final).
+pin. With a 20 ps transition at the pin the base outline's models give
+these figures, the earliest and latest register under the 5% derates
+(``make handoff`` at commit fc09333 on the layout of run balanced-chains).
+The reduced outline's figures are given under Reduced outline figures.
 
 .. list-table::
    :header-rows: 1
@@ -64,19 +65,19 @@ the layouts of run routed-final).
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 315 to 384
-     - 227 to 275
-     - 176 to 215
+     - 326 to 387
+     - 237 to 282
+     - 183 to 223
    * - ``ring_clk``
-     - 133 to 147
+     - 133 to 146
      - 99 to 108
      - 79 to 86
 
 The port budgets below count from the mean clock arrival at the port
-registers, and sign-off measured a skew of 22.5 ps among the ``clk`` port
-registers and 2.3 ps among the ``ring_clk`` ones (run routed-final). The
-models count every arc from the clock pin, so their setup, hold and
-clock-to-output values include the insertion delay.
+registers. In the base outline sign-off measured a skew of 25.3 ps among
+the ``clk`` port registers and 2.1 ps among the ``ring_clk`` ones at SS
+(run balanced-chains). The models count every arc from the clock pin, so
+their setup, hold and clock-to-output values include the insertion delay.
 
 Register ring
 -------------
@@ -116,8 +117,9 @@ set means that the strobe found the previous command still in progress and
 dropped the new one, which the host sends again. NOP and LOG_READ finish in
 a few cycles. WRITE_REG, MASK_WRITE and CLEAR wait for the end of a
 spectrum that is being received, which is at most about 520 ns away when
-beats come in every cycle, well inside the 128 shifts of the next word. If the input stops inside a spectrum, such a command waits, and
-every strobe until it is done is ignored, LOG_READ included. The block can
+beats come in every cycle, well inside the 128 shifts of the next word.
+If the input stops inside a spectrum, such a command waits, and every
+strobe until it is done is ignored, LOG_READ included. The block can
 be configured before the first spectrum arrives, since commands are then
 applied at once.
 
@@ -182,12 +184,13 @@ Outlines
 --------
 
 The block is delivered in two outlines with the same partitions, the
-same netlist of the top and the same pins on the west, south and east
+same logic at the top and the same pins on the west, south and east
 edges. The reduced outline takes a strip of 19.44 um (8.1% of the height)
 off the north edge for the acquisition memory controller. Its north pins
 move down with the edge, in the same order, at the same positions along
 the edge and on the same layer. The partitions are frozen and stay where
-they are, and the top's own cells are placed, buffered and routed again.
+they are, so the channels between them keep their widths. The top's own
+cells are placed, buffered and routed again.
 
 .. list-table::
    :header-rows: 1
@@ -255,10 +258,10 @@ The stream pins lie within the channel between the slice rows, and the
 north and south pins within the column between the slices. Pins on M4
 are 0.084 um by 0.024 um, on M5 0.024 um by 0.084 um and on M6 0.070 um
 by 0.032 um. The north pins touch y = 239.76 um in the base outline and
-y = 220.32 um in the reduced one. These figures come from the pin table
-of the base outline (``make handoff`` on the layouts of run routed-final).
-The comparison of the two outlines' final pins is delivered with the
-reduced outline's views.
+y = 220.32 um in the reduced one. These figures come from the pin tables
+of both outlines (``make handoff`` at commit fc09333), which differ only
+in the height of the north pins. The comparison of the two outlines'
+final pins is given under Reduced outline figures.
 
 Power
 -----
@@ -282,13 +285,14 @@ VDD, west for VSS). The IR drop was signed off with every pad fed along
 16 um of that strap, so a pad must be at least that long on the strap and
 joined to it by vias over that length. A bump fed at one point gives more
 than the allowed drop. The feed points are listed in the [power] table of
-``signoff/dtg_top.toml``.
+``signoff/dtg_top.toml``. The reduced outline keeps this array with its
+rows moved south, as given under Reduced outline figures.
 
 Static IR drop is at most 3% per rail, shared as 2.0% from the bumps to
-the partition pins and 1.0% inside a partition. The block draws 132.6 mW
-at the typical corner in its sign-off workload. The drops below come from
-the top's sign-off with the bump sources (commit 1a7b37b) and from the
-partitions' own sign-off runs (run routed-final).
+the partition pins and 1.0% inside a partition. In the base outline the
+block draws 132.8 mW at the typical corner in its sign-off workload. The
+drops below come from the sign-off runs of the base top, with the bumps as
+sources, and of the partitions (run balanced-chains).
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +318,10 @@ partitions' own sign-off runs (run routed-final).
      - 2.15%
      - 2.30%
      - 3.0%
-
-The bump rows at y = 215.88 um do not fit the reduced outline, so the
-reduced outline needs a bump plan of its own, which does not exist yet.
+   * - top and front-end together
+     - 2.18%
+     - 2.17%
+     - 3.0%
 
 Routing over the block
 ----------------------
@@ -401,7 +406,9 @@ ones on which the top was built and signed off.
 The kit's extraction rules hold a single model, with no variant for a
 process corner, so one extraction serves all three corners and its file
 is named for them. Sign-off's own extraction of the top likewise gave
-18.88 pF of wire capacitance at SS, TT and FF alike (run routed-final).
+the same wire capacitance at SS, TT and FF, 18.83 pF in the base outline
+(run balanced-chains) and 19.76 pF in the reduced one (run
+reduced-outline).
 
 The SDC files are written from the final layout with the mode's
 constraints, with the extracted parasitics and the slow and fast
@@ -424,34 +431,47 @@ What was checked on the views
      - Run on it
      - Not run
    * - GDS
-     - Sign-off's DRC and LVS on each level's final GDS, which the
-       hand-off copies unchanged (run routed-final, SIGNOFF PASS).
+     - Sign-off's DRC and LVS on each level's final GDS (runs
+       balanced-chains and reduced-outline, SIGNOFF PASS). The hand-off
+       copies the reduced top's and the partitions' signed-off GDS
+       unchanged. The base top's GDS was streamed again from the
+       signed-off DEF and differs from the signed-off file only in the
+       time stamps of its records.
      - The SRAMs of the kit have no layout and stand as empty cells, so
        no check covers their contents.
    * - LEF
-     - The partitions' abstracts carried the top through placement,
-       routing and sign-off. The top's abstract is written by ``make
-       handoff`` from the final DEF.
-     - No chip was placed or routed on the top's abstract, and no check
-       compares it with the GDS.
+     - The partitions' abstracts carried the top of both outlines through
+       placement, routing and sign-off. The top's abstract is written by
+       ``make handoff`` from the final DEF.
+     - No chip was placed or routed on the top's abstracts, and no check
+       compares them with the GDS.
    * - Liberty
-     - The partitions' slow and fast models timed the top in its layout
-       and sign-off, and ``make flat-timing`` timed the same paths on the
-       netlists and parasitics (run routed-final).
+     - The partitions' slow and fast models timed the top of both
+       outlines in its layout and sign-off, and ``make flat-timing``
+       timed the same paths on the netlists and parasitics (both
+       outlines, at commit fc09333).
      - Sign-off does not judge a model against its layout, and the top's
        models were not compared with flat timing.
    * - netlist
      - Sign-off's equivalence check proved each level's layout equal to
-       its synthesized netlist, and ``make scan-sim``, ``make xcheck`` and
-       ``make flat-timing`` read these final netlists (run routed-final).
+       its synthesized netlist (runs balanced-chains and
+       reduced-outline). ``make flat-timing`` read the final netlists of
+       both outlines at commit fc09333. ``make scan-sim`` read those of
+       the base top at commit 061f62f and of the reduced top in run
+       reduced-outline, which also ran ``make xcheck``.
      - No equivalence check reads the written Verilog file itself.
+       ``make xcheck`` was not run again on the base top after its scan
+       chains were balanced, and last passed on the layouts of run
+       routed-final.
    * - SPEF
-     - ``make flat-timing`` and the reads of the SDC below.
+     - ``make flat-timing`` at commit fc09333 and the reads of the SDC
+       below.
      - No comparison with another extraction tool.
    * - pin tables
-     - Written from the final DEF. ``make handoff-reduced`` compares the
-       two outlines' final pins.
-     - The reduced outline's comparison waits for its final layout.
+     - Written from the final DEF. ``make handoff-reduced`` compared the
+       two outlines' final pins at commit fc09333 and passed.
+     - The comparison reads the two final DEFs and not the written pin
+       tables.
    * - SDC
      - The stand-alone check above, and each file read alone at SS, TT
        and FF with the final layout and its parasitics, which fails on a
@@ -459,9 +479,10 @@ What was checked on the views
      - No timing at the chip.
 
 The reads of the SDC gave these slacks, with the partitions as their
-models at the top (``make handoff`` on the layouts of run routed-final).
-Sign-off, which extracts the layout itself, gave the top +79.8 ps of
-setup at SS and +10.9 ps of hold at FF.
+models at the top (``make handoff`` at commit fc09333). Sign-off, which
+extracts the layout itself, gave the base top +92.5 ps of setup at SS and
++14.3 ps of hold at FF (run balanced-chains). The reduced top's sign-off
+figures are given under Reduced outline figures.
 
 .. list-table::
    :header-rows: 1
@@ -473,10 +494,15 @@ setup at SS and +10.9 ps of hold at FF.
      - Hold SS (ps)
      - Hold FF (ps)
    * - ``dtg_top``, base outline
-     - +81.95
-     - +268.06
-     - +28.65
-     - +8.93
+     - +95.85
+     - +253.36
+     - +31.04
+     - +14.58
+   * - ``dtg_top``, reduced outline
+     - +85.65
+     - +253.78
+     - +23.47
+     - +12.91
    * - ``dtg_slice``
      - +63.82
      - +186.02
@@ -490,14 +516,21 @@ setup at SS and +10.9 ps of hold at FF.
 
 In scan shift every slack is larger, apart from hold, which is the same.
 
+Flat timing (``make flat-timing`` at commit fc09333), with every level's
+final netlist and extracted wires, gave both outlines +43.95 ps of setup
+at SS, on a path inside the front-end's mapper. Hold at FF was +12.86 ps
+in the base outline and +8.92 ps in the reduced one, where the worst path
+runs from ``s_axis_spec_tdata[11]`` to its port register. Both modes
+passed at SS and FF in both outlines.
+
 Estimates and limits
 --------------------
 
 The kit's SRAMs have a typical Liberty view only, which every corner uses
 with a cell derate of 10% in place of 5%. Every timing figure of a path
 that starts or ends at an SRAM is therefore an estimate, and so are the
-partitions' models and the top's models, which contain them. The power of
-132.6 mW and the IR drops above rest on the same views and on the
+partitions' models and the top's models, which contain them. The power
+and IR drop figures of both outlines rest on the same views and on the
 partitions' abstracts at the top, so they are estimates too.
 
 The port budgets in the SDC name a register clock pin inside the block
@@ -514,27 +547,65 @@ than the layout.
 Reduced outline figures
 -----------------------
 
-The reduced outline's final layout is built as an ECO on the base top.
-Its measured figures are left open here and are to be filled in from its
-sign-off run and from ``make handoff-reduced``.
+The reduced outline's final layout is built as an ECO on the base top's
+placed database and passed its whole sign-off run (run reduced-outline).
+Its views come from the same hand-off build as those of the base outline
+and the partitions (``make handoff`` at commit fc09333).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 32 44 24
 
    * - Figure
      - Reduced outline
+     - Source
    * - sign-off verdict of the top
-     - open
-   * - setup and hold at SS and FF (sign-off)
-     - open
-   * - clock insertion delay at ``clk`` and ``ring_clk`` (models)
-     - open
+     - SIGNOFF PASS, with the top's logic, ports and pin order unchanged
+       from the base top's placed layout
+     - run reduced-outline
+   * - setup and hold (sign-off)
+     - setup +94.3 ps at SS and +251.9 ps at FF, hold +26.5 ps at SS and
+       +12.7 ps at FF
+     - run reduced-outline
+   * - skew among the port registers at SS (sign-off)
+     - 13.1 ps (``clk``) and 3.7 ps (``ring_clk``)
+     - run reduced-outline
+   * - clock insertion delay at a 20 ps transition (models)
+     - ``clk`` 326 to 391 ps at SS, 232 to 286 ps at TT and 177 to 230 ps
+       at FF, ``ring_clk`` 148 to 162 ps at SS, 109 to 120 ps at TT and
+       85 to 94 ps at FF
+     - ``make handoff`` at commit fc09333
    * - pin comparison of the final layouts
-     - open
+     - west (66), south (41) and east (67) pins at the same place, layer
+       and shape, and the 49 north pins 19.440 um lower and moved
+       0.000 um along the edge
+     - ``make handoff`` at commit fc09333
    * - supply bump plan
-     - open
-   * - static IR drop per rail, top and sum with the slice
-     - open
+     - the base outline's array and columns, with the rows at
+       y = 14.16 + 38.4 j um (j = 0 to 5)
+     - run reduced-outline
+   * - static IR drop, top from the bumps to the partition pins
+     - 1.66% VDD and 1.38% VSS, against 2.0%
+     - run reduced-outline
+   * - static IR drop, top and slice together
+     - 1.97% VDD and 1.95% VSS, against 3.0%
+     - runs reduced-outline and balanced-chains
+   * - static IR drop, top and front-end together
+     - 2.00% VDD and 1.83% VSS, against 3.0%
+     - runs reduced-outline and balanced-chains
+   * - power at TT in the sign-off workload
+     - 132.7 mW
+     - run reduced-outline
    * - hand-off file sizes (manifest)
-     - open
+     - GDS 78.5 MB, SPEF 16.2 MB, netlist 1.6 MB, LEF 46.9 kB and each
+       timing model 0.58 MB, against 94.2 MB, 15.4 MB, 1.6 MB, 59.7 kB
+       and 0.57 to 0.59 MB in the base outline
+     - ``make handoff`` at commit fc09333
+
+Only the bump rows move, because the base rows would put the north pads'
+edge at 225.88 um, past the new edge. They are centred on the reduced
+die, VDD stays in the south-west corner, and every pad is fed along 16 um
+of its strap as in the base outline. The feed points are listed in the
+[power] table of ``signoff/dtg_top_reduced.toml``. The sums with a
+partition add the partition's own drop, which is the same in both
+outlines.
