@@ -369,14 +369,16 @@ ci: ci-function ci-flow eqcheck early
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
-.PHONY: early early-dtg_slice early-dtg_frontend early-dtg_top
-early: early-dtg_slice early-dtg_frontend early-dtg_top
+.PHONY: early early-dtg_slice early-dtg_frontend early-dtg_top early-dtg_top_reduced
+early: early-dtg_slice early-dtg_frontend early-dtg_top early-dtg_top_reduced
 early-dtg_slice: $(BUILD)/dtg_slice/global_place/dtg_slice.def
 	signoff run signoff/dtg_slice.toml --early $<
 early-dtg_frontend: $(BUILD)/dtg_frontend/synth/dtg_frontend.v
 	signoff run signoff/dtg_frontend.toml --early $<
 early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
 	signoff run signoff/dtg_top.toml --early $<
+early-dtg_top_reduced: $(BUILD)/dtg_top/synth/dtg_top.v
+	signoff run signoff/dtg_top_reduced.toml --early $<
 
 # the project's own checks of the final layouts, beside sign-off
 FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).def) $(TOP_FINAL).def
@@ -387,9 +389,9 @@ CHECK_TIMEOUT = timeout 1800
 .PHONY: size
 size: $(FINAL_LAYOUTS) scripts/placed_size.tcl
 	scripts/placed_size.tcl dtg_slice:$(BUILD)/dtg_slice/final/dtg_slice.v:4 \
-	  dtg_frontend:$(BUILD)/dtg_frontend/final/dtg_frontend.v:1 dtg_top:$(BUILD)/dtg_top/final/dtg_top.v:1 \
-	  > $(BUILD)/placed_size.txt || { cat $(BUILD)/placed_size.txt; exit 1; }
-	cat $(BUILD)/placed_size.txt
+	  dtg_frontend:$(BUILD)/dtg_frontend/final/dtg_frontend.v:1 $(TOP_DIR):$(TOP_FINAL).v:1 \
+	  > $(BUILD)/placed_size$(TOP_SUFFIX).txt || { cat $(BUILD)/placed_size$(TOP_SUFFIX).txt; exit 1; }
+	cat $(BUILD)/placed_size$(TOP_SUFFIX).txt
 
 # four-state simulation of the top from both resets at their minimum lengths
 XCHECK = $(BUILD)/xcheck$(TOP_SUFFIX)
@@ -559,7 +561,7 @@ include mk/handoff.mk
 # of their pins. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
 # failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size
-REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources
+REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size
 SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^handoff: "
 
 .PHONY: signoff

@@ -13,7 +13,7 @@ if {![llength $argv]} {
 }
 
 set total 0
-puts [format "%-14s %6s %8s %9s %8s %11s %6s" level copies cells registers buffers clock_gates taps]
+puts [format "%-16s %6s %8s %9s %8s %11s %6s" level copies cells registers buffers clock_gates taps]
 foreach entry $argv {
   lassign [split $entry :] level netlist copies
   if {![string is integer -strict $copies] || $copies < 1} {
@@ -44,7 +44,7 @@ foreach entry $argv {
   if {[dict get $counts cells] == 0} {
     fail "no standard cells in $netlist"
   }
-  puts [format "%-14s %6d %8d %9d %8d %11d %6d" $level $copies {*}[dict values $counts]]
+  puts [format "%-16s %6d %8d %9d %8d %11d %6d" $level $copies {*}[dict values $counts]]
   incr total [expr {$copies * [dict get $counts cells]}]
 }
 puts "block placed cells $total"
