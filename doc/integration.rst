@@ -456,13 +456,10 @@ What was checked on the views
      - Sign-off's equivalence check proved each level's layout equal to
        its synthesized netlist (runs balanced-chains and
        reduced-outline). ``make flat-timing`` read the final netlists of
-       both outlines at commit fc09333. ``make scan-sim`` read those of
-       the base top at commit 061f62f and of the reduced top in run
-       reduced-outline, which also ran ``make xcheck``.
+       both outlines at commit fc09333. ``make scan-sim`` and
+       ``make xcheck`` read those of both outlines in run release-1.0,
+       whose layouts are the same byte for byte.
      - No equivalence check reads the written Verilog file itself.
-       ``make xcheck`` was not run again on the base top after its scan
-       chains were balanced, and last passed on the layouts of run
-       routed-final.
    * - SPEF
      - ``make flat-timing`` at commit fc09333 and the reads of the SDC
        below.
