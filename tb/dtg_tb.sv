@@ -307,7 +307,7 @@ module dtg_tb;
   longint workload_last_start;
   int workload_starts;
 
-  // helpers
+  // utility functions
 
   function automatic longint max_time(longint a, longint b);
     return a > b ? a : b;
@@ -1266,7 +1266,7 @@ module dtg_tb;
     if (bench_started && !finishing)
       ring_step();
 
-  // test program helpers
+  // test program tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
