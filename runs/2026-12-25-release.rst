@@ -123,3 +123,10 @@ These ran with the base outline's top, and compare-pins-bad on both outlines. ``
 bump checks on bad input were not run with the reduced top. Not run either: a chip built on
 the top's abstract or timing models, and any comparison of the top's models with flat timing. The DRC deck ran,
 as the command does, on a drawn sample of the windows of each die.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` in a fresh clone of commit 66b62c1, with an empty home folder and without the locked limits
+beside it, passed in 10 minutes: the function checks of every level, the slice through global placement with its
+checks, the equivalence proof of that netlist, and the early checks of every level and of the reduced outline.
