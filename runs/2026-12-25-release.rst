@@ -92,8 +92,7 @@ The reduced outline, with ``TOP_DIR=dtg_top_reduced``:
 
 Every target line of ``make targets`` passed in both outlines (SLVT 0.1%, 6.1%, 2.5% and 3.0% of the cells of
 the slice, the front-end and the two tops; starting utilization 52.07% and 51.98%; M7 stripes 33.5%; every
-port on its planned edge). The placed size of the reduced outline, from ``scripts/placed_size.tcl`` on this
-run's final netlists after the run, is 65,084 cells (the top 12,342).
+port on its planned edge).
 
 Reproduction
 ------------
@@ -123,6 +122,27 @@ These ran with the base outline's top, and compare-pins-bad on both outlines. ``
 bump checks on bad input were not run with the reduced top. Not run either: a chip built on
 the top's abstract or timing models, and any comparison of the top's models with flat timing. The DRC deck ran,
 as the command does, on a drawn sample of the windows of each die.
+
+Check at the release commit
+---------------------------
+
+The commits after 1515470 change documents, records, pictures, the testbench's comments and two Makefile rules
+that build no layout (the reduced outline's early checks in CI, and ``make size`` for either outline, now also
+among the reduced outline's checks in ``make signoff``). ``make -j2 THREADS=4 signoff`` ran again in a fresh
+clone of commit 9a05bf8 (run release-1.0-check). It passed every step in 40 minutes, and its four final DEFs are
+byte-identical to those of run release-1.0.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtg_frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dtg_top_reduced: 31 passed; not applicable: antenna, rebuilt, faults
+   block placed cells 64919
+   block placed cells 65084
+   signoff: every level and every check passed
+
+The second size line is the reduced outline's (top 12,342 cells).
 
 Continuous integration
 ----------------------
