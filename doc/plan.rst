@@ -953,6 +953,10 @@ Open points
 * The block has 64,919 placed cells (44,880 at first synthesis) against
   the requirements' estimate of 107,000, with ROWS at its largest accepted
   value.
+* In the reduced outline the top's logic gates are kept from repair after
+  the ECO's placement, so that its logic stays that of the base top. Later
+  repair there can only add buffers and size registers, buffers, inverters
+  and clock gates, which closed it with +94.3 ps of setup slack.
 
 RTL freeze
 ----------
