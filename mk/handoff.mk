@@ -8,7 +8,7 @@ HANDOFF_VIEW_SS = slow
 HANDOFF_VIEW_TT = typical
 HANDOFF_VIEW_FF = fast
 HANDOFF_MODES = func shift
-HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/corners.tcl
+HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/corners.tcl flow/lib/models.tcl
 
 HANDOFF_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(HANDOFF_VIEW_$(corner)).lib))

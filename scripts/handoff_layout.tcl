@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/models.tcl
 source flow/$block_name/setup.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
@@ -57,45 +58,9 @@ puts "handoff: [llength $rows] pins of $block_name in ${block_name}_pins.txt"
 # As in the partitions' abstracts, each layer in use is blocked over the outline, and above M2 the blockage ends
 # at the outline. The M7 blockage leaves the chip's bus stripes open, because the chip routes its buses there.
 if {[info exists ::env(HANDOFF_ABSTRACT)]} {
-  set abstract $handoff_dir/$block_name.lef
-  write_abstract_lef -bloat_occupied_layers $abstract
-  set file [open $abstract]
-  set lines [split [read $file] \n]
-  close $file
-  set layer ""
-  set blockage 0
-  set edited {}
-  set stripes 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS\s*$} $line]} {
-      set blockage 1
-    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-    } elseif {$blockage && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
-              && [regexp {^M[3-9]$} $layer]} {
-      set x0 [expr {max($x0, 0)}]
-      set y0 [expr {max($y0, 0)}]
-      set x1 [expr {min($x1, $width)}]
-      set y1 [expr {min($y1, $height)}]
-      if {$layer eq "M7"} {
-        for {set period 0} {$period * $bus_stripe_pitch < $x1} {incr period} {
-          set left [expr {max($x0, $period * $bus_stripe_pitch + $bus_stripe_width)}]
-          set right [expr {min($x1, ($period + 1) * $bus_stripe_pitch)}]
-          if {$right > $left} {
-            lappend edited [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
-          }
-          incr stripes
-        }
-        continue
-      }
-      set line [format "%sRECT  %s %s %s %s ;" $indent $x0 $y0 $x1 $y1]
-    }
-    lappend edited $line
-  }
+  set stripes [write_block_abstract $handoff_dir/$block_name.lef M7]
   if {!$stripes} {
     error "the abstract of $block_name has no M7 blockage to open the bus stripes in"
   }
-  set file [open $abstract w]
-  puts -nonewline $file [join $edited \n]
-  close $file
   puts "handoff: abstract of $block_name with $stripes bus stripes open on M7"
 }
