@@ -266,7 +266,7 @@ foreach bterm [$block getBTerms] {
     error "scan: no chain $partition_chain in $partition_report"
   }
   dict set extensions $chain [dict create pin $partition_pin clock $clock partition_length $length \
-    point [center $partition_pin] port $bterm buffers $buffers]
+    point [center $partition_pin] port $bterm port_point [port_center $bterm] buffers $buffers]
 }
 
 set extension_flops [dict create]
@@ -295,7 +295,7 @@ dict for {clock flops} $flops_by_clock {
     lassign $flop inst x y
     foreach chain $clock_extensions {
       set pin_point [dict get $extensions $chain point]
-      set port_point [port_center [dict get $extensions $chain port]]
+      set port_point [dict get $extensions $chain port_point]
       set detour [expr {[manhattan $pin_point [list $x $y]] + [manhattan [list $x $y] $port_point] \
         - [manhattan $pin_point $port_point]}]
       lappend pairs [list $detour $chain $flop]
@@ -356,8 +356,7 @@ dict for {clock chains} $chains_by_clock {
 
 dict for {chain extension} $extensions {
   set flops [expr {[dict exists $extension_flops $chain] ? [dict get $extension_flops $chain] : {}}]
-  dict set chain_flops $chain [chain_order $flops [dict get $extension point] \
-    [port_center [dict get $extension port]] 60]
+  dict set chain_flops $chain [chain_order $flops [dict get $extension point] [dict get $extension port_point] 60]
 }
 
 set constants {}
