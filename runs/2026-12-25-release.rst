@@ -144,6 +144,17 @@ byte-identical to those of run release-1.0.
 
 The second size line is the reduced outline's (top 12,342 cells).
 
+Check at the final commit
+-------------------------
+
+Two commits then made one piece of code serve where the flow had two copies: ``flow/lib/models.tcl`` writes the
+timing-model constraints and the clipped abstract for both the partitions' views and the top's hand-off
+views, and the scan stitching finds each partition chain's port centre once. The partitions' views and every
+hand-off view rebuilt byte for byte the same in the main build. ``make -j2 THREADS=4 signoff`` then ran in a
+fresh clone of commit 57e62eb (run release-1.0-final). It passed every step in 54 minutes with the same lines as
+above, and its four final DEFs, the partitions' views and the tops' hand-off abstracts and Liberty files are
+byte-identical to those of the main build.
+
 Continuous integration
 ----------------------
 

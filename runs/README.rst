@@ -233,6 +233,50 @@ the run did not route.
      - 0
      - 14,797 with fill
      - -
+   * - release-1.0-final
+     - 57e62eb
+     - dtg_slice
+     - GDS, sign-off PASS, clean clone
+     - +65.2
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0
+     - 2,180 with fill
+     - -
+   * - release-1.0-final
+     - 57e62eb
+     - dtg_frontend
+     - GDS, sign-off PASS, clean clone
+     - +44.0
+     - 0
+     - +13.2 (FF)
+     - none
+     - 0
+     - 1,489 with fill
+     - -
+   * - release-1.0-final
+     - 57e62eb
+     - dtg_top
+     - GDS, sign-off PASS, clean clone
+     - +98.5
+     - 0
+     - +14.6 (FF)
+     - none
+     - 0
+     - 20,512 with fill
+     - -
+   * - release-1.0-final
+     - 57e62eb
+     - dtg_top_reduced
+     - GDS, sign-off PASS, clean clone
+     - +91.5
+     - 0
+     - +12.9 (FF)
+     - none
+     - 0
+     - 14,797 with fill
+     - -
 
 Records
 -------
@@ -258,4 +302,4 @@ Records
 
 ``2026-12-25-release.rst``
   Release 1.0: make signoff in a clean clone, both outlines rebuilt, signed off and checked, with the hand-off,
-  and the same run again at the release commit.
+  and the same run again at two later commits.

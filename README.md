@@ -9,13 +9,13 @@ delivered in two outlines, the base outline and a reduced one without the north 
 
 <img src="runs/img/dtg_top_routed.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
-This is release 1.0, commit 9a05bf8. Its figures come from one `make signoff` in a fresh clone of commit 1515470
+This is release 1.0, commit 57e62eb. Its figures come from one `make signoff` in a fresh clone of commit 1515470
 (run release-1.0 in `runs/README.rst`, record `runs/2026-12-25-release.rst`). That run rebuilt both outlines
 from the RTL to GDS, built the hand-off views of both, gave SIGNOFF PASS at dtg_slice, dtg_frontend, dtg_top
-and dtg_top_reduced, and passed every own check on both outlines and the pin comparison. The commits up to
-9a05bf8 change documents, records, pictures and CI only (the reduced outline's early checks in CI, and
-`make size` for either outline), and a second `make signoff` in a fresh clone of 9a05bf8 passed in the same way,
-with the same four layouts byte for byte (run release-1.0-check).
+and dtg_top_reduced, and passed every own check on both outlines and the pin comparison. The later commits
+change documents, records, pictures and CI, and share two pieces of the flow's code without changing its
+output. `make signoff` in fresh clones of 9a05bf8 and of 57e62eb passed in the same way, with the same four
+layouts byte for byte (runs release-1.0-check and release-1.0-final).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ column names the check or step that gave it.
 | SLVT share | at most 32% of cells | 0.1% (slice), 6.1% (front-end), 2.5% (top) | 3.0% (top) | make targets |
 | Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.84% VDD, 1.73% VSS from 48 bumps; worst sum 2.30% | top 1.66% VDD, 1.38% VSS; worst sum 2.00% | sign-off ir, make targets |
 | Scan | full scan, balanced chains | 15 core chains of 923 or 924 flops, ring chain 315, all 16 shift | same chains | make scan-sim |
-| Size | about 107,000 cells | 64,919 placed cells (44,880 at synthesis), ROWS at its largest value | 65,084 placed cells | make size (run release-1.0-check) |
+| Size | about 107,000 cells | 64,919 placed cells (44,880 at synthesis), ROWS at its largest value | 65,084 placed cells | make size (runs release-1.0-check and release-1.0-final) |
 
 ## What is closed and what is open
 
