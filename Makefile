@@ -60,9 +60,10 @@ DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
-FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl
-PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl
+FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl flow/lib/spares.tcl
+PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl flow/lib/spares.tcl
 ROUTE_INPUTS = $(FLOW_LIB) flow/lib/corners.tcl
+CELL_INPUTS = flow/lib/port_buffers.tcl
 
 # layouts of the cells that the stream fills in; the memories have none and stay empty cells
 CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -125,7 +126,7 @@ $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
@@ -242,7 +243,7 @@ ECO_INPUTS_dtg_top_reduced = flow/lib/eco.tcl flow/dtg_top/eco.tcl
 place-dtg_top_reduced: $(REDUCED)/place/dtg_top.def
 
 $(REDUCED)/place/inputs.sha: $(BASE_PLACED).def FORCE
-	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(ECO_INPUTS_dtg_top_reduced) flow/dtg_top/setup.tcl \
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(CELL_INPUTS) $(ECO_INPUTS_dtg_top_reduced) flow/dtg_top/setup.tcl \
 	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl constraints/dtg_top_func.sdc $(VIEWS_dtg_top) \
 	  -- $(LAYOUT_DONT_USE) $(PNR_ENV_dtg_top_reduced)
 
@@ -562,7 +563,7 @@ include mk/handoff.mk
 # failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size
-SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^handoff: "
+SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^handoff: "
 
 .PHONY: signoff
 signoff:

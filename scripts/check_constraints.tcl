@@ -1,6 +1,8 @@
 # Fails on an input or output without a delay, an unclocked register or an unconstrained endpoint. Endpoints
-# that the level's setup names in unchecked_endpoints, each with its reason there, are listed and let pass.
+# that the level's setup names in unchecked_endpoints, each with its reason there, and the pins of spare flops,
+# which are tied low and unclocked, are listed and let pass.
 # Names that match nothing are found in the run's log by check_log.tcl.
+source flow/lib/spares.tcl
 if {![info exists unchecked_endpoints]} {
   set unchecked_endpoints {}
 }
@@ -35,7 +37,10 @@ foreach line $lines {
       }
     }
   }
-  if {$listed} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst ne "NULL" && [spare_flop $inst]} {
+    puts "check_constraints: spare flop: $heading $name"
+  } elseif {$listed} {
     puts "check_constraints: listed as unchecked: $name"
   } else {
     puts "check_constraints: $heading $name"

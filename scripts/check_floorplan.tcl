@@ -1,4 +1,5 @@
 # Holds the layout and the flow's settings to the floorplan targets, and lists every failure before it stops.
+source flow/lib/spares.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set scale [$block getDbUnitsPerMicron]
@@ -152,7 +153,7 @@ foreach inst [$block getInsts] {
       lappend failures "flop [$inst getName] has no scan twin"
     }
   }
-  if {[string match SDFH* $master] && ![on_scan_enable [[$inst findITerm SE] getNet]]} {
+  if {[string match SDFH* $master] && ![on_scan_enable [[$inst findITerm SE] getNet]] && ![spare_flop $inst]} {
     lappend failures "scan flop [$inst getName] is not on scan_en"
   }
 }

@@ -38,6 +38,7 @@ set pin_plan [list \
 # placement
 set place_density 0.65
 set tap_distance 25
+set spare_groups 8
 set signal_layers M2-M6
 set clock_layers M4-M6
 

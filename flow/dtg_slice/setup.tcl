@@ -36,6 +36,7 @@ set pin_plan [list [list right M6 6 [expr {$die_height - 6}] $port_ports]]
 # placement
 set place_density 0.75
 set tap_distance 25
+set spare_groups 13
 set signal_layers M2-M6
 set clock_layers M4-M6
 

@@ -97,39 +97,10 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# port buffers
-# Timing-driven placement put its own buffers on some ports, which the clock tree stage then takes as port
-# buffers and setup repair later removed (ring_rst_n met logic directly). Those are replaced by the
-# level's port buffer, kept from repair by dont_touch.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    lappend port_nets [$bterm getNet]
-  }
-}
-set port_repair_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(rebuffer|load_slew|max_length|split)\d+$} [$inst getName]] ||
-      ![string match BUF* [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] in $port_nets} {
-      lappend port_repair_buffers [$inst getName]
-      break
-    }
-  }
-}
-if {[llength $port_repair_buffers]} {
-  remove_buffers {*}$port_repair_buffers
-}
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-set port_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(input|output)\d+$} [$inst getName]]} {
-    lappend port_buffers [$inst getName]
-  }
-}
-set_dont_touch [get_cells $port_buffers]
-puts "eco: [llength $port_repair_buffers] placement buffers on ports replaced, [llength $port_buffers] port buffers"
+# port buffers and spare cells
+# The spares, which global placement spread like any other cell, go back to groups over the new outline.
+fix_port_buffers
+place_spares $spare_groups
 
 # electrical repair and legalization
 estimate_parasitics -placement

@@ -55,6 +55,7 @@ set pin_plan [list \
 # placement
 set place_density 0.55
 set tap_distance 25
+set spare_groups 14
 set signal_layers M2-M7
 set clock_layers M4-M7
 

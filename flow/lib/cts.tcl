@@ -9,12 +9,6 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# port buffers
-# Every switching port gets a buffer next to its pin, so that no port meets logic directly and every level
-# drives its neighbour's wires with a known cell.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-detailed_placement
-
 # clock tree
 # The memories stay on the clock net. The builder balances their clock pins with the registers, which a copy
 # of a leaf buffer hung on the tree afterwards did not: it loaded a weak branch and left the registers on it

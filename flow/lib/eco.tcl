@@ -1,5 +1,7 @@
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
+source flow/lib/port_buffers.tcl
+source flow/lib/spares.tcl
 
 read_libraries $macros $partitions
 read_db $::env(ECO_START)

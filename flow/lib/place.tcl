@@ -1,10 +1,16 @@
 source flow/lib/common.tcl
 source flow/$block_name/setup.tcl
+source flow/lib/port_buffers.tcl
+source flow/lib/spares.tcl
 
 read_libraries $macros $partitions
 read_db $build_dir/global_place/$block_name.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port buffers and spare cells
+fix_port_buffers
+place_spares $spare_groups
 
 # electrical repair
 estimate_parasitics -placement

@@ -1,0 +1,37 @@
+# Every switching port gets a buffer next to its pin, so that no port meets logic directly and every level drives
+# its neighbour's wires with a known cell. Timing-driven placement leaves buffers of its own on some ports, which
+# setup repair may later remove (at the top, ring_rst_n then met logic directly). Those are taken out, each
+# port gets the level's port buffer, and the port buffers are dont_touch.
+proc fix_port_buffers {} {
+  set block [ord::get_db_block]
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend port_nets [$bterm getNet]
+    }
+  }
+  set placement_buffers {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(rebuffer|load_slew|max_length|split)\d+$} [$inst getName]] ||
+        ![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] in $port_nets} {
+        lappend placement_buffers [$inst getName]
+        break
+      }
+    }
+  }
+  # remove_buffers without names strips every buffer in the design
+  if {[llength $placement_buffers]} {
+    remove_buffers {*}$placement_buffers
+  }
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+  set port_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $port_buffers]
+  puts "port buffers: [llength $placement_buffers] placement buffers on ports replaced, [llength $port_buffers] port buffers"
+}
