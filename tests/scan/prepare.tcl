@@ -4,7 +4,7 @@
 # report's offset, and the sources. A chain that several reports give is their segments in series, such as a
 # partition's chain lengthened by the top. Fails on a line of a report that it cannot read, a chain that is
 # missing or given twice in one report, and a sum of chain lengths that differs from the scan flops in the
-# netlists.
+# netlists, spare flops left out.
 
 proc fail {message} {
   puts stderr "scan prepare: $message"
@@ -68,6 +68,29 @@ if {[dict size $lengths] != $chains} {
 }
 
 # scan flops in the netlists
+# A spare flop has its clock, data and scan pins on the net of a tie-low cell and its output open. It is on no
+# chain.
+proc spare_flops {text} {
+  set ties {}
+  foreach {line net} [regexp -all -inline -line {^\s*TIELO\w*\s+\S+\s*\(\s*\.L\(([^)]+)\)\s*\);} $text] {
+    dict set ties $net 1
+  }
+  set spares 0
+  foreach {statement pins} [regexp -all -inline {\n\s*SDFH\w+\s+\S+\s*\(([^;]*)\);} $text] {
+    if {[regexp {\.QN\(} $pins] || ![regexp {\.CLK\(([^)]+)\)} $pins -> clock] || ![dict exists $ties $clock]} {
+      continue
+    }
+    set tied 1
+    foreach pin {D SE SI} {
+      if {![regexp "\\.$pin\\((\[^)\]+)\\)" $pins -> net] || $net ne $clock} {
+        set tied 0
+      }
+    }
+    incr spares $tied
+  }
+  return $spares
+}
+
 set flops 0
 set ring_clock 0
 foreach entry $netlists {
@@ -79,6 +102,7 @@ foreach entry $netlists {
   set text [read $handle]
   close $handle
   set count [regexp -all -line {^\s*SDFH\w+\s} $text]
+  incr count -[spare_flops $text]
   incr flops [expr {$count * $copies}]
   if {[regexp "module $top\\s*\\((\[^)\]*)\\)" $text -> ports] && [lsearch -exact [string map {, { }} $ports] ring_clk] >= 0} {
     set ring_clock 1
