@@ -175,10 +175,11 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. In scan
 shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz,
-with 4 ns budgets on the scan ports. The six flops outside the chains are
-the asynchronous-clear stages of the two reset synchronizers and the first
-stages of the request and acknowledge synchronizers. The chain lengths are
-given in the Lefkada-DTG design plan (Scan chains).
+with 4 ns budgets on the scan ports. The six functional flops outside the
+chains are the asynchronous-clear stages of the two reset synchronizers and
+the first stages of the request and acknowledge synchronizers. The 74 spare
+flops are on no chain either (Spare cells). The chain lengths are given in
+the Lefkada-DTG design plan (Scan chains).
 
 Outlines
 --------
@@ -334,6 +335,63 @@ chip's buses. M7 runs north to south, and the free tracks lie in stripes
 either outline and cover 1,611 of the 4,811 M7 tracks (33.5%). The top's
 abstract leaves exactly these stripes open on M7 and blocks every other
 layer over the whole outline. M8 and M9 carry only the block's power.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells for a metal-only change. A group
+has two INVx2, one each of BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
+XOR2x1, and one SDFHx1 scan flop, all RVT, and one TIELOx1 whose net
+holds every input of the group, the flop's clock, data, scan enable and
+scan input included. Outputs are open. The instances are named
+``spare_<group>_<kind>`` (kinds ``inv0``, ``inv1``, ``buf``, ``nand2``,
+``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``flop`` and ``tie``), and the
+tie net is ``spare_<group>_low``. The groups are spread over each level's
+standard-cell area as the design plan gives (Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 16
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Spare flops
+   * - dtg_slice (each of four)
+     - 13
+     - 117
+     - 13
+   * - dtg_frontend
+     - 8
+     - 72
+     - 8
+   * - dtg_top (either outline)
+     - 14
+     - 126
+     - 14
+   * - whole block
+     - 74
+     - 666
+     - 74
+
+A metal-only change takes these steps on the final database of the level:
+
+#. Pick the nearest group that holds the kinds the fix needs.
+#. Disconnect each used input from the group's tie net and connect it to
+   its new net. Inputs that the fix leaves unused stay on the tie net.
+#. Connect the output to its loads. A spare flop's clock goes to the
+   nearest leaf net of the ``clk`` tree, which then carries one more load,
+   and its scan enable stays tied, so the flop joins no chain.
+#. Route the touched nets incrementally with every other wire kept, and
+   check that only metal and via layers changed.
+#. Rerun extraction, timing at both corners, the layout checks and, for a
+   partition, its abstract and timing views.
+
+The spare gates, ties and tie nets are dont_touch in the flow, so that
+repair neither sizes nor removes them. The spare flops are not, because the
+clock tree builder stops on a dont_touch register. Timing ignores the
+spare flops, whose clock pins are tied, and the flow's constraint check
+lists them as spare flops rather than as unclocked registers.
 
 Hand-off views
 --------------

@@ -746,6 +746,98 @@ are estimates.
      - +45.1
      - 0
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare cells so that a late logic fix can be made in
+the metal layers alone. They come in groups, each with one tie-low cell
+that holds every spare input of the group. The mix covers a small fix: a
+polarity change or a gated term, a buffer for a slow or short net, an
+XOR for a compare or parity term, and one flop for a state bit. A
+multiplexer is built from an AOI21 or OAI21 with an inverter, because the
+library has no multiplexer cell. The cells are RVT in small sizes, so a
+spare adds little leakage and suits a local net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 12
+
+   * - Kind
+     - Cell
+     - In a group
+   * - inverter
+     - INVx2_ASAP7_75t_R
+     - 2
+   * - buffer
+     - BUFx2_ASAP7_75t_R
+     - 1
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+   * - AOI21, OAI21
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+   * - XOR2
+     - XOR2x1_ASAP7_75t_R
+     - 1
+   * - scan flop
+     - SDFHx1_ASAP7_75t_R
+     - 1
+   * - tie-low
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+The groups are created after the first global placement, once the scan
+chains are stitched, so the spare flops are on no chain. Their centres
+come from k-means over the free points of the level on a 2 um grid, 1 um
+clear of every macro's or partition's halo, and each group goes into the
+row at its centre before legalization. The spare gates, the ties and the
+tie nets are dont_touch, so repair neither sizes nor removes them. The
+spare flops are left free, because the clock tree builder stops on a
+dont_touch register, and their clock pins are on the tie net, so the
+tree never reaches them. About 1% of a level's placed cells are spares.
+The spread is the largest Manhattan distance from a free grid point to
+the nearest group centre. The counts are from ``make size`` and the
+spread from the placement log, both of the layouts built at commit
+bf05ed2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 22 16
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of placed cells
+     - Spread (um)
+   * - dtg_slice
+     - 13
+     - 117
+     - 1.0%
+     - 12
+   * - dtg_frontend
+     - 8
+     - 72
+     - 1.0%
+     - 14
+   * - dtg_top, base outline
+     - 14
+     - 126
+     - 1.1%
+     - 60
+   * - dtg_top, reduced outline
+     - 14
+     - 126
+     - 1.1%
+     - 38
+
+The top's free area is its central column, the channels between the
+partitions and, in the base outline, the north strip, so its groups lie
+farther apart than a partition's. The reduced outline's ECO moves the
+base top's groups to new centres over the reduced area after its global
+placement, and keeps their cells and connections. The block holds 666
+spare cells and 74 ties.
+
 Power
 -----
 
