@@ -1,0 +1,44 @@
+# proof of the frame number and its capture by the trigger at the front-end
+BUILD ?= build
+FORMAL = $(BUILD)/formal
+FORMAL_TOOLS = sby yosys yosys-smtbmc z3
+FORMAL_TIMEOUT = timeout 1200
+
+.PHONY: formal formal-bad formal-tools
+
+formal-tools:
+	@for tool in $(FORMAL_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "formal: $$tool not found"; exit 1; }; \
+	done
+	@yosys -Q -p 'help read_slang' 2>&1 | grep -q 'read_slang \[options\]' || { echo "formal: yosys has no read_slang"; exit 1; }
+
+# sby exits 0 for PASS alone, so UNKNOWN, FAIL, ERROR and a time-out all stop here
+formal: formal-tools
+	@mkdir -p $(FORMAL)
+	$(FORMAL_TIMEOUT) sby -f -d $(FORMAL)/frame_number formal/frame_number.sby > $(FORMAL)/frame_number.log 2>&1 \
+	  || { tail -30 $(FORMAL)/frame_number.log; exit 1; }
+	grep -q '^PASS' $(FORMAL)/frame_number/status
+	grep -E 'summary: (engine|successful)|DONE' $(FORMAL)/frame_number.log
+
+# A broken copy of one RTL file takes the place of the original in the same proof: the name of the sed script in
+# tests/cases/formal, the RTL file, then the engine part that must fail (basecase for a counterexample from
+# reset, induction for one that no bounded run reaches) and the assertion that fails.
+define formal_mutant
+	@mkdir -p $(FORMAL)/bad/$(1)_rtl
+	sed -f tests/cases/formal/$(1).sed rtl/$(2).sv > $(FORMAL)/bad/$(1)_rtl/$(2).sv
+	test "$$(diff rtl/$(2).sv $(FORMAL)/bad/$(1)_rtl/$(2).sv | grep -c '^>')" = 1
+	sed 's#^rtl/$(2)\.sv$$#$(FORMAL)/bad/$(1)_rtl/$(2).sv#' formal/frame_number.sby > $(FORMAL)/bad/$(1).sby
+	grep -q '^$(FORMAL)/bad/$(1)_rtl/$(2)\.sv$$' $(FORMAL)/bad/$(1).sby
+	! $(FORMAL_TIMEOUT) sby -f -d $(FORMAL)/bad/$(1) $(FORMAL)/bad/$(1).sby > $(FORMAL)/bad/$(1).log 2>&1
+	grep -q 'returned FAIL for $(3)' $(FORMAL)/bad/$(1).log
+	grep -q 'failed assertion frame_number_check\.$(4) ' $(FORMAL)/bad/$(1).log
+	grep -E 'summary: (engine|counterexample|  failed)|DONE' $(FORMAL)/bad/$(1).log
+endef
+
+formal-bad: formal-tools
+	rm -rf $(FORMAL)/bad
+	$(call formal_mutant,skip_frame_4,dtg_fe_framing,basecase,frame_matches)
+	$(call formal_mutant,skip_frame_bit_47,dtg_fe_framing,induction,frame_matches)
+	$(call formal_mutant,record_after_advance,dtg_fe_trigger,induction,record_waiting)
+	$(call formal_mutant,entry_from_counter,dtg_fe_trigger,induction,trigger_frame)
+	@echo "formal-bad: every broken copy fails the proof"
