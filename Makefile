@@ -366,7 +366,7 @@ ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)):
 	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
 
-ci: ci-function ci-flow eqcheck early
+ci: ci-function ci-flow eqcheck early formal
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
@@ -556,14 +556,16 @@ bump-sources-bad: $(BUMP_INPUTS)
 	@echo "bump-sources-bad: the layout without M9 straps gives no feed points"
 
 include mk/handoff.mk
+include mk/model_check.mk
+include mk/formal.mk
 
 # Sign-off: every level rebuilt to its final layout and views, then the reduced outline, the sign-off command on
 # each level in turn and on the reduced top, then the project's own checks on both outlines and the comparison
 # of their pins. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
 # failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
-SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size
-REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size
-SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^handoff: "
+SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
+REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
+SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^handoff: \|^model check"
 
 .PHONY: signoff
 signoff:
