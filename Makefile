@@ -78,7 +78,8 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png) \
+  runs/img/dtg_top_reduced_routed.png runs/img/dtg_top_routed_small.png
 
 define synthesis
 .PHONY: synth-$(1)
@@ -209,6 +210,13 @@ runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(2).def flow/lib/image.tcl
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image_routed.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/image_routed.log; exit 1; }
 endef
+
+# the README's picture of the routed top, 800 pixels wide
+runs/img/dtg_top_routed_small.png: $(BUILD)/dtg_top/final/dtg_top.def flow/lib/image.tcl
+	@mkdir -p runs/img
+	BLOCK=dtg_top DEF=$< IMAGE=$@ PIXELS=800 MACROS="" PARTITION_LEFS="$(ABSTRACTS_dtg_top)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/dtg_top/image_small.log 2>&1 \
+	  || { tail -20 $(BUILD)/dtg_top/image_small.log; exit 1; }
 
 # one layout stage: the program's log, then the log's constraint check
 define pnr_stage

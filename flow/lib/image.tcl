@@ -11,8 +11,10 @@ foreach partition $::env(PARTITION_LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros without the supply straps, which would hide them, 1600 pixels along the longer side
+# cells and macros without the supply straps, which would hide them, 1600 pixels along the longer side unless
+# given
+set pixels [expr {[info exists ::env(PIXELS)] ? $::env(PIXELS) : 1600}]
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / 1600.0}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(IMAGE)
+save_image -resolution [expr {$longer / double($pixels)}] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(IMAGE)
