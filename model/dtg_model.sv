@@ -212,8 +212,10 @@ package dtg_model_pkg;
         add_version(column, version);
     endfunction
 
-    // A version equal to the newest one and starting no earlier changes no window that the readout can
-    // match, so it is not stored. Runs of one-beat frames would otherwise push every older version out.
+    // A version equal to the newest one and starting no earlier is not stored. The newest one then stays
+    // current until the next version ends, not until this one ends, so the readout check accepts those
+    // counts over the same span or a shorter one and is never looser. Runs of one-beat frames would
+    // otherwise push every older version out.
     function void add_version(int column, column_version_t version);
       if (versions[column].size() > 0 && versions[column][$].counts == version.counts &&
           versions[column][$].t_lo <= version.t_lo)
@@ -282,9 +284,10 @@ package dtg_model_pkg;
       end
       history[spectrum_number % 16][column] = codes;
       counts[column] = word;
-      for (int row = 0; row < ROWS; row++)
-        if (mask[column][row] && word[8*row +: 8] > spectrum_threshold)
-          slice_over[column % SLICES] = 1'b1;
+      if (mask[column] != '0)
+        for (int row = 0; row < ROWS; row++)
+          if (mask[column][row] && word[8*row +: 8] > spectrum_threshold)
+            slice_over[column % SLICES] = 1'b1;
       version.t_lo = t + 1;
       version.t_hi = t + UPDATE_LATENCY_MAX;
       version.counts = word;
@@ -538,19 +541,35 @@ package dtg_model_pkg;
       end
     endfunction
 
-    function logic [7:0] scale_cell(logic [7:0] count, logic [2:0] shift);
-      logic [15:0] scaled;
-      scaled = 16'(count) << shift;
-      if (scaled > 16'd255)
-        return 8'd255;
-      return scaled[7:0];
+    // eight cells at once, each shifted left and saturated at 255: a cell saturates when any of its top
+    // shift bits is set, and the carry-free byte sum below sets bit 7 of exactly those cells
+    function logic [63:0] scale_lane(logic [63:0] lane, logic [2:0] shift);
+      logic [7:0] top_bits;
+      logic [7:0] kept_bits;
+      logic [63:0] top;
+      logic [63:0] saturated;
+      if (shift == 0)
+        return lane;
+      top_bits = 8'hff << (4'd8 - 4'(shift));
+      kept_bits = 8'hff << shift;
+      top = lane & {8{top_bits}};
+      saturated = (top | ((top & {8{8'h7f}}) + {8{8'h7f}})) & {8{8'h80}};
+      saturated = (saturated >> 7) * 64'hff;
+      return ((lane << shift) & {8{kept_bits}}) | saturated;
     endfunction
 
     function logic [ROWS*8-1:0] density_word(logic [ROWS*8-1:0] word, logic [2:0] shift);
       logic [ROWS*8-1:0] scaled;
-      for (int row = 0; row < ROWS; row++)
-        scaled[8*row +: 8] = scale_cell(word[8*row +: 8], shift);
+      for (int lane = 0; lane < ROWS / 8; lane++)
+        scaled[64*lane +: 64] = scale_lane(word[64*lane +: 64], shift);
       return scaled;
+    endfunction
+
+    function bit density_equal(logic [ROWS*8-1:0] word, logic [2:0] shift, logic [ROWS*8-1:0] observed);
+      for (int lane = 0; lane < ROWS / 8; lane++)
+        if (scale_lane(word[64*lane +: 64], shift) != observed[64*lane +: 64])
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     // shifts (bit s for shift s) that may be in force for a map whose first read falls in [lo, hi]
@@ -583,7 +602,7 @@ package dtg_model_pkg;
         next_hi = index + 1 < versions[column].size() ? versions[column][index + 1].t_hi : 64'h3fff_ffff_ffff_ffff;
         if (versions[column][index].t_lo <= hi && next_hi >= lo)
           for (int shift = 0; shift < 8; shift++)
-            if (allowed[shift] && density_word(versions[column][index].counts, 3'(shift)) == observed)
+            if (allowed[shift] && !matched[shift] && density_equal(versions[column][index].counts, 3'(shift), observed))
               matched[shift] = 1'b1;
       end
       return matched;
