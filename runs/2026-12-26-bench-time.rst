@@ -169,7 +169,7 @@ are equal.
 Open
 ----
 
-* The twelve runs stay under 40 s only on a lightly loaded machine. frame_carry alone took 25 to 36 s
+* The twelve runs stay under 40 s only on a lightly loaded machine. frame_carry alone took 28 to 36 s
   under load, and its floor is the design, which is frozen. Verilator's options are the sign-off
   command's, and the bench's configuration in design.json offers only defines and a timescale.
 * Where the span of a skipped version ends after the next version's (c > d, which a restart from a
