@@ -1029,6 +1029,41 @@ The reduced top has its own sign-off configuration,
 ``signoff/dtg_top_reduced.toml``, with a ``[frozen]`` table that keeps
 the logic, the ports and the pin order of the base top's placed layout.
 
+Verification
+------------
+
+The self-checking testbench drives the top at its pins only and compares
+every output with the reference model. Its twelve runs cover the sustained
+workload, the register ring, both resets, backpressure, framing errors,
+the duration rule, gaps in the input, the trigger log, CLEAR and the carry
+of the frame number into bit 21 (frame_carry, 2,097,149 one-beat frames).
+The sign-off command runs them on the RTL and on the synthesized and final
+netlists, and repeats them for coverage and against its mutants.
+
+No test reaches frame number bits 22 to 47, so the frame counter and its
+capture by the trigger are proved on the RTL of dtg_frontend by k-induction
+with z3 (``make formal``). The proof shows that the frame number equals the
+count of beats taken with TLAST since the last core reset, modulo 2^48, in
+every state and under any command, that a complete spectrum advances it by
+one, and that ``trig_frame`` at a trigger is the frame number of the
+spectrum whose slice-3 over report caused it, held until the next trigger
+and 0 after reset. The proof assumes functional mode, a reset in the first
+cycle and a slice report within 14 cycles of the spectrum's end, and it
+takes from the RTL which spectra are complete and when the trigger fires.
+``make formal-bad`` runs it on four broken copies of the counter and the
+trigger, and each must fail.
+
+The partitions' timing views and the top's hand-off views are held to
+their layouts by ``make model-check``. At SS and FF each level is timed
+once on its model and once on its final netlists with their parasitics,
+under one context, and every input's setup and hold slack and every
+output's earliest and latest arrival are compared. A view may be at most
+2 ps optimistic and 10 ps pessimistic at any port. Every partition port has
+a buffer next to its pin, so a view's pin capacitance is a gate and a short
+wire. Before the port buffers were fixed, unbuffered ``col_code`` pins of up
+to 17 fF made the slice's views up to 6 ps optimistic for hold (run
+model-check).
+
 Open points
 -----------
 
