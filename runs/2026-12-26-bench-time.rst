@@ -166,11 +166,41 @@ they are accepted from a to d. Every other version keeps its span. The check wit
 the same observations or fewer, and is never looser. When S is the newest, both end never, and the spans
 are equal.
 
+With the flow beside it
+-----------------------
+
+The bench check was run three times one after the other at commit 63037fd, while a fresh clone of the same
+commit built all four layouts with ``make -j2 THREADS=4`` (run release-1.1) and the machine had no other
+sign-off work. ``rtl_simulation_s`` from each report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load average, start to end
+     - Twelve runs (s)
+   * - 1
+     - 3.8 to 4.4
+     - 44.3
+   * - 2
+     - 4.4 to 5.0
+     - 41.0
+   * - 3
+     - 4.8 to 12.9
+     - 43.9
+
+The twelve runs miss the 40 s by 1 to 4 s with the flow beside them. The bench's own step is about 9% of
+frame_carry's instructions (the per-cycle step with the model, and the clock and wait processes), so even a
+frame_carry that skipped every per-cycle check during its 2,097,149 frames would save about 2.5 s and stay
+near the limit under any heavier load. That was not done, because it would leave those cycles unchecked.
+Moving frame_carry to an extra bench, which the sign-off command keeps out of the bench time, would take it
+off the gate-level runs and off a release's mutant count, and was not done either.
+
 Open
 ----
 
-* The twelve runs stay under 40 s only on a lightly loaded machine. frame_carry alone took 28 to 36 s
-  under load, and its floor is the design, which is frozen. Verilator's options are the sign-off
+* The twelve runs miss the 40 s with the flow beside them (41.0 to 44.3 s) and on a loaded machine (up to
+  51.2 s). frame_carry alone took 28 to 36 s under load, and its floor is the design, which is frozen. Verilator's options are the sign-off
   command's, and the bench's configuration in design.json offers only defines and a timescale.
 * Where the span of a skipped version ends after the next version's (c > d, which a restart from a
   command with a late window can give), the check is stricter than with the version stored and could
