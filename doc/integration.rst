@@ -53,7 +53,7 @@ The chip's clock tree must be balanced to the block's own insertion
 delay, which the timing models give as the clock tree path of each clock
 pin. With a 20 ps transition at the pin the base outline's models give
 these figures, the earliest and latest register under the 5% derates
-(``make handoff`` at commit fc09333 on the layout of run balanced-chains).
+(``make handoff`` in run release-1.1).
 The reduced outline's figures are given under Reduced outline figures.
 
 .. list-table::
@@ -65,18 +65,18 @@ The reduced outline's figures are given under Reduced outline figures.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 326 to 387
-     - 237 to 282
-     - 183 to 223
+     - 349 to 413
+     - 249 to 299
+     - 193 to 233
    * - ``ring_clk``
-     - 133 to 146
-     - 99 to 108
-     - 79 to 86
+     - 133 to 144
+     - 97 to 106
+     - 75 to 84
 
 The port budgets below count from the mean clock arrival at the port
-registers. In the base outline sign-off measured a skew of 25.3 ps among
-the ``clk`` port registers and 2.1 ps among the ``ring_clk`` ones at SS
-(run balanced-chains). The models count every arc from the clock pin, so
+registers. In the base outline sign-off measured a skew of 17.0 ps among
+the ``clk`` port registers and 2.2 ps among the ``ring_clk`` ones at SS
+(run release-1.1). The models count every arc from the clock pin, so
 their setup, hold and clock-to-output values include the insertion delay.
 
 Register ring
@@ -260,7 +260,7 @@ north and south pins within the column between the slices. Pins on M4
 are 0.084 um by 0.024 um, on M5 0.024 um by 0.084 um and on M6 0.070 um
 by 0.032 um. The north pins touch y = 239.76 um in the base outline and
 y = 220.32 um in the reduced one. These figures come from the pin tables
-of both outlines (``make handoff`` at commit fc09333), which differ only
+of both outlines (``make handoff`` in run release-1.1), which differ only
 in the height of the north pins. The comparison of the two outlines'
 final pins is given under Reduced outline figures.
 
@@ -293,7 +293,7 @@ Static IR drop is at most 3% per rail, shared as 2.0% from the bumps to
 the partition pins and 1.0% inside a partition. In the base outline the
 block draws 132.8 mW at the typical corner in its sign-off workload. The
 drops below come from the sign-off runs of the base top, with the bumps as
-sources, and of the partitions (run balanced-chains).
+sources, and of the partitions (run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -304,24 +304,24 @@ sources, and of the partitions (run balanced-chains).
      - VSS
      - Limit
    * - top, from the bumps to the partition pins
-     - 1.84%
+     - 1.85%
      - 1.73%
      - 2.0%
    * - slice
      - 0.31%
-     - 0.57%
+     - 0.44%
      - 1.0%
    * - front-end
-     - 0.34%
-     - 0.44%
+     - 0.41%
+     - 0.38%
      - 1.0%
    * - top and slice together
      - 2.15%
-     - 2.30%
+     - 2.17%
      - 3.0%
    * - top and front-end together
-     - 2.18%
-     - 2.17%
+     - 2.26%
+     - 2.12%
      - 3.0%
 
 Routing over the block
@@ -464,9 +464,8 @@ ones on which the top was built and signed off.
 The kit's extraction rules hold a single model, with no variant for a
 process corner, so one extraction serves all three corners and its file
 is named for them. Sign-off's own extraction of the top likewise gave
-the same wire capacitance at SS, TT and FF, 18.83 pF in the base outline
-(run balanced-chains) and 19.76 pF in the reduced one (run
-reduced-outline).
+the same wire capacitance at SS, TT and FF, 18.28 pF in the base outline
+and 17.88 pF in the reduced one (run release-1.1).
 
 The SDC files are written from the final layout with the mode's
 constraints, with the extracted parasitics and the slow and fast
@@ -489,8 +488,8 @@ What was checked on the views
      - Run on it
      - Not run
    * - GDS
-     - Sign-off's DRC and LVS on each level's final GDS (runs
-       balanced-chains and reduced-outline, SIGNOFF PASS). The hand-off
+     - Sign-off's DRC and LVS on each level's final GDS (run
+       release-1.1, SIGNOFF PASS). The hand-off
        copies the reduced top's and the partitions' signed-off GDS
        unchanged. The base top's GDS was streamed again from the
        signed-off DEF and differs from the signed-off file only in the
@@ -505,26 +504,26 @@ What was checked on the views
        compares them with the GDS.
    * - Liberty
      - The partitions' slow and fast models timed the top of both
-       outlines in its layout and sign-off, and ``make flat-timing``
-       timed the same paths on the netlists and parasitics (both
-       outlines, at commit fc09333).
-     - Sign-off does not judge a model against its layout, and the top's
-       models were not compared with flat timing.
+       outlines in its layout and sign-off. ``make model-check``
+       compared the partitions' slow and fast models and the top's slow
+       and fast hand-off models of both outlines with their layouts,
+       port by port, and every figure was within +1.2 and -1.3 ps (run
+       release-1.1).
+     - The typical models and the shift mode were not compared, and no
+       chip was timed on the top's models.
    * - netlist
      - Sign-off's equivalence check proved each level's layout equal to
-       its synthesized netlist (runs balanced-chains and
-       reduced-outline). ``make flat-timing`` read the final netlists of
-       both outlines at commit fc09333. ``make scan-sim`` and
-       ``make xcheck`` read those of both outlines in run release-1.0,
-       whose layouts are the same byte for byte.
+       its synthesized netlist (run release-1.1). ``make flat-timing``,
+       ``make model-check``, ``make scan-sim`` and ``make xcheck`` read
+       the final netlists of both outlines in the same run.
      - No equivalence check reads the written Verilog file itself.
    * - SPEF
-     - ``make flat-timing`` at commit fc09333 and the reads of the SDC
-       below.
+     - ``make flat-timing`` and ``make model-check`` in run
+       release-1.1, and the reads of the SDC below.
      - No comparison with another extraction tool.
    * - pin tables
-     - Written from the final DEF. ``make handoff-reduced`` compared the
-       two outlines' final pins at commit fc09333 and passed.
+     - Written from the final DEF. ``make compare-pins`` compared the
+       two outlines' final pins in run release-1.1 and passed.
      - The comparison reads the two final DEFs and not the written pin
        tables.
    * - SDC
@@ -534,9 +533,9 @@ What was checked on the views
      - No timing at the chip.
 
 The reads of the SDC gave these slacks, with the partitions as their
-models at the top (``make handoff`` at commit fc09333). Sign-off, which
-extracts the layout itself, gave the base top +92.5 ps of setup at SS and
-+14.3 ps of hold at FF (run balanced-chains). The reduced top's sign-off
+models at the top (``make handoff`` in run release-1.1). Sign-off, which
+extracts the layout itself, gave the base top +138.7 ps of setup at SS and
++10.8 ps of hold at FF in the same run. The reduced top's sign-off
 figures are given under Reduced outline figures.
 
 .. list-table::
@@ -549,34 +548,37 @@ figures are given under Reduced outline figures.
      - Hold SS (ps)
      - Hold FF (ps)
    * - ``dtg_top``, base outline
-     - +95.85
-     - +253.36
-     - +31.04
-     - +14.58
+     - +120.72
+     - +291.97
+     - +36.50
+     - +11.33
    * - ``dtg_top``, reduced outline
-     - +85.65
-     - +253.78
-     - +23.47
-     - +12.91
+     - +112.64
+     - +267.64
+     - +31.94
+     - +9.41
    * - ``dtg_slice``
-     - +63.82
-     - +186.02
-     - +17.11
-     - +10.09
+     - +48.90
+     - +175.56
+     - +23.30
+     - +6.23
    * - ``dtg_frontend``
-     - +43.81
-     - +166.31
-     - +37.21
-     - +14.18
+     - +20.67
+     - +163.36
+     - +28.84
+     - +11.01
 
 In scan shift every slack is larger, apart from hold, which is the same.
 
-Flat timing (``make flat-timing`` at commit fc09333), with every level's
-final netlist and extracted wires, gave both outlines +43.95 ps of setup
-at SS, on a path inside the front-end's mapper. Hold at FF was +12.86 ps
-in the base outline and +8.92 ps in the reduced one, where the worst path
-runs from ``s_axis_spec_tdata[11]`` to its port register. Both modes
-passed at SS and FF in both outlines.
+Flat timing (``make flat-timing`` in run release-1.1), with every level's
+final netlist and extracted wires, gave both outlines +20.71 ps of setup
+at SS, on a path inside the front-end's mapper that the front-end's own
+sign-off gives +29.2 ps. Hold at FF was +11.33 ps in the base outline and
++9.41 ps in the reduced one. Both modes passed at SS and FF in both
+outlines. Flat timing counts the spectrum inputs' port budgets from a
+register nearer the mean clock arrival of every level, the partitions'
+included, while sign-off counts them from the top's own registers, so on
+those inputs it reads about 5 ps less hold margin (run model-check).
 
 Estimates and limits
 --------------------
@@ -603,9 +605,9 @@ Reduced outline figures
 -----------------------
 
 The reduced outline's final layout is built as an ECO on the base top's
-placed database and passed its whole sign-off run (run reduced-outline).
+placed database and passed its whole sign-off run (run release-1.1).
 Its views come from the same hand-off build as those of the base outline
-and the partitions (``make handoff`` at commit fc09333).
+and the partitions (``make handoff`` in run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -616,46 +618,46 @@ and the partitions (``make handoff`` at commit fc09333).
      - Source
    * - sign-off verdict of the top
      - SIGNOFF PASS, with the top's logic, ports and pin order unchanged
-       from the base top's placed layout
-     - run reduced-outline
+       from the base top's placed layout, spare cells included
+     - run release-1.1
    * - setup and hold (sign-off)
-     - setup +94.3 ps at SS and +251.9 ps at FF, hold +26.5 ps at SS and
-       +12.7 ps at FF
-     - run reduced-outline
+     - setup +115.5 ps at SS and +267.1 ps at FF, hold +32.1 ps at SS and
+       +9.0 ps at FF
+     - run release-1.1
    * - skew among the port registers at SS (sign-off)
-     - 13.1 ps (``clk``) and 3.7 ps (``ring_clk``)
-     - run reduced-outline
-   * - clock insertion delay at a 20 ps transition (models)
-     - ``clk`` 326 to 391 ps at SS, 232 to 286 ps at TT and 177 to 230 ps
-       at FF, ``ring_clk`` 148 to 162 ps at SS, 109 to 120 ps at TT and
-       85 to 94 ps at FF
-     - ``make handoff`` at commit fc09333
+     - 12.2 ps (``clk``) and 1.3 ps (``ring_clk``)
+     - run release-1.1
+   * - clock insertion delay at a 20 ps transition (models, rising edge)
+     - ``clk`` 366 to 444 ps at SS, 262 to 321 ps at TT and 202 to 251 ps
+       at FF, ``ring_clk`` 132 to 142 ps at SS, 97 to 105 ps at TT and
+       76 to 82 ps at FF
+     - ``make handoff`` in run release-1.1
    * - pin comparison of the final layouts
      - west (66), south (41) and east (67) pins at the same place, layer
        and shape, and the 49 north pins 19.440 um lower and moved
        0.000 um along the edge
-     - ``make handoff`` at commit fc09333
+     - ``make compare-pins`` in run release-1.1
    * - supply bump plan
      - the base outline's array and columns, with the rows at
        y = 14.16 + 38.4 j um (j = 0 to 5)
      - run reduced-outline
    * - static IR drop, top from the bumps to the partition pins
-     - 1.66% VDD and 1.38% VSS, against 2.0%
-     - run reduced-outline
+     - 1.66% VDD and 1.39% VSS, against 2.0%
+     - run release-1.1
    * - static IR drop, top and slice together
-     - 1.97% VDD and 1.95% VSS, against 3.0%
-     - runs reduced-outline and balanced-chains
+     - 1.97% VDD and 1.83% VSS, against 3.0%
+     - run release-1.1
    * - static IR drop, top and front-end together
-     - 2.00% VDD and 1.83% VSS, against 3.0%
-     - runs reduced-outline and balanced-chains
+     - 2.07% VDD and 1.77% VSS, against 3.0%
+     - run release-1.1
    * - power at TT in the sign-off workload
-     - 132.7 mW
-     - run reduced-outline
+     - 132.6 mW
+     - run release-1.1
    * - hand-off file sizes (manifest)
-     - GDS 78.5 MB, SPEF 16.2 MB, netlist 1.6 MB, LEF 46.9 kB and each
-       timing model 0.58 MB, against 94.2 MB, 15.4 MB, 1.6 MB, 59.7 kB
-       and 0.57 to 0.59 MB in the base outline
-     - ``make handoff`` at commit fc09333
+     - GDS 78.7 MB, SPEF 14.6 MB, netlist 1.5 MB, LEF 46.9 kB and each
+       timing model 0.57 to 0.58 MB, against 94.6 MB, 15.2 MB, 1.6 MB,
+       59.7 kB and 0.58 MB in the base outline
+     - ``make handoff`` in run release-1.1
 
 Only the bump rows move, because the base rows would put the north pads'
 edge at 225.88 um, past the new edge. They are centred on the reduced

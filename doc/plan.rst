@@ -70,7 +70,7 @@ Levels and units
        pipelines, register ring and command port, density FIFO, reset
        synchronizers, scan ports
      - 5,680 own
-     - 12,177 own
+     - 11,775 own
    * - front-end
      - dtg_frontend
      - ``u_frontend``
@@ -78,20 +78,20 @@ Levels and units
        (duration timer, frame counter), trigger log, readout sequencer and
        density scaler
      - 5,120
-     - 7,178
+     - 7,159
    * - slice
      - dtg_slice
      - ``u_slice0`` to ``u_slice3``
      - count store and its update pipeline, history ring, mask store,
        threshold compare, readout engine
      - 8,520 each
-     - 11,391 each
+     - 11,465 each
    * - block
      -
      -
      -
      - 44,880
-     - 64,919
+     - 64,794
 
 The sizing parameter ROWS in the package dtg_pkg is 64. The requirements
 accept 32 to 64 rows in steps of 32, since the count store takes two
@@ -102,14 +102,16 @@ dtg_sync and dtg_reset_sync.
 The synthesized counts come from the first synthesis of each level. The
 placed counts are the standard cells of each level's final layout
 (``make size``), with the clock tree, port, repair and hold buffers and
-without taps, end caps and fill. Buffers and inverters are 40% of the
-slice's placed cells, 46% of the front-end's and 62% of the top's own,
+without taps, end caps, fill and spare cells (run release-1.1). Buffers
+and inverters are 40% of the slice's placed cells, 46% of the front-end's
+and 61% of the top's own,
 where the scan enable tree, the port buffers and the hold buffers on the
 partitions' boundaries sit. The requirements estimated about 107,000
 cells (20,000 a slice, 18,000 for the front-end and 9,000 for the top).
 Every unit and macro is at its specified size and ROWS is at its largest
-accepted value, so the measured 64,919 placed cells are the design's size,
-and no logic is added to reach the estimate.
+accepted value, so the measured 64,794 placed cells are the design's size,
+and no logic is added to reach the estimate. The spare cells (Spare cells)
+add 740 cells with their ties.
 
 Memories
 --------
@@ -877,9 +879,10 @@ from the bumps to the partition pins.
      - 9.8
      - 40.2
 
-In the sign-off workload the block draws 132.6 mW at the typical corner.
-Of this the partitions take 130.6 mW, 31.17 mW for each slice and 5.89 mW
-for the front-end, as their own sign-off runs measured them.
+In the sign-off workload the block draws 132.8 mW at the typical corner.
+Of this the partitions take 130.7 mW, 31.21 mW for each slice and 5.87 mW
+for the front-end, as their own sign-off runs measured them (run
+release-1.1).
 
 The supply bumps stand in an area array of 8 columns by 6 rows at a pitch
 of 38.4 um, twice the 19.2 um pitch of each net's M9 straps. VDD and VSS
@@ -903,20 +906,24 @@ the top's sign-off configuration differs from them.
      - VSS
      - Limit
    * - top, from the bumps to the partition pins
-     - 1.84%
+     - 1.85%
      - 1.73%
      - 2.0%
    * - slice
      - 0.31%
-     - 0.57%
+     - 0.44%
      - 1.0%
    * - front-end
-     - 0.34%
-     - 0.44%
+     - 0.41%
+     - 0.38%
      - 1.0%
    * - top and slice together
      - 2.15%
-     - 2.30%
+     - 2.17%
+     - 3.0%
+   * - top and front-end together
+     - 2.26%
+     - 2.12%
      - 3.0%
 
 The top's figures come from its power and IR sign-off with the bump
@@ -1000,8 +1007,8 @@ supply bumps are derived again from the M9 straps. They stay an array of
 8 by 6 at 38.4 um with 20 um pads and the same columns, and the rows are
 centred on the reduced die at y = 14.16 + 38.4 j um (j = 0 to 5). The
 base rows would put the north pads' edge at 225.88 um, past the new edge.
-The drop figures come from the reduced top's whole sign-off run at commit
-fc09333 and the partitions' own runs, and are estimates for the reasons
+The drop figures come from the reduced top's whole sign-off run and the
+partitions' own runs in run release-1.1, and are estimates for the reasons
 given under Power.
 
 .. list-table::
@@ -1014,15 +1021,15 @@ given under Power.
      - Limit
    * - top, from the bumps to the partition pins
      - 1.66%
-     - 1.38%
+     - 1.39%
      - 2.0%
    * - top and slice together
      - 1.97%
-     - 1.95%
+     - 1.83%
      - 3.0%
    * - top and front-end together
-     - 2.00%
-     - 1.83%
+     - 2.07%
+     - 1.77%
      - 3.0%
 
 The reduced top has its own sign-off configuration,
@@ -1077,13 +1084,20 @@ Open points
   no violation and passed sign-off.
 * Every SRAM timing figure, including the count loop's margin and the
   macros' hold, rests on the typical-only Liberty and is an estimate.
-* The block has 64,919 placed cells (44,880 at first synthesis) against
-  the requirements' estimate of 107,000, with ROWS at its largest accepted
-  value.
+* The block has 64,794 placed function cells (44,880 at first synthesis)
+  against the requirements' estimate of 107,000, with ROWS at its largest
+  accepted value.
+* The top's spare groups lie up to 60 um (base outline) and 38 um
+  (reduced outline) from a point of its free area, against 12 to 14 um in
+  the partitions. No metal-only change has been tried on them.
+* The bench's twelve runs take 41 to 44 s of CPU time with the flow
+  running beside them, against the 40 s that the sign-off command asks
+  for. frame_carry needs 2,097,152 cycles of the whole design for the
+  carry into bit 21.
 * In the reduced outline the top's logic gates are kept from repair after
   the ECO's placement, so that its logic stays that of the base top. Later
   repair there can only add buffers and size registers, buffers, inverters
-  and clock gates, which closed it with +94.3 ps of setup slack.
+  and clock gates, which closed it with +115.5 ps of setup slack.
 
 RTL freeze
 ----------

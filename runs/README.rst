@@ -277,6 +277,50 @@ the run did not route.
      - 0
      - 14,797 with fill
      - -
+   * - release-1.1
+     - 63037fd
+     - dtg_slice
+     - GDS, sign-off PASS, clean clone
+     - +44.4
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 2,180 with fill
+     - -
+   * - release-1.1
+     - 63037fd
+     - dtg_frontend
+     - GDS, sign-off PASS, clean clone
+     - +20.7
+     - 0
+     - +13.2 (FF)
+     - none
+     - 0
+     - 1,489 with fill
+     - -
+   * - release-1.1
+     - 63037fd
+     - dtg_top
+     - GDS, sign-off PASS, clean clone
+     - +127.5
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 20,512 with fill
+     - -
+   * - release-1.1
+     - 63037fd
+     - dtg_top_reduced
+     - GDS, sign-off PASS, clean clone
+     - +116.1
+     - 0
+     - +9.4 (FF)
+     - none
+     - 0
+     - 14,797 with fill
+     - -
 
 Records
 -------
@@ -303,3 +347,18 @@ Records
 ``2026-12-25-release.rst``
   Release 1.0: make signoff in a clean clone, both outlines rebuilt, signed off and checked, with the hand-off,
   and the same run again at two later commits.
+
+``2026-12-26-formal.rst``
+  The proof of the 48-bit frame number and its capture in trig_frame, its assumptions, and the broken copies
+  that fail it.
+
+``2026-12-26-model-check.rst``
+  The cause of the hold gap between flat timing and sign-off, and the check of every timing model against its
+  layout.
+
+``2026-12-26-bench-time.rst``
+  Where the bench's run time goes, the faster readout check of the model, and the 40 s that is still missed.
+
+``2026-12-26-release.rst``
+  Release 1.1: spare cells and fixed port buffers at every level, make signoff in a clean clone with the model
+  check, and the figures against release 1.0.
