@@ -368,6 +368,31 @@ scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v $(BUILD)
 	test "$$(grep -c 'bits shifted through' $(BUILD)/scan_sim/cut/check.txt)" = 2
 	@echo "scan-sim-cut: chain 1 fails, chains 0 and 2 shift"
 
+# The spare flops are recognised by their tie-low net. With the scan enable of one moved to another net, the
+# scan shift check counts it as a scan flop on no chain, the floorplan check finds it off scan_en and the
+# constraint check finds its clock pin unclocked.
+.PHONY: spares-bad
+spares-bad: $(BUILD)/dtg_slice/final/dtg_slice.def $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v
+	rm -rf $(BUILD)/spares_bad
+	@mkdir -p $(BUILD)/spares_bad
+	sed '/ spare_0_flop (/,/;/ s/\.SE(spare_0_low)/.SE(scan_en)/' $(BUILD)/dtg_slice/final/dtg_slice.v \
+	  > $(BUILD)/spares_bad/dtg_slice.v
+	test "$$(diff $(BUILD)/dtg_slice/final/dtg_slice.v $(BUILD)/spares_bad/dtg_slice.v | grep -c '^>')" = 1
+	! tests/scan/prepare.tcl -out $(BUILD)/spares_bad/scan -top dtg_slice -chains $(SCAN_CHAINS_dtg_slice) \
+	  -netlist $(BUILD)/spares_bad/dtg_slice.v:1 -report $(call SCAN_REPORT,dtg_slice):0 \
+	  $(foreach model,$(SCAN_MODELS),-model $(model)) 2> $(BUILD)/spares_bad/prepare.txt
+	cat $(BUILD)/spares_bad/prepare.txt
+	grep -q "^scan prepare: the chains hold \([0-9]*\) flops, the netlists .* scan flops" $(BUILD)/spares_bad/prepare.txt
+	! BLOCK=dtg_slice BUILD_DIR=$(BUILD)/dtg_slice $(PNR_RUN) tests/cases/spares/untie_flop.tcl \
+	  > $(BUILD)/spares_bad/floorplan.log 2>&1
+	grep -q "^check_floorplan: scan flop spare_0_flop is not on scan_en" $(BUILD)/spares_bad/floorplan.log
+	test "$$(grep -c '^check_floorplan: scan flop' $(BUILD)/spares_bad/floorplan.log)" = 1
+	grep -q "^check_constraints: There are [0-9]* unclocked register/latch pins. spare_0_flop/CLK$$" \
+	  $(BUILD)/spares_bad/floorplan.log
+	! grep -q "^check_constraints: spare flop: .* spare_0_flop/" $(BUILD)/spares_bad/floorplan.log
+	grep -q "^Error: .*check_constraints: the constraints leave 2 paths or ports unchecked" $(BUILD)/spares_bad/floorplan.log
+	@echo "spares-bad: a spare flop off its tie net fails the scan flop count, the floorplan and the constraint check"
+
 # the function checks of every level: lock, design description, testbench, coverage and mutants
 .PHONY: ci-function $(foreach level,$(LEVELS),ci-function-$(level))
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))

@@ -377,6 +377,8 @@ standard-cell area as the design plan gives (Spare cells).
 A metal-only change takes these steps on the final database of the level:
 
 #. Pick the nearest group that holds the kinds the fix needs.
+#. Clear dont_touch on the group's tie net and on the spares to be used,
+   because the database refuses to disconnect a pin of a dont_touch net.
 #. Disconnect each used input from the group's tie net and connect it to
    its new net. Inputs that the fix leaves unused stay on the tie net.
 #. Connect the output to its loads. A spare flop's clock goes to the
