@@ -165,6 +165,17 @@ this run's layouts, after it, and each failed its broken copy as it must:
 These ran with the base outline's top, and ``flat-timing-bad`` and ``targets-bad`` again with the reduced
 top, which failed in the same way.
 
+``make spares-bad`` was added after this run (commit 33ad7f1) and ran on the main build, whose layouts are
+byte-identical to this run's. It moves the scan enable of one slice spare flop off its tie net, and the scan
+flop count, the floorplan check and the constraint check each fail on that flop:
+
+.. code-block:: text
+
+   scan prepare: the chains hold 2472 flops, the netlists 2473 scan flops
+   check_floorplan: scan flop spare_0_flop is not on scan_en
+   check_constraints: There are 13 unclocked register/latch pins. spare_0_flop/CLK
+   spares-bad: a spare flop off its tie net fails the scan flop count, the floorplan and the constraint check
+
 Bench time
 ----------
 
