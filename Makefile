@@ -68,7 +68,7 @@ CELL_INPUTS = flow/lib/port_buffers.tcl
 # layouts of the cells that the stream fills in; the memories have none and stay empty cells
 CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-.PHONY: all synth floorplan place views final images ci ci-flow eqcheck clean FORCE
+.PHONY: all synth floorplan place views final images ci ci-flow equivalence clean FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -291,7 +291,7 @@ ci-flow: global-place-dtg_slice
 
 # scan_out is rewired by the chains, and scan_en and test_mode are held low as in functional operation
 EQUIV_LEVEL = dtg_slice
-eqcheck: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
+equivalence: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 	EQUIV_SOURCES="$(RTL_$(EQUIV_LEVEL))" EQUIV_REMOVE="scan_out" EQUIV_CONSTANTS="scan_en:0 test_mode:0" \
 	EQUIV_CLOCKS="clk" EQUIV_BUDGET_S=1200 \
 	EQUIV_LIBERTY="$(SLOW_LIBERTY) $(foreach macro,$(MACROS_$(EQUIV_LEVEL)),$(LIB_DIR)/$(macro).lib)" \
@@ -399,7 +399,7 @@ ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)):
 	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
 
-ci: ci-function ci-flow eqcheck early formal
+ci: ci-function ci-flow equivalence early formal
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
