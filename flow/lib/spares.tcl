@@ -80,14 +80,7 @@ proc spare_centres {points count} {
   if {[llength $points] < $count} {
     error "spares: [llength $points] free points for $count groups"
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $points {
-    lassign $point x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set centres [list [nearest_point $points [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]]
+  set centres [list [nearest_to_mean $points]]
   set distances [lrepeat [llength $points] 1e30]
   while {[llength $centres] < $count} {
     lassign [lindex $centres end] centre_x centre_y
@@ -118,14 +111,7 @@ proc spare_centres {points count} {
         lappend moved $centre
         continue
       }
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach point $cluster {
-        lassign $point x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      lappend moved [nearest_point $cluster [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+      lappend moved [nearest_to_mean $cluster]
     }
     if {$moved eq $centres} break
     set centres $moved
@@ -158,6 +144,17 @@ proc nearest_index {centres x y} {
 
 proc nearest_point {points x y} {
   lindex $points [nearest_index $points $x $y]
+}
+
+proc nearest_to_mean {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  nearest_point $points [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 
 # Creates the groups after global placement, or moves those that exist to new centres when the outline has
