@@ -13,8 +13,9 @@ This is release 1.1, built from commit 63037fd. Its figures come from one `make 
 that commit (run release-1.1 in `runs/README.rst`, record `runs/2026-12-26-release.rst`). That run rebuilt both
 outlines from the RTL to GDS, built the hand-off views of both, gave SIGNOFF PASS at dtg_slice, dtg_frontend,
 dtg_top and dtg_top_reduced, and passed every own check on both outlines (the model check among them) and the
-pin comparison. The later commits change documents and records, and add a bad-input check of the spare flops
-(`make spares-bad`) that builds no layout.
+pin comparison. The later commits change documents and records, add a bad-input check of the spare flops
+(`make spares-bad`) that builds no layout, and join two copies of a computation in the spare placement, after
+which all four layouts rebuilt byte for byte the same.
 
 Since release 1.0 (commit 57e62eb):
 
