@@ -591,6 +591,7 @@ bump-sources-bad: $(BUMP_INPUTS)
 include mk/handoff.mk
 include mk/model_check.mk
 include mk/formal.mk
+include mk/eco.mk
 
 # Sign-off: every level rebuilt to its final layout and views, then the reduced outline, the sign-off command on
 # each level in turn and on the reduced top, then the project's own checks on both outlines and the comparison
