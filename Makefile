@@ -23,7 +23,19 @@ CHAIN_REPORTS_dtg_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/global_p
 TOP_DIR ?= dtg_top
 TOP_SUFFIX = $(TOP_DIR:dtg_top%=%)
 TOP_OUTLINE = $(if $(TOP_SUFFIX),reduced,base)
-TOP_FINAL = $(BUILD)/$(TOP_DIR)/final/dtg_top
+
+# ECO=1 points the own checks and the hand-off at the changed design: the ECO stage's front-end and tops under
+# ECO_BUILD, seen through ECO_LAYOUTS, a folder of links that stands in for the build folder, and the sign-off
+# reports of the _eco configurations through ECO_REPORTS. Their results keep the suffix _eco.
+ECO ?=
+ECO_BUILD ?= $(BUILD)/eco
+ECO_LAYOUTS = $(BUILD)/eco_layouts
+ECO_REPORTS = $(BUILD)/eco_reports
+ECO_SUFFIX = $(if $(ECO),_eco)
+CHECK_BUILD = $(if $(ECO),$(ECO_LAYOUTS),$(BUILD))
+RESULT_SUFFIX = $(TOP_SUFFIX)$(ECO_SUFFIX)
+TOP_FINAL = $(CHECK_BUILD)/$(TOP_DIR)/final/dtg_top
+CHECK_ABSTRACTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/views/$(level).lef)
 
 # sources
 COMMON_RTL = rtl/dtg_pkg.sv rtl/dtg_sync.sv rtl/dtg_clock_gate.sv
@@ -264,9 +276,9 @@ $(REDUCED)/place/dtg_top.def: $(REDUCED)/place/inputs.sha
 $(eval $(call back_end,dtg_top_reduced,dtg_top))
 
 # pins of the two final layouts: the west, south and east ones unchanged, the north ones lower by the strip
-PINS = $(BUILD)/pins
+PINS = $(BUILD)/pins$(ECO_SUFFIX)
 NORTH_STRIP = $(shell sed -n 's/^set north_strip //p' flow/dtg_top/setup.tcl)
-FINAL_PAIR = $(BUILD)/dtg_top/final/dtg_top.def $(REDUCED)/final/dtg_top.def
+FINAL_PAIR = $(CHECK_BUILD)/dtg_top/final/dtg_top.def $(CHECK_BUILD)/dtg_top_reduced/final/dtg_top.def
 
 .PHONY: compare-pins compare-pins-bad
 compare-pins: $(FINAL_PAIR) scripts/compare_pins.tcl flow/dtg_top/setup.tcl
@@ -278,8 +290,8 @@ compare-pins: $(FINAL_PAIR) scripts/compare_pins.tcl flow/dtg_top/setup.tcl
 compare-pins-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_west_pin.tcl
 	rm -rf $(PINS)/bad
 	@mkdir -p $(PINS)/bad
-	tests/cases/pins/move_west_pin.tcl $(REDUCED)/final/dtg_top.def $(PINS)/bad/dtg_top.def
-	! scripts/compare_pins.tcl $(BUILD)/dtg_top/final/dtg_top.def $(PINS)/bad/dtg_top.def $(NORTH_STRIP) \
+	tests/cases/pins/move_west_pin.tcl $(lastword $(FINAL_PAIR)) $(PINS)/bad/dtg_top.def
+	! scripts/compare_pins.tcl $(firstword $(FINAL_PAIR)) $(PINS)/bad/dtg_top.def $(NORTH_STRIP) \
 	  > $(PINS)/bad/comparison.txt
 	cat $(PINS)/bad/comparison.txt
 	grep -q "^compare_pins: pin .* on the west edge moved from" $(PINS)/bad/comparison.txt
@@ -301,12 +313,12 @@ equivalence: $(BUILD)/$(EQUIV_LEVEL)/global_place/$(EQUIV_LEVEL).def
 # scan shift simulation through every chain of each level's netlist, the top's with its partitions' netlists
 # The cell models are made from the slow Liberty, because the kit's cell Verilog holds the RVT cells alone. The
 # clock gate has no function there and comes from tb/models.
-SCAN_STAGE ?= place
+SCAN_STAGE ?= $(if $(ECO),final,place)
 SCAN_CHAINS_dtg_slice = 3
 SCAN_CHAINS_dtg_frontend = 2
 SCAN_CHAINS_dtg_top = 16
-SCAN_REPORT = $(BUILD)/$(1)/global_place/scan_chains.txt
-SCAN_NETLIST = $(BUILD)/$(1)/$(SCAN_STAGE)/$(1).v
+SCAN_REPORT = $(CHECK_BUILD)/$(1)/global_place/scan_chains.txt
+SCAN_NETLIST = $(CHECK_BUILD)/$(1)/$(SCAN_STAGE)/$(1).v
 SCAN_NETLISTS_dtg_slice = $(call SCAN_NETLIST,dtg_slice):1
 SCAN_NETLISTS_dtg_frontend = $(call SCAN_NETLIST,dtg_frontend):1
 SCAN_NETLISTS_dtg_top = $(call SCAN_NETLIST,dtg_top):1 $(call SCAN_NETLIST,dtg_slice):4 $(call SCAN_NETLIST,dtg_frontend):1
@@ -319,7 +331,7 @@ SCAN_LEVELS_dtg_frontend = dtg_frontend
 SCAN_LEVELS_dtg_top = dtg_top dtg_slice dtg_frontend
 # the reduced top keeps the base top's chains, whose stitching report stands for it
 SCAN_CHAINS_dtg_top_reduced = $(SCAN_CHAINS_dtg_top)
-SCAN_NETLISTS_dtg_top_reduced = $(REDUCED)/$(SCAN_STAGE)/dtg_top.v:1 $(call SCAN_NETLIST,dtg_slice):4 \
+SCAN_NETLISTS_dtg_top_reduced = $(CHECK_BUILD)/dtg_top_reduced/$(SCAN_STAGE)/dtg_top.v:1 $(call SCAN_NETLIST,dtg_slice):4 \
   $(call SCAN_NETLIST,dtg_frontend):1
 SCAN_REPORTS_dtg_top_reduced = $(SCAN_REPORTS_dtg_top)
 SCAN_TOPS = $(LEVELS) dtg_top_reduced
@@ -348,16 +360,16 @@ define scan_simulation
 endef
 
 $(foreach level,$(LEVELS),$(eval scan-sim-$(level): \
-  $(foreach part,$(SCAN_LEVELS_$(level)),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)))
-scan-sim-dtg_top_reduced: $(REDUCED)/$(SCAN_STAGE)/dtg_top.def \
-  $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)
+  $(foreach part,$(SCAN_LEVELS_$(level)),$(CHECK_BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)))
+scan-sim-dtg_top_reduced: $(CHECK_BUILD)/dtg_top_reduced/$(SCAN_STAGE)/dtg_top.def \
+  $(foreach part,$(PARTITIONS),$(CHECK_BUILD)/$(part)/$(SCAN_STAGE)/$(part).def)
 $(foreach level,$(SCAN_TOPS),scan-sim-$(level)): scan-sim-%: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v
-	rm -rf $(BUILD)/scan_sim/$*
-	$(call scan_simulation,$*,$(SCAN_NETLISTS_$*),$(BUILD)/scan_sim/$*)
-	tests/scan/check.tcl $(BUILD)/scan_sim/$*/results.txt $(SCAN_CHAINS_$*)
+	rm -rf $(BUILD)/scan_sim/$*$(ECO_SUFFIX)
+	$(call scan_simulation,$*,$(SCAN_NETLISTS_$*),$(BUILD)/scan_sim/$*$(ECO_SUFFIX))
+	tests/scan/check.tcl $(BUILD)/scan_sim/$*$(ECO_SUFFIX)/results.txt $(SCAN_CHAINS_$*)
 
 # the slice with the last flop of chain 1 cut from its chain, which the simulation must report
-scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v $(BUILD)/dtg_slice/$(SCAN_STAGE)/dtg_slice.def
+scan-sim-cut: $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v $(CHECK_BUILD)/dtg_slice/$(SCAN_STAGE)/dtg_slice.def
 	rm -rf $(BUILD)/scan_sim/cut
 	@mkdir -p $(BUILD)/scan_sim/cut
 	tests/scan/cut_chain.tcl $(call SCAN_NETLIST,dtg_slice) $(call SCAN_REPORT,dtg_slice) 1 \
@@ -414,21 +426,111 @@ early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
 early-dtg_top_reduced: $(BUILD)/dtg_top/synth/dtg_top.v
 	signoff run signoff/dtg_top_reduced.toml --early $<
 
+# The changed design as the own checks see it: the slice as built, the front-end's netlist, final layout and
+# views from the ECO stage with its earlier stages as built, and each top's final files from the ECO stage. The
+# ECO stage copies no database of the tops, whose layout it leaves as it is, so each top's links take the
+# release's. Links are replaced in place, so that a check that reads them meanwhile is not cut off.
+ECO_FRONTEND_FILES = synth/dtg_frontend.v $(foreach kind,def odb v spef sdc gds,final/dtg_frontend.$(kind)) \
+  views/dtg_frontend.lef $(foreach view,slow typical fast,views/dtg_frontend_$(view).lib)
+ECO_TOP_KINDS = def v spef sdc gds
+ECO_CONFIGS = dtg_slice:dtg_slice dtg_frontend:dtg_frontend_eco dtg_top:dtg_top_eco dtg_top_reduced:dtg_top_reduced_eco
+
+.PHONY: eco-links
+eco-links:
+	cd $(ECO_BUILD)/dtg_frontend && ls $(ECO_FRONTEND_FILES) > /dev/null
+	for top in dtg_top dtg_top_reduced; do for kind in $(ECO_TOP_KINDS); do \
+	  test -f $(ECO_BUILD)/$$top/final/dtg_top.$$kind || { echo "eco-links: $(ECO_BUILD)/$$top/final/dtg_top.$$kind is missing"; exit 1; }; \
+	done; done
+	@mkdir -p $(ECO_LAYOUTS)/dtg_frontend $(ECO_REPORTS)
+	ln -sfn $(abspath $(BUILD)/dtg_slice) $(ECO_LAYOUTS)/dtg_slice
+	for entry in $(BUILD)/dtg_frontend/*; do case $${entry##*/} in synth|final|views) ;; \
+	  *) ln -sfn $(abspath $(BUILD))/dtg_frontend/$${entry##*/} $(ECO_LAYOUTS)/dtg_frontend/$${entry##*/} ;; esac; done
+	for folder in synth final views; do \
+	  ln -sfn $(abspath $(ECO_BUILD))/dtg_frontend/$$folder $(ECO_LAYOUTS)/dtg_frontend/$$folder; done
+	for top in dtg_top dtg_top_reduced; do \
+	  mkdir -p $(ECO_LAYOUTS)/$$top/final; \
+	  for entry in $(BUILD)/$$top/*; do [ "$${entry##*/}" = final ] || \
+	    ln -sfn $(abspath $(BUILD))/$$top/$${entry##*/} $(ECO_LAYOUTS)/$$top/$${entry##*/}; done; \
+	  for kind in $(ECO_TOP_KINDS); do \
+	    ln -sfn $(abspath $(ECO_BUILD))/$$top/final/dtg_top.$$kind $(ECO_LAYOUTS)/$$top/final/dtg_top.$$kind; done; \
+	  ln -sfn $(abspath $(BUILD))/$$top/final/dtg_top.odb $(ECO_LAYOUTS)/$$top/final/dtg_top.odb; \
+	done
+	for pair in $(ECO_CONFIGS); do \
+	  ln -sfn $(abspath $(ECO_SIGNOFF))/$${pair#*:} $(ECO_REPORTS)/$${pair%%:*}; done
+
+# with ECO=1 every file under ECO_LAYOUTS comes from the links
+ifneq ($(ECO),)
+$(ECO_LAYOUTS)/%: | eco-links ;
+endif
+
+# The ECO stage copies each top's own layout: its DEF, netlist, parasitics and constraints must equal the
+# release's byte for byte.
+TOPS_UNCHANGED = $(foreach top,dtg_top dtg_top_reduced,$(foreach kind,def v spef sdc,$(top)/final/dtg_top.$(kind)))
+
+.PHONY: tops-unchanged tops-unchanged-bad
+tops-unchanged:
+	$(foreach file,$(TOPS_UNCHANGED),cmp $(BUILD)/$(file) $(ECO_BUILD)/$(file) &&) true
+	@echo "tops-unchanged: the DEF, netlist, parasitics and constraints of both tops in $(ECO_BUILD) are the release's"
+
+# The check on a copy of the release's files in which the base top's first placed component is one site east
+# must fail on that DEF.
+TOPS_BAD = $(BUILD)/tops_unchanged_bad
+tops-unchanged-bad:
+	rm -rf $(TOPS_BAD)
+	$(foreach file,$(TOPS_UNCHANGED),mkdir -p $(dir $(TOPS_BAD)/$(file)) && ln -s $(abspath $(BUILD)/$(file)) $(TOPS_BAD)/$(file);)
+	rm $(TOPS_BAD)/dtg_top/final/dtg_top.def
+	awk '!done && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH - 1); done = 1 } 1' \
+	  $(BUILD)/dtg_top/final/dtg_top.def > $(TOPS_BAD)/dtg_top/final/dtg_top.def
+	test "$$(diff $(BUILD)/dtg_top/final/dtg_top.def $(TOPS_BAD)/dtg_top/final/dtg_top.def | grep -c '^>')" = 1
+	! $(MAKE) --no-print-directory tops-unchanged ECO_BUILD=$(TOPS_BAD) > $(TOPS_BAD)/check.txt 2>&1
+	cat $(TOPS_BAD)/check.txt
+	grep -q "^$(BUILD)/dtg_top/final/dtg_top.def $(TOPS_BAD)/dtg_top/final/dtg_top.def differ" $(TOPS_BAD)/check.txt
+	@echo "tops-unchanged-bad: the base top's DEF with one component moved fails the comparison"
+
 # the project's own checks of the final layouts, beside sign-off
-FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).def) $(TOP_FINAL).def
-FINAL_NETLISTS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).v) $(TOP_FINAL).v
+FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/final/$(level).def) $(TOP_FINAL).def
+FINAL_NETLISTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/final/$(level).v) $(TOP_FINAL).v
 CHECK_TIMEOUT = timeout 1800
 
-# placed size: standard cells of each final layout and of the whole block, four slices, the front-end and the top
-.PHONY: size
-size: $(FINAL_LAYOUTS) scripts/placed_size.tcl
-	scripts/placed_size.tcl dtg_slice:$(BUILD)/dtg_slice/final/dtg_slice.v:4 \
-	  dtg_frontend:$(BUILD)/dtg_frontend/final/dtg_frontend.v:1 $(TOP_DIR):$(TOP_FINAL).v:1 \
-	  > $(BUILD)/placed_size$(TOP_SUFFIX).txt || { cat $(BUILD)/placed_size$(TOP_SUFFIX).txt; exit 1; }
-	cat $(BUILD)/placed_size$(TOP_SUFFIX).txt
+# placed size: standard cells of each final layout and of the whole block, four slices, the front-end and the top,
+# then the spare cells that a metal-only change used and those left
+SIZE = $(BUILD)/placed_size$(RESULT_SUFFIX).txt
+SIZE_NETLISTS = dtg_slice:$(CHECK_BUILD)/dtg_slice/final/dtg_slice.v:4 \
+  dtg_frontend:$(CHECK_BUILD)/dtg_frontend/final/dtg_frontend.v:1 $(TOP_DIR):$(TOP_FINAL).v:1
+
+.PHONY: size size-bad
+size: $(FINAL_LAYOUTS) scripts/placed_size.tcl scripts/spare_use.tcl
+	scripts/placed_size.tcl $(SIZE_NETLISTS) > $(SIZE) || { cat $(SIZE); exit 1; }
+	scripts/spare_use.tcl $(SIZE_NETLISTS) >> $(SIZE) 2>&1 || { cat $(SIZE); exit 1; }
+	cat $(SIZE)
+
+# Copies of the release front-end's netlist with spare_1_xor2 changed: off its tie net and driving a net it must
+# count as used, driving a net from its tie or off the tie with an open output it must fail.
+SIZE_BAD = $(BUILD)/size_bad
+SIZE_BAD_NETLIST = $(BUILD)/dtg_frontend/final/dtg_frontend.v
+SIZE_BAD_INPUT = / spare_1_xor2 (/,/;/ s/\.A(spare_1_low)/.A(spare_bad_in)/
+SIZE_BAD_OUTPUT = / spare_1_xor2 (/,/;/ s/));$$/), .Y(spare_bad_out));/
+
+size-bad: $(BUILD)/dtg_frontend/final/dtg_frontend.def scripts/spare_use.tcl
+	rm -rf $(SIZE_BAD)
+	@mkdir -p $(SIZE_BAD)
+	sed -e '$(SIZE_BAD_INPUT)' -e '$(SIZE_BAD_OUTPUT)' $(SIZE_BAD_NETLIST) > $(SIZE_BAD)/used.v
+	sed -e '$(SIZE_BAD_OUTPUT)' $(SIZE_BAD_NETLIST) > $(SIZE_BAD)/driven.v
+	sed -e '$(SIZE_BAD_INPUT)' $(SIZE_BAD_NETLIST) > $(SIZE_BAD)/open.v
+	test "$$(diff $(SIZE_BAD_NETLIST) $(SIZE_BAD)/used.v | grep -c '^>')" = 2
+	test "$$(diff $(SIZE_BAD_NETLIST) $(SIZE_BAD)/driven.v | grep -c '^>')" = 1
+	test "$$(diff $(SIZE_BAD_NETLIST) $(SIZE_BAD)/open.v | grep -c '^>')" = 1
+	scripts/spare_use.tcl dtg_frontend:$(SIZE_BAD)/used.v:1 > $(SIZE_BAD)/used.txt
+	test "$$(grep '^spare used: ' $(SIZE_BAD)/used.txt)" = "spare used: dtg_frontend spare_1_xor2 XOR2x1_ASAP7_75t_R"
+	! scripts/spare_use.tcl dtg_frontend:$(SIZE_BAD)/driven.v:1 > $(SIZE_BAD)/driven.txt 2>&1
+	grep -q "spare_1_xor2 drives spare_bad_out while every input is on spare_1_low" $(SIZE_BAD)/driven.txt
+	! scripts/spare_use.tcl dtg_frontend:$(SIZE_BAD)/open.v:1 > $(SIZE_BAD)/open.txt 2>&1
+	grep -q "spare_1_xor2 is off spare_1_low, but its output is open" $(SIZE_BAD)/open.txt
+	@echo "size-bad: the moved spare counts as used, and the tied spare with a load and the untied one without fail"
 
 # four-state simulation of the top from both resets at their minimum lengths
-XCHECK = $(BUILD)/xcheck$(TOP_SUFFIX)
+XCHECK = $(BUILD)/xcheck$(RESULT_SUFFIX)
 XCHECK_MODELS = $(BUILD)/scan_sim/cells.v $(BUILD)/scan_sim/clock_gates.v tests/scan/tap_cell.v \
   $(sort $(wildcard tb/models/*.v))
 
@@ -456,7 +558,7 @@ xcheck-cut: $(XCHECK_MODELS) $(FINAL_LAYOUTS)
 	@echo "xcheck-cut: without the front-end's reset, trig_pulse and m_axis_dens_tvalid are unknown"
 
 # flat setup and hold of the top with the partitions' netlists and extracted wires, at both corners
-FLAT = $(BUILD)/flat_timing$(TOP_SUFFIX)
+FLAT = $(BUILD)/flat_timing$(RESULT_SUFFIX)
 MODES = func shift
 
 define flat_timing
@@ -470,7 +572,7 @@ endef
 flat-timing: $(foreach mode,$(MODES),flat-timing-$(mode))
 $(foreach mode,$(MODES),flat-timing-$(mode)): flat-timing-%: $(FINAL_LAYOUTS)
 	rm -f $(FLAT)/flat_$*.txt
-	$(call flat_timing,$*,$(FLAT),$(BUILD),)
+	$(call flat_timing,$*,$(FLAT),$(CHECK_BUILD),)
 	cat $(FLAT)/flat_$*.txt
 
 # Copies of the layouts without the top's extracted wires, and with every second net left out of the slice's,
@@ -479,15 +581,15 @@ flat-timing-bad: $(FINAL_LAYOUTS)
 	rm -rf $(FLAT)/missing $(FLAT)/bare $(FLAT)/tight
 	@mkdir -p $(FLAT)/missing/$(TOP_DIR)/final $(FLAT)/bare/dtg_slice/final $(FLAT)/tight
 	$(foreach level,$(PARTITIONS),mkdir -p $(FLAT)/missing/$(level); \
-	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/missing/$(level)/final;)
+	  ln -s $(abspath $(CHECK_BUILD)/$(level)/final) $(FLAT)/missing/$(level)/final;)
 	ln -s $(abspath $(TOP_FINAL).v) $(FLAT)/missing/$(TOP_DIR)/final/dtg_top.v
 	! $(MAKE) --no-print-directory flat-timing-run-missing > $(FLAT)/missing/make.log 2>&1
 	grep -q "cannot read .*dtg_top.spef" $(FLAT)/missing/func.log
 	$(foreach level,$(TOP_DIR) dtg_frontend,mkdir -p $(FLAT)/bare/$(level); \
-	  ln -s $(abspath $(BUILD)/$(level)/final) $(FLAT)/bare/$(level)/final;)
-	ln -s $(abspath $(BUILD)/dtg_slice/final/dtg_slice.v) $(FLAT)/bare/dtg_slice/final/dtg_slice.v
+	  ln -s $(abspath $(CHECK_BUILD)/$(level)/final) $(FLAT)/bare/$(level)/final;)
+	ln -s $(abspath $(CHECK_BUILD)/dtg_slice/final/dtg_slice.v) $(FLAT)/bare/dtg_slice/final/dtg_slice.v
 	awk '/^\*D_NET/ { nets++; skip = nets % 2 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
-	  $(BUILD)/dtg_slice/final/dtg_slice.spef > $(FLAT)/bare/dtg_slice/final/dtg_slice.spef
+	  $(CHECK_BUILD)/dtg_slice/final/dtg_slice.spef > $(FLAT)/bare/dtg_slice/final/dtg_slice.spef
 	! $(MAKE) --no-print-directory flat-timing-run-bare > $(FLAT)/bare/make.log 2>&1
 	grep -q "loaded drivers have no parasitics" $(FLAT)/bare/func.log
 	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 600 /' constraints/dtg_top_func.sdc \
@@ -503,12 +605,14 @@ flat-timing-run-missing:
 flat-timing-run-bare:
 	$(call flat_timing,func,$(FLAT)/bare,$(FLAT)/bare,)
 flat-timing-run-tight:
-	$(call flat_timing,func,$(FLAT)/tight,$(BUILD),$(FLAT)/tight/dtg_top_func.sdc)
+	$(call flat_timing,func,$(FLAT)/tight,$(CHECK_BUILD),$(FLAT)/tight/dtg_top_func.sdc)
 
 # targets that sign-off does not judge: threshold mix, starting utilization, channels, the chip's M7 tracks,
 # pin edges and the IR drop shared between the levels
-TARGETS = $(BUILD)/targets$(TOP_SUFFIX)
+TARGETS = $(BUILD)/targets$(RESULT_SUFFIX)
 SIGNOFF_OUT = $(BUILD)/signoff
+ECO_SIGNOFF ?= $(SIGNOFF_OUT)
+CHECK_SIGNOFF = $(if $(ECO),$(ECO_REPORTS),$(SIGNOFF_OUT))
 
 # floorplan checks of each level at the floorplan and on the final layout; check_targets.tcl reads their logs
 # The reduced top has no floorplan of its own, so only its final layout is checked.
@@ -516,11 +620,11 @@ TOP_STAGES = $(if $(TOP_SUFFIX),final,floorplan final)
 
 define floorplan_targets
 	for level in $(PARTITIONS); do for stage in floorplan final; do \
-	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
+	  BLOCK=$$level BUILD_DIR=$(CHECK_BUILD)/$$level TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
 	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_targets.tcl > $(1)/$${level}_$$stage.log 2>&1; \
 	done; done; \
 	for stage in $(TOP_STAGES); do \
-	  OUTLINE=$(TOP_OUTLINE) BLOCK=dtg_top BUILD_DIR=$(BUILD)/$(TOP_DIR) TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
+	  OUTLINE=$(TOP_OUTLINE) BLOCK=dtg_top BUILD_DIR=$(CHECK_BUILD)/$(TOP_DIR) TARGETS_STAGE=$$stage TARGETS_BREAK=$(2) \
 	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/floorplan_targets.tcl > $(1)/dtg_top_$$stage.log 2>&1; \
 	done; true
 endef
@@ -530,7 +634,7 @@ targets: $(FINAL_LAYOUTS)
 	rm -rf $(TARGETS)
 	@mkdir -p $(TARGETS)
 	$(call floorplan_targets,$(TARGETS),)
-	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(SIGNOFF_OUT) -netlists $(BUILD) -layouts $(BUILD) \
+	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(CHECK_SIGNOFF) -netlists $(CHECK_BUILD) -layouts $(CHECK_BUILD) \
 	  -top $(TOP_DIR) > $(TARGETS)/targets.txt \
 	  || { cat $(TARGETS)/targets.txt; exit 1; }
 	cat $(TARGETS)/targets.txt
@@ -542,17 +646,17 @@ targets-bad: $(FINAL_LAYOUTS)
 	rm -rf $(TARGETS)/bad
 	@mkdir -p $(TARGETS)/bad
 	$(foreach level,$(PARTITIONS),mkdir -p $(TARGETS)/bad/netlists/$(level)/final; \
-	  sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(BUILD)/$(level)/final/$(level).v \
+	  sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECK_BUILD)/$(level)/final/$(level).v \
 	  > $(TARGETS)/bad/netlists/$(level)/final/$(level).v;)
 	mkdir -p $(TARGETS)/bad/netlists/$(TOP_DIR)/final
 	sed 's/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(TOP_FINAL).v > $(TARGETS)/bad/netlists/$(TOP_DIR)/final/dtg_top.v
 	$(call floorplan_targets,$(TARGETS)/bad,tests/cases/targets/break_layout.tcl)
-	$(foreach level,$(PARTITIONS),tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/$(level)/report.json \
+	$(foreach level,$(PARTITIONS),tests/cases/targets/raise_drop.tcl $(CHECK_SIGNOFF)/$(level)/report.json \
 	  $(TARGETS)/bad/signoff/$(level)/report.json 1.6;)
-	tests/cases/targets/raise_drop.tcl $(SIGNOFF_OUT)/$(TOP_DIR)/report.json \
+	tests/cases/targets/raise_drop.tcl $(CHECK_SIGNOFF)/$(TOP_DIR)/report.json \
 	  $(TARGETS)/bad/signoff/$(TOP_DIR)/report.json 2.4
 	! scripts/check_targets.tcl -logs $(TARGETS)/bad -signoff $(TARGETS)/bad/signoff \
-	  -netlists $(TARGETS)/bad/netlists -layouts $(BUILD) -top $(TOP_DIR) > $(TARGETS)/bad/targets.txt
+	  -netlists $(TARGETS)/bad/netlists -layouts $(CHECK_BUILD) -top $(TOP_DIR) > $(TARGETS)/bad/targets.txt
 	cat $(TARGETS)/bad/targets.txt
 	! grep -q "^pass" $(TARGETS)/bad/targets.txt
 	test "$$(grep -v '^FAIL  floorplan_other' $(TARGETS)/bad/targets.txt | grep -c '^FAIL')" = $(TARGET_LINES)
@@ -560,12 +664,12 @@ targets-bad: $(FINAL_LAYOUTS)
 
 # The top's supply bumps are sign-off's power sources. Their feed points are derived from the M9 straps of the
 # final layout, and the [power] table committed in the top's sign-off file must equal the derived one.
-BUMPS = $(BUILD)/bumps$(TOP_SUFFIX)
-BUMP_CONFIG ?= signoff/$(TOP_DIR).toml
-BUMP_INPUTS = $(TOP_FINAL).def $(ABSTRACTS_dtg_top) scripts/bump_sources.tcl
+BUMPS = $(BUILD)/bumps$(RESULT_SUFFIX)
+BUMP_CONFIG ?= signoff/$(TOP_DIR)$(ECO_SUFFIX).toml
+BUMP_INPUTS = $(TOP_FINAL).def $(CHECK_ABSTRACTS) scripts/bump_sources.tcl
 
 define bump_sources
-BUMP_LEFS="$(CELL_LEF) $(ABSTRACTS_dtg_top)" BUMP_DEF=$(1) BUMP_OUT=$(2)/sources.toml \
+BUMP_LEFS="$(CELL_LEF) $(CHECK_ABSTRACTS)" BUMP_DEF=$(1) BUMP_OUT=$(2)/sources.toml \
 	  $(PNR_RUN) scripts/bump_sources.tcl > $(2)/sources.log 2>&1
 endef
 

@@ -6,7 +6,7 @@ ifeq ($(HANDOFF),)
 $(error mk/model_check.mk needs the hand-off's variables: include it after mk/handoff.mk)
 endif
 
-MODEL_CHECK = $(BUILD)/model_check$(TOP_SUFFIX)
+MODEL_CHECK = $(BUILD)/model_check$(RESULT_SUFFIX)
 MODEL_CHECK_LEVELS = $(PARTITIONS) dtg_top
 MODEL_CHECK_CORNERS = SS FF
 MODEL_CHECK_VIEWS = model netlist
@@ -14,15 +14,15 @@ MODEL_CHECK_SCRIPTS = scripts/model_check.tcl scripts/model_compare.tcl flow/lib
 
 # the model of a level at a corner, and the final layouts that its netlist session reads
 model_liberty = $(strip $(if $(filter dtg_top,$(1)),$(HANDOFF)/$(TOP_OUTLINE)/dtg_top_$(HANDOFF_VIEW_$(2)).lib,\
-  $(BUILD)/$(1)/views/$(1)_$(HANDOFF_VIEW_$(2)).lib))
-model_layouts = $(if $(filter dtg_top,$(1)),$(FINAL_LAYOUTS),$(BUILD)/$(1)/final/$(1).def)
+  $(CHECK_BUILD)/$(1)/views/$(1)_$(HANDOFF_VIEW_$(2)).lib))
+model_layouts = $(if $(filter dtg_top,$(1)),$(FINAL_LAYOUTS),$(CHECK_BUILD)/$(1)/final/$(1).def)
 
 # One timing session: level, view, corner, folder, model. A session that fails leaves no figures, which the
 # comparison then reports.
 define model_timing
 	@mkdir -p $(4)
 	rm -f $(4)/$(1)_$(2)_$(3).txt
-	MODEL_CHECK_LEVEL=$(1) MODEL_CHECK_VIEW=$(2) MODEL_CHECK_CORNER=$(3) MODEL_CHECK_BUILD=$(BUILD) \
+	MODEL_CHECK_LEVEL=$(1) MODEL_CHECK_VIEW=$(2) MODEL_CHECK_CORNER=$(3) MODEL_CHECK_BUILD=$(CHECK_BUILD) \
 	  MODEL_CHECK_TOP_DIR=$(TOP_DIR) MODEL_CHECK_LIBERTY=$(5) MODEL_CHECK_OUT=$(4)/$(1)_$(2)_$(3).txt \
 	  $(CHECK_TIMEOUT) $(PNR_RUN) scripts/model_check.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -5 $(4)/$(1)_$(2)_$(3).log; rm -f $(4)/$(1)_$(2)_$(3).txt; }
@@ -52,7 +52,7 @@ model-check: $(foreach level,$(MODEL_CHECK_LEVELS),$(foreach view,$(MODEL_CHECK_
 	done; done
 	@if [ -s $(MODEL_CHECK)/failed.txt ]; then \
 	  echo "model check: FAIL at $$(paste -sd, $(MODEL_CHECK)/failed.txt | sed 's/,/, /g')"; exit 1; fi
-	@echo "model check: pass, every model of $(MODEL_CHECK_LEVELS) ($(TOP_OUTLINE) outline) within 2 ps optimistic and 10 ps pessimistic at $(MODEL_CHECK_CORNERS)"
+	@echo "model check: pass, every model of $(MODEL_CHECK_LEVELS) ($(TOP_OUTLINE) outline$(if $(ECO), on the changed design)) within 2 ps optimistic and 10 ps pessimistic at $(MODEL_CHECK_CORNERS)"
 
 # A copy of the slice's fast model with the clock-to-output arc of one port shortened by 20 ps must fail the
 # check at that port, and the netlist's figures are timed afresh beside it.
