@@ -1,8 +1,9 @@
-# hand-off views for chip integration
-HANDOFF = $(BUILD)/handoff
+# hand-off views for chip integration, with ECO=1 those of the changed design
+HANDOFF = $(BUILD)/handoff$(ECO_SUFFIX)
+RELEASE_HANDOFF = $(BUILD)/handoff
 HANDOFF_OUTLINES = base reduced
-HANDOFF_BUILD_base = $(BUILD)/dtg_top
-HANDOFF_BUILD_reduced = $(BUILD)/dtg_top_reduced
+HANDOFF_BUILD_base = $(CHECK_BUILD)/dtg_top
+HANDOFF_BUILD_reduced = $(CHECK_BUILD)/dtg_top_reduced
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_VIEW_SS = slow
 HANDOFF_VIEW_TT = typical
@@ -10,8 +11,13 @@ HANDOFF_VIEW_FF = fast
 HANDOFF_MODES = func shift
 HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/corners.tcl flow/lib/models.tcl
 
-HANDOFF_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(HANDOFF_VIEW_$(corner)).lib))
+HANDOFF_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(CHECK_BUILD)/$(level)/views/$(level)_$(HANDOFF_VIEW_$(corner)).lib))
+
+# With ECO=1 each manifest also lists the files that differ from the release's hand-off, which make
+# handoff-release writes first.
+handoff_release = $(if $(ECO),$(RELEASE_HANDOFF)/$(1)/manifest.txt scripts/handoff_changes.tcl)
+handoff_changes = $(if $(ECO),scripts/handoff_changes.tcl $(HANDOFF)/$(1) $(RELEASE_HANDOFF)/$(1))
 
 # file names of one block's hand-off
 define handoff_files
@@ -38,7 +44,7 @@ endef
 # views of a block written from its final layout: block, build folder, hand-off folder, settings
 # The final stage writes the database, netlist and parasitics beside the DEF, so the DEF stands for all four.
 define handoff_written
-$(3)/work/layout.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(ABSTRACTS_dtg_top)) FORCE
+$(3)/work/layout.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(CHECK_ABSTRACTS)) FORCE
 	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_layout.tcl flow/$(1)/setup.tcl \
 	  -- $(4) $(LAYOUT_DONT_USE)
 
@@ -90,9 +96,9 @@ $(call handoff_written,dtg_top,$(HANDOFF_BUILD_$(1)),$(HANDOFF)/$(1),$(2))
 # the abstract comes from the session that writes the pin table
 $(HANDOFF)/$(1)/dtg_top.lef: $(HANDOFF)/$(1)/dtg_top_pins.txt ;
 
-$(HANDOFF)/$(1)/dtg_top.png: $(HANDOFF_BUILD_$(1))/final/dtg_top.def $(ABSTRACTS_dtg_top) flow/lib/image.tcl
+$(HANDOFF)/$(1)/dtg_top.png: $(HANDOFF_BUILD_$(1))/final/dtg_top.def $(CHECK_ABSTRACTS) flow/lib/image.tcl
 	@mkdir -p $(HANDOFF)/$(1)/work
-	BLOCK=dtg_top DEF=$$< IMAGE=$$@ MACROS="" PARTITION_LEFS="$(ABSTRACTS_dtg_top)" QT_QPA_PLATFORM=offscreen \
+	BLOCK=dtg_top DEF=$$< IMAGE=$$@ MACROS="" PARTITION_LEFS="$(CHECK_ABSTRACTS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(HANDOFF)/$(1)/work/image.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1)/work/image.log; exit 1; }
 
@@ -102,8 +108,9 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/dtg_top_$(HANDOFF_VIEW_$(cor
 	  VIEW_CORNER=$$(if $$(filter slow,$$*),SS,$$(if $$(filter typical,$$*),TT,FF)))
 
 $(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1)) $(if $(filter reduced,$(1)),$(HANDOFF)/$(1)/pin_comparison.txt) \
-    $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl
-	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt,$$^))
+    $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl $(call handoff_release,$(1))
+	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt %/manifest.txt,$$^))
+	$(call handoff_changes,$(1))
 	cat $$@
 
 .PHONY: handoff-$(1)
@@ -113,15 +120,17 @@ endef
 # a partition, the same in both outlines: the abstract and timing models of its own views, the rest written here
 define handoff_partition
 HANDOFF_FILES_$(1) = $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1)))
-$(call handoff_written,$(1),$(BUILD)/$(1),$(HANDOFF)/$(1),)
+$(call handoff_written,$(1),$(CHECK_BUILD)/$(1),$(HANDOFF)/$(1),)
 
 $(HANDOFF)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(HANDOFF_VIEW_$(corner)).lib): \
-    $(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+    $(HANDOFF)/$(1)/%: $(CHECK_BUILD)/$(1)/views/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1)) $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl
-	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt,$$^))
+$(HANDOFF)/$(1)/manifest.txt: $$(HANDOFF_FILES_$(1)) $(HANDOFF)/$(1)/work/sdc_timing.txt scripts/handoff_manifest.tcl \
+    $(call handoff_release,$(1))
+	scripts/handoff_manifest.tcl $(HANDOFF)/$(1) $$(notdir $$(filter-out %.tcl %/work/sdc_timing.txt %/manifest.txt,$$^))
+	$(call handoff_changes,$(1))
 	cat $$@
 endef
 
@@ -136,10 +145,12 @@ $(HANDOFF)/reduced/pin_comparison.txt: $(HANDOFF_PIN_LAYOUTS) scripts/compare_pi
 	@mkdir -p $(@D)
 	scripts/compare_pins.tcl $(HANDOFF_PIN_LAYOUTS) $(NORTH_STRIP) > $@ || { cat $@; mv $@ $@.rejected; exit 1; }
 
-.PHONY: handoff handoff-partitions handoff-sdc-bad
+.PHONY: handoff handoff-partitions handoff-release handoff-sdc-bad handoff-changes-bad
 handoff: $(foreach outline,$(HANDOFF_OUTLINES),handoff-$(outline)) handoff-partitions
-	@echo "handoff: the views of both outlines and of both partitions are in $(HANDOFF)"
+	@echo "handoff: the views of both outlines and of both partitions$(if $(ECO), of the changed design,) are in $(HANDOFF)"
 handoff-partitions: $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/manifest.txt)
+handoff-release:
+	$(MAKE) --no-print-directory handoff ECO=
 
 # copies of the base outline's hand-off SDC with a line from each case of tests/cases/handoff in front, each of
 # which the check must refuse
@@ -153,3 +164,18 @@ handoff-sdc-bad: $(HANDOFF)/base/dtg_top_func.sdc $(HANDOFF_BAD_CASES) scripts/h
 	  cat $(HANDOFF)/bad/$(basename $(notdir $(case))).txt;)
 	grep -q "runs source: source " $(HANDOFF)/bad/source_helper.txt
 	@echo "handoff-sdc-bad: the check refuses each of the $(words $(HANDOFF_BAD_CASES)) copies"
+
+# A copy of the release's front-end hand-off with one timing model one line short must show that model alone
+# as changed, and a comparison with a folder that holds no manifest must fail.
+HANDOFF_CHANGES_BAD = $(BUILD)/handoff_changes_bad
+handoff-changes-bad: $(RELEASE_HANDOFF)/dtg_frontend/manifest.txt scripts/handoff_changes.tcl
+	rm -rf $(HANDOFF_CHANGES_BAD)
+	@mkdir -p $(HANDOFF_CHANGES_BAD)/copy $(HANDOFF_CHANGES_BAD)/empty
+	find $(RELEASE_HANDOFF)/dtg_frontend -maxdepth 1 -type f -exec cp {} $(HANDOFF_CHANGES_BAD)/copy/ \;
+	sed '$$d' $(RELEASE_HANDOFF)/dtg_frontend/dtg_frontend_fast.lib > $(HANDOFF_CHANGES_BAD)/copy/dtg_frontend_fast.lib
+	scripts/handoff_changes.tcl $(HANDOFF_CHANGES_BAD)/copy $(RELEASE_HANDOFF)/dtg_frontend > $(HANDOFF_CHANGES_BAD)/changes.txt
+	cat $(HANDOFF_CHANGES_BAD)/changes.txt
+	grep -q "^handoff: copy against release 1.1: 1 of [0-9]* files differ (dtg_frontend_fast.lib)$$" \
+	  $(HANDOFF_CHANGES_BAD)/changes.txt
+	! scripts/handoff_changes.tcl $(HANDOFF_CHANGES_BAD)/copy $(HANDOFF_CHANGES_BAD)/empty
+	@echo "handoff-changes-bad: the shortened model alone differs, and a folder without a manifest fails"
