@@ -697,43 +697,66 @@ include mk/model_check.mk
 include mk/formal.mk
 include mk/eco.mk
 
-# Sign-off: every level rebuilt to its final layout and views, then the reduced outline, the sign-off command on
-# each level in turn and on the reduced top, then the project's own checks on both outlines and the comparison
-# of their pins. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
-# failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
+# Sign-off of the changed design: every level rebuilt to its final layout and views, then the reduced outline
+# and the ECO stage's changed front-end, the sign-off command on the slice, the changed front-end and both tops
+# on it in turn, the comparison of the tops' own files with the release's and the release's hand-off, then the
+# project's own checks on both outlines, the comparison of their pins and the hand-off, all with ECO=1. make signoff-1.1 signs off release
+# 1.1 itself in the same way. Every step runs, each failure is listed in failed.txt, and the run fails at the end
+# if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line that names
+# $(MAKE).
+SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
+  final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^handoff: \|^model check"
+SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
-.PHONY: signoff
-signoff:
-	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),final-$(level)) \
-	  $(foreach level,$(PARTITIONS),views-$(level)) final-dtg_top_reduced
+# configurations, then the steps of make before the checks, then the settings of every make step, whose logs
+# take the suffix
+define signoff_sequence
 	@mkdir -p $(SIGNOFF_OUT)
 	rm -f $(SIGNOFF_OUT)/failed.txt
-	for level in $(LEVELS) dtg_top_reduced; do \
-	  signoff run signoff/$$level.toml > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || echo "signoff $$level" >> $(SIGNOFF_OUT)/failed.txt; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	for config in $(1); do \
+	  case $$config in *_eco) options="-D eco=$(ECO_BUILD)" ;; *) options= ;; esac; \
+	  signoff run signoff/$$config.toml $$options > $(SIGNOFF_OUT)/$$config.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || echo "signoff $$config" >> $(SIGNOFF_OUT)/failed.txt; \
+	  tail -1 $(SIGNOFF_OUT)/$$config.log; \
+	done
+	for step in $(2); do \
+	  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_OUT)/$${step}$(4).log 2>&1 \
+	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
 	done
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final > $(SIGNOFF_OUT)/$$check.log 2>&1 \
-	    || echo "make $$check" >> $(SIGNOFF_OUT)/failed.txt; \
-	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$$check.log || true; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final $(3) > $(SIGNOFF_OUT)/$${check}$(4).log 2>&1 \
+	    || echo "make $$check $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}$(4).log || true; \
 	done
 	for check in $(REDUCED_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final TOP_DIR=dtg_top_reduced \
-	    > $(SIGNOFF_OUT)/$${check}_reduced.log 2>&1 || echo "make $$check TOP_DIR=dtg_top_reduced" >> $(SIGNOFF_OUT)/failed.txt; \
-	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}_reduced.log || true; \
+	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final TOP_DIR=dtg_top_reduced $(3) \
+	    > $(SIGNOFF_OUT)/$${check}_reduced$(4).log 2>&1 \
+	    || echo "make $$check TOP_DIR=dtg_top_reduced $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}_reduced$(4).log || true; \
 	done
-	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_OUT)/compare-pins.log 2>&1 \
-	  || echo "make compare-pins" >> $(SIGNOFF_OUT)/failed.txt
-	grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/compare-pins.log || true
-	$(MAKE) --no-print-directory handoff > $(SIGNOFF_OUT)/handoff.log 2>&1 \
-	  || echo "make handoff" >> $(SIGNOFF_OUT)/failed.txt
-	grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/handoff.log || true
+	for step in compare-pins handoff; do \
+	  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_OUT)/$${step}$(4).log 2>&1 \
+	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
+	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
+	done
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
-	@echo "signoff: every level and every check passed"
+endef
+
+.PHONY: signoff signoff-1.1
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory eco-final
+	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),tops-unchanged eco-links handoff-release,ECO=1,_eco)
+	@echo "signoff: every level and every check of the changed design passed"
+
+signoff-1.1:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	$(call signoff_sequence,$(LEVELS) dtg_top_reduced,,,)
+	@echo "signoff: every level and every check of release 1.1 passed"
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)
