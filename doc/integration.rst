@@ -668,3 +668,97 @@ of its strap as in the base outline. The feed points are listed in the
 [power] table of ``signoff/dtg_top_reduced.toml``. The sums with a
 partition add the partition's own drop, which is the same in both
 outlines.
+
+Release 1.2
+-----------
+
+Release 1.2 changes one rule of the trigger: a trigger now clears the
+front-end's duration count. The change is a metal-only ECO of release
+1.1's routed front-end that uses its spare cells. Both tops keep their
+own layouts and sit on the changed front-end, and the slices are
+unchanged. The ports, pins, outlines, timing budgets and power plan are
+those of release 1.1.
+
+Behaviour at the trigger
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run of consecutive over spectra now fires at its DURATION-th spectrum
+and again at every DURATION-th spectrum after that, for as long as the
+run lasts, because the trigger restarts the count from 0. Release 1.1
+fired once for each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Release 1.1
+     - Release 1.2
+   * - run of N over spectra, DURATION D
+     - one trigger, at spectrum D of the run, if N is at least D
+     - a trigger at spectra D, 2D, 3D and so on of the run, N/D
+       triggers rounded down
+   * - DURATION 1
+     - one trigger, at the first over spectrum of a run
+     - a trigger at every over spectrum
+   * - DURATION 255
+     - one trigger, after which the count is held at 255
+     - a trigger at every 255th spectrum of the run
+   * - ``trig_pulse``
+     - high for one ``clk`` cycle, once for each run
+     - high for one ``clk`` cycle at each trigger of the run
+   * - ``trig_frame``
+     - frame number of the run's triggering spectrum
+     - frame number of the latest triggering spectrum, so it advances by
+       D frames at each repeat
+   * - trigger log
+     - one entry for each run
+     - one entry for each trigger, so a run of 256 D spectra or longer
+       overwrites every entry that was written before it
+
+A spectrum that is not over still restarts the count, the first spectrum
+of a new accumulation counts as 1, and DURATION 0 still disables the
+trigger. A DURATION written below the present count fires nothing until
+the count restarts, as in release 1.1. The trigger latency is unchanged,
+because the clear acts on the count after the trigger has fired.
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff ECO=1`` writes release 1.2's hand-off under
+``build/handoff_eco``, with the folders and files of release 1.1 (Hand-off
+views). Every manifest ends with a list of the folder's files, each
+marked changed, unchanged, new or gone against release 1.1's hand-off,
+which ``make handoff-release`` writes under ``build/handoff``. The files
+are compared by content, so a GDS that is streamed again counts as
+changed even where only the time stamps of its records differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Rebuilt from the changed layout
+     - Held as in release 1.1
+   * - ``dtg_frontend``
+     - GDS, netlist, parasitics, constraints, abstract and the three
+       timing models
+     - ports, pins, pin order, outline, clock tree, the master and place
+       of every cell, fill included, and every wire and via from V4 up
+       (sign-off's frozen check of ``dtg_frontend_eco``)
+   * - ``dtg_top``, both outlines
+     - GDS, with the changed front-end merged, and the timing models,
+       which contain the front-end's
+     - DEF, netlist, parasitics and constraints byte for byte (``make
+       tops-unchanged``), and ports, netlist, logic and clock tree
+       (sign-off's frozen check of ``dtg_top_eco`` and
+       ``dtg_top_reduced_eco``)
+   * - ``dtg_slice``
+     - nothing
+     - the whole layout and every view
+
+The own checks of both outlines run on the changed design with ``ECO=1``
+and keep their results in folders with the suffix ``_eco``. ``make
+size ECO=1`` also counts the spare cells of each level. A spare counts as
+used once any of its inputs has left its group's tie net, and each used
+spare is listed by name and cell.
