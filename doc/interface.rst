@@ -328,14 +328,22 @@ spectra. It is cleared by a core reset and before the first spectrum of
 every new accumulation is counted. For each complete spectrum c becomes c+1
 when the spectrum is over and 0 otherwise. The trigger fires when the
 spectrum is over, the update moved c (it was not already held at 255), c
-after the update equals DURATION, and DURATION is not 0. DURATION 0
-disables the trigger.
+after the update equals DURATION, and DURATION is not 0. A trigger then
+clears c, so the next over spectrum counts 1. DURATION 0 disables the
+trigger.
 
-A run of consecutive over spectra therefore fires once, at its
-DURATION-th spectrum, and a spectrum that is not over restarts the count.
-This holds for DURATION 255 as well, because a count held at 255 does not
-fire again. A DURATION that is written below the present count fires
-nothing until the count restarts.
+A run of consecutive over spectra therefore fires at its DURATION-th
+spectrum and again at every further DURATION-th spectrum of the run. At
+DURATION 3 a run of seven over spectra fires at the third and the sixth,
+DURATION 1 fires at every over spectrum, and DURATION 255 fires at the
+255th and the 510th. A spectrum that is not over restarts the count. A
+DURATION that is written below the present count fires nothing until the
+count restarts, and a count that has reached 255 without a trigger (at
+DURATION 0, for example) is held there and fires no more.
+
+The clear by a trigger comes with release 1.2. In release 1.1 and before,
+a trigger leaves c as it is, so a run fires once, at its DURATION-th
+spectrum, and the count then runs on to 255 and holds.
 
 A trigger sets ``trig_pulse`` high for one ``clk`` cycle with
 ``trig_frame`` equal to the frame number of the triggering spectrum.

@@ -1036,6 +1036,32 @@ The reduced top has its own sign-off configuration,
 ``signoff/dtg_top_reduced.toml``, with a ``[frozen]`` table that keeps
 the logic, the ports and the pin order of the base top's placed layout.
 
+Late change: trigger rearm
+--------------------------
+
+Release 1.2 lets a trigger clear the duration count, so that a long run of
+over spectra fires again at every further DURATION-th spectrum (see the
+trigger rule of the interface specification). The frozen RTL, model,
+testbench, proof and flow stay as they are and still build release 1.1.
+The change to the front-end's trigger, to the reference model and to the
+testbench is kept as patches in ``eco/``. ``make eco-source`` applies them
+in name order to a copy in ``build/eco/src`` and fails on a hunk that does
+not apply exactly. The copy's design files name only files of the copy,
+and the change's own sign-off configurations read them. In the layout the
+change is a metal-only ECO of the routed front-end, built from its spare
+cells.
+
+The patched testbench checks the new rule inside its twelve runs, against
+the model and, for the counts and places of the triggers, at the pins. The
+duration run holds seven over spectra at DURATION 3, a run broken just
+after a trigger, DURATION 1, DURATION changed between triggers of one run,
+and DURATION 0 followed by a DURATION below the count. The duration_hold
+run holds a count held at 255, a new accumulation after it, and DURATION
+255 over 510 spectra. In the ring and frame_carry runs two over spectra
+in a row at DURATION 1 now fire twice. ``make eco-bench-bad`` requires the patched duration
+run to pass on the patched RTL and to fail on the frozen one, and ``make
+eco-formal`` runs the frame number proof on the copy.
+
 Verification
 ------------
 
