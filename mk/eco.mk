@@ -4,8 +4,17 @@ ECO_BUILD = $(BUILD)/eco
 ECO_SRC ?= $(ECO_BUILD)/src
 ECO_FE = $(ECO_BUILD)/dtg_frontend
 ECO_RTL_dtg_frontend = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_dtg_frontend))
+ECO_START = $(BUILD)/dtg_frontend/final/dtg_frontend
+ECO_PATCH = flow/dtg_frontend/eco.tcl
+ECO_NET = eco_run_count_clear
+ECO_TRIALS = 6
+ECO_HELD = M5 M6 M7 M8 M9
+ECO_LEFS = $(CELL_LEF) $(LEF_DIR)/fakeram_256x64.lef
+ECO_FLOW = flow/lib/eco_patch.tcl flow/lib/eco_edit.tcl flow/lib/eco_route.tcl flow/lib/eco_final.tcl \
+  scripts/eco_wires.py
+ECO_ENV = BLOCK=dtg_frontend
 
-.PHONY: eco-synth
+.PHONY: eco-synth eco-patch eco-final
 
 # the patched front-end, synthesized exactly as the release's
 eco-synth: $(ECO_FE)/synth/dtg_frontend.v
@@ -24,3 +33,114 @@ $(ECO_FE)/synth/dtg_frontend.v: $(ECO_FE)/synth/inputs.sha
 	SYNTH_DONT_USE="$(DONT_USE)" \
 	$(call SYNTH_RUN,$(ECO_FE)/synth) > $(ECO_FE)/synth/run.log 2>&1 \
 	  || { tail -30 $(ECO_FE)/synth/run.log; exit 1; }
+
+# The patch on the released layout in folder $(1) from the commands in $(2): new connections, the wires of the
+# nets that lost pins cut back, the rest routed below the held layers with every other wire kept, then the
+# joined layout extracted and timed. A net that gains a branch tries its next pin as the branch's start where
+# the router leaves violations.
+define eco_layout
+	@mkdir -p $(1)/wires
+	$(ECO_ENV) BUILD_DIR=$(1) ECO_START=$(ECO_START).odb ECO_PATCH=$(2) $(PNR_RUN) flow/lib/eco_edit.tcl \
+	  > $(1)/edit.log 2>&1 || { tail -20 $(1)/edit.log; exit 1; }
+	for anchor in 0 1 2 3 4 5; do \
+	  python3 scripts/eco_wires.py split --release $(ECO_START).def --patched $(1)/edit/dtg_frontend.def \
+	    --lef $(ECO_LEFS) --changes $(1)/edit/changes.txt --held $(ECO_HELD) --anchor $$anchor \
+	    --router-input $(1)/wires/router_input.def --output $(1)/wires/patched.def --report $(1)/wires/wires.txt \
+	    > $(1)/wires/split.log 2>&1 || { cat $(1)/wires/split.log; exit 1; }; \
+	  $(ECO_ENV) BUILD_DIR=$(1) ECO_ROUTER_INPUT=$(1)/wires/router_input.def $(PNR_RUN) flow/lib/eco_route.tcl \
+	    > $(1)/route.log 2>&1 && break; \
+	  grep -q "^eco route violations" $(1)/route.log || { tail -20 $(1)/route.log; exit 1; }; \
+	  grep -q "gains a branch" $(1)/wires/wires.txt || { tail -20 $(1)/route.log; exit 1; }; \
+	  test $$anchor != 5 || { tail -20 $(1)/route.log; exit 1; }; \
+	done
+	python3 scripts/eco_wires.py join --patched $(1)/wires/patched.def --routed $(1)/route/router.def \
+	  --output $(1)/route/dtg_frontend.def
+	$(ECO_ENV) BUILD_DIR=$(1) ECO_LAYOUT=$(1)/route/dtg_frontend.def $(PNR_RUN) flow/lib/eco_final.tcl \
+	  > $(1)/final.log 2>&1 || { tail -20 $(1)/final.log; exit 1; }
+	scripts/check_log.tcl $(1)/final.log
+endef
+
+# The patch is derived again from the netlists and the released layout: the variants that build the change
+# from spare cells, the best by estimated timing laid out in full, and the one with the most setup slack kept.
+# The committed patch must equal it.
+eco-patch: $(ECO_FE)/patch/eco.tcl
+	diff -u $(ECO_PATCH) $< || { echo "eco-patch: $(ECO_PATCH) differs from the derived patch $<"; exit 1; }
+	@echo "eco-patch: $(ECO_PATCH) equals the derived patch"
+
+$(ECO_FE)/patch/inputs.sha: $(ECO_FE)/synth/dtg_frontend.v $(ECO_START).def FORCE
+	@scripts/stamp.sh $@ $(ECO_FE)/synth/dtg_frontend.v $(ECO_START).v $(ECO_START).def scripts/eco_derive.py \
+	  flow/lib/eco_choose.tcl $(ECO_FLOW) $(FLOW_LIB) flow/dtg_frontend/setup.tcl constraints/dtg_frontend_func.sdc \
+	  -- $(ECO_NET) $(ECO_TRIALS) $(ECO_HELD)
+
+$(ECO_FE)/patch/eco.tcl: $(ECO_FE)/patch/inputs.sha
+	rm -rf $(ECO_FE)/patch/variants $(ECO_FE)/patch/trial_*
+	python3 scripts/eco_derive.py --old $(ECO_START).v --new $(ECO_FE)/synth/dtg_frontend.v --def $(ECO_START).def \
+	  --liberty $(SLOW_LIBERTY) $(LIB_DIR)/fakeram_256x64.lib --net-name $(ECO_NET) \
+	  --hold scan_en=0 test_mode=0 --inserted 'scan_out*' \
+	  --variants-dir $(ECO_FE)/patch/variants --report $(ECO_FE)/patch/derive.txt > $(ECO_FE)/patch/derive.log 2>&1 \
+	  || { tail -20 $(ECO_FE)/patch/derive.log; exit 1; }
+	$(ECO_ENV) BUILD_DIR=$(ECO_FE)/patch ECO_START=$(ECO_START).odb ECO_VARIANTS=$(ECO_FE)/patch/variants/variants.txt \
+	  ECO_RANKED=$(ECO_FE)/patch/ranked.txt ECO_TRIALS=$(ECO_TRIALS) $(PNR_RUN) flow/lib/eco_choose.tcl \
+	  > $(ECO_FE)/patch/choose.log 2>&1 || { tail -20 $(ECO_FE)/patch/choose.log; exit 1; }
+	trial=0; for variant in $$(cat $(ECO_FE)/patch/ranked.txt); do \
+	  $(MAKE) --no-print-directory eco-trial ECO_TRIAL_DIR=$(ECO_FE)/patch/trial_$$trial ECO_TRIAL_PATCH=$$variant \
+	    > $(ECO_FE)/patch/trial_$$trial.log 2>&1 || echo "eco-patch: trial $$trial failed"; \
+	  trial=$$((trial + 1)); \
+	done
+	scripts/eco_pick.tcl $(ECO_FE)/patch $@
+
+.PHONY: eco-trial
+eco-trial:
+	$(call eco_layout,$(ECO_TRIAL_DIR),$(ECO_TRIAL_PATCH))
+	cp $(ECO_TRIAL_PATCH) $(ECO_TRIAL_DIR)/eco.tcl
+
+# the changed front-end from the committed patch
+eco-final: $(ECO_FE)/final/dtg_frontend.gds $(ECO_FE)/views/dtg_frontend.lef $(ECO_FE)/views/dtg_frontend_typical.lib \
+  $(ECO_FE)/views/dtg_frontend_fast.lib $(ECO_BUILD)/dtg_top/final/dtg_top.gds \
+  $(ECO_BUILD)/dtg_top_reduced/final/dtg_top.gds
+
+$(ECO_FE)/final/inputs.sha: $(ECO_START).def FORCE
+	@scripts/stamp.sh $@ $(ECO_START).def $(ECO_START).odb $(ECO_PATCH) $(ECO_FLOW) $(FLOW_LIB) flow/lib/corners.tcl \
+	  flow/dtg_frontend/setup.tcl constraints/dtg_frontend_func.sdc -- $(ECO_HELD) $(LAYOUT_DONT_USE)
+
+$(ECO_FE)/final/dtg_frontend.def: $(ECO_FE)/final/inputs.sha
+	$(call eco_layout,$(ECO_FE),$(ECO_PATCH))
+
+$(ECO_FE)/final/dtg_frontend.gds: $(ECO_FE)/final/dtg_frontend.def scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ECO_LEFS)" \
+	  -rd layouts="$(CELL_GDS)" -rd empty='fakeram.*' -rd design=$< -rd stream=$@ \
+	  > $(ECO_FE)/final/stream.log 2>&1 || { cat $(ECO_FE)/final/stream.log; exit 1; }
+	tail -1 $(ECO_FE)/final/stream.log
+
+# the changed front-end's abstract and timing views, one corner a session
+$(ECO_FE)/views/inputs.sha: $(ECO_FE)/final/dtg_frontend.def FORCE
+	@scripts/stamp.sh $@ $< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl flow/dtg_frontend/setup.tcl \
+	  constraints/dtg_frontend_func.sdc -- $(LAYOUT_DONT_USE)
+
+$(ECO_FE)/views/dtg_frontend.lef: $(ECO_FE)/views/inputs.sha
+	$(ECO_ENV) BUILD_DIR=$(ECO_FE) $(PNR_RUN) flow/lib/views.tcl > $(ECO_FE)/views/run.log 2>&1 \
+	  || { tail -40 $(ECO_FE)/views/run.log; exit 1; }
+	scripts/check_log.tcl $(ECO_FE)/views/run.log
+
+$(ECO_FE)/views/dtg_frontend_slow.lib: $(ECO_FE)/views/dtg_frontend.lef ;
+
+$(ECO_FE)/views/dtg_frontend_typical.lib $(ECO_FE)/views/dtg_frontend_fast.lib: $(ECO_FE)/views/dtg_frontend_%.lib: \
+  $(ECO_FE)/views/inputs.sha
+	$(ECO_ENV) BUILD_DIR=$(ECO_FE) VIEW_CORNER=$(if $(filter fast,$*),FF,TT) $(PNR_RUN) flow/lib/views.tcl \
+	  > $(ECO_FE)/views/run_$*.log 2>&1 || { tail -40 $(ECO_FE)/views/run_$*.log; exit 1; }
+	scripts/check_log.tcl $(ECO_FE)/views/run_$*.log
+
+# Both tops keep their own layouts. Their folders hold copies of the released files, and a stream that takes the
+# changed front-end's layout.
+ECO_TOP_LEFS = $(CELL_LEF) $(BUILD)/dtg_slice/views/dtg_slice.lef $(ECO_FE)/views/dtg_frontend.lef
+ECO_TOP_GDS = $(CELL_GDS) $(BUILD)/dtg_slice/final/dtg_slice.gds $(ECO_FE)/final/dtg_frontend.gds
+
+$(ECO_BUILD)/dtg_top/final/dtg_top.gds $(ECO_BUILD)/dtg_top_reduced/final/dtg_top.gds: \
+  $(ECO_BUILD)/%/final/dtg_top.gds: $(BUILD)/%/final/dtg_top.def $(ECO_FE)/final/dtg_frontend.gds \
+  $(ECO_FE)/views/dtg_frontend.lef scripts/stream_gds.py
+	@mkdir -p $(dir $@)
+	for file in def v spef sdc odb; do cp $(BUILD)/$*/final/dtg_top.$$file $(dir $@); done
+	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ECO_TOP_LEFS)" \
+	  -rd layouts="$(ECO_TOP_GDS)" -rd empty='fakeram.*' -rd design=$(dir $@)dtg_top.def -rd stream=$@ \
+	  > $(dir $@)stream.log 2>&1 || { cat $(dir $@)stream.log; exit 1; }
+	tail -1 $(dir $@)stream.log
