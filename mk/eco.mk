@@ -144,3 +144,11 @@ $(ECO_BUILD)/dtg_top/final/dtg_top.gds $(ECO_BUILD)/dtg_top_reduced/final/dtg_to
 	  -rd layouts="$(ECO_TOP_GDS)" -rd empty='fakeram.*' -rd design=$(dir $@)dtg_top.def -rd stream=$@ \
 	  > $(dir $@)stream.log 2>&1 || { cat $(dir $@)stream.log; exit 1; }
 	tail -1 $(dir $@)stream.log
+
+# a picture of the changed front-end with the patch's nets alone
+runs/img/dtg_frontend_eco.png: $(ECO_FE)/final/dtg_frontend.def flow/lib/eco_image.tcl
+	@mkdir -p runs/img
+	python3 scripts/eco_wires.py only --patched $< --nets $$(awk '{ print $$1 }' $(ECO_FE)/edit/changes.txt | sort -u) \
+	  --output $(ECO_FE)/final/patch_nets.def
+	DEF=$(ECO_FE)/final/patch_nets.def IMAGE=$@ PIXELS=420 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/eco_image.tcl > $(ECO_FE)/image.log 2>&1 || { tail -20 $(ECO_FE)/image.log; exit 1; }

@@ -375,7 +375,7 @@ def special_routing(routing, rule, shapes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["split", "join"])
+    parser.add_argument("step", choices=["split", "join", "only"])
     parser.add_argument("--release")
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lef", nargs="+")
@@ -386,9 +386,12 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--held", nargs="*", default=[], help="layers whose wires stay as released")
     parser.add_argument("--anchor", type=int, default=0, help="branches start at the pin of this rank by distance")
+    parser.add_argument("--nets", nargs="*", default=[])
     arguments = parser.parse_args()
     if arguments.step == "split":
         return split(arguments)
+    if arguments.step == "only":
+        return only(arguments)
     return join(arguments)
 
 
@@ -517,6 +520,22 @@ def join(arguments):
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(output))
     print(f"eco wires: {len(routed.nets)} routed nets and branches joined into {arguments.output}")
+    return 0
+
+
+# the layout with the named nets alone, for a picture of the patch
+def only(arguments):
+    patched = Layout(arguments.patched)
+    kept = [name for name in sorted(patched.nets, key=lambda name: patched.nets[name][0])
+            if name in arguments.nets]
+    if len(kept) != len(arguments.nets):
+        raise SystemExit(f"eco wires: nets missing: {' '.join(sorted(set(arguments.nets) - set(kept)))}")
+    output = patched.lines[:patched.nets_begin] + [f"NETS {len(kept)} ;"]
+    for name in kept:
+        output += patched.entry(name)
+    output += patched.lines[patched.nets_end:]
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(output))
     return 0
 
 
