@@ -53,8 +53,9 @@ define eco_layout
 	  grep -q "gains a branch" $(1)/wires/wires.txt || { tail -20 $(1)/route.log; exit 1; }; \
 	  test $$anchor != 5 || { tail -20 $(1)/route.log; exit 1; }; \
 	done
-	python3 scripts/eco_wires.py join --patched $(1)/wires/patched.def --routed $(1)/route/router.def \
-	  --output $(1)/route/dtg_frontend.def
+	python3 scripts/eco_wires.py join --release $(ECO_START).def --patched $(1)/wires/patched.def --routed $(1)/route/router.def \
+	  --output $(1)/route/dtg_frontend.def > $(1)/wires/join.txt || { cat $(1)/wires/join.txt; exit 1; }
+	cat $(1)/wires/wires.txt $(1)/wires/join.txt
 	$(ECO_ENV) BUILD_DIR=$(1) ECO_LAYOUT=$(1)/route/dtg_frontend.def $(PNR_RUN) flow/lib/eco_final.tcl \
 	  > $(1)/final.log 2>&1 || { tail -20 $(1)/final.log; exit 1; }
 	scripts/check_log.tcl $(1)/final.log

@@ -520,7 +520,36 @@ def join(arguments):
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(output))
     print(f"eco wires: {len(routed.nets)} routed nets and branches joined into {arguments.output}")
+
+    # wires and vias added and removed on each layer, against the release
+    joined = Layout(arguments.output)
+    release = Layout(arguments.release)
+    added, removed, nets = {}, {}, []
+    for name in sorted(set(joined.nets) | set(release.nets)):
+        new = routing_bodies(joined, name)
+        old = routing_bodies(release, name)
+        if new != old:
+            nets.append(name)
+        for body in new - old:
+            added[mask_of(body)] = added.get(mask_of(body), 0) + 1
+        for body in old - new:
+            removed[mask_of(body)] = removed.get(mask_of(body), 0) + 1
+    print(f"eco wires: {len(nets)} nets with changed wires: {' '.join(nets)}")
+    for mask in sorted(set(added) | set(removed)):
+        print(f"eco wires: {mask} {added.get(mask, 0)} added, {removed.get(mask, 0)} removed")
     return 0
+
+
+def routing_bodies(layout, name):
+    if name not in layout.nets:
+        return set()
+    _, routing, _ = split_entry(layout.entry(name))
+    return {" ".join(re.sub(r"^(\+ ROUTED|NEW)\s+", "", line.strip()).split()) for line in routing}
+
+
+def mask_of(body):
+    layer, taper, points, via, patch = parse_route(body)
+    return via if via else layer
 
 
 # the layout with the named nets alone, for a picture of the patch
