@@ -1062,6 +1062,35 @@ in a row at DURATION 1 now fire twice. ``make eco-bench-bad`` requires the patch
 run to pass on the patched RTL and to fail on the frozen one, and ``make
 eco-formal`` runs the frame number proof on the copy.
 
+The layout change starts from the front-end's routed release database and
+adds, removes, moves or resizes no cell, fill included. The patch is
+derived from the netlists, not written by hand. The patched copy is
+synthesized with the release's settings, and every register's next state
+and every output of that netlist is compared with the release netlist's by
+simulation on 262,144 random vectors, registers, ports and memory outputs
+matched by name and scan held off. Only the eight ``run_count`` registers
+change, and each is only cleared where it was loaded before. Their own
+logic (27 cells) reads the synchronous reset on ten pins and its complement
+on one, so the clear is folded into the reset there: those pins move to a
+new net carrying ``rst_n`` and not ``fire``, and its complement. Every way
+of building the two nets from spare kinds and existing nets is listed, each
+is timed on the release layout with estimated wires, the six best are laid
+out in full, and the one with the most setup slack is kept as
+``flow/dtg_frontend/eco.tcl``. ``make eco-patch`` derives it again and
+fails where it differs. The kept patch takes the spare OAI21 and one spare
+INVx2 of the group beside the trigger. The OAI21 takes the trigger's
+``fire`` complement on both A inputs and the reset from the reset tree
+before its last buffer, because the reset port's 650 ps budget leaves too
+little time for two more gates after that buffer.
+
+Nets that lost pins keep their wires less the branches to those pins, which
+are cut back to their junction, or to a landing under a via that stays. A
+net with wires on M5 or above that gains a pin keeps its wires and gains a
+branch from one of its pins. The other changed nets are routed again on M1
+to M4, while every other net's wires are held as special wiring, and the
+routed wires are joined into the patched layout. Nine nets change, and only
+M1 to M4 and the vias between them differ from the release.
+
 Verification
 ------------
 
