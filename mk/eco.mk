@@ -118,10 +118,16 @@ $(ECO_FE)/views/inputs.sha: $(ECO_FE)/final/dtg_frontend.def FORCE
 	@scripts/stamp.sh $@ $< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl flow/dtg_frontend/setup.tcl \
 	  constraints/dtg_frontend_func.sdc -- $(LAYOUT_DONT_USE)
 
-$(ECO_FE)/views/dtg_frontend.lef: $(ECO_FE)/views/inputs.sha
+# The changed layout is read from its DEF, which lists the supply pins first, so its abstract holds the
+# release's lines in another order. The release's abstract is kept where the lines agree.
+$(ECO_FE)/views/dtg_frontend.lef: $(ECO_FE)/views/inputs.sha $(BUILD)/dtg_frontend/views/dtg_frontend.lef
 	$(ECO_ENV) BUILD_DIR=$(ECO_FE) $(PNR_RUN) flow/lib/views.tcl > $(ECO_FE)/views/run.log 2>&1 \
 	  || { tail -40 $(ECO_FE)/views/run.log; exit 1; }
 	scripts/check_log.tcl $(ECO_FE)/views/run.log
+	sort $@ > $@.sorted
+	sort $(BUILD)/dtg_frontend/views/dtg_frontend.lef > $(ECO_FE)/views/release.lef.sorted
+	if cmp -s $@.sorted $(ECO_FE)/views/release.lef.sorted; then \
+	  cp $(BUILD)/dtg_frontend/views/dtg_frontend.lef $@; echo "eco views: the release's abstract is kept"; fi
 
 $(ECO_FE)/views/dtg_frontend_slow.lib: $(ECO_FE)/views/dtg_frontend.lef ;
 
