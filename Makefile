@@ -695,10 +695,11 @@ bump-sources-bad: $(BUMP_INPUTS)
 include mk/handoff.mk
 include mk/model_check.mk
 include mk/formal.mk
+include mk/eco_source.mk
 include mk/eco.mk
 
-# Sign-off of the changed design: every level rebuilt to its final layout and views, then the reduced outline
-# and the ECO stage's changed front-end, the sign-off command on the slice, the changed front-end and both tops
+# Sign-off of the changed design: every level rebuilt to its final layout and views, then the reduced outline,
+# the patch derived again and compared with the committed one, and the ECO stage's changed front-end, the sign-off command on the slice, the changed front-end and both tops
 # on it in turn, the comparison of the tops' own files with the release's and the release's hand-off, then the
 # project's own checks on both outlines, the comparison of their pins and the hand-off, all with ECO=1. make signoff-1.1 signs off release
 # 1.1 itself in the same way. Every step runs, each failure is listed in failed.txt, and the run fails at the end
@@ -708,7 +709,7 @@ SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PA
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -749,8 +750,8 @@ endef
 .PHONY: signoff signoff-1.1
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory eco-final
-	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),tops-unchanged eco-links handoff-release,ECO=1,_eco)
+	$(MAKE) --no-print-directory eco-patch eco-final
+	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco)
 	@echo "signoff: every level and every check of the changed design passed"
 
 signoff-1.1:

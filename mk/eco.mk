@@ -1,7 +1,6 @@
 # late change of the front-end: the patched copy's synthesis, the patch on the routed release layout, and the
 # tops of both outlines on the changed front-end
 ECO_BUILD = $(BUILD)/eco
-ECO_SRC ?= $(ECO_BUILD)/src
 ECO_FE = $(ECO_BUILD)/dtg_frontend
 ECO_RTL_dtg_frontend = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_dtg_frontend))
 ECO_START = $(BUILD)/dtg_frontend/final/dtg_frontend
@@ -19,7 +18,7 @@ ECO_ENV = BLOCK=dtg_frontend
 # the patched front-end, synthesized exactly as the release's
 eco-synth: $(ECO_FE)/synth/dtg_frontend.v
 
-$(ECO_FE)/synth/inputs.sha: FORCE
+$(ECO_FE)/synth/inputs.sha: eco-source FORCE
 	@scripts/stamp.sh $@ $(ECO_RTL_dtg_frontend) constraints/dtg_frontend_func.sdc tools/synth.tcl tools/tools.mk \
 	  -- $(DONT_USE) $(BLACKBOXES_dtg_frontend) $(RESETS_dtg_frontend) $(MACROS_dtg_frontend) $(FLAVORS)
 
