@@ -13,6 +13,20 @@ dtg_frontend,setup_slack_ns,0.029192
 dtg_frontend,synth_cells,5120
 dtg_frontend,timed_endpoints,5196
 dtg_frontend,wire_length_um,45059.6
+dtg_frontend_eco,bench_spectrum_cycles,512
+dtg_frontend_eco,bench_trigger_latency_cycles,16
+dtg_frontend_eco,cell_area_um2,1022.73
+dtg_frontend_eco,core_area_um2,2309.82
+dtg_frontend_eco,die_area_um2,2309.82
+dtg_frontend_eco,excepted_endpoints,0
+dtg_frontend_eco,exceptions,4
+dtg_frontend_eco,hold_slack_ns,0.010072
+dtg_frontend_eco,period_ns,1
+dtg_frontend_eco,power_mw,5.86671
+dtg_frontend_eco,setup_slack_ns,0.022959
+dtg_frontend_eco,synth_cells,5070
+dtg_frontend_eco,timed_endpoints,5196
+dtg_frontend_eco,wire_length_um,45095.8
 dtg_slice,bench_spectrum_cycles,512
 dtg_slice,bench_trigger_latency_cycles,16
 dtg_slice,cell_area_um2,1831.01
