@@ -1,6 +1,6 @@
 # sources of the trigger change: the frozen files with eco/*.patch applied, in a copy
 BUILD ?= build
-ECO_SRC = $(BUILD)/eco/src
+ECO_SRC ?= $(BUILD)/eco/src
 ECO_STAGE = $(BUILD)/eco/src_stage
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES = rtl model tb formal
