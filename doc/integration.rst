@@ -741,11 +741,11 @@ changed even where only the time stamps of its records differ.
      - Rebuilt from the changed layout
      - Held as in release 1.1
    * - ``dtg_frontend``
-     - GDS, netlist, parasitics, constraints, abstract and the three
-       timing models
+     - GDS, netlist, parasitics, constraints and the three timing models
      - ports, pins, pin order, outline, clock tree, the master and place
        of every cell, fill included, and every wire and via from V4 up
-       (sign-off's frozen check of ``dtg_frontend_eco``)
+       (sign-off's frozen check of ``dtg_frontend_eco``), and the
+       abstract, which is the release's file
    * - ``dtg_top``, both outlines
      - GDS, with the changed front-end merged, and the timing models,
        which contain the front-end's
@@ -756,6 +756,14 @@ changed even where only the time stamps of its records differ.
    * - ``dtg_slice``
      - nothing
      - the whole layout and every view
+
+The change uses two of the front-end's 72 spare cells, both of group 2
+beside the trigger: ``spare_2_oai21`` (OAI21x1) and ``spare_2_inv0``
+(INVx2). That leaves 70 spares in the front-end and 664 of 666 in the
+block. Group 2 still holds an INVx2, a BUFx2, a NAND2x1, a NOR2x1, an
+AOI21x1, an XOR2x1 and a scan flop. Nine nets of the front-end are routed
+again, on M1 to M4 and the vias between them. The patch, its cells and
+nets and the changed layers are listed in the release record.
 
 The own checks of both outlines run on the changed design with ``ECO=1``
 and keep their results in folders with the suffix ``_eco``. ``make
