@@ -56,6 +56,21 @@ dtg_top,setup_slack_ns,0.138677
 dtg_top,synth_cells,5680
 dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,133223
+dtg_top_eco,bench_spectrum_cycles,512
+dtg_top_eco,bench_trigger_latency_cycles,16
+dtg_top_eco,cell_area_um2,1999.37
+dtg_top_eco,core_area_um2,73824
+dtg_top_eco,die_area_um2,73824
+dtg_top_eco,excepted_endpoints,1880
+dtg_top_eco,exceptions,16
+dtg_top_eco,hold_slack_ns,0.010798
+dtg_top_eco,max_delays_ns,6
+dtg_top_eco,period_ns,1
+dtg_top_eco,power_mw,132.82
+dtg_top_eco,setup_slack_ns,0.138677
+dtg_top_eco,synth_cells,5680
+dtg_top_eco,timed_endpoints,15012
+dtg_top_eco,wire_length_um,133223
 dtg_top_reduced,bench_spectrum_cycles,512
 dtg_top_reduced,bench_trigger_latency_cycles,16
 dtg_top_reduced,cell_area_um2,1948.95
