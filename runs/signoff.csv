@@ -86,3 +86,18 @@ dtg_top_reduced,setup_slack_ns,0.115489
 dtg_top_reduced,synth_cells,5680
 dtg_top_reduced,timed_endpoints,15012
 dtg_top_reduced,wire_length_um,135136
+dtg_top_reduced_eco,bench_spectrum_cycles,512
+dtg_top_reduced_eco,bench_trigger_latency_cycles,16
+dtg_top_reduced_eco,cell_area_um2,1948.95
+dtg_top_reduced_eco,core_area_um2,67838.3
+dtg_top_reduced_eco,die_area_um2,67838.3
+dtg_top_reduced_eco,excepted_endpoints,1880
+dtg_top_reduced_eco,exceptions,16
+dtg_top_reduced_eco,hold_slack_ns,0.009049
+dtg_top_reduced_eco,max_delays_ns,6
+dtg_top_reduced_eco,period_ns,1
+dtg_top_reduced_eco,power_mw,132.648
+dtg_top_reduced_eco,setup_slack_ns,0.115489
+dtg_top_reduced_eco,synth_cells,5680
+dtg_top_reduced_eco,timed_endpoints,15012
+dtg_top_reduced_eco,wire_length_um,135136
