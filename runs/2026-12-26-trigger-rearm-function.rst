@@ -243,104 +243,155 @@ passed by k-induction under the proof's slice report assumption and failed withi
 Bench time
 ----------
 
-``signoff run signoff/dtg_top_eco.toml --only bench`` and the same for ``signoff/dtg_top.toml``, one after the
-other, each with its twelve runs on four cores. Times are CPU seconds from the run logs. During the loaded
-runs layout work and a whole sign-off run of the changed front-end ran beside them.
+``signoff run signoff/dtg_top_eco.toml --only bench`` and the same for ``signoff/dtg_top.toml`` were run in
+turn, four times each, every check with its twelve runs on four cores. Times are CPU seconds from the run
+logs. Layout work and whole sign-off runs of the changed front-end and top ran beside them, with load
+averages from 1.5 to 16.5 at the start and end of the checks. The machine was never idle during this work.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - 1.1, loaded 1
-     - patched, loaded 1
-     - 1.1, loaded 2
-     - patched, loaded 2
+     - 1.1, least to most (s)
+     - 1.1, mean (s)
+     - Patched, least to most (s)
+     - Patched, mean (s)
    * - workload
-     - 0.68
-     - 0.85
-     - 0.40
-     - 0.83
-   * - ring
-     - 1.02
-     - 1.03
-     - 0.51
-     - 0.71
-   * - ring_reset
-     - 1.32
-     - 1.33
-     - 1.31
-     - 1.35
-   * - core_reset
-     - 1.94
-     - 1.47
-     - 1.57
-     - 1.50
-   * - backpressure
-     - 0.61
-     - 0.77
-     - 0.54
+     - 0.40 to 0.68
      - 0.55
+     - 0.64 to 0.85
+     - 0.74
+   * - ring
+     - 0.49 to 1.02
+     - 0.71
+     - 0.45 to 1.03
+     - 0.80
+   * - ring_reset
+     - 1.15 to 1.34
+     - 1.28
+     - 0.99 to 1.35
+     - 1.25
+   * - core_reset
+     - 0.99 to 1.94
+     - 1.51
+     - 1.47 to 1.91
+     - 1.67
+   * - backpressure
+     - 0.34 to 0.61
+     - 0.51
+     - 0.48 to 0.77
+     - 0.60
    * - framing
-     - 1.19
-     - 1.18
-     - 1.17
-     - 1.18
+     - 0.52 to 1.19
+     - 0.96
+     - 0.65 to 1.18
+     - 0.98
    * - duration
-     - 2.05
-     - 3.45
-     - 1.90
-     - 2.40
+     - 1.35 to 2.17
+     - 1.87
+     - 2.31 to 3.45
+     - 2.72
    * - gaps
-     - 1.45
-     - 0.90
-     - 1.45
-     - 1.49
+     - 0.89 to 1.45
+     - 1.24
+     - 0.87 to 1.49
+     - 1.18
    * - duration_hold
-     - 2.22
-     - 4.62
-     - 2.38
-     - 6.26
+     - 1.49 to 3.09
+     - 2.29
+     - 4.62 to 6.35
+     - 5.52
    * - log
-     - 3.99
-     - 4.28
-     - 4.27
-     - 4.20
+     - 3.34 to 4.27
+     - 3.75
+     - 2.25 to 4.28
+     - 3.73
    * - clear
-     - 0.82
-     - 0.47
-     - 0.83
-     - 0.59
+     - 0.52 to 0.82
+     - 0.68
+     - 0.35 to 0.62
+     - 0.51
    * - frame_carry
-     - 21.42
-     - 34.05
-     - 28.89
-     - 24.54
+     - 21.42 to 29.04
+     - 26.16
+     - 24.54 to 34.05
+     - 27.81
+   * - all but frame_carry
+     - 12.6 to 17.3
+     - 15.3
+     - 17.8 to 21.0
+     - 19.7
    * - all twelve
-     - 38.7
-     - 54.4
-     - 45.2
-     - 45.6
-   * - load average, start to end
-     - 3.7 to 3.9
-     - 6.5 to 3.7
-     - 7.0 to 14.9
-     - 3.9 to 7.0
+     - 38.7 to 45.2
+     - 41.5
+     - 43.0 to 54.4
+     - 47.5
 
-frame_carry, whose length did not change, moved between 21 and 34 s from one run to the next, so the totals
-say little. The other eleven runs took 16.3 to 17.3 s in release 1.1 and 20.4 to 21.0 s patched. The
-patched bench is 315,350 cycles (10.3%) longer, 268,030 of them in duration_hold. Its 767 spectra are 256 that
-take the count to 255 and find it held, one after the new accumulation, and the 510 at DURATION 255. The held
-count costs about a third of the run, but without it front-end mutant 7 would survive.
+frame_carry, whose length did not change, moved by 10 s from one check to the next, so single totals say
+little. Instruction counts do not depend on the load. Each run alone under callgrind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 (million instructions)
+     - Patched (million instructions)
+     - Cycles, 1.1
+     - Cycles, patched
+   * - duration
+     - 5,902.8
+     - 8,068.3
+     - 129,511
+     - 177,771
+   * - duration_hold
+     - 6,712.5
+     - 18,724.3
+     - 145,001
+     - 413,031
+
+The two runs add 14,177 million instructions. At the rate of the release 1.1 duration_hold on an idle machine
+(2.15 s in the bench run time record) that is about 4.5 s, so the twelve runs would take about 44 s idle,
+where release 1.1 took 39.3 s. This is an estimate, because no idle check could be run. The other runs keep
+their cycles, and frame_carry is 940 cycles shorter. duration_hold's 767 spectra are 256 that take the count
+to 255 and find it held, one after the new accumulation, and the 510 at DURATION 255. The held count costs
+about a third of the run, but without it front-end mutant 7 would survive.
+
+Whole sign-off runs
+-------------------
+
+The whole sign-off runs of the changed front-end and top (``signoff/dtg_frontend_eco.toml`` and
+``signoff/dtg_top_eco.toml``) were made beside this work on the same testbench and model files, by the hashes
+in their reports, and both passed. Read from their reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Front-end
+     - Top
+   * - bench
+     - 11 runs pass
+     - 12 runs pass, 47 s
+   * - coverage
+     - 340 of 340 lines, 158 of 158 branches
+     - 771 of 771 lines, 321 of 322 branches (the ``dtg_reset_sync`` branch that release 1.1 also misses)
+   * - gatesim
+     - every run on the synthesized and final netlists from all four starts
+     - every run on the synthesized and final netlists from all four starts
+   * - mutants
+     - as above
+     - as above
 
 Open
 ----
 
-* The twelve runs miss the 40 s with the flow beside them, as in release 1.1, and the change adds about 4 s.
+* The twelve runs miss the 40 s, by 3 to 14 s with other work beside them (43.0 to 54.4 s), and by about 4 s
+  on an idle machine by the estimate above. Release 1.1 took 38.7 to 45.2 s in the same checks.
 * ``make eco-bench-bad`` needs BENCH_SIM_RUN, the simulator's command for the testbench, which it takes from
   the tools' make include.
 * Front-end survivor 101 stays, for the reason above.
-* The whole sign-off run of the changed front-end (``signoff/dtg_frontend_eco.toml``, report read in
-  build/signoff/dtg_frontend_eco, on the same testbench and model files by their hashes) passed bench,
-  coverage (340 of 340 lines, 158 of 158 branches), gatesim on the synthesized and final netlists from all four
-  starts, and mutants with the figures above. Coverage and gatesim of the top on the patched bench were not
-  run for this record.
+* No proof covers the duration count. The frame number proof on the copy shows only that a trigger still
+  carries the frame number of its spectrum.
+* The density stream is held during the long stretches of duration_hold and the duration cases, so those
+  spectra's readouts are not checked. frame_carry no longer sends a command that waits for a TLAST after its
+  long run of frames. Only a NOP follows it.
