@@ -185,8 +185,8 @@ the pin check of the first case must fail:
    eco-bench-bad: the patched testbench passes the duration run on the patched RTL and fails it on the frozen RTL
 
 Verilator gave the same lines at cycles 28837 and 29359, and its duration_hold run on the frozen RTL failed at
-"trig_pulse with frame 513, no trigger was due", the 255th spectrum after the DURATION 1 trigger, which the
-frozen count had not cleared.
+"trig_pulse with frame 513, no trigger was due". That is the 254th of the 510 spectra, where the frozen count,
+which the DURATION 1 trigger before them had not cleared, reached 255.
 
 Proof
 -----
