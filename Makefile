@@ -411,7 +411,17 @@ ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)):
 	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
 
-ci: ci-function ci-flow equivalence early formal
+# the changed design's description and testbench, the testbench failing on the frozen RTL, and the proof on
+# the patched copy
+ECO_CI_CONFIGS = dtg_frontend_eco dtg_top_eco
+.PHONY: ci-eco
+ci-eco: eco-source
+	for config in $(ECO_CI_CONFIGS); do \
+	  signoff run signoff/$$config.toml -D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/ci/$$config \
+	    || exit 1; \
+	done
+
+ci: ci-function ci-flow equivalence early formal ci-eco eco-bench-bad eco-formal
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
