@@ -174,7 +174,8 @@ DURATION 1 or 2 are long enough:
 On the frozen RTL
 -----------------
 
-``make eco-bench-bad`` runs the duration run of the patched testbench and model in the simulator, first on
+``make eco-bench-bad`` runs the duration run of the patched testbench and model in the simulator (BENCH_SIM_RUN
+of the tools' make include), first on
 the patched RTL, which must pass, and then on the frozen RTL, where the first error must be the model's and
 the pin check of the first case must fail:
 
@@ -387,8 +388,6 @@ Open
 
 * The twelve runs miss the 40 s, by 3 to 14 s with other work beside them (43.0 to 54.4 s), and by about 4 s
   on an idle machine by the estimate above. Release 1.1 took 38.7 to 45.2 s in the same checks.
-* ``make eco-bench-bad`` needs BENCH_SIM_RUN, the simulator's command for the testbench, which it takes from
-  the tools' make include.
 * Front-end survivor 101 stays, for the reason above.
 * No proof covers the duration count. The frame number proof on the copy shows only that a trigger still
   carries the frame number of its spectrum.
