@@ -321,6 +321,17 @@ the run did not route.
      - 0
      - 14,797 with fill
      - -
+   * - release-1.2
+     - 18c2e96
+     - dtg_frontend (changed)
+     - metal-only ECO to GDS, sign-off PASS, clean clone
+     - +6.9
+     - 0
+     - +13.2 (FF)
+     - none
+     - 0
+     - 1,489 with fill
+     - -
 
 Records
 -------
@@ -362,3 +373,12 @@ Records
 ``2026-12-26-release.rst``
   Release 1.1: spare cells and fixed port buffers at every level, make signoff in a clean clone with the model
   check, and the figures against release 1.0.
+
+``2026-12-26-trigger-rearm-function.rst``
+  The trigger rearm's patches to the RTL, model and testbench, the new cases, the failure on the frozen RTL, the
+  proof on the patched copy, mutants and bench times.
+
+``2026-12-26-release-1.2.rst``
+  Release 1.2: the trigger rearm as a metal-only change of the routed front-end from two spare cells, its
+  derivation and choice by timing, the changed nets and masks, make signoff in a clean clone, and the figures
+  against release 1.1.
