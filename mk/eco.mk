@@ -158,3 +158,33 @@ runs/img/dtg_frontend_eco.png: $(ECO_FE)/final/dtg_frontend.def flow/lib/eco_ima
 	  --output $(ECO_FE)/final/patch_nets.def
 	DEF=$(ECO_FE)/final/patch_nets.def IMAGE=$@ PIXELS=420 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/eco_image.tcl > $(ECO_FE)/image.log 2>&1 || { tail -20 $(ECO_FE)/image.log; exit 1; }
+
+# A change that sets the count at a trigger, in place of clearing it, must stop the derivation, and a committed
+# patch that takes the reset from another net must fail the comparison.
+ECO_BAD = $(ECO_BUILD)/bad
+
+.PHONY: eco-patch-bad
+eco-patch-bad: $(ECO_FE)/patch/eco.tcl eco-source
+	rm -rf $(ECO_BAD)
+	@mkdir -p $(ECO_BAD)/rtl $(ECO_BAD)/synth
+	cp $(ECO_RTL_dtg_frontend) $(ECO_BAD)/rtl/
+	sed -f tests/cases/eco/set_on_fire.sed $(ECO_SRC)/rtl/dtg_fe_trigger.sv > $(ECO_BAD)/rtl/dtg_fe_trigger.sv
+	test "$$(diff $(ECO_SRC)/rtl/dtg_fe_trigger.sv $(ECO_BAD)/rtl/dtg_fe_trigger.sv | grep -c '^>')" = 1
+	SYNTH_OUT=$(ECO_BAD)/synth SYNTH_TOP=dtg_frontend \
+	SYNTH_SOURCES="$(patsubst $(ECO_SRC)/rtl/%,$(ECO_BAD)/rtl/%,$(ECO_RTL_dtg_frontend))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_dtg_frontend)" SYNTH_RESETS="$(RESETS_dtg_frontend)" \
+	SYNTH_SDC=constraints/dtg_frontend_func.sdc \
+	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(foreach macro,$(MACROS_dtg_frontend),$(LIB_DIR)/$(macro).lib)" \
+	SYNTH_LEF="$(CELL_LEF) $(foreach macro,$(MACROS_dtg_frontend),$(LEF_DIR)/$(macro).lef)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	$(call SYNTH_RUN,$(ECO_BAD)/synth) > $(ECO_BAD)/synth/run.log 2>&1 || { tail -30 $(ECO_BAD)/synth/run.log; exit 1; }
+	! python3 scripts/eco_derive.py --old $(ECO_START).v --new $(ECO_BAD)/synth/dtg_frontend.v --def $(ECO_START).def \
+	  --liberty $(SLOW_LIBERTY) $(LIB_DIR)/fakeram_256x64.lib --net-name $(ECO_NET) \
+	  --hold scan_en=0 test_mode=0 --inserted 'scan_out*' \
+	  --variants-dir $(ECO_BAD)/variants --report $(ECO_BAD)/derive.txt > $(ECO_BAD)/derive.log 2>&1
+	grep "^eco derive: FAIL a changed register is set where it was clear before" $(ECO_BAD)/derive.txt
+	sed -f tests/cases/eco/other_reset_tap.sed $(ECO_PATCH) > $(ECO_BAD)/eco.tcl
+	test "$$(diff $(ECO_PATCH) $(ECO_BAD)/eco.tcl | grep -c '^>')" = 1
+	! $(MAKE) --no-print-directory eco-patch ECO_PATCH=$(ECO_BAD)/eco.tcl > $(ECO_BAD)/compare.log 2>&1
+	grep "^eco-patch: $(ECO_BAD)/eco.tcl differs from the derived patch" $(ECO_BAD)/compare.log
+	@echo "eco-patch-bad: a count set at a trigger stops the derivation, and a patch on another reset net fails the comparison"
