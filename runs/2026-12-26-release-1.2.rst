@@ -159,6 +159,19 @@ sign-off command's frozen check of ``dtg_frontend_eco`` confirms layer by layer 
 pins, pin order, outline and clock tree (18 of 18 items). ``runs/img/dtg_frontend_eco.png`` shows the
 front-end's cells with the nine nets alone, east of the log memory, and the M6 trunk of ``net237`` across it.
 
+After the run, every bad-input check of the change failed its broken copy in the main build, whose layouts
+are byte-identical:
+
+.. code-block:: text
+
+   eco-patch-bad: a count set at a trigger stops the derivation, and a patch on another reset net fails the comparison
+   eco-bench-bad: the patched testbench passes the duration run on the patched RTL and fails it on the frozen RTL
+   size-bad: the moved spare counts as used, and the tied spare with a load and the untied one without fail
+   tops-unchanged-bad: the base top's DEF with one component moved fails the comparison
+   handoff-changes-bad: the shortened model alone differs, and a folder without a manifest fails
+
+The bad-input checks of release 1.1 were not run again, because the files they check are those of release 1.1.
+
 Before and after
 ----------------
 
