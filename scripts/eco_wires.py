@@ -21,30 +21,26 @@ def read_lef(paths):
                 areas[name] = float(area.group(1)) if area else 0.0
                 directions[name] = re.search(r"^\s*DIRECTION (\w+)", body, re.M).group(1)
         for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.M | re.S):
-            shapes, layer = [], None
-            for line in body.splitlines():
-                match = re.match(r"\s*LAYER (\S+)", line)
-                if match:
-                    layer = match.group(1)
-                match = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", line)
-                if match and layer:
-                    shapes.append((layer, tuple(map(float, match.groups()))))
-            vias[name] = shapes
+            vias[name] = layer_rects(body)
         for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             pins = {}
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1", body, re.M | re.S):
-                shapes, layer = [], None
-                for line in pin_body.splitlines():
-                    match = re.match(r"\s*LAYER (\S+)", line)
-                    if match:
-                        layer = match.group(1)
-                    match = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", line)
-                    if match and layer:
-                        shapes.append((layer, tuple(map(float, match.groups()))))
-                pins[pin] = shapes
+                pins[pin] = layer_rects(pin_body)
             macros[name] = (tuple(map(float, size.groups())) if size else (0.0, 0.0), pins)
     return (widths, areas, directions), vias, macros
+
+
+def layer_rects(body):
+    shapes, layer = [], None
+    for line in body.splitlines():
+        match = re.match(r"\s*LAYER (\S+)", line)
+        if match:
+            layer = match.group(1)
+        match = re.match(r"\s*RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", line)
+        if match and layer:
+            shapes.append((layer, tuple(map(float, match.groups()))))
+    return shapes
 
 
 class Layout:
