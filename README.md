@@ -19,8 +19,10 @@ are patches in `eco/`, applied to a copy under `build/eco/src`, and the frozen f
 the committed one, applied it to the routed front-end, gave SIGNOFF PASS at dtg_slice, dtg_frontend_eco,
 dtg_top_eco and dtg_top_reduced_eco, and passed every own check on both outlines with the changed front-end,
 the pin comparison and the hand-off of the changed design, in 57 minutes. The later commits change documents
-and records, give the simulator's command for `make eco-bench-bad`, and add the changed design's checks to CI;
-they build no layout.
+and records, give the simulator's command for `make eco-bench-bad`, add the changed design's checks to CI (a
+trial of `.ci/run` with an empty HOME passed in a fresh clone of 83a5bad in 18 minutes), add a bad-input check
+of the patch's derivation (`make eco-patch-bad`), and join two copies of a LEF reader in the ECO stage, after
+which the patch was derived the same again and the changed front-end rebuilt byte for byte the same.
 
 <img src="runs/img/dtg_frontend_eco.png" width="320" alt="Changed front-end with the patch's nine nets alone, east of the log memory">
 
