@@ -203,8 +203,8 @@ $(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
 	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/$(2)/setup.tcl constraints/$(2)_func.sdc \
-	  $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl flow/$(2)/setup.tcl \
+	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
 	$(call pnr_stage,$(1),final,flow/lib/final.tcl)

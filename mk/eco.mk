@@ -10,7 +10,7 @@ ECO_TRIALS = 6
 ECO_HELD = M5 M6 M7 M8 M9
 ECO_LEFS = $(CELL_LEF) $(LEF_DIR)/fakeram_256x64.lef
 ECO_FLOW = flow/lib/eco_patch.tcl flow/lib/eco_edit.tcl flow/lib/eco_route.tcl flow/lib/eco_final.tcl \
-  scripts/eco_wires.py
+  flow/lib/final_outputs.tcl scripts/eco_wires.py
 ECO_ENV = BLOCK=dtg_frontend
 
 .PHONY: eco-synth eco-patch eco-final

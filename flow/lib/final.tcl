@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
+source flow/lib/final_outputs.tcl
 source flow/$block_name/setup.tcl
 
 read_corner_libraries $macros $partitions
@@ -8,27 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # fill every gap in the rows
-set fillers {}
-foreach flavor $cell_flavors {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 global_connect
 check_placement -verbose
-
-# the hand-off, written ahead of extraction, with a netlist that leaves out the fillers
-file mkdir $build_dir/final
-write_db $build_dir/final/$block_name.odb
-write_def $build_dir/final/$block_name.def
-write_verilog -remove_cells $fillers $build_dir/final/$block_name.v
-write_sdc $build_dir/final/$block_name.sdc
-
-# timing on the extracted wires at each corner
-set spef $build_dir/final/$block_name.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-foreach name [dict keys $layout_corners] {
-  read_spef -corner $name $spef
-}
-report_stage final
-report_corners final
+write_final
