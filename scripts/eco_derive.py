@@ -49,7 +49,7 @@ def read_liberty(paths):
                 match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
                 if match:
                     cell = match.group(1)
-                    cells.setdefault(cell, {"outputs": {}, "inputs": set()})
+                    cells.setdefault(cell, {"outputs": {}})
                     continue
                 match = re.match(r"\s*(pin|bus)\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
                 if match and cell:
@@ -58,9 +58,7 @@ def read_liberty(paths):
                 match = re.match(r"\s*direction\s*:\s*(\w+)", line)
                 if match and cell and pin:
                     direction = match.group(1)
-                    if direction == "input":
-                        cells[cell]["inputs"].add(pin)
-                    elif direction == "output":
+                    if direction == "output":
                         cells[cell]["outputs"].setdefault(pin, None)
                     continue
                 match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
@@ -208,13 +206,11 @@ def stimulus(key):
 
 
 def read_def(path):
-    places, layers, units = {}, {}, 1000
+    places, layers = {}, {}
     section, net = None, None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            elif line.startswith("COMPONENTS"):
+            if line.startswith("COMPONENTS"):
                 section = "components"
             elif line.startswith("NETS"):
                 section = "nets"
@@ -234,7 +230,7 @@ def read_def(path):
                     layers[net].add(layer)
                 for upper in re.findall(r"VIA(\d)(\d)", line):
                     layers[net].add("M" + upper[1])
-    return places, layers, units
+    return places, layers
 
 
 def exclusive_cone(simulator, registers):
@@ -252,12 +248,16 @@ def exclusive_cone(simulator, registers):
                 continue
             if all(load in pins for load in simulator.loads.get(net, [])):
                 cone.add(driver)
-                driver_master, driver_connections = simulator.netlist.cells[driver]
-                names, _ = simulator.liberty[driver_master]["outputs"][simulator.driver[net][1]]
+                names, _ = simulator.liberty[simulator.netlist.cells[driver][0]]["outputs"][simulator.driver[net][1]]
                 for input_pin in names:
                     pins.add((driver, input_pin))
                 changed = True
     return cone, pins
+
+
+# signals in a fixed order: fewest vectors set first, then the first 32 vectors
+def ordered(signals):
+    return sorted(signals, key=lambda value: (value.bit_count(), value & 0xffffffff))
 
 
 def signature_name(value, table):
@@ -291,10 +291,10 @@ def main():
         STIMULI["port:" + port] = MASK if level == "1" else 0
     liberty = read_liberty(arguments.liberty)
     for kind, function in SPARE_KINDS.items():
-        liberty.setdefault("spare:" + kind, {"outputs": {"Y": python_function(function)}, "inputs": set()})
+        liberty.setdefault("spare:" + kind, {"outputs": {"Y": python_function(function)}})
     old, new = Netlist(arguments.old), Netlist(arguments.new)
     old_simulator, new_simulator = Simulator(old, liberty), Simulator(new, liberty)
-    places, net_layers, units = read_def(arguments.layout)
+    places, net_layers = read_def(arguments.layout)
     say(f"eco derive: {len(old.cells)} cells in {arguments.old}, {len(new.cells)} in {arguments.new}, "
         f"{VECTORS} random vectors")
 
@@ -344,9 +344,8 @@ def main():
     spare_net = re.compile(r"^spare_")
     usable = {net for net in values if not spare_net.match(net) and net not in cone_nets(old_simulator, cone)
               and not clock_net(old_simulator, net)}
-    clears = sorted({values[net] for net in usable
-                     if all(old_next[name] & values[net] == cleared[name] for name in changed)},
-                    key=lambda value: (value.bit_count(), value & 0xffffffff))
+    clears = ordered({values[net] for net in usable
+                      if all(old_next[name] & values[net] == cleared[name] for name in changed)})
     say(f"eco derive: {len(clears)} distinct existing signals act as the clear condition")
     if not clears:
         say("eco derive: FAIL no existing net carries the clear condition")
@@ -381,10 +380,9 @@ def main():
     variants = []
     for signal, clear, folded, targets in choices:
         table = {"signal": signal, "not signal": ~signal & MASK, "folded": folded, "not folded": ~folded & MASK}
-        keeps = sorted({values[net] for net in usable if signal & values[net] == folded} - set(table.values()),
-                       key=lambda value: (value.bit_count(), value & 0xffffffff))[:8]
-        drops = sorted({values[net] for net in usable if signal & ~values[net] & MASK == folded}
-                       - set(table.values()) - set(keeps), key=lambda value: (value.bit_count(), value & 0xffffffff))[:8]
+        keeps = ordered({values[net] for net in usable if signal & values[net] == folded} - set(table.values()))[:8]
+        drops = ordered({values[net] for net in usable if signal & ~values[net] & MASK == folded}
+                        - set(table.values()) - set(keeps))[:8]
         for index, value in enumerate(keeps):
             table[f"keep {index}"] = value
         for index, value in enumerate(drops):
@@ -397,7 +395,7 @@ def main():
         targets = {target: pins for target, pins in targets.items() if pins}
         moved_nets = {old.cells[name][1][pin] for pins in targets.values() for name, pin in pins}
         for plan in plans(liberty, table, pool, targets):
-            for cost in rank(plan, pool, targets, old, places, net_layers, moved_nets, depths):
+            for cost in rank(plan, pool, targets, old_simulator, places, net_layers, moved_nets, depths):
                 variants.append((cost, plan, targets, folded, moved_nets))
     if not variants:
         say("eco derive: FAIL no spare kind builds the folded signal from existing nets")
@@ -514,11 +512,13 @@ def plans(liberty, table, pool, targets):
                 yield plan + [("INVx2", {"A": ("new", first)}, second)]
 
 
-def rank(plan, pool, targets, old, places, net_layers, moved_nets, depths, choices=RANKED):
+def rank(plan, pool, targets, simulator, places, net_layers, moved_nets, depths, choices=RANKED):
     def score(net, centre):
+        pins = simulator.loads.get(net, []) + ([simulator.driver[net]] if net in simulator.driver else [])
         near = min((abs(places[name][1] - centre[0]) + abs(places[name][2] - centre[1])
-                    for name, _ in old_loads(old, net) if name in places), default=1e12)
-        return (bool(net_layers.get(net, set()) & HELD) and net in moved_nets, net in moved_nets, depths[net], near, net)
+                    for name, _ in pins if name in places), default=1e12)
+        rerouted = net in moved_nets
+        return (bool(net_layers.get(net, set()) & HELD) and rerouted, rerouted, depths[net], near, net)
 
     cells = sum(1 for kind, _, _ in plan if kind != "wire")
     inputs = []
@@ -535,17 +535,6 @@ def rank(plan, pool, targets, old, places, net_layers, moved_nets, depths, choic
         depth = sum(score[2] for _, score in combination)
         distance = sum(score[3] for _, score in combination)
         yield (held, cells, depth, distance), chosen
-
-
-LOADS = {}
-
-
-def old_loads(old, net):
-    if not LOADS:
-        for name, (master, connections) in old.cells.items():
-            for pin, connected in connections.items():
-                LOADS.setdefault(connected, []).append((name, pin))
-    return LOADS.get(net, [])
 
 
 def patch_text(plan, targets, chosen, names):

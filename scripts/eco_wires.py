@@ -170,6 +170,17 @@ class Shapes:
         return shapes
 
 
+# the layers and via names that routing lines use, for the report
+def line_layers(lines):
+    names = set()
+    for line in lines:
+        layer, taper, points, via, patch = parse_route(line)
+        names.add(layer)
+        if via:
+            names.add(via)
+    return sorted(names)
+
+
 def wire_layers(routing, shapes):
     layers = set()
     for line in routing:
@@ -422,18 +433,14 @@ def split(arguments):
         terminals = [pin_shapes(patched, macros, instance, pin) for instance, pin in connections(head)]
         foreign = [pin_shapes(patched, macros, instance, pin) for kind, instance, pin in changes[net]
                    if kind == "lost"]
-        kept, removed = prune(routing, rule_of(head, tail), shapes, terminals, foreign, set(arguments.held))
+        kept, removed = prune(routing, rule_of(head, tail), shapes, terminals, foreign, held)
         pruned[net] = kept
-        layers = sorted({parse_route(line)[0] for line in removed}
-                        | {parse_route(line)[3] for line in removed if parse_route(line)[3]})
         report.append(f"eco wires: {net} keeps {len(kept)} of {len(routing)} wires and vias, "
-                      f"removes {len(removed)} on {' '.join(layers) or 'nothing'}")
+                      f"removes {len(removed)} on {' '.join(line_layers(removed)) or 'nothing'}")
     for net in reroute:
         if net in release.nets:
             _, routing, _ = split_entry(release.entry(net))
-            layers = sorted({parse_route(line)[0] for line in routing}
-                            | {parse_route(line)[3] for line in routing if parse_route(line)[3]})
-            report.append(f"eco wires: {net} routed again, was on {' '.join(layers) or 'nothing'}")
+            report.append(f"eco wires: {net} routed again, was on {' '.join(line_layers(routing)) or 'nothing'}")
         else:
             report.append(f"eco wires: {net} routed, new")
 
@@ -458,8 +465,8 @@ def split(arguments):
             for instance, pin in moved:
                 text = text.replace(f"( {instance} {pin} )", "")
             special.append(text.split("\n") + special_routing(rest, rule_of(head, tail), shapes) + tail)
-            router_nets.append([f"    - {name}_eco_branch " + " ".join(f"( {instance} {pin} )" for instance, pin in moved)
-                                + " + USE SIGNAL", "      ;"])
+            pins = " ".join(f"( {instance} {pin} )" for instance, pin in moved)
+            router_nets.append([f"    - {name}_eco_branch {pins} + USE SIGNAL", "      ;"])
         else:
             if name in pruned:
                 routing = pruned[name]
@@ -478,7 +485,8 @@ def split(arguments):
     lines = patched.lines
     begin, end = patched.nets_begin, patched.nets_end
     specials_begin = next(index for index, line in enumerate(lines) if line.startswith("SPECIALNETS "))
-    specials_end = next(index for index in range(specials_begin, len(lines)) if lines[index].startswith("END SPECIALNETS"))
+    specials_end = next(index for index in range(specials_begin, len(lines))
+                        if lines[index].startswith("END SPECIALNETS"))
     count = int(lines[specials_begin].split()[1])
     router = lines[:specials_begin] + [f"SPECIALNETS {count + len(special)} ;"] \
         + lines[specials_begin + 1:specials_end] + [line for entry in special for line in entry] \
