@@ -21,8 +21,9 @@ dtg_top_eco and dtg_top_reduced_eco, and passed every own check on both outlines
 the pin comparison and the hand-off of the changed design, in 57 minutes. The later commits change documents
 and records, give the simulator's command for `make eco-bench-bad`, add the changed design's checks to CI (a
 trial of `.ci/run` with an empty HOME passed in a fresh clone of 83a5bad in 18 minutes), add a bad-input check
-of the patch's derivation (`make eco-patch-bad`), and join two copies of a LEF reader in the ECO stage, after
-which the patch was derived the same again and the changed front-end rebuilt byte for byte the same.
+of the patch's derivation (`make eco-patch-bad`), join two copies of a LEF reader in the ECO stage and two copies of the final stage's
+hand-off writing and extraction, and simplify the patch derivation. After them the patch was derived the same
+again, and the four release layouts, their views and the changed front-end rebuilt byte for byte the same.
 
 <img src="runs/img/dtg_frontend_eco.png" width="320" alt="Changed front-end with the patch's nine nets alone, east of the log memory">
 
