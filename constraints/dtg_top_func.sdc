@@ -1,5 +1,10 @@
+# the 1.1 GHz grade's constraints set the core period before reading this file
+if {![info exists core_period]} {
+  set core_period 1000
+}
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,9 +63,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_clock -max 500 [get_ports [concat $core_scan_in {scan_en test_mode}]]
+# They carry no data in functional operation, so at any period they keep the 500 ps inside the block that they
+# have at 1.0 GHz.
+set scan_port_delay [expr {$core_period - 500}]
+set_input_delay {*}$core_clock -max $scan_port_delay [get_ports [concat $core_scan_in {scan_en test_mode}]]
 set_input_delay {*}$core_clock -min 0 [get_ports [concat $core_scan_in {scan_en test_mode}]]
-set_output_delay {*}$core_clock -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -max $scan_port_delay [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
@@ -72,16 +80,16 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 # to the clock, so each pin gets a bound of one core period and no hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # hold at the synchronizers is not checked because the release is retimed
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ring and core crossings
 # the clocks are asynchronous. Only the request and acknowledge cross through synchronizers, and the command
 # and status hold registers are sampled only while stable, so each direction is bounded by one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # same bound from the core to the ring
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # hold across the crossing is not checked because no edge of one clock has a fixed phase to the other
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # same for the other direction

@@ -1,3 +1,8 @@
+# the 1.1 GHz grade's constraints set the core period before reading this file
+if {![info exists core_period]} {
+  set core_period 1000
+}
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -63,9 +68,9 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ring and core crossings
 # the clocks are asynchronous and every chain stays within one clock. Only the request and acknowledge cross
 # through synchronizers, so each direction is bounded by one core period of the functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # same bound from the core to the ring
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # hold across the crossing is not checked because no edge of one clock has a fixed phase to the other
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # same for the other direction

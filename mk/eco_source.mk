@@ -1,55 +1,73 @@
 # sources of the trigger change: the frozen files with eco/*.patch applied, in a copy
 BUILD ?= build
 ECO_SRC ?= $(BUILD)/eco/src
-ECO_STAGE = $(BUILD)/eco/src_stage
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES = rtl model tb formal
-ECO_DESIGNS = design.json designs/dtg_frontend.json designs/dtg_slice.json
+COPY_DESIGNS = design.json designs/dtg_frontend.json designs/dtg_slice.json
 
-.PHONY: eco-source eco-formal eco-bench-bad
+# The 1.1 GHz grade's sources: release 1.2's, then the grade's own RTL changes in grade/1100, with design files
+# that name the grade's clock period and constraints.
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PERIOD_NS = 0.909
+GRADE_DESIGN_EDITS = -e 's/"\(period\|target\)_ns": 1\.0\b/"\1_ns": $(GRADE_PERIOD_NS)/' \
+  -e 's\#/constraints/\([a-z_]*\)_func[.]sdc"\#/constraints/\1_func$(GRADE_SUFFIX).sdc"\#'
 
+.PHONY: eco-source grade-source eco-formal eco-bench-bad
+
+# A copy of the trees $(3) and of every file that a design file names in folder $(1), with the patches $(2)
+# applied, design files that name the copy alone and are edited further by the sed options $(4), and messages
+# that start with $(5).
 # The copy is made afresh in a stage folder on every call and then synchronized by content, so files whose
 # content is unchanged keep their times and nothing depends on the times of the checkout. Patches must apply
 # exactly: a hunk that needs fuzz is rejected, and an offset fails as well, because every patch is made
 # against the frozen files.
-eco-source:
-	rm -rf $(ECO_STAGE)
-	@mkdir -p $(ECO_STAGE) $(ECO_SRC)
-	cp -R $(ECO_TREES) $(ECO_STAGE)/
+define source_copy
+	rm -rf $(1)_stage
+	@mkdir -p $(1)_stage $(1)
+	cp -R $(3) $(1)_stage/
 
 # every file that a design file names, and a sed rule that moves the name into the copy
-	grep -oh '"[^" ]*"' $(ECO_DESIGNS) | tr -d '"' | sort -u | while read -r path; do \
+	grep -oh '"[^" ]*"' $(COPY_DESIGNS) | tr -d '"' | sort -u | while read -r path; do \
 	  [ -f "$$path" ] || continue; \
-	  mkdir -p "$(ECO_STAGE)/$$(dirname "$$path")"; \
-	  cp "$$path" "$(ECO_STAGE)/$$path"; \
-	  printf 's#"%s"#"%s"#g\n' "$$(printf '%s' "$$path" | sed 's/[.]/[.]/g')" "$(ECO_SRC)/$$path"; \
-	done > $(ECO_STAGE).sed
-	$(foreach design,$(ECO_DESIGNS),mkdir -p $(ECO_STAGE)/$(dir $(design)) && cp $(design) $(ECO_STAGE)/$(design);)
+	  mkdir -p "$(1)_stage/$$(dirname "$$path")"; \
+	  cp "$$path" "$(1)_stage/$$path"; \
+	  printf 's#"%s"#"%s"#g\n' "$$(printf '%s' "$$path" | sed 's/[.]/[.]/g')" "$(1)/$$path"; \
+	done > $(1)_stage.sed
+	$(foreach design,$(COPY_DESIGNS),mkdir -p $(1)_stage/$(dir $(design)) && cp $(design) $(1)_stage/$(design);)
 
 # patches in name order; GNU patch reports a hunk only when it is not applied exactly
-	@test -n "$(ECO_PATCHES)" || { echo "eco-source: no patch in eco/"; exit 1; }
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_STAGE) -p1 -F0 -N --batch --no-backup-if-mismatch < $$patch > $(ECO_STAGE).log 2>&1 \
-	    || { cat $(ECO_STAGE).log; echo "eco-source: $$patch does not apply"; exit 1; }; \
-	  cat $(ECO_STAGE).log; \
-	  ! grep -q 'Hunk #' $(ECO_STAGE).log || { echo "eco-source: $$patch does not apply exactly"; exit 1; }; \
+	@test -n "$(2)" || { echo "$(5): no patch"; exit 1; }
+	for patch in $(2); do \
+	  patch -d $(1)_stage -p1 -F0 -N --batch --no-backup-if-mismatch < $$patch > $(1)_stage.log 2>&1 \
+	    || { cat $(1)_stage.log; echo "$(5): $$patch does not apply"; exit 1; }; \
+	  cat $(1)_stage.log; \
+	  ! grep -q 'Hunk #' $(1)_stage.log || { echo "$(5): $$patch does not apply exactly"; exit 1; }; \
 	done
-	test -z "$$(find $(ECO_STAGE) -name '*.rej' -o -name '*.orig')"
+	test -z "$$(find $(1)_stage -name '*.rej' -o -name '*.orig')"
 
 # design files that name the copy alone
-	$(foreach design,$(ECO_DESIGNS),sed -i -f $(ECO_STAGE).sed $(ECO_STAGE)/$(design);)
-	for design in $(ECO_DESIGNS); do \
-	  grep -oh '"[^" ]*"' $(ECO_STAGE)/$$design | tr -d '"' | sort -u | while read -r path; do \
+	$(foreach design,$(COPY_DESIGNS),sed -i -f $(1)_stage.sed $(if $(4),$(4)) $(1)_stage/$(design);)
+	for design in $(COPY_DESIGNS); do \
+	  grep -oh '"[^" ]*"' $(1)_stage/$$design | tr -d '"' | sort -u | while read -r path; do \
 	    case "$$path" in \
-	      $(ECO_SRC)/*) [ -f "$(ECO_STAGE)/$${path#$(ECO_SRC)/}" ] || { echo "eco-source: $$design names $$path, which the copy lacks"; exit 1; } ;; \
-	      *) [ ! -f "$$path" ] || { echo "eco-source: $$design still names $$path"; exit 1; } ;; \
+	      $(1)/*) [ -f "$(1)_stage/$${path#$(1)/}" ] || { echo "$(5): $$design names $$path, which the copy lacks"; exit 1; } ;; \
+	      *) [ ! -f "$$path" ] || { echo "$(5): $$design still names $$path"; exit 1; } ;; \
 	    esac; \
 	  done || exit 1; \
 	done
 
-	rsync -r --checksum --delete $(ECO_STAGE)/ $(ECO_SRC)/
-	rm -rf $(ECO_STAGE) $(ECO_STAGE).sed $(ECO_STAGE).log
-	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+	rsync -r --checksum --delete $(1)_stage/ $(1)/
+	rm -rf $(1)_stage $(1)_stage.sed $(1)_stage.log
+	@echo "$(5): $(words $(2)) patches applied in $(1)"
+endef
+
+eco-source:
+	$(call source_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_TREES),,eco-source)
+
+grade-source:
+	@test -n "$(GRADE)" || { echo "grade-source: GRADE is not set"; exit 1; }
+	$(call source_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(ECO_TREES) constraints,$(GRADE_DESIGN_EDITS),grade-source)
+	! grep -q '"period_ns": 1[.]0\b' $(addprefix $(GRADE_SRC)/,$(COPY_DESIGNS))
 
 # the frame number proof on the patched copy, run from inside it with the proof's own make include
 eco-formal: eco-source

@@ -9,7 +9,7 @@ HANDOFF_VIEW_SS = slow
 HANDOFF_VIEW_TT = typical
 HANDOFF_VIEW_FF = fast
 HANDOFF_MODES = func shift
-HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/corners.tcl flow/lib/models.tcl
+HANDOFF_SCRIPTS = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl flow/lib/pins.tcl flow/lib/corners.tcl flow/lib/models.tcl
 
 HANDOFF_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(CHECK_BUILD)/$(level)/views/$(level)_$(HANDOFF_VIEW_$(corner)).lib))
@@ -54,11 +54,11 @@ $(3)/$(1)_pins.txt: $(3)/work/layout.sha
 
 $(3)/work/liberty.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
 	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl flow/$(1)/setup.tcl \
-	  constraints/$(1)_func.sdc -- $(4) $(LAYOUT_DONT_USE)
+	  $(call SDC_INPUTS,$(1)) -- $(4) $(LAYOUT_DONT_USE)
 
 $(3)/work/sdc.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
 	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl flow/$(1)/setup.tcl \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) -- $(4) $(LAYOUT_DONT_USE)
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc $(if $(GRADE),$(call sdc,$(1),$(mode)))) -- $(4) $(LAYOUT_DONT_USE)
 
 $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc): $(3)/$(1)_%.sdc: $(3)/work/sdc.sha scripts/handoff_check_sdc.tcl
 	$(call handoff_session,$(1),$(2),$(3),scripts/handoff_sdc.tcl,sdc_$$*,$(4) HANDOFF_MODE=$$*)

@@ -10,7 +10,7 @@ MODEL_CHECK = $(BUILD)/model_check$(RESULT_SUFFIX)
 MODEL_CHECK_LEVELS = $(PARTITIONS) dtg_top
 MODEL_CHECK_CORNERS = SS FF
 MODEL_CHECK_VIEWS = model netlist
-MODEL_CHECK_SCRIPTS = scripts/model_check.tcl scripts/model_compare.tcl flow/lib/liberty.tcl
+MODEL_CHECK_SCRIPTS = scripts/model_check.tcl scripts/model_compare.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl
 
 # the model of a level at a corner, and the final layouts that its netlist session reads
 model_liberty = $(strip $(if $(filter dtg_top,$(1)),$(HANDOFF)/$(TOP_OUTLINE)/dtg_top_$(HANDOFF_VIEW_$(2)).lib,\
@@ -32,7 +32,7 @@ endef
 # the figures of one level, view and corner
 define model_session
 $(MODEL_CHECK)/$(1)_$(2)_$(3).txt: $(if $(filter model,$(2)),$(call model_liberty,$(1),$(3))) \
-    $(call model_layouts,$(1)) $(MODEL_CHECK_SCRIPTS) constraints/$(1)_func.sdc FORCE
+    $(call model_layouts,$(1)) $(MODEL_CHECK_SCRIPTS) $(call SDC_INPUTS,$(1)) FORCE
 	$$(call model_timing,$(1),$(2),$(3),$(MODEL_CHECK),$(call model_liberty,$(1),$(3)))
 endef
 $(foreach level,$(MODEL_CHECK_LEVELS),$(foreach view,$(MODEL_CHECK_VIEWS),$(foreach corner,$(MODEL_CHECK_CORNERS),\

@@ -17,7 +17,8 @@ foreach level $partitions {
 set instances {u_slice0 dtg_slice u_slice1 dtg_slice u_slice2 dtg_slice u_slice3 dtg_slice u_frontend dtg_frontend}
 set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram_256x64}
 set corners {slow SS fast FF}
-set sdc constraints/${top}_$mode.sdc
+source flow/lib/constraints.tcl
+set sdc [constraints_file $top $mode]
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
 }

@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 foreach name [dict keys $layout_corners] {
   read_spef -corner $name $build_dir/final/$block_name.spef
 }
-read_sdc constraints/${block_name}_$mode.sdc
+read_sdc [constraints_file $block_name $mode]
 
 # The writer's own lines name the tool and the libraries it read, so every comment is left out. Port drivers
 # are named without their library, the slow corner's, so that the file reads at every corner.

@@ -34,10 +34,11 @@ proc final_folder {level} {
 }
 
 source flow/lib/liberty.tcl
+source flow/lib/constraints.tcl
 
 # every input is checked before the session reads any of them
 set netlist [need [final_folder $level]/$level.v]
-set sdc [need constraints/${level}_func.sdc]
+set sdc [need [constraints_file $level func]]
 if {$view eq "model"} {
   set model [need $::env(MODEL_CHECK_LIBERTY)]
 } else {
@@ -104,12 +105,11 @@ if {$view eq "model"} {
 # A model's recovery and setup arcs hold the block's clock tree, which a max delay that ignores clock latency
 # can't take out again. Such a bound on a port (the top's asynchronous resets) is left out of both views, so
 # that those ports are compared as plain recovery checks.
-set source [open $sdc]
 set context $work/${level}_${view}_$corner.sdc
 set target [open $context w]
 set dropped 0
 set unbounded 0
-foreach line [split [read $source] \n] {
+foreach line [constraints_lines $sdc] {
   if {[regexp {^\s*(set_driving_cell|source\s+\S*/sdc\.tcl)} $line]} {
     incr dropped
     continue
@@ -120,7 +120,6 @@ foreach line [split [read $source] \n] {
   }
   puts $target $line
 }
-close $source
 close $target
 if {$dropped != 2} {
   error "model check: expected one set_driving_cell and one source line in $sdc, found $dropped"

@@ -6,6 +6,7 @@ set lef_dir [file join $platform_dir lef]
 
 # standard cells of every threshold flavor at one corner, the slow one unless a view of another is written
 source flow/lib/liberty.tcl
+source flow/lib/constraints.tcl
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 set view_names {SS slow TT typical FF fast}
 set cell_flavors {R L SL}
@@ -39,7 +40,7 @@ proc read_libraries {macros {partitions {}}} {
 
 proc read_constraints {} {
   global block_name
-  read_sdc constraints/${block_name}_func.sdc
+  read_sdc [constraints_file $block_name func]
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

@@ -20,7 +20,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 # The constraints are read again now that the tree exists, so that each port delay counts from the register
 # nearest the mean clock arrival.
 set ::clock_tree_built 1
-read_sdc constraints/${block_name}_func.sdc
+read_sdc [constraints_file $block_name func]
 estimate_parasitics -placement
 report_stage cts/tree
 report_corners cts/tree

@@ -2,15 +2,13 @@
 # port of a timing model and hide hold at the next level up.
 proc read_model_constraints {path} {
   global block_name
-  set source [open constraints/${block_name}_func.sdc]
   file mkdir [file dirname $path]
   set target [open $path w]
-  foreach line [split [read $source] \n] {
+  foreach line [constraints_lines [constraints_file $block_name func]] {
     if {![string match set_driving_cell* $line]} {
       puts $target $line
     }
   }
-  close $source
   close $target
   read_sdc $path
 }

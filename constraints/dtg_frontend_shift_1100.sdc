@@ -1,0 +1,3 @@
+# the 1.1 GHz grade
+set core_period 909
+source constraints/dtg_frontend_shift.sdc
