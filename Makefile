@@ -1,11 +1,17 @@
 THREADS ?= 4
-BUILD ?= build
+
+# GRADE=1100 builds the 1.1 GHz grade under a folder of its own, from a patched copy of the sources
+# (grade-source) and with constraints of its own, constraints/*_1100.sdc
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+BUILD ?= build$(if $(GRADE),/grade$(GRADE_SUFFIX))
+GRADE_SRC = $(BUILD)/src
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
 SLVT_LIMIT_PCT = 32
-export THREADS PLATFORM_DIR
+export THREADS PLATFORM_DIR GRADE
 
 include tools/tools.mk
 
@@ -45,6 +51,13 @@ RTL_dtg_frontend = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_frontend*.sv rtl/dtg_
 RTL_dtg_top = $(COMMON_RTL) $(sort $(wildcard rtl/dtg_top*.sv rtl/dtg_ring*.sv)) rtl/dtg_cmd_port.sv \
   rtl/dtg_reset_sync.sv rtl/dtg_dens_fifo.sv rtl/dtg_slice.sv rtl/dtg_frontend.sv
 BLACKBOXES_dtg_top = dtg_slice dtg_frontend
+ifneq ($(GRADE),)
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(addprefix $(GRADE_SRC)/,$(RTL_$(level)))))
+endif
+
+# constraints of a level in a mode, and every file that they read
+sdc = constraints/$(1)_$(2)$(GRADE_SUFFIX).sdc
+SDC_INPUTS = constraints/$(1)_func.sdc $(if $(GRADE),$(call sdc,$(1),func))
 RESETS_dtg_slice = rst_n
 RESETS_dtg_frontend = rst_n
 RESETS_dtg_top = rst_n ring_rst_n
@@ -71,7 +84,7 @@ LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
-FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
+FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl flow/lib/spares.tcl
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl flow/lib/spares.tcl
 ROUTE_INPUTS = $(FLOW_LIB) flow/lib/corners.tcl
@@ -97,14 +110,14 @@ define synthesis
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $$@ $(RTL_$(1)) constraints/$(1)_func.sdc tools/synth.tcl tools/tools.mk \
+$(BUILD)/$(1)/synth/inputs.sha: FORCE $(if $(GRADE),grade-source)
+	@scripts/stamp.sh $$@ $(RTL_$(1)) $(call SDC_INPUTS,$(1)) tools/synth.tcl tools/tools.mk \
 	  -- $(DONT_USE) $(BLACKBOXES_$(1)) $(RESETS_$(1)) $(MACROS_$(1)) $(FLAVORS)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
 	rm -rf $(BUILD)/$(1)/synth/stages
 	SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_TOP=$(1) SYNTH_SOURCES="$(RTL_$(1))" \
-	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" SYNTH_SDC=$(call sdc,$(1),func) \
 	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)" \
 	SYNTH_LEF="$(CELL_LEF) $(foreach macro,$(MACROS_$(1)),$(LEF_DIR)/$(macro).lef)" \
 	SYNTH_DONT_USE="$(DONT_USE)" \
@@ -123,14 +136,14 @@ place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
 	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard flow/$(1)/pdn.tcl) flow/$(1)/setup.tcl \
-	  flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+	  flow/$(1)/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def $(CHAIN_REPORTS_$(1)) FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/$(1)/setup.tcl \
-	  constraints/$(1)_func.sdc \
+	  $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) $(CHAIN_REPORTS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
@@ -139,7 +152,7 @@ $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
@@ -151,7 +164,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl flow/$(1)/setup.tcl $(call SDC_INPUTS,$(1)) \
 	  -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
@@ -183,28 +196,28 @@ final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
 	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
-	  constraints/$(2)_func.sdc $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
 	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
 
 $(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
 	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
-	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/global_route/$(2).def: $(BUILD)/$(1)/global_route/inputs.sha
 	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(2).def FORCE
 	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
-	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
 	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
 	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl flow/$(2)/setup.tcl \
-	  constraints/$(2)_func.sdc $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
 	$(call pnr_stage,$(1),final,flow/lib/final.tcl)
@@ -255,7 +268,7 @@ $(foreach level,$(LEVELS),$(eval $(call back_end,$(level),$(level))))
 REDUCED = $(BUILD)/dtg_top_reduced
 BASE_PLACED = $(BUILD)/dtg_top/place/dtg_top
 BLOCK_dtg_top_reduced = dtg_top
-PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb
+PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb $(if $(GRADE),PORT_BUFFERS_AT_PINS=1)
 # The ECO marks cells dont_touch, which its placed DEF does not show, so the clock tree stage also follows the
 # ECO's scripts.
 ECO_INPUTS_dtg_top_reduced = flow/lib/eco.tcl flow/dtg_top/eco.tcl
@@ -264,7 +277,7 @@ place-dtg_top_reduced: $(REDUCED)/place/dtg_top.def
 
 $(REDUCED)/place/inputs.sha: $(BASE_PLACED).def FORCE
 	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(CELL_INPUTS) $(ECO_INPUTS_dtg_top_reduced) flow/dtg_top/setup.tcl \
-	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl constraints/dtg_top_func.sdc $(VIEWS_dtg_top) \
+	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl $(call SDC_INPUTS,dtg_top) $(VIEWS_dtg_top) \
 	  -- $(LAYOUT_DONT_USE) $(PNR_ENV_dtg_top_reduced)
 
 $(REDUCED)/place/dtg_top.def: $(REDUCED)/place/inputs.sha
@@ -297,6 +310,21 @@ compare-pins-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_w
 	grep -q "^compare_pins: pin .* on the west edge moved from" $(PINS)/bad/comparison.txt
 	test "$$(grep -c 'moved from' $(PINS)/bad/comparison.txt)" = 1
 	@echo "compare-pins-bad: the moved west pin fails the comparison"
+
+# The 1.1 GHz grade is a drop-in for release 1.2: each outline's pins equal those of release 1.2's top in the
+# same outline, north pins included.
+RELEASE_BUILD ?= build
+RELEASE_TOPS = $(RELEASE_BUILD)/eco
+
+.PHONY: compare-pins-release
+compare-pins-release: $(FINAL_PAIR) scripts/compare_pins.tcl
+	@test -n "$(GRADE)" || { echo "compare-pins-release: GRADE is not set"; exit 1; }
+	@mkdir -p $(PINS)
+	for top in dtg_top dtg_top_reduced; do \
+	  scripts/compare_pins.tcl $(RELEASE_TOPS)/$$top/final/dtg_top.def $(CHECK_BUILD)/$$top/final/dtg_top.def 0 \
+	    > $(PINS)/release_$$top.txt || { cat $(PINS)/release_$$top.txt; exit 1; }; \
+	  echo "compare-pins-release: $$top against release 1.2"; cat $(PINS)/release_$$top.txt; \
+	done
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice
@@ -421,7 +449,17 @@ ci-eco: eco-source
 	    || exit 1; \
 	done
 
-ci: ci-function ci-flow equivalence early formal ci-eco eco-bench-bad eco-formal
+# the 1.1 GHz grade: its copy of the sources, the top's description and testbench at 909 ps, and the early
+# checks of every level on its synthesized netlist
+GRADE_BUILD = build/grade_1100
+.PHONY: ci-grade
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=1100 grade-source $(foreach level,$(LEVELS),synth-$(level))
+	signoff run signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_1100.toml --early $(GRADE_BUILD)/$(level)/synth/$(level).v &&) true
+	signoff run signoff/dtg_top_reduced_1100.toml --early $(GRADE_BUILD)/dtg_top/synth/dtg_top.v
+
+ci: ci-function ci-flow equivalence early formal ci-eco eco-bench-bad eco-formal ci-grade
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
@@ -602,9 +640,7 @@ flat-timing-bad: $(FINAL_LAYOUTS)
 	  $(CHECK_BUILD)/dtg_slice/final/dtg_slice.spef > $(FLAT)/bare/dtg_slice/final/dtg_slice.spef
 	! $(MAKE) --no-print-directory flat-timing-run-bare > $(FLAT)/bare/make.log 2>&1
 	grep -q "loaded drivers have no parasitics" $(FLAT)/bare/func.log
-	sed 's/^create_clock -name clk -period 1000 /create_clock -name clk -period 600 /' constraints/dtg_top_func.sdc \
-	  > $(FLAT)/tight/dtg_top_func.sdc
-	grep -q "period 600 " $(FLAT)/tight/dtg_top_func.sdc
+	printf 'set core_period 600\nsource constraints/dtg_top_func.sdc\n' > $(FLAT)/tight/dtg_top_func.sdc
 	! $(MAKE) --no-print-directory flat-timing-run-tight > $(FLAT)/tight/make.log 2>&1
 	grep -q "^flat timing func slow: setup wns -.* fail$$" $(FLAT)/tight/flat_func.txt
 	@echo "flat-timing-bad: a missing SPEF and a slice SPEF short of half its nets stop the run, and a 600 ps clock fails setup"
@@ -675,7 +711,7 @@ targets-bad: $(FINAL_LAYOUTS)
 # The top's supply bumps are sign-off's power sources. Their feed points are derived from the M9 straps of the
 # final layout, and the [power] table committed in the top's sign-off file must equal the derived one.
 BUMPS = $(BUILD)/bumps$(RESULT_SUFFIX)
-BUMP_CONFIG ?= signoff/$(TOP_DIR)$(ECO_SUFFIX).toml
+BUMP_CONFIG ?= signoff/$(TOP_DIR)$(GRADE_SUFFIX)$(ECO_SUFFIX).toml
 BUMP_INPUTS = $(TOP_FINAL).def $(CHECK_ABSTRACTS) scripts/bump_sources.tcl
 
 define bump_sources
@@ -704,6 +740,7 @@ bump-sources-bad: $(BUMP_INPUTS)
 
 include mk/handoff.mk
 include mk/model_check.mk
+include mk/ir_estimate.mk
 include mk/formal.mk
 include mk/eco_source.mk
 include mk/eco.mk
@@ -719,14 +756,13 @@ SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PA
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
 # take the suffix
 define signoff_sequence
 	@mkdir -p $(SIGNOFF_OUT)
-	rm -f $(SIGNOFF_OUT)/failed.txt
 	for config in $(1); do \
 	  case $$config in *_eco) options="-D eco=$(ECO_BUILD)" ;; *) options= ;; esac; \
 	  signoff run signoff/$$config.toml $$options > $(SIGNOFF_OUT)/$$config.log 2>&1; \
@@ -754,19 +790,61 @@ define signoff_sequence
 	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
 	done
+endef
+
+define signoff_verdict
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
 endef
 
-.PHONY: signoff signoff-1.1
-signoff:
+# The 1.1 GHz grade's own checks read each level's sign-off report through a link under the level's name.
+GRADE_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS) dtg_top_reduced,$(level)_1100)
+SIGNOFF_REPORTS = build/signoff
+
+.PHONY: grade-reports
+grade-reports:
+	@test -n "$(GRADE)" || { echo "grade-reports: GRADE is not set"; exit 1; }
+	@mkdir -p $(SIGNOFF_OUT)
+	for level in $(LEVELS) dtg_top_reduced; do \
+	  ln -sfn $(abspath $(SIGNOFF_REPORTS))/$$level$(GRADE_SUFFIX) $(SIGNOFF_OUT)/$$level; done
+
+define release_1_2
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory eco-patch eco-final
 	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco)
-	@echo "signoff: every level and every check of the changed design passed"
+endef
+
+define grade_1100
+	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release,GRADE=1100,_1100)
+endef
+
+# release 1.3: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
+.PHONY: signoff signoff-1.2 signoff-1100 signoff-1.1
+signoff:
+	rm -f $(SIGNOFF_OUT)/failed.txt
+	$(release_1_2)
+	$(grade_1100)
+	$(signoff_verdict)
+	@echo "signoff: every level and every check of both grades passed"
+
+signoff-1.2:
+	rm -f $(SIGNOFF_OUT)/failed.txt
+	$(release_1_2)
+	$(signoff_verdict)
+	@echo "signoff: every level and every check of release 1.2 passed"
+
+# the grade alone, on release 1.2's tops as built
+signoff-1100:
+	rm -f $(SIGNOFF_OUT)/failed.txt
+	$(grade_1100)
+	$(signoff_verdict)
+	@echo "signoff: every level and every check of the 1.1 GHz grade passed"
 
 signoff-1.1:
+	rm -f $(SIGNOFF_OUT)/failed.txt
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(call signoff_sequence,$(LEVELS) dtg_top_reduced,,,)
+	$(signoff_verdict)
 	@echo "signoff: every level and every check of release 1.1 passed"
 
 clean:
