@@ -35,3 +35,33 @@ proc fix_port_buffers {} {
   set_dont_touch [get_cells $port_buffers]
   puts "port buffers: [llength $placement_buffers] placement buffers on ports replaced, [llength $port_buffers] port buffers"
 }
+
+# Each port buffer back at its pin, for legalization to settle. Placement after an outline change carries the
+# buffers toward their logic, and the nets from the pins are then buffered again on the way.
+proc place_port_buffers_at_pins {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
+    set pin ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        set pin [lindex [$net getBTerms] 0]
+        break
+      }
+    }
+    if {$pin eq ""} {
+      error "port buffers: [$inst getName] drives or reads no port"
+    }
+    set box [$pin getBBox]
+    set master [$inst getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "port buffers: $moved port buffers placed at their pins"
+}
