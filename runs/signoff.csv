@@ -41,6 +41,20 @@ dtg_slice,setup_slack_ns,0.051926
 dtg_slice,synth_cells,8520
 dtg_slice,timed_endpoints,12862
 dtg_slice,wire_length_um,175050
+dtg_slice_1100,bench_spectrum_cycles,512
+dtg_slice_1100,bench_trigger_latency_cycles,16
+dtg_slice_1100,cell_area_um2,1839.6
+dtg_slice_1100,core_area_um2,10464.8
+dtg_slice_1100,die_area_um2,12345.2
+dtg_slice_1100,excepted_endpoints,0
+dtg_slice_1100,exceptions,4
+dtg_slice_1100,hold_slack_ns,0.013298
+dtg_slice_1100,period_ns,0.909
+dtg_slice_1100,power_mw,33.2475
+dtg_slice_1100,setup_slack_ns,0.048802
+dtg_slice_1100,synth_cells,8522
+dtg_slice_1100,timed_endpoints,12862
+dtg_slice_1100,wire_length_um,176274
 dtg_top,bench_spectrum_cycles,512
 dtg_top,bench_trigger_latency_cycles,16
 dtg_top,cell_area_um2,1999.37
