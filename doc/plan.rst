@@ -1091,6 +1091,244 @@ to M4, while every other net's wires are held as special wiring, and the
 routed wires are joined into the patched layout. Nine nets change, and only
 M1 to M4 and the vias between them differ from the release.
 
+1.1 GHz grade
+-------------
+
+A second speed grade runs the block at 1.1 GHz, for a 2.2 GS/s I/Q sample
+rate. Its function is release 1.2's, with the trigger rearm, and its core
+clock period is 909 ps. Every other target is unchanged. The grade is a
+drop-in for the same chip floorplan, so the die, every top-level pin in
+both outlines and the supply bumps are those of release 1.2, and ``make
+compare-pins-release GRADE=1100`` holds each outline's pins to release
+1.2's top in the same outline, north pins included. The partition
+outlines, macro places and power grid start as release 1.2's and may
+change only where a path report asks for it. The spare groups are placed
+again from the grade's netlists, at about 1% of each level's cells as
+before. The 1.0 GHz grade stays as it is and is still built and signed
+off.
+
+The grade's sources are a copy in ``build/grade_1100/src`` made by ``make
+grade-source GRADE=1100``. The copy holds the frozen files with the late
+change's patches (``eco/``) and then the grade's own RTL changes, one patch
+each in ``grade/1100``, applied in name order. Its design files give the
+core clock 0.909 ns, so the testbench runs with ``+period_ns=0.909``. The
+testbench and model are the locked ones. Each level's constraints for the
+grade (``constraints/*_1100.sdc``) set the period and then read the 1.0 GHz
+grade's, in which every figure that depends on the period is derived from
+it. ``GRADE=1100`` on any make target builds and checks the grade under
+``build/grade_1100``.
+
+Clocks and bounds
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Clock or bound
+     - Mode
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk``
+     - functional
+     - 1000 ps
+     - 909 ps
+   * - ``ring_clk``
+     - functional
+     - 10 ns
+     - 10 ns
+   * - ``clk`` and ``ring_clk``
+     - scan shift
+     - 10 ns
+     - 10 ns
+   * - reset pins to their synchronizers (max delay)
+     - functional
+     - 1000 ps
+     - 909 ps
+   * - ring to core and core to ring (max delay)
+     - functional and scan shift
+     - 1000 ps
+     - 909 ps
+   * - reset pins in test mode (max delay)
+     - scan shift
+     - 5 ns
+     - 5 ns
+
+The reset and crossing bounds are one core period, as at 1.0 GHz. A
+crossing's data is sampled only after its request or acknowledge has
+passed a two-flop synchronizer, at least two core periods later, so one
+period keeps the data settled before it is used. Shift mode and every port
+budget in it (4 ns) do not depend on the functional period.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The corners, derates and clock uncertainty are those of the 1.0 GHz grade.
+The top's port budgets are absolute, because the neighbouring blocks'
+delays do not scale with the clock, so the inside share of every top port
+path loses the full 91 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Path
+     - Outside, 1.0 GHz
+     - Inside, 1.0 GHz
+     - Outside, 1.1 GHz
+     - Inside, 1.1 GHz
+   * - spectrum input to the west input register
+     - 450 ps
+     - 520 ps
+     - 450 ps
+     - 429 ps
+   * - density output register to the east pins
+     - 500 ps
+     - 470 ps
+     - 500 ps
+     - 379 ps
+   * - ``m_axis_dens_tready`` to its register
+     - 500 ps
+     - 470 ps
+     - 500 ps
+     - 379 ps
+   * - trigger output register to the north pins
+     - 550 ps
+     - 420 ps
+     - 550 ps
+     - 329 ps
+   * - top scan ports, functional mode
+     - 500 ps
+     - 470 ps
+     - 409 ps
+     - 470 ps
+   * - every registered partition port, functional mode
+     - 650 ps
+     - 320 ps
+     - 559 ps
+     - 320 ps
+
+The inside share is the period less the outside delay and the 30 ps of
+setup uncertainty, before derates. A partition port keeps 350 ps of the
+period inside the partition at either grade, so its port register and
+buffer see the same budget, and the top's channel paths take the whole
+loss. A channel path runs from a partition's output register through its
+pin, the top's wires and a channel register, or from a channel register to
+a partition's input register.
+
+The top's scan ports carry no data in functional mode, where scan_en and
+test_mode are held low, and at 1.0 GHz they were given the density
+budget. At 909 ps that left 379 ps for the top's wires from the south pins
+to a slice's scan input and the slice's inside path behind it, which holds
+about 100 ps of hold buffers that shift mode needs. The first layout of
+the grade missed that path by 4 ps at the base top (``scan_in[5]`` to
+``u_slice1``). The scan ports therefore keep the inside share that they
+have at 1.0 GHz, so their outside delay is the period less 500 ps.
+
+Closure plan
+~~~~~~~~~~~~
+
+The grade is first laid out with release 1.2's flow and settings at
+909 ps, and each level's worst paths are read after placement, after the
+clock tree and after global routing. Timing repair runs after the clock
+tree, so a level's placed figure is before repair. The first layout gave
+these figures (flow's timing at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Level
+     - Placed
+     - Global route
+     - Final
+     - Worst paths and decision
+   * - slice
+     - +36.8 ps
+     - +32.0 ps
+     - +32.6 ps
+     - port paths; no change
+   * - front-end
+     - -36.7 ps
+     - +13.6 ps
+     - +17.3 ps
+     - ``rst_n`` to the synchronous resets before repair, then the
+       mapper; no change
+   * - top
+     - -40.5 ps
+     - -28.9 ps
+     - -4.0 ps
+     - functional-mode scan inputs into the slices; scan port budget as
+       above
+   * - reduced top
+     -
+     -
+     - +21.8 ps
+     - ``m_axis_dens_tready``; no change
+
+A path that synthesis, placement and sizing cannot close is changed in the
+RTL (an extra pipeline stage, a split compare, a moved register), each
+change in a patch of its own whose record cites the path report that
+called for it. Below the floorplan check's 54% ceiling a slice has room
+for about 57 um2 of cells and the front-end for about 32 um2, so a stage
+larger than that needs a wider partition, taken from the 11.8 um
+channels. The trigger path uses 16 of its 19 cycles in release 1.2 (the
+testbench's trigger_latency_cycles), and a stage added on it must keep the
+total within 19. The frame number proof assumes a slice report within 14
+cycles of a spectrum's end, so such a stage also needs the proof run on
+the grade's copy. Hold is not changed by the period, and the hold margins
+of the flow stay.
+
+Threshold flavors
+~~~~~~~~~~~~~~~~~
+
+Synthesis and repair may use every flavor of the kit's cells, and the
+first one listed, RVT, gives the registers and clock buffers. Timing repair
+takes LVT and then SLVT only on the paths that fail. Every level is held
+to the specification's 32% of cells at synthesis, after placement and on
+the final netlist (``scripts/cell_mix.tcl``, ``make targets``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - SLVT, 1.0 GHz
+     - SLVT, 1.1 GHz (first layout)
+     - Budget left
+   * - slice
+     - 0.3%
+     - 0.3%
+     - 31.7%
+   * - front-end
+     - 4.7%
+     - 9.7%
+     - 22.3%
+   * - top
+     - 2.1%
+     - 2.1%
+     - 29.9%
+
+Leakage is a small part of the power (0.9 of 31.2 mW in a slice at
+1.0 GHz), so the Vt mix does not bind the IR drop below.
+
+Power
+~~~~~
+
+Switching power scales with the clock, so the grade's dynamic power is
+about 1.1 times release 1.2's at the same workload, and its leakage rises
+with every cell that repair makes faster. The specification gives the
+macros' power at 1.0 GHz, and the sign-off limits use those figures. At
+1.0 GHz the top's static IR drop was 1.85% of its 2.0% share. With every
+current 7% higher the same grid gives about 1.98%, and with the macros also
+scaled to 1.1 GHz about 2.03%, so the top's drop is the grade's closest
+power figure. Sign-off judges it against 2.0%. The drop with the macros'
+power scaled to 1.1 GHz is estimated with the flow's own analysis (``make
+ir-estimate GRADE=1100``), calibrated on release 1.2's tops against
+sign-off's figure. If the top misses its share, more feed points or a
+denser M8 and M9 mesh over slice 2 come first, and the integration notes
+say so.
+
 Verification
 ------------
 
