@@ -42,20 +42,22 @@ proc place_port_buffers_at_pins {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(input|output)\d+$} [$inst getName]]} continue
-    set pin ""
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
-        set pin [lindex [$net getBTerms] 0]
-        break
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set buffers {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+        lappend buffers $inst
       }
     }
-    if {$pin eq ""} {
-      error "port buffers: [$inst getName] drives or reads no port"
+    # the clock ports have none
+    if {[llength $buffers] == 0} continue
+    if {[llength $buffers] > 1} {
+      error "port buffers: [$bterm getName] has [llength $buffers] port buffers"
     }
-    set box [$pin getBBox]
+    set inst [lindex $buffers 0]
     set master [$inst getMaster]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
