@@ -160,3 +160,86 @@ of the design plan and the interface document.
      - minor
      - NOP and LOG_READ execute at once in every input state.
      - bench run ring
+
+1.1 GHz grade
+-------------
+
+The plan's section for the 1.1 GHz grade was reviewed in the same way
+before any change for the grade, by working its budgets, latency, power
+and floorplan claims through with the figures of release 1.2. Rows G1 to
+G7 come from that review. The plan was revised for each, and no RTL change
+was needed for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - G1
+     - The top's VDD drop was 1.85% of its 2.0% share at 1.0 GHz. With
+       every current 7% higher it reaches about 1.98%, and with the
+       memories also scaled to 1.1 GHz about 2.03%, while the plan called
+       the power grid a drop-in and named no action.
+     - serious
+     - The plan names the top's drop as the grade's closest power figure,
+       says that feed points or a denser mesh over slice 2 come first if
+       it misses, and asks for the scaled estimate from the router's own
+       analysis, calibrated on release 1.2.
+     - sign-off ir at dtg_top_1100 and dtg_top_reduced_1100; make
+       ir-estimate GRADE=1100
+   * - G2
+     - The plan allowed an RTL stage but kept the partition outlines. A
+       slice has about 57 um2 left below the floorplan check's 54%, and a
+       registered 512-bit word needs at least 149 um2.
+     - moderate
+     - The plan states the area left in each partition and that a larger
+       stage takes width from the channels. The outlines are no longer
+       part of the drop-in claim.
+     - make targets (starting utilization); no stage was added
+   * - G3
+     - The plan rested the top's closure on the routed 1.0 GHz slack
+       (+138.7 ps). From the placed figure (+45.1 ps) the top loses 91 ps
+       and fails at placement, and the front-end's mapper falls to about
+       -68 ps, with no decision stated.
+     - moderate
+     - The plan gives the first layout's figures of each level after
+       placement, global routing and the final stage, the worst path
+       class and the decision for each.
+     - run record of the grade (paths before and after)
+   * - G4
+     - No threshold plan per level. The top's share was missing, and the
+       claim that the whole SLVT budget was free was wrong.
+     - moderate
+     - The plan gives each level's share at 1.0 GHz and at the grade's
+       first layout and the budget left.
+     - make targets (threshold mix) and scripts/cell_mix.tcl at every
+       stage
+   * - G5
+     - The shift-mode clocks and the reset and crossing bounds of the
+       grade were not stated, and the bounds stood in the outside-delay
+       column of the budget table.
+     - minor
+     - The plan has a table of clocks and bounds for both grades, with
+       the reason for one core period.
+     - sign-off sdc, clocks and exceptions at every level of the grade
+   * - G6
+     - The plan quoted 16 latency cycles while another section called the
+       figure unmeasured, and a stage on the trigger path would reach the
+       frame number proof's 14-cycle assumption.
+     - minor
+     - The plan quotes the testbench's measured figure (16 cycles in
+       release 1.2) and requires the proof on the grade's copy for a stage
+       on the trigger path.
+     - sign-off goals bench_trigger_latency_cycles at dtg_top_1100
+   * - G7
+     - The drop-in list named the spare groups, which are placed again
+       from a new netlist, and did not name the check of the pins.
+     - minor
+     - The drop-in claim is the die, the top-level pins and the supply
+       bumps, held by the pin comparison against release 1.2. Spares are
+       placed again at about 1%.
+     - make compare-pins-release GRADE=1100; make size GRADE=1100
