@@ -326,6 +326,20 @@ compare-pins-release: $(FINAL_PAIR) scripts/compare_pins.tcl
 	  echo "compare-pins-release: $$top against release 1.2"; cat $(PINS)/release_$$top.txt; \
 	done
 
+# a copy of the grade's base top with one west pin moved a track north must fail against release 1.2
+.PHONY: compare-pins-release-bad
+compare-pins-release-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_west_pin.tcl
+	@test -n "$(GRADE)" || { echo "compare-pins-release-bad: GRADE is not set"; exit 1; }
+	rm -rf $(PINS)/release_bad
+	@mkdir -p $(PINS)/release_bad
+	tests/cases/pins/move_west_pin.tcl $(firstword $(FINAL_PAIR)) $(PINS)/release_bad/dtg_top.def
+	! scripts/compare_pins.tcl $(RELEASE_TOPS)/dtg_top/final/dtg_top.def $(PINS)/release_bad/dtg_top.def 0 \
+	  > $(PINS)/release_bad/comparison.txt
+	cat $(PINS)/release_bad/comparison.txt
+	grep -q "^compare_pins: pin .* on the west edge moved from" $(PINS)/release_bad/comparison.txt
+	test "$$(grep -c 'moved from' $(PINS)/release_bad/comparison.txt)" = 1
+	@echo "compare-pins-release-bad: the moved west pin fails the comparison with release 1.2"
+
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice
 
