@@ -103,8 +103,8 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 views: $(foreach level,$(PARTITIONS),views-$(level))
 final: $(foreach level,$(LEVELS),final-$(level))
-images: $(foreach level,$(LEVELS),runs/img/$(level)_placed.png runs/img/$(level)_routed.png) \
-  runs/img/dtg_top_reduced_routed.png runs/img/dtg_top_routed_small.png
+images: $(foreach level,$(LEVELS),runs/img/$(level)$(GRADE_SUFFIX)_placed.png runs/img/$(level)$(GRADE_SUFFIX)_routed.png) \
+  runs/img/dtg_top_reduced$(GRADE_SUFFIX)_routed.png runs/img/dtg_top$(GRADE_SUFFIX)_routed_small.png
 
 define synthesis
 .PHONY: synth-$(1)
@@ -179,7 +179,7 @@ $(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/views/inputs.sha
 $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/views/inputs.sha
 	$(call pnr_view,$(1),FF)
 
-runs/img/$(1)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
+runs/img/$(1)$(GRADE_SUFFIX)_placed.png: $(BUILD)/$(1)/place/$(1).def flow/lib/image.tcl
 	@mkdir -p runs/img
 	BLOCK=$(1) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(1))" PARTITION_LEFS="$(ABSTRACTS_$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image.log 2>&1 \
@@ -229,7 +229,7 @@ $(BUILD)/$(1)/final/$(2).gds: $(BUILD)/$(1)/final/$(2).def scripts/stream_gds.py
 	  > $(BUILD)/$(1)/final/stream.log 2>&1 || { cat $(BUILD)/$(1)/final/stream.log; exit 1; }
 	tail -1 $(BUILD)/$(1)/final/stream.log
 
-runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(2).def flow/lib/image.tcl
+runs/img/$(1)$(GRADE_SUFFIX)_routed.png: $(BUILD)/$(1)/final/$(2).def flow/lib/image.tcl
 	@mkdir -p runs/img
 	BLOCK=$(2) DEF=$$< IMAGE=$$@ MACROS="$(MACROS_$(2))" PARTITION_LEFS="$(ABSTRACTS_$(2))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/$(1)/image_routed.log 2>&1 \
@@ -237,7 +237,7 @@ runs/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(2).def flow/lib/image.tcl
 endef
 
 # the README's picture of the routed top, 800 pixels wide
-runs/img/dtg_top_routed_small.png: $(BUILD)/dtg_top/final/dtg_top.def flow/lib/image.tcl
+runs/img/dtg_top$(GRADE_SUFFIX)_routed_small.png: $(BUILD)/dtg_top/final/dtg_top.def flow/lib/image.tcl
 	@mkdir -p runs/img
 	BLOCK=dtg_top DEF=$< IMAGE=$@ PIXELS=800 MACROS="" PARTITION_LEFS="$(ABSTRACTS_dtg_top)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/lib/image.tcl > $(BUILD)/dtg_top/image_small.log 2>&1 \
