@@ -455,13 +455,11 @@ $(foreach level,$(LEVELS),ci-function-$(level)):
 
 # the changed design's description and testbench, the testbench failing on the frozen RTL, and the proof on
 # the patched copy
-ECO_CI_CONFIGS = dtg_frontend_eco dtg_top_eco
+# The front-end's configuration runs the top's testbench, as the top's does, so CI runs it once.
 .PHONY: ci-eco
 ci-eco: eco-source
-	for config in $(ECO_CI_CONFIGS); do \
-	  signoff run signoff/$$config.toml -D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/ci/$$config \
-	    || exit 1; \
-	done
+	signoff run signoff/dtg_frontend_eco.toml -D eco=$(ECO_BUILD) --only lock,design --out $(BUILD)/ci/dtg_frontend_eco
+	signoff run signoff/dtg_top_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/ci/dtg_top_eco
 
 # the 1.1 GHz grade: its copy of the sources, the top's description and testbench at 909 ps, and the early
 # checks of every level on its synthesized netlist
