@@ -817,7 +817,7 @@ grade-reports:
 	@test -n "$(GRADE)" || { echo "grade-reports: GRADE is not set"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
 	for level in $(LEVELS) dtg_top_reduced; do \
-	  ln -sfn $(abspath $(SIGNOFF_REPORTS))/$$level$(GRADE_SUFFIX) $(SIGNOFF_OUT)/$$level; done
+	  ln -sfn $(abspath $(SIGNOFF_REPORTS))/$${level}$(GRADE_SUFFIX) $(SIGNOFF_OUT)/$$level; done
 
 define release_1_2
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
