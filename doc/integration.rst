@@ -770,3 +770,107 @@ and keep their results in folders with the suffix ``_eco``. ``make
 size ECO=1`` also counts the spare cells of each level. A spare counts as
 used once any of its inputs has left its group's tie net, and each used
 spare is listed by name and cell.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is a full-layer implementation of release 1.2's
+function at a 909 ps core clock. It is a drop-in for release 1.2 in the
+same chip floorplan. The die, every top-level pin (place, layer and
+shape, north pins included) and the supply bumps are release 1.2's in
+both outlines, which ``make compare-pins-release GRADE=1100`` shows for
+each outline against release 1.2's top in the same outline. The
+partitions keep their outlines, macro places and pins, and the top keeps
+its partition places and power grid. The register ring, scan and both
+resets are unchanged, and so is every rule of the interface
+specification, trigger rearm included.
+
+``make handoff GRADE=1100`` writes the grade's views under
+``build/grade_1100/handoff``, in the folders and with the files of the
+hand-off views above, each folder with its manifest. Against release
+1.2's hand-off every layout, netlist, parasitic, constraint and timing
+file differs, because every level is laid out again. The top's abstract
+and pin file are the same in both outlines, and so is the slice's
+abstract. The front-end's abstract holds the same lines in another order.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Each view's SDC defines ``clk`` at 909 ps in the functional mode. The
+ring clock, the scan shift mode and its 4 ns port budgets are unchanged,
+and so are the top's port budgets, which are absolute. The bounds on the
+top's reset pins and on the ring and core crossings are one core period,
+909 ps. A partition's functional port delays are the period less 350 ps
+(559 ps), so each partition port keeps the inside share that it has at
+1.0 GHz. The top's scan ports carry no data in the functional mode and
+keep their inside share of 500 ps as well, with 409 ps of outside delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Constraint
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk``, functional mode
+     - 1000 ps
+     - 909 ps
+   * - spectrum input, density output and ``tready``, trigger output
+     - 450, 500, 550 ps
+     - 450, 500, 550 ps
+   * - top scan ports, functional mode
+     - 500 ps
+     - 409 ps
+   * - partition ports, functional mode
+     - 650 ps
+     - 559 ps
+   * - reset pins and clock crossings (max delay)
+     - 1000 ps
+     - 909 ps
+   * - ``ring_clk``, and every clock in scan shift
+     - 10 ns
+     - 10 ns
+
+Power
+~~~~~
+
+The grade draws about 1.07 times release 1.2's power at the testbench's
+workload (table below, sign-off's power at TT from the workload's
+activity). Leakage barely moves, because repair used few faster cells.
+The memories' power in the sign-off figures comes from their Liberty
+views and rises with the clock. The IR limits of the sign-off
+configurations still use the specification's memory power at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Release 1.2
+     - 1.1 GHz grade
+     - Leakage, release 1.2 and grade
+   * - slice, each
+     - 31.21 mW
+     - 33.25 mW
+     - 0.905 and 0.905 mW
+   * - front-end
+     - 5.87 mW
+     - 6.35 mW
+     - 0.136 and 0.142 mW
+   * - block, at the top
+     - 132.8 mW
+     - 141.6 mW
+     - 3.76 and 3.77 mW
+
+The top's static IR drop rises from 1.85% to 1.97% of its 2.0% share
+(sign-off, base outline, worst rail). The router's own analysis, with the
+memories' power scaled to 1.1 GHz on top of the partitions' sign-off
+power, estimates 1.93% on VDD and 2.19% on VSS at the base top, and
+1.93% and 1.54% at the reduced top (``make ir-estimate GRADE=1100``). On
+release 1.2's base top the same analysis reads VSS 0.26 points above
+sign-off, so the estimate's VSS figure is high, but the top's drop has no
+margin left at the grade. A chip that runs the grade with the memories at
+their 1.1 GHz power should add supply bumps over slice 2 in the south-west,
+where the worst VSS point of the estimate lies (28.6, 67.5 um), or widen
+the M8 and M9 mesh there, and run the top's IR analysis again with its
+own package model.

@@ -13,6 +13,20 @@ dtg_frontend,setup_slack_ns,0.029192
 dtg_frontend,synth_cells,5120
 dtg_frontend,timed_endpoints,5196
 dtg_frontend,wire_length_um,45059.6
+dtg_frontend_1100,bench_spectrum_cycles,512
+dtg_frontend_1100,bench_trigger_latency_cycles,16
+dtg_frontend_1100,cell_area_um2,1031.05
+dtg_frontend_1100,core_area_um2,2309.82
+dtg_frontend_1100,die_area_um2,2309.82
+dtg_frontend_1100,excepted_endpoints,0
+dtg_frontend_1100,exceptions,4
+dtg_frontend_1100,hold_slack_ns,0.009035
+dtg_frontend_1100,period_ns,0.909
+dtg_frontend_1100,power_mw,6.35125
+dtg_frontend_1100,setup_slack_ns,0.036171
+dtg_frontend_1100,synth_cells,5066
+dtg_frontend_1100,timed_endpoints,5196
+dtg_frontend_1100,wire_length_um,45587.1
 dtg_frontend_eco,bench_spectrum_cycles,512
 dtg_frontend_eco,bench_trigger_latency_cycles,16
 dtg_frontend_eco,cell_area_um2,1022.73
@@ -70,6 +84,21 @@ dtg_top,setup_slack_ns,0.138677
 dtg_top,synth_cells,5680
 dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,133223
+dtg_top_1100,bench_spectrum_cycles,512
+dtg_top_1100,bench_trigger_latency_cycles,16
+dtg_top_1100,cell_area_um2,2032.64
+dtg_top_1100,core_area_um2,73824
+dtg_top_1100,die_area_um2,73824
+dtg_top_1100,excepted_endpoints,1880
+dtg_top_1100,exceptions,16
+dtg_top_1100,hold_slack_ns,0.012305
+dtg_top_1100,max_delays_ns,5.909
+dtg_top_1100,period_ns,0.909
+dtg_top_1100,power_mw,141.596
+dtg_top_1100,setup_slack_ns,0.06422
+dtg_top_1100,synth_cells,5658
+dtg_top_1100,timed_endpoints,15012
+dtg_top_1100,wire_length_um,133543
 dtg_top_eco,bench_spectrum_cycles,512
 dtg_top_eco,bench_trigger_latency_cycles,16
 dtg_top_eco,cell_area_um2,1999.37
@@ -100,6 +129,21 @@ dtg_top_reduced,setup_slack_ns,0.115489
 dtg_top_reduced,synth_cells,5680
 dtg_top_reduced,timed_endpoints,15012
 dtg_top_reduced,wire_length_um,135136
+dtg_top_reduced_1100,bench_spectrum_cycles,512
+dtg_top_reduced_1100,bench_trigger_latency_cycles,16
+dtg_top_reduced_1100,cell_area_um2,1969.89
+dtg_top_reduced_1100,core_area_um2,67838.3
+dtg_top_reduced_1100,die_area_um2,67838.3
+dtg_top_reduced_1100,excepted_endpoints,1880
+dtg_top_reduced_1100,exceptions,16
+dtg_top_reduced_1100,hold_slack_ns,0.011982
+dtg_top_reduced_1100,max_delays_ns,5.909
+dtg_top_reduced_1100,period_ns,0.909
+dtg_top_reduced_1100,power_mw,141.635
+dtg_top_reduced_1100,setup_slack_ns,0.006461
+dtg_top_reduced_1100,synth_cells,5658
+dtg_top_reduced_1100,timed_endpoints,15012
+dtg_top_reduced_1100,wire_length_um,138413
 dtg_top_reduced_eco,bench_spectrum_cycles,512
 dtg_top_reduced_eco,bench_trigger_latency_cycles,16
 dtg_top_reduced_eco,cell_area_um2,1948.95
