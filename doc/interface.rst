@@ -9,8 +9,10 @@ above a threshold, and it streams the map out as 8-bit density. Settings,
 mask writes and the trigger log are reached over a register ring that runs
 on its own clock.
 
-The core runs on ``clk`` at 1.0 GHz and the register ring on ``ring_clk`` at
-100 MHz. The two clocks are asynchronous. The number of amplitude rows
+The core runs on ``clk`` at 1.0 GHz, or at 1.1 GHz in the 1.1 GHz grade,
+and the register ring on ``ring_clk`` at 100 MHz. The two clocks are
+asynchronous. Every rule below is the same in both grades, and every
+length and latency that is given in core cycles stays in cycles. The number of amplitude rows
 (ROWS) is 64, so a column holds 64 cells and is read out in 8 beats.
 
 Top-level ports
@@ -758,7 +760,7 @@ Minimum lengths
      - Clock
    * - ``rst_n``
      - 16 ``clk`` cycles and five ``ring_clk`` periods (50 ``clk`` cycles
-       at the functional clocks)
+       at the 1.0 GHz functional clocks, 56 at 1.1 GHz)
      - ``clk`` and ``ring_clk`` running throughout
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
