@@ -1266,6 +1266,11 @@ these figures (flow's timing at SS).
      - +21.8 ps
      - ``m_axis_dens_tready``; no change
 
+After the scan port budget and, in the outline change, the port buffers
+put back at their pins, every level met setup and hold at sign-off
+(slice +48.8 ps, front-end +36.2 ps, top +64.2 ps, reduced top +6.5 ps),
+so ``grade/1100`` holds no RTL change.
+
 A path that synthesis, placement and sizing cannot close is changed in the
 RTL (an extra pipeline stage, a split compare, a moved register), each
 change in a patch of its own whose record cites the path report that
@@ -1391,6 +1396,13 @@ Open points
   the ECO's placement, so that its logic stays that of the base top. Later
   repair there can only add buffers and size registers, buffers, inverters
   and clock gates, which closed it with +115.5 ps of setup slack.
+
+* The 1.1 GHz grade's top uses 1.97% of its 2.0% IR drop share, with no
+  margin for the memories' power at 1.1 GHz, and its reduced top meets
+  setup by 6.5 ps.
+* The locked testbench's frame_carry run exceeds its watchdog at 909 ps,
+  and its duration run stops in the coverage build, so no configuration
+  of the grade reaches SIGNOFF PASS (``tb/pending``).
 
 RTL freeze
 ----------

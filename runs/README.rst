@@ -332,6 +332,83 @@ the run did not route.
      - 0
      - 1,489 with fill
      - -
+   * - grade-first
+     - 640057c, scan budget 500 ps
+     - dtg_top (1.1 GHz)
+     - to GDS, flow's timing
+     - -4.0
+     - -4.0
+     - +9.1 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-first
+     - 640057c
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, flow's timing
+     - -0.7
+     - -0.7
+     - +10.4 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-port-buffers-1
+     - 781bc87
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, flow's timing, a supply pin taken for the port
+     - -100.6
+     - -
+     - +2.2 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade
+     - 640057c
+     - dtg_slice (1.1 GHz)
+     - to GDS, sign-off OPEN (coverage run, tb/pending)
+     - +32.6
+     - 0
+     - +13.0 (FF)
+     - none
+     - 0
+     - 2,246 with fill
+     - 73.88%
+   * - grade
+     - 640057c
+     - dtg_frontend (1.1 GHz)
+     - to GDS, sign-off OPEN (coverage run, tb/pending)
+     - +17.3
+     - 0
+     - +9.9 (FF)
+     - none
+     - 0
+     - 1,508 with fill
+     - 92.61%
+   * - grade
+     - 640057c
+     - dtg_top (1.1 GHz)
+     - to GDS, sign-off OPEN (frame_carry, coverage, levels)
+     - +58.4
+     - 0
+     - +12.0 (FF)
+     - none
+     - 0
+     - 20,609 with fill
+     - 92.67%
+   * - grade
+     - e52f190
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, sign-off OPEN (frame_carry, coverage, levels)
+     - +9.5
+     - 0
+     - +12.6 (FF)
+     - none
+     - 0
+     - 14,877 with fill
+     - 91.64%
 
 Records
 -------
@@ -382,3 +459,8 @@ Records
   Release 1.2: the trigger rearm as a metal-only change of the routed front-end from two spare cells, its
   derivation and choice by timing, the changed nets and masks, make signoff in a clean clone, and the figures
   against release 1.1.
+
+``2026-12-26-release-1.3.rst``
+  Release 1.3: the 1.1 GHz grade in both outlines beside release 1.2, its first layout, the two closure
+  steps, the testbench items that fail at 909 ps, make signoff in a clean clone, and the figures against
+  release 1.2.
