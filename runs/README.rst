@@ -409,6 +409,17 @@ the run did not route.
      - 0
      - 14,877 with fill
      - 91.64%
+   * - release-1.3
+     - 69146e8
+     - every level, both grades and outlines
+     - make signoff in a clean clone: 1.0 GHz grade PASS at all four, 1.1 GHz grade OPEN at all four (tb/pending)
+     - top +64.2, reduced +6.5 (1.1 GHz, sign-off)
+     - 0
+     - +9.0 (FF, 1.1 GHz front-end)
+     - none
+     - 0
+     - as grade rows
+     - -
 
 Records
 -------

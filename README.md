@@ -4,80 +4,116 @@ Lefkada-DTG is the density trigger of a real-time spectrum analyzer's signal-ana
 spectra at four bins per cycle, keeps a 512-column by 64-row density map of the last 4 to 16 spectra, fires a
 trigger with a 48-bit frame number when in each of a programmed number of consecutive spectra some masked cell of
 the map is above a threshold, logs the last 256 triggers, and streams the map as 8-bit density. It is built in
-ASAP7 at 1.0 GHz as one front-end partition, four slice partitions and a top level, with 29 SRAM macros. It is
-delivered in two outlines, the base outline and a reduced one without the north 8% of the height.
+ASAP7 as one front-end partition, four slice partitions and a top level, with 29 SRAM macros, in two speed
+grades, 1.0 GHz and 1.1 GHz, and in two outlines, the base outline and a reduced one without the north 8% of the
+height.
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
-This is release 1.2, built from commit 18c2e96. Release 1.2 lets a trigger clear the front-end's
-duration count, so a long run of over spectra fires at every DURATION-th spectrum (doc/interface.rst, Trigger
-rule). The change is a metal-only ECO of release 1.1's routed front-end: the RTL, model and testbench changes
-are patches in `eco/`, applied to a copy under `build/eco/src`, and the frozen files still build release 1.1
-(`make final`, `make signoff-1.1`). The figures come from one `make signoff` in a fresh clone of that commit
-(run release-1.2 in `runs/README.rst`, record `runs/2026-12-26-release-1.2.rst`). That run rebuilt release
-1.1's layouts from the RTL, derived the patch again from the resynthesized patched RTL and found it equal to
-the committed one, applied it to the routed front-end, gave SIGNOFF PASS at dtg_slice, dtg_frontend_eco,
-dtg_top_eco and dtg_top_reduced_eco, and passed every own check on both outlines with the changed front-end,
-the pin comparison and the hand-off of the changed design, in 57 minutes. The later commits change documents
-and records, give the simulator's command for `make eco-bench-bad`, add the changed design's checks to CI (a
-trial of `.ci/run` with an empty HOME passed in a fresh clone of 83a5bad in 18 minutes), add a bad-input check
-of the patch's derivation (`make eco-patch-bad`), join two copies of a LEF reader in the ECO stage and two copies of the final stage's
-hand-off writing and extraction, and simplify the patch derivation. After them the patch was derived the same
-again, and the four release layouts, their views and the changed front-end rebuilt byte for byte the same.
+This is release 1.3, built from commit 69146e8. It holds two grades of the same function and outline:
 
-<img src="runs/img/dtg_frontend_eco.png" width="320" alt="Changed front-end with the patch's nine nets alone, east of the log memory">
+- The 1.0 GHz grade is release 1.2 as it was (built then from 18c2e96): the frozen RTL laid out as release 1.1,
+  with the trigger rearm as a metal-only ECO of the routed front-end (`eco/`, `make eco-patch`, `make
+  eco-final`). Its layouts, views, derived patch and changed front-end rebuild byte for byte the same from this
+  commit, GDS time stamps aside.
+- The 1.1 GHz grade (`GRADE=1100`, `build/grade_1100`) is a full-layer implementation of release 1.2's function
+  at a 909 ps clock, in both outlines, with the same die, top-level pins and supply bumps, so the chip needs no
+  change to take it (`make compare-pins-release GRADE=1100`). Its RTL is release 1.2's, because every level
+  closed without an RTL change (doc/plan.rst, 1.1 GHz grade).
 
-Since release 1.1 (commit 63037fd):
+The figures come from one `make signoff` in a fresh clone of that commit with the locked limits beside it (run
+release-1.3 in `runs/README.rst`, record `runs/2026-12-26-release-1.3.rst`), 121 minutes. It gave SIGNOFF PASS
+at dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco with every own check of the 1.0 GHz grade
+passing, and SIGNOFF OPEN at dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100, whose
+open items, listed in `tb/pending`, are runs of the locked testbench that fail at 909 ps (frame_carry on its
+watchdog, the duration run under coverage) and the tops' levels checks, which take the partitions' OPEN. Every own check of the
+1.1 GHz grade passed on both outlines, with both outlines' pins identical to release 1.2's, and both grades'
+hand-off views were built. The run ends with `signoff: failed` naming the grade's four configurations, because
+only SIGNOFF PASS counts. The later commits change documents and records only.
 
-- The patch (`flow/dtg_frontend/eco.tcl`, derived by `scripts/eco_derive.py` and checked by `make eco-patch`)
-  uses two spare cells of the front-end, an OAI21x1 and an INVx2 of the group beside the trigger. No cell is
-  added, removed, moved or resized, fill included. Nine nets are routed again, only on M1 to M4 and the vias
-  between them, so M5, M6 and every layer above keep their masks (doc/plan.rst, Late change: trigger rearm).
-- The changed front-end's setup slack is +23.0 ps (+29.2 ps in 1.1). Every other level's figures are those of
-  release 1.1, because their layouts are unchanged.
-- The patched testbench checks the new rule inside its twelve runs and fails on the frozen RTL
-  (`make eco-bench-bad`), and the frame number proof passes on the patched copy (`make eco-formal`)
-  (`runs/2026-12-26-trigger-rearm-function.rst`).
-- The hand-off of the changed design (`make handoff ECO=1`) lists in each manifest which files differ from
-  release 1.1's (doc/integration.rst, Release 1.2).
+<img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
+
+Since release 1.2:
+
+- Constraints take the core period from a variable. `constraints/*_1100.sdc` set 909 ps and read the 1.0 GHz
+  grade's files, in which the partition port delays (the period less 350 ps), the top's functional scan port
+  delays (the period less 500 ps) and the bounds on the reset pins and clock crossings (one period) follow.
+- The grade's sources are a copy (`make grade-source GRADE=1100`) with the late change's patches and the
+  grade's own RTL changes, of which there are none. Its testbench is the locked one at `+period_ns=0.909`.
+- Closure at 909 ps took two changes (record `runs/2026-12-26-release-1.3.rst`): the top's scan ports keep
+  their 1.0 GHz inside share in the functional mode (the base top missed by 4.0 ps from `scan_in[5]` into
+  slice 1), and the grade's outline change puts the port buffers back at their pins (the reduced top missed by
+  0.7 ps on `m_axis_dens_tready`).
+- `make ir-estimate GRADE=1100` estimates the top's IR drop with the memories' power scaled to 1.1 GHz, beside
+  a calibration on release 1.2's tops.
+- CI also makes the grade's copy, runs its top's design description and testbench at 909 ps and the early
+  checks of its synthesized levels (`make ci-grade`). A trial of `.ci/run` with an empty HOME in a fresh clone
+  of 69146e8 passed in 23.9 minutes with the release run beside it, over the 20 minutes that CI aims at.
 
 ## Targets and results
 
 Setup is the sign-off command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs'
-typical-only Liberty are estimates. Every figure comes from run release-1.2 at commit 18c2e96, and the
-last column names the check or step that gave it. The slices and the tops keep release 1.1's layouts, so their
-figures equal release 1.1's.
+typical-only Liberty are estimates. The 1.0 GHz columns are release 1.2's (run release-1.2, commit 18c2e96),
+whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.3 at commit
+69146e8. The last column names the check or step that gave each figure.
 
-| Target | Specified | Base outline | Reduced outline | From |
-|---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps (partitions as base) | sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | sign-off slack |
-| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps, hold +11.3 ps | func: setup +20.7 ps, hold +9.4 ps; shift: setup +799.6 ps, hold +9.4 ps | make flat-timing |
-| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps, changed front-end within +0.1 and -0.5 ps | within +1.2 and -1.3 ps | make model-check |
-| Late change of the front-end | metal-only, from spare cells | 2 spares used (OAI21x1, INVx2), 0 cells added, removed, moved or resized, 9 nets routed again on M1 to M4 only | same front-end | sign-off frozen and goals, ECO stage |
-| Sustained input | one spectrum per 512 cycles | 512 cycles per spectrum | same RTL | bench workload |
-| Trigger latency | at most 19 cycles | 16 cycles | same RTL | bench workload |
-| Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | make formal |
-| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew at SS 17.0 ps (clk), 2.2 ps (ring_clk) | met, 12.2 ps and 1.3 ps | sign-off clocks |
-| Starting utilization | 52% in slices and front-end | 52.07% (slice), 51.98% (front-end) | same partitions | make targets |
-| Outline | about 1.3 times as wide as tall; reduced: 8% of the height off the north edge | 307.908 x 239.76 um, 73,824 um2 (goal at most 73,830), 1.28 | 307.908 x 220.32 um, 67,838 um2 (goal at most 67,918) | sign-off goals |
-| Kept pins | west, south and east unchanged, north moved with the edge | - | 174 pins identical, 49 north pins 19.44 um lower in order | make compare-pins |
-| Channels | at most 12 um | 11.862 um widest | 11.862 um widest | make targets |
-| M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | 33.5% | make targets |
-| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | make targets |
-| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS from 48 bumps; worst sum 2.26% | top 1.66% VDD, 1.39% VSS; worst sum 2.07% | sign-off ir, make targets |
-| Scan | full scan, balanced chains | 15 core chains of 923 or 924 flops, ring chain 315, all 16 shift | same chains | make scan-sim |
-| Spare cells | about 1% of each level's placed cells | 117 a slice, 72 front-end (2 used), 126 top; 664 of 666 left in the block, 74 ties | 126 top, spread again | make size |
-| Size | about 107,000 cells | 64,794 placed function cells (44,880 at synthesis), ROWS at its largest value | 64,332 placed function cells | make size |
+| Target | Specified | 1.0 GHz, base | 1.0 GHz, reduced | 1.1 GHz, base | 1.1 GHz, reduced | From |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | PASS at all four | PASS (reduced top) | OPEN at all four, items in `tb/pending` | OPEN (reduced top) | sign-off |
+| Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +48.8 ps, front-end +36.2 ps, top +64.2 ps | top +6.5 ps | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +13.3 ps, front-end +9.0 ps, top +12.3 ps | top +12.0 ps | sign-off slack |
+| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +9.5 ps, hold +8.2 ps; shift: setup +708.9 ps, hold +8.2 ps | func: setup +15.9 ps, hold +12.6 ps; shift: setup +695.2 ps | make flat-timing |
+| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | within +0.6 and -0.8 ps | within +0.6 and -0.8 ps | make model-check |
+| Sustained input | one spectrum per 512 cycles | 512 cycles per spectrum | same RTL | 512 cycles per spectrum | same RTL | bench workload |
+| Trigger latency | at most 19 cycles | 16 cycles | same RTL | 16 cycles | same RTL | bench workload |
+| Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | same RTL, proof on the copy | same RTL | make formal, make eco-formal |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 17.0 ps (clk) | met, 12.2 ps | met, port skew 21.5 ps (at most 45.5) | met, 11.9 ps | sign-off clocks |
+| Starting utilization | 52% in slices and front-end | 52.07% (slice), 51.98% (front-end) | same partitions | 52.09% (slice), 51.74% (front-end) | same partitions | make targets |
+| Outline | about 1.3 times as wide as tall; reduced: 8% of the height off the north edge | 307.908 x 239.76 um, 73,824 um2 (goal at most 73,830), 1.28 | 307.908 x 220.32 um, 67,838 um2 | same die | same die | sign-off goals |
+| Kept pins | west, south and east unchanged, north moved with the edge; the 1.1 GHz grade as release 1.2 | - | 174 pins identical, 49 north pins 19.44 um lower in order | all 223 pins identical to release 1.2's base top | all 223 pins identical to release 1.2's reduced top | make compare-pins, make compare-pins-release |
+| Channels | at most 12 um | 11.862 um widest | 11.862 um | 11.862 um | 11.862 um | make targets |
+| M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | 33.5% | 33.5% | 33.5% | make targets |
+| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | 0.3% (slice), 9.7% (front-end), 2.1% (top) | 4.8% (top) | make targets |
+| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS; worst sum 2.26% | top 1.66% VDD, 1.39% VSS | top 1.97% VDD, 1.85% VSS; worst sum 2.43%; estimate with the memories at 1.1 GHz 1.93% VDD, 2.19% VSS | top 1.77% VDD, 1.48% VSS; estimate 1.93%, 1.54% | sign-off ir, make targets, make ir-estimate |
+| Power at the workload | (recorded, no target) | block 132.8 mW, leakage 3.76 mW | block 132.6 mW | block 141.6 mW, leakage 3.77 mW | block 141.6 mW | sign-off power |
+| Scan | full scan, balanced chains | 15 core chains of 923 or 924 flops, ring chain 315, all 16 shift | same chains | 15 chains of 923 or 924, ring chain 315, all 16 shift | same chains | make scan-sim |
+| Spare cells | about 1% of each level's placed cells | 117 a slice, 72 front-end (2 used), 126 top; 664 of 666 left | 126 top | 117 a slice, 72 front-end, 126 top; 666 left | 126 top | make size |
+| Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 65,905 placed function cells | 65,503 | make size |
 
 ## What is closed and what is open
 
-Both outlines are signed off at every level on the changed front-end, the hand-off views of the changed
-design are built, every model is within its tolerance of its layout, the frame number proof passes on the
-patched copy, and the pin comparison passes. Release 1.1 still builds from the frozen files and is signed off
-by `make signoff-1.1`. The RTL is frozen (doc/plan.rst, RTL freeze), late changes are patches in `eco/`, and the
-reduced outline is an ECO on the base top's placed database (doc/plan.rst, Outline change). No sign-off item is
-pending, so there is no `signoff/pending`. Open and weak points:
+The 1.0 GHz grade (release 1.2) is signed off at every level of both outlines, as before, and every own check
+passes on it. The 1.1 GHz grade is not signed off. Every sign-off check of its four configurations passes except
+items of the locked testbench that fail at 909 ps, which stand in `tb/pending` with their causes, so each
+configuration ends OPEN, the tops also through their levels check, which takes the partitions' OPEN. Every own
+check of the grade passes on both outlines, and its hand-off views are built (`build/grade_1100/handoff`). No
+sign-off item of the design is pending, so there is no `signoff/pending`. `make signoff` lists the grade's four
+configurations as failed, because only SIGNOFF PASS counts. Open and weak points of the 1.1 GHz grade:
+
+- The frame_carry run stops on its watchdog at 909 ps in the bench, gate-level and mutant checks of both tops.
+  The locked testbench pauses the ring clock for a number of ring periods that it sizes at ten core cycles each,
+  eleven at 909 ps, so the run needs about 2.30 million core cycles against its 2.2 million. The mutant check
+  therefore drew no mutant at the grade's tops. The grade's RTL is release 1.2's, whose top mutants were 28 of
+  30 and 20 of 20, and the frame number proof holds at any period.
+- The duration run stops in the coverage build only, on the testbench's own stimulus check, while the same run
+  passes in the plain build at the same seed. The simulated clock runs at 910 ps (the half period rounded to
+  1 ps), and its edges meet the ring clock's at the same instant at most once every 910 ns, which the two
+  builds may order differently. That cause is likely, not verified. Coverage has no figure at the grade.
+- The top's IR drop is 1.97% of its 2.0% share at the base outline, and the estimate with the memories' power
+  scaled to 1.1 GHz reads 2.19% on VSS, whose calibration on release 1.2 reads 0.26 points high. The share has
+  no margin for the memories' 1.1 GHz power, and the integration notes ask a chip that runs the grade to add
+  supply bumps over slice 2 or widen the mesh there.
+- The reduced top meets setup by 6.5 ps at sign-off, on `m_axis_dens_tready` into the density FIFO's output
+  clock gate, whose port buffer still stands 97 um from its pin, behind two repair buffers, after the port
+  buffers were put back at their pins. Flat timing's setup margin at the base outline is 9.5 ps, on the density
+  output registers.
+- The top's functional-mode scan port budget is 409 ps at the grade, against the density budget of 500 ps that
+  those ports have at 1.0 GHz. They carry no data in that mode, and shift mode keeps its 4 ns.
+- The outline change of the grade puts port buffers back at their pins, which release 1.2's outline change
+  does not, so that release 1.2's reduced top stays as built (`PORT_BUFFERS_AT_PINS`).
+- The simulator runs the grade's clock at 910 ps, not 909 ps, because of its 1 ps precision.
+
+Open and weak points that stay from release 1.2:
 
 - tool: the tops' own layouts are copied from release 1.1 unchanged, and the sign-off command refuses a frozen
   start that is the final layout itself, and reads no release database of another schema. The tops' [frozen]
@@ -133,17 +169,28 @@ runs, is:
 It runs the function checks of every level (design description, testbench, coverage, mutants), the slice
 through global placement with its floorplan, scan and constraint checks, the equivalence proof of that netlist
 against the RTL, the early constraint checks of every level and of the reduced outline, and the frame number
-proof (`make formal`, which needs SymbiYosys, Yosys with read_slang, and z3). For the changed design it makes
-the patched copy (`make eco-source`), runs its design description and testbench at the front-end and the top,
-shows the patched testbench failing on the frozen RTL (`make eco-bench-bad`) and proves the frame number on
-the copy (`make eco-formal`). `make signoff` rebuilds release 1.1's layouts of both outlines from the RTL to GDS,
-derives the patch again and compares it with the committed one (`make eco-patch`), applies it to the routed
-front-end and builds the changed front-end's and the tops' streams and views (`make eco-final`), runs the
-sign-off command on dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco, then the project's own
-checks on both outlines with the changed front-end (scan shift, four-state reset, flat timing, targets, bump
-feed points, size with spares used and left, model check), the pin comparison and the hand-off of the changed
-design (`build/handoff_eco`). `make signoff-1.1` signs off release 1.1 itself. `make final` builds every level
-of the base outline to GDS, and `make final-dtg_top_reduced` the reduced top.
-The documents are in `doc/`: `plan.rst` (the specification with
-its floorplan and clocking), `interface.rst` (ports, registers and behaviour), `integration.rst` (what chip
-integration needs, with the hand-off views) and `design_review.rst`.
+proof (`make formal`, which needs SymbiYosys, Yosys with read_slang, and z3). For release 1.2's late change it
+makes the patched copy (`make eco-source`), runs the front-end's design description and the top's description
+and testbench on it, shows the patched testbench failing on the frozen RTL (`make eco-bench-bad`) and proves
+the frame number on the copy (`make eco-formal`). For the 1.1 GHz grade (`make ci-grade`) it makes the grade's
+copy, synthesizes every level, runs the top's design description and testbench at 909 ps and the early
+constraint checks of every level and of the reduced outline on the synthesized netlists.
+
+`make signoff` builds release 1.3. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
+from the RTL to GDS, derives the late change's patch again and compares it with the committed one (`make
+eco-patch`), applies it to the routed front-end (`make eco-final`), runs the sign-off command on dtg_slice,
+dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco, then the project's own checks on both outlines (scan
+shift, four-state reset, flat timing, targets, bump feed points, size with spares used and left, model check),
+the pin comparison and the hand-off (`build/handoff_eco`). For the 1.1 GHz grade it builds every level and
+both outlines under `build/grade_1100`, runs the sign-off command on dtg_slice_1100, dtg_frontend_1100,
+dtg_top_1100 and dtg_top_reduced_1100, compares both outlines' pins with release 1.2's (`make
+compare-pins-release`), and runs the same own checks, the pin comparison and the hand-off
+(`build/grade_1100/handoff`) with `GRADE=1100`. Every step runs, and the run fails at the end if any step
+failed, listing each. `make signoff-1.2` and `make signoff-1100` run one grade, `make signoff-1.1` signs off
+release 1.1 itself, and `make ir-estimate GRADE=1100` gives the top's IR drop estimate. `make final` builds every
+level of the base outline to GDS, and `make final-dtg_top_reduced` the reduced top, both with `GRADE=1100` for
+the grade.
+
+The documents are in `doc/`: `plan.rst` (the specification with its floorplan and clocking), `interface.rst`
+(ports, registers and behaviour), `integration.rst` (what chip integration needs, with the hand-off views) and
+`design_review.rst`.
