@@ -757,13 +757,14 @@ include mk/formal.mk
 include mk/eco_source.mk
 include mk/eco.mk
 
-# Sign-off of the changed design: every level rebuilt to its final layout and views, then the reduced outline,
-# the patch derived again and compared with the committed one, and the ECO stage's changed front-end, the sign-off command on the slice, the changed front-end and both tops
-# on it in turn, the comparison of the tops' own files with the release's and the release's hand-off, then the
-# project's own checks on both outlines, the comparison of their pins and the hand-off, all with ECO=1. make signoff-1.1 signs off release
-# 1.1 itself in the same way. Every step runs, each failure is listed in failed.txt, and the run fails at the end
-# if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line that names
-# $(MAKE).
+# Sign-off of release 1.2 (the 1.0 GHz grade): every level rebuilt to its final layout and views, then the
+# reduced outline, the patch derived again and compared with the committed one, and the ECO stage's changed
+# front-end, the sign-off command on the slice, the changed front-end and both tops on it in turn, the comparison
+# of the tops' own files with the release's and the release's hand-off, then the project's own checks on both
+# outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
+# way with GRADE=1100, with its pins also compared with release 1.2's. make signoff-1.1 signs off release 1.1
+# itself. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
+# failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
