@@ -207,8 +207,8 @@ passing. Both outlines passed all 20 target lines. The four models of each outli
 which leaves the top 379 ps at 909 ps. ``make compare-pins-release-bad GRADE=1100`` fails a copy of the grade's
 base top with one west pin moved a track, and ``make ir-estimate GRADE=1100`` stops with the missing report's
 name when a grade's partition report is absent; neither is part of ``make signoff``. The grade's CI checks
-passed in a trial of ``.ci/run`` with an empty HOME in a fresh clone of 69146e8 (23.9 minutes with the release
-run beside it).
+passed in trials of ``.ci/run`` with an empty HOME in fresh clones of 69146e8 (23.9 minutes with the release
+run beside it) and of a680179 (20.7 minutes on an otherwise idle machine).
 
 Before and after
 ----------------

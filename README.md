@@ -47,8 +47,9 @@ Since release 1.2:
 - `make ir-estimate GRADE=1100` estimates the top's IR drop with the memories' power scaled to 1.1 GHz, beside
   a calibration on release 1.2's tops.
 - CI also makes the grade's copy, runs its top's design description and testbench at 909 ps and the early
-  checks of its synthesized levels (`make ci-grade`). A trial of `.ci/run` with an empty HOME in a fresh clone
-  of 69146e8 passed in 23.9 minutes with the release run beside it, over the 20 minutes that CI aims at.
+  checks of its synthesized levels (`make ci-grade`). Trials of `.ci/run` with an empty HOME passed in fresh clones
+  of 69146e8 (23.9 minutes, with the release run beside it) and of a680179 (20.7 minutes on an otherwise idle
+  machine), against the 20 minutes that CI aims at.
 
 ## Targets and results
 
