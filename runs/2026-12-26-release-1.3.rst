@@ -172,9 +172,11 @@ in ``tb/pending`` with its cause:
   guarded spectrum end fell in a strict stream"). The same run at the same seed passes in the plain build, whose
   RESULT line differs from the coverage build's by one command held for a TLAST. The testbench's core clock,
   whose half period is rounded to its 1 ps precision, runs at 910 ps (the bench's own clock line, ``SIGNOFF
-  clock clk 0.910000``), so its edges can meet the 10 ns ring clock's at the same instant at most once every
-  910 ns, and the order in which a simulator takes two such edges is free. That is a likely cause, not a
-  verified one. Coverage therefore has no figure at the grade.
+  clock clk 0.910000``), while the testbench predicts the ring's arrivals in core cycles from
+  ``+period_ns=0.909``. Both builds of the slice's configuration, run by hand, pass the duration run at
+  ``+period_ns`` 0.91, 0.905, 0.9, 0.8 and 1.0 and differ only at 0.909, so the fault lies in the testbench's
+  prediction at a period that its clock cannot run, and the two builds only decide which way a cycle on the
+  edge falls. Coverage therefore has no figure at the grade.
 
 Own checks
 ----------

@@ -97,9 +97,9 @@ configurations as failed, because only SIGNOFF PASS counts. Open and weak points
   therefore drew no mutant at the grade's tops. The grade's RTL is release 1.2's, whose top mutants were 28 of
   30 and 20 of 20, and the frame number proof holds at any period.
 - The duration run stops in the coverage build only, on the testbench's own stimulus check, while the same run
-  passes in the plain build at the same seed. The simulated clock runs at 910 ps (the half period rounded to
-  1 ps), and its edges meet the ring clock's at the same instant at most once every 910 ns, which the two
-  builds may order differently. That cause is likely, not verified. Coverage has no figure at the grade.
+  passes in the plain build at the same seed. The testbench's clock runs at 910 ps (its half period rounded to
+  1 ps) while it predicts the ring's arrivals in core cycles from 0.909 ns, and both builds pass at
+  `+period_ns` 0.91, 0.905, 0.9 and 1.0. Coverage has no figure at the grade.
 - The top's IR drop is 1.97% of its 2.0% share at the base outline, and the estimate with the memories' power
   scaled to 1.1 GHz reads 2.19% on VSS, whose calibration on release 1.2 reads 0.26 points high. The share has
   no margin for the memories' 1.1 GHz power, and the integration notes ask a chip that runs the grade to add
@@ -112,7 +112,7 @@ configurations as failed, because only SIGNOFF PASS counts. Open and weak points
   those ports have at 1.0 GHz. They carry no data in that mode, and shift mode keeps its 4 ns.
 - The outline change of the grade puts port buffers back at their pins, which release 1.2's outline change
   does not, so that release 1.2's reduced top stays as built (`PORT_BUFFERS_AT_PINS`).
-- The simulator runs the grade's clock at 910 ps, not 909 ps, because of its 1 ps precision.
+- The testbench runs the grade's clock at 910 ps, not 909 ps, because of its 1 ps precision.
 
 Open and weak points that stay from release 1.2:
 
