@@ -120,10 +120,17 @@ where the buffer is 1 um from its pin. The outline change of the grade now puts 
 pin before legalization (``place_port_buffers_at_pins`` in ``flow/lib/port_buffers.tcl``, set by
 ``PORT_BUFFERS_AT_PINS=1``, which only the grade sets, so that release 1.2's reduced top stays as built). A first
 version took a supply pin for the port and made the path -100.6 ps; the fixed one leaves 14 of 212 port buffers
-more than 20 um from their pins (at most 38 um, in the crowded east channel). ``input1502`` itself was placed
-again behind two repair buffers at 97 um, because it is not the buffer on the port's net, and the path met with
-+9.5 ps in the flow, mostly from a later clock at the clock gate (233 ps against 221 ps). The cause on that one
-net is not fully understood.
+more than 20 um from their pins (at most 38 um, in the crowded east channel). ``input1502`` itself stayed
+97 um from its pin, and the path met with +9.5 ps in the flow, mostly from a later clock at the clock gate
+(233 ps against 221 ps). A session with the outline change's script and a print of ``input1502`` around each
+step (a scratch copy, run by hand, not committed) showed why: after the outline change's timing-driven global
+placement the port drives a chain of two placement buffers into ``input1502``. ``fix_port_buffers`` removes
+only the placement buffers that are on a port's net when it starts, so the second one (``rebuffer2894``) stays
+on the port's net, the port gets no new buffer, and ``place_port_buffers_at_pins`` finds no port buffer on that
+net and passes it over, as it passes over the clock ports. ``input1502`` never moves (209.9, 103.6 um before
+and 210.9, 106.9 um after legalization). Removing placement buffers until none is left on a port's net would
+mend it, but ``fix_port_buffers`` serves every level of both grades, so the change would also rebuild release
+1.2's layouts, and it was not made.
 
 Sign-off
 --------
@@ -305,6 +312,7 @@ What failed or went unchecked
   1.2), so the share has no margin for the memories' real power at 1.1 GHz.
 - Flat timing's functional setup margin at the base outline is +9.5 ps, on the density output registers to
   ``m_axis_dens_tdata``, against +20.7 ps at 1.0 GHz.
-- The reduced top's worst path meets by +9.5 ps in the flow, and its port buffer on ``m_axis_dens_tready`` still
-  stands 97 um from its pin.
+- The reduced top's worst path meets by +6.5 ps at sign-off, and its port buffer on ``m_axis_dens_tready``
+  still stands 97 um from its pin, behind a placement buffer that ``fix_port_buffers`` leaves on the port's net
+  (see Reduced top above); the mend was not made.
 - The simulated core clock is 910 ps, because the testbench's half period is rounded to its 1 ps precision.

@@ -105,8 +105,11 @@ configurations as failed, because only SIGNOFF PASS counts. Open and weak points
   no margin for the memories' 1.1 GHz power, and the integration notes ask a chip that runs the grade to add
   supply bumps over slice 2 or widen the mesh there.
 - The reduced top meets setup by 6.5 ps at sign-off, on `m_axis_dens_tready` into the density FIFO's output
-  clock gate, whose port buffer still stands 97 um from its pin, behind two repair buffers, after the port
-  buffers were put back at their pins. Flat timing's setup margin at the base outline is 9.5 ps, on the density
+  clock gate, whose port buffer still stands 97 um from its pin after the port buffers were put back at their
+  pins. Global placement left a chain of two buffers on that port, `fix_port_buffers` removes only the first,
+  and the buffer left on the port's net hides the port buffer behind it. Removing such buffers until none is
+  left would mend it, but that procedure serves every level of both grades and would rebuild release 1.2's
+  layouts, so it was not changed. Flat timing's setup margin at the base outline is 9.5 ps, on the density
   output registers.
 - The top's functional-mode scan port budget is 409 ps at the grade, against the density budget of 500 ps that
   those ports have at 1.0 GHz. They carry no data in that mode, and shift mode keeps its 4 ns.
