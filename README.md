@@ -120,7 +120,9 @@ configurations as failed, because only SIGNOFF PASS counts. Open and weak points
 Open and weak points that stay from release 1.2:
 
 - tool: the tops' own layouts are copied from release 1.1 unchanged, and the sign-off command refuses a frozen
-  start that is the final layout itself, and reads no release database of another schema. The tops' [frozen]
+  start that is the final layout itself ("frozen.start is the final layout itself", tried again for release
+  1.3 with signoff 1.6d, `--only frozen` on a scratch copy of `dtg_top_eco.toml`), and reads no release
+  database of another schema. The tops' [frozen]
   tables therefore start from release 1.1's top netlists and hold ports, netlist, logic and clock tree, and
   `make tops-unchanged` holds each top's DEF, netlist, parasitics and constraints byte for byte to release
   1.1's, which a moved cell fails (`make tops-unchanged-bad`). Cells moved and nets routed again are not
