@@ -315,6 +315,8 @@ compare-pins-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_w
 # same outline, north pins included.
 RELEASE_BUILD ?= build
 RELEASE_TOPS = $(RELEASE_BUILD)/eco
+# the sign-off command writes every configuration's report here
+SIGNOFF_REPORTS = build/signoff
 
 .PHONY: compare-pins-release
 compare-pins-release: $(FINAL_PAIR) scripts/compare_pins.tcl
@@ -811,7 +813,6 @@ endef
 
 # The 1.1 GHz grade's own checks read each level's sign-off report through a link under the level's name.
 GRADE_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS) dtg_top_reduced,$(level)_1100)
-SIGNOFF_REPORTS = build/signoff
 
 .PHONY: grade-reports
 grade-reports:

@@ -4,8 +4,6 @@
 # of them to $(IR_ESTIMATE)/summary.txt.
 IR_ESTIMATE = $(BUILD)/ir_estimate
 IR_ESTIMATE_SCRIPTS = scripts/ir_estimate.tcl flow/lib/liberty.tcl
-IR_SIGNOFF_REPORTS = build/signoff
-IR_RELEASE_BUILD = build
 IR_GRADE_RUNS = base reduced
 IR_CALIBRATION_RUNS = calibration_base calibration_reduced
 
@@ -24,20 +22,20 @@ IR_LABEL_reduced = reduced
 IR_FINAL_reduced = $(BUILD)/dtg_top_reduced/final
 IR_CONFIG_reduced = signoff/dtg_top_reduced$(GRADE_SUFFIX).toml
 $(foreach run,$(IR_GRADE_RUNS),$(eval IR_CLOCK_$(run) = $(GRADE)) \
-  $(eval IR_SLICE_$(run) = $(IR_SIGNOFF_REPORTS)/dtg_slice$(GRADE_SUFFIX)) \
-  $(eval IR_FRONTEND_$(run) = $(IR_SIGNOFF_REPORTS)/dtg_frontend$(GRADE_SUFFIX)))
+  $(eval IR_SLICE_$(run) = $(SIGNOFF_REPORTS)/dtg_slice$(GRADE_SUFFIX)) \
+  $(eval IR_FRONTEND_$(run) = $(SIGNOFF_REPORTS)/dtg_frontend$(GRADE_SUFFIX)))
 
 IR_LABEL_calibration_base = calibration base
-IR_FINAL_calibration_base = $(IR_RELEASE_BUILD)/dtg_top/final
+IR_FINAL_calibration_base = $(RELEASE_BUILD)/dtg_top/final
 IR_CONFIG_calibration_base = signoff/dtg_top.toml
-IR_SIGNOFF_calibration_base = $(IR_SIGNOFF_REPORTS)/dtg_top_eco
+IR_SIGNOFF_calibration_base = $(SIGNOFF_REPORTS)/dtg_top_eco
 IR_LABEL_calibration_reduced = calibration reduced
-IR_FINAL_calibration_reduced = $(IR_RELEASE_BUILD)/dtg_top_reduced/final
+IR_FINAL_calibration_reduced = $(RELEASE_BUILD)/dtg_top_reduced/final
 IR_CONFIG_calibration_reduced = signoff/dtg_top_reduced.toml
-IR_SIGNOFF_calibration_reduced = $(IR_SIGNOFF_REPORTS)/dtg_top_reduced_eco
+IR_SIGNOFF_calibration_reduced = $(SIGNOFF_REPORTS)/dtg_top_reduced_eco
 $(foreach run,$(IR_CALIBRATION_RUNS),$(eval IR_CLOCK_$(run) = 1000) \
-  $(eval IR_SLICE_$(run) = $(IR_SIGNOFF_REPORTS)/dtg_slice) \
-  $(eval IR_FRONTEND_$(run) = $(IR_SIGNOFF_REPORTS)/dtg_frontend_eco))
+  $(eval IR_SLICE_$(run) = $(SIGNOFF_REPORTS)/dtg_slice) \
+  $(eval IR_FRONTEND_$(run) = $(SIGNOFF_REPORTS)/dtg_frontend_eco))
 
 ir_inputs = $(IR_FINAL_$(1))/dtg_top.odb $(IR_FINAL_$(1))/dtg_top.sdc $(IR_FINAL_$(1))/dtg_top.spef \
   $(IR_CONFIG_$(1)) $(IR_SLICE_$(1))/report.json $(IR_FRONTEND_$(1))/report.json \
