@@ -29,7 +29,7 @@ open items, listed in `tb/pending`, are runs of the locked testbench that fail a
 watchdog, the duration run under coverage) and the tops' levels checks, which take the partitions' OPEN. Every own check of the
 1.1 GHz grade passed on both outlines, with both outlines' pins identical to release 1.2's, and both grades'
 hand-off views were built. The run ends with `signoff: failed` naming the grade's four configurations, because
-only SIGNOFF PASS counts. The later commits change documents, records and one comment of the Makefile.
+only SIGNOFF PASS counts. The later commits change documents, records, one comment of the Makefile and the paths that `make ir-estimate` reads (same figures).
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
