@@ -5,8 +5,9 @@ cells = 36000
 [limits]
 ir_drop_pct = 1.0
 
+# the specification's memory power at 1.0 GHz, scaled with the clock to 1.1 GHz
 [power.macro_mw]
-fakeram_256x64 = 1.0
+fakeram_256x64 = 1.1
 
 [routing]
 top_layer = "M6"

@@ -5,10 +5,11 @@ cells = 40000
 [limits]
 ir_drop_pct = 1.0
 
+# the specification's memory power at 1.0 GHz, scaled with the clock to 1.1 GHz
 [power.macro_mw]
-fakeram7_64x256 = 1.5
-fakeram_256x128 = 1.5
-fakeram7_128x64 = 0.8
+fakeram7_64x256 = 1.65
+fakeram_256x128 = 1.65
+fakeram7_128x64 = 0.88
 
 [routing]
 top_layer = "M6"
