@@ -153,7 +153,7 @@ $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def 
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
 	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl $(call SDC_INPUTS,$(1)) \
-	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 	$(call pnr_stage,$(1),place,flow/lib/place.tcl)
@@ -195,7 +195,7 @@ route-$(1): $(BUILD)/$(1)/route/$(2).def
 final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
@@ -257,6 +257,9 @@ define pnr_view
 	  > $(BUILD)/$(1)/views/run_$(2).log 2>&1 || { tail -40 $(BUILD)/$(1)/views/run_$(2).log; exit 1; }
 	scripts/check_log.tcl $(BUILD)/$(1)/views/run_$(2).log
 endef
+
+# the 1.1 GHz grade's tops place their port buffers at their pins; release 1.2's tops stay as built
+PNR_ENV_dtg_top = $(if $(GRADE),PORT_BUFFERS_AT_PINS=1)
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
@@ -341,6 +344,34 @@ compare-pins-release-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pin
 	grep -q "^compare_pins: pin .* on the west edge moved from" $(PINS)/release_bad/comparison.txt
 	test "$$(grep -c 'moved from' $(PINS)/release_bad/comparison.txt)" = 1
 	@echo "compare-pins-release-bad: the moved west pin fails the comparison with release 1.2"
+
+# Each port of the grade's tops meets its port buffer first, and the buffer stands within 20 um of the pin. The
+# clock ports have none.
+PORT_BUFFER_LIMIT_UM = 20
+PORT_BUFFER_CHECK = PB_LIMIT=$(PORT_BUFFER_LIMIT_UM) PB_UNBUFFERED="clk ring_clk" $(CHECK_TIMEOUT) $(PNR_RUN) \
+  scripts/port_buffer_distance.tcl
+
+.PHONY: port-buffers port-buffers-bad
+port-buffers: $(FINAL_PAIR) scripts/port_buffer_distance.tcl
+	@mkdir -p $(PINS)
+	status=0; for top in dtg_top dtg_top_reduced; do \
+	  rm -f $(PINS)/port_buffers_$$top.txt; \
+	  PB_DB=$(CHECK_BUILD)/$$top/final/dtg_top.odb PB_OUT=$(PINS)/port_buffers_$$top.txt $(PORT_BUFFER_CHECK) \
+	    > $(PINS)/port_buffers_$$top.log 2>&1 || { tail -30 $(PINS)/port_buffers_$$top.log; status=1; }; \
+	  echo "port-buffers: $$top"; grep "^port buffer distance: " $(PINS)/port_buffers_$$top.txt || status=1; \
+	done; exit $$status
+
+# release 1.2's reduced top must fail: 64 of its port buffers stand over 20 um from their pins, and repair
+# buffers stand between 70 ports and their port buffers
+port-buffers-bad: scripts/port_buffer_distance.tcl
+	rm -rf $(PINS)/port_buffers_bad
+	@mkdir -p $(PINS)/port_buffers_bad
+	! PB_DB=$(RELEASE_TOPS)/dtg_top_reduced/final/dtg_top.odb PB_OUT=$(PINS)/port_buffers_bad/report.txt \
+	  $(PORT_BUFFER_CHECK) > $(PINS)/port_buffers_bad/run.log 2>&1
+	cat $(PINS)/port_buffers_bad/report.txt
+	grep -q "^s_axis_spec_tdata.0.  *FAULT   port buffer input[0-9]* behind load_slew" $(PINS)/port_buffers_bad/report.txt
+	grep -q "^port buffer distance: .*, 64 port buffers over 20 um, 70 faults, " $(PINS)/port_buffers_bad/report.txt
+	@echo "port-buffers-bad: release 1.2's reduced top fails"
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
 ci-flow: global-place-dtg_slice

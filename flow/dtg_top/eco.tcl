@@ -98,13 +98,8 @@ foreach blockage $channel_blockages {
 }
 
 # port buffers and spare cells
-# The spares, which global placement spread like any other cell, go back to groups over the new outline. The
-# 1.1 GHz grade also puts the port buffers back at their pins (PORT_BUFFERS_AT_PINS=1), which release 1.2
-# does not, so that its layout stays as built.
+# The spares, which global placement spread like any other cell, go back to groups over the new outline.
 fix_port_buffers
-if {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)} {
-  place_port_buffers_at_pins
-}
 place_spares $spare_groups
 
 # electrical repair and legalization

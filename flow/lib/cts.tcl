@@ -2,12 +2,14 @@ source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/$block_name/setup.tcl
 source flow/$block_name/clock.tcl
+source flow/lib/port_buffers.tcl
 
 read_corner_libraries $macros $partitions
 read_db $build_dir/place/$block_name.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
+hold_port_buffers
 
 # clock tree
 # The memories stay on the clock net. The builder balances their clock pins with the registers, which a copy

@@ -2,38 +2,86 @@
 # its neighbour's wires with a known cell. Timing-driven placement leaves buffers of its own on some ports, which
 # setup repair may later remove (at the top, ring_rst_n then met logic directly). Those are taken out, each
 # port gets the level's port buffer, and the port buffers are dont_touch.
+# With PORT_BUFFERS_AT_PINS set (the 1.1 GHz grade), placement buffers are removed until none is left on a port's
+# net, since placement can leave a chain of them on one port, and the port buffers then go back to their pins.
 proc fix_port_buffers {} {
   set block [ord::get_db_block]
+  set at_pins [expr {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)}]
+  # remove_buffers keeps a buffer next to a dont_touch cell, such as a port buffer of an earlier placement, and
+  # one that it takes for a feedthrough, so the passes end once one removes nothing
+  if {$at_pins} {
+    set earlier [port_buffers_of $block]
+    if {[llength $earlier]} {
+      unset_dont_touch [get_cells $earlier]
+    }
+  }
+  set removed 0
+  set placement_buffers [placement_buffers_on_ports $block]
+  while {[llength $placement_buffers]} {
+    # remove_buffers without names strips every buffer in the design
+    remove_buffers {*}$placement_buffers
+    set remaining [placement_buffers_on_ports $block]
+    foreach name $placement_buffers {
+      if {$name ni $remaining} {
+        incr removed
+      }
+    }
+    set unchanged [expr {$remaining eq $placement_buffers}]
+    set placement_buffers $remaining
+    if {!$at_pins || $unchanged} break
+  }
+
+  # buffer_ports passes over a port whose net reaches a dont_touch cell, and would otherwise buffer the earlier
+  # port buffer again
+  if {$at_pins && [llength $earlier]} {
+    set_dont_touch [get_cells $earlier]
+  }
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+  set port_buffers [port_buffers_of $block]
+  set_dont_touch [get_cells $port_buffers]
+  puts "port buffers: $removed placement buffers on ports replaced, [llength $port_buffers] port buffers"
+  if {[llength $placement_buffers]} {
+    puts "port buffers: [llength $placement_buffers] placement buffers left on ports: $placement_buffers"
+  }
+  if {$at_pins} {
+    place_port_buffers_at_pins
+  }
+}
+
+# buffer_ports names its buffers inputN and outputN
+proc port_buffer {name} {
+  return [regexp {^(input|output)\d+$} $name]
+}
+
+proc port_buffers_of {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[port_buffer [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc placement_buffers_on_ports {block} {
   set port_nets {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
       lappend port_nets [$bterm getNet]
     }
   }
-  set placement_buffers {}
+  set buffers {}
   foreach inst [$block getInsts] {
     if {![regexp {^(rebuffer|load_slew|max_length|split)\d+$} [$inst getName]] ||
         ![string match BUF* [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] in $port_nets} {
-        lappend placement_buffers [$inst getName]
+        lappend buffers [$inst getName]
         break
       }
     }
   }
-  # remove_buffers without names strips every buffer in the design
-  if {[llength $placement_buffers]} {
-    remove_buffers {*}$placement_buffers
-  }
-  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-  set port_buffers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(input|output)\d+$} [$inst getName]]} {
-      lappend port_buffers [$inst getName]
-    }
-  }
-  set_dont_touch [get_cells $port_buffers]
-  puts "port buffers: [llength $placement_buffers] placement buffers on ports replaced, [llength $port_buffers] port buffers"
+  return $buffers
 }
 
 # Each port buffer back at its pin, for legalization to settle. Placement after an outline change carries the
@@ -48,7 +96,7 @@ proc place_port_buffers_at_pins {} {
     set buffers {}
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+      if {[port_buffer [$inst getName]]} {
         lappend buffers $inst
       }
     }
@@ -66,4 +114,31 @@ proc place_port_buffers_at_pins {} {
     incr moved
   }
   puts "port buffers: $moved port buffers placed at their pins"
+}
+
+# From the clock tree on, the grade's port buffers are held beside their pins (FIRM), so that legalization after
+# repair, which shifted some by up to 30 um in the crowded east channel of the reduced top, moves the cells around
+# them instead. The nets from the pins to them are dont_touch, since hold repair otherwise put its buffers ahead
+# of two input port buffers.
+proc hold_port_buffers {} {
+  if {![info exists ::env(PORT_BUFFERS_AT_PINS)] || !$::env(PORT_BUFFERS_AT_PINS)} return
+  set block [ord::get_db_block]
+  set held 0
+  foreach name [port_buffers_of $block] {
+    [$block findInst $name] setPlacementStatus FIRM
+    incr held
+  }
+  set nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[port_buffer [[$iterm getInst] getName]]} {
+        $net setDoNotTouch 1
+        incr nets
+        break
+      }
+    }
+  }
+  puts "port buffers: $held port buffers held in place, $nets port nets dont_touch"
 }
