@@ -795,14 +795,14 @@ include mk/eco.mk
 # front-end, the sign-off command on the slice, the changed front-end and both tops on it in turn, the comparison
 # of the tops' own files with the release's and the release's hand-off, then the project's own checks on both
 # outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
-# way with GRADE=1100, with its pins also compared with release 1.2's. make signoff-1.1 signs off release 1.1
-# itself. Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step
-# failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
+# way with GRADE=1100, with its pins also compared with release 1.2's and its port buffers checked. make
+# signoff-1.1 signs off release 1.1 itself. Every step runs, each failure is listed in failed.txt, and the run
+# fails at the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -860,7 +860,7 @@ endef
 
 define grade_1100
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
-	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release,GRADE=1100,_1100)
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad,GRADE=1100,_1100)
 endef
 
 # release 1.3: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
