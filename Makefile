@@ -449,44 +449,68 @@ spares-bad: $(BUILD)/dtg_slice/final/dtg_slice.def $(BUILD)/scan_sim/cells.v $(B
 	grep -q "^Error: .*check_constraints: the constraints leave 2 paths or ports unchecked" $(BUILD)/spares_bad/floorplan.log
 	@echo "spares-bad: a spare flop off its tie net fails the scan flop count, the floorplan and the constraint check"
 
+# Continuous integration runs its steps CI_JOBS at a time, the longest first, with every program at THREADS
+# threads. A sign-off run takes every core of the machine unless told otherwise, so in CI each takes THREADS.
+# Every step runs to its end even where another fails, and make ci fails if any step did.
+CI_JOBS = 2
+CI_THREADS = 4
+CI_SIGNOFF = signoff run -j $(THREADS)
+CI_STEPS = ci-function-dtg_top ci-grade ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
+  equivalence formal eco-bench-bad eco-formal
+
+.PHONY: ci ci-steps
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target THREADS=$(CI_THREADS) ci-steps
+
+ci-steps: $(CI_STEPS)
+
 # the function checks of every level: lock, design description, testbench, coverage and mutants
 .PHONY: ci-function $(foreach level,$(LEVELS),ci-function-$(level))
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 $(foreach level,$(LEVELS),ci-function-$(level)):
-	signoff run signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
+	$(CI_SIGNOFF) signoff/$(@:ci-function-%=%).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/$(@:ci-function-%=%)
 
 # the changed design's description and testbench, the testbench failing on the frozen RTL, and the proof on
 # the patched copy
 # The front-end's configuration runs the top's testbench, as the top's does, so CI runs it once.
-.PHONY: ci-eco
-ci-eco: eco-source
-	signoff run signoff/dtg_frontend_eco.toml -D eco=$(ECO_BUILD) --only lock,design --out $(BUILD)/ci/dtg_frontend_eco
-	signoff run signoff/dtg_top_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/ci/dtg_top_eco
+.PHONY: ci-eco ci-eco-dtg_frontend ci-eco-dtg_top
+ci-eco: ci-eco-dtg_frontend ci-eco-dtg_top
+ci-eco-dtg_frontend: eco-source
+	$(CI_SIGNOFF) signoff/dtg_frontend_eco.toml -D eco=$(ECO_BUILD) --only lock,design --out $(BUILD)/ci/dtg_frontend_eco
+ci-eco-dtg_top: eco-source
+	$(CI_SIGNOFF) signoff/dtg_top_eco.toml -D eco=$(ECO_BUILD) --only lock,design,bench --out $(BUILD)/ci/dtg_top_eco
 
-# the 1.1 GHz grade: its copy of the sources, the top's description and testbench at 909 ps, and the early
-# checks of every level on its synthesized netlist
+# the 1.1 GHz grade: its copy of the sources and its synthesized levels, the top's description and testbench at
+# 909 ps, and the early checks of every level and of the reduced outline on the synthesized netlists
 GRADE_BUILD = build/grade_1100
-.PHONY: ci-grade
-ci-grade:
-	$(MAKE) --no-print-directory GRADE=1100 grade-source $(foreach level,$(LEVELS),synth-$(level))
-	signoff run signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
-	$(foreach level,$(LEVELS),signoff run signoff/$(level)_1100.toml --early $(GRADE_BUILD)/$(level)/synth/$(level).v &&) true
-	signoff run signoff/dtg_top_reduced_1100.toml --early $(GRADE_BUILD)/dtg_top/synth/dtg_top.v
+CI_GRADE_EARLY = $(foreach level,$(LEVELS) dtg_top_reduced,ci-grade-early-$(level))
+CI_GRADE_STEPS = ci-grade-bench $(CI_GRADE_EARLY)
 
-ci: ci-function ci-flow equivalence early formal ci-eco eco-bench-bad eco-formal ci-grade
+.PHONY: ci-grade ci-grade-synth ci-grade-bench $(CI_GRADE_EARLY)
+ci-grade: $(CI_GRADE_STEPS)
+
+ci-grade-synth:
+	$(MAKE) --no-print-directory GRADE=1100 grade-source $(foreach level,$(LEVELS),synth-$(level))
+
+ci-grade-bench: ci-grade-synth
+	$(CI_SIGNOFF) signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
+
+# the reduced outline is checked on the base top's netlist
+$(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
+	$(CI_SIGNOFF) signoff/$*_1100.toml --early $(GRADE_BUILD)/$(*:%_reduced=%)/synth/$(*:%_reduced=%).v
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
 .PHONY: early early-dtg_slice early-dtg_frontend early-dtg_top early-dtg_top_reduced
 early: early-dtg_slice early-dtg_frontend early-dtg_top early-dtg_top_reduced
 early-dtg_slice: $(BUILD)/dtg_slice/global_place/dtg_slice.def
-	signoff run signoff/dtg_slice.toml --early $<
+	$(CI_SIGNOFF) signoff/dtg_slice.toml --early $<
 early-dtg_frontend: $(BUILD)/dtg_frontend/synth/dtg_frontend.v
-	signoff run signoff/dtg_frontend.toml --early $<
+	$(CI_SIGNOFF) signoff/dtg_frontend.toml --early $<
 early-dtg_top: $(BUILD)/dtg_top/synth/dtg_top.v
-	signoff run signoff/dtg_top.toml --early $<
+	$(CI_SIGNOFF) signoff/dtg_top.toml --early $<
 early-dtg_top_reduced: $(BUILD)/dtg_top/synth/dtg_top.v
-	signoff run signoff/dtg_top_reduced.toml --early $<
+	$(CI_SIGNOFF) signoff/dtg_top_reduced.toml --early $<
 
 # The changed design as the own checks see it: the slice as built, the front-end's netlist, final layout and
 # views from the ECO stage with its earlier stages as built, and each top's final files from the ECO stage. The
