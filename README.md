@@ -29,7 +29,8 @@ open items, listed in `tb/pending`, are runs of the locked testbench that fail a
 watchdog, the duration run under coverage) and the tops' levels checks, which take the partitions' OPEN. Every own check of the
 1.1 GHz grade passed on both outlines, with both outlines' pins identical to release 1.2's, and both grades'
 hand-off views were built. The run ends with `signoff: failed` naming the grade's four configurations, because
-only SIGNOFF PASS counts. The later commits change documents, records, one comment of the Makefile and the paths that `make ir-estimate` reads (same figures).
+only SIGNOFF PASS counts. The later commits change documents, records, one comment of the Makefile, the paths
+that `make ir-estimate` reads (same figures) and the way CI runs its steps (same checks, see Use).
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
@@ -181,6 +182,28 @@ and testbench on it, shows the patched testbench failing on the frozen RTL (`mak
 the frame number on the copy (`make eco-formal`). For the 1.1 GHz grade (`make ci-grade`) it makes the grade's
 copy, synthesizes every level, runs the top's design description and testbench at 909 ps and the early
 constraint checks of every level and of the reduced outline on the synthesized netlists.
+
+`make ci` runs these steps two at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
+sign-off run in them four cores (`signoff run -j 4`), because the command otherwise takes every core of the
+machine. CI therefore takes at most eight of the machine's 15 cores. A failing step does not stop the others,
+and `make ci` fails at the end, naming each step that failed. In fresh clones of 1f50801 with an empty HOME,
+`.ci/run` took 13.6 and 13.0 minutes beside other work (mean load average 9.5 and 8.5, CI included), against
+20.6 minutes for the same steps one after another at 9.7 (record `runs/2026-12-26-ci-time.rst`). No trial had
+a release run beside it.
+
+CI leaves the rest to `make signoff`:
+
+| Left to `make signoff` | What CI runs in its place |
+|---|---|
+| Layouts of every level and both outlines to GDS, and the partitions' views, in both grades | synthesis of every level in both grades, and the 1.0 GHz grade's slice through global placement |
+| The sign-off command's other checks at all eight configurations: gate-level simulation, equivalence, clock-domain crossings, timing at both corners with parasitics, electrical limits, placement, routing, antennas, the power grid, IR drop, DRC, LVS and the rest | the function checks of every level, the early checks on the synthesized netlists and on the placed slice, and the equivalence proof of the placed slice |
+| Coverage and mutants of the changed design and of the 1.1 GHz grade, and the design descriptions of the grade's partitions | the changed front-end's description, the changed top's description and testbench, and the grade's top description and testbench at 909 ps |
+| The late change's patch derived again and compared with the committed one, its metal-only change of the routed front-end, and the tops' files compared with the release's (`make eco-patch`, `make eco-final`, `make tops-unchanged`) | the patched copy, the patched testbench failing on the frozen RTL, and the frame number proof on the copy |
+| The own checks of the final layouts in both outlines: scan shift, four-state reset, flat timing, targets, bump feed points, size and spares, model check | the flow's floorplan, scan and constraint checks of the placed slice |
+| The pin comparisons (`make compare-pins`, `make compare-pins-release`) and the hand-off views of both grades | nothing |
+
+The own checks' failing cases (the targets ending in `-bad` and `-cut`) run in neither, except
+`eco-bench-bad`, which CI runs.
 
 `make signoff` builds release 1.3. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
 from the RTL to GDS, derives the late change's patch again and compares it with the committed one (`make
