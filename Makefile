@@ -821,7 +821,8 @@ include mk/eco.mk
 # outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
 # way with GRADE=1100, with its pins also compared with release 1.2's and its port buffers checked. make
 # signoff-1.1 signs off release 1.1 itself. Every step runs, each failure is listed in failed.txt, and the run
-# fails at the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs every line that names $(MAKE).
+# fails at the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs
+# every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
