@@ -5,14 +5,14 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES = rtl model tb formal
 COPY_DESIGNS = design.json designs/dtg_frontend.json designs/dtg_slice.json
 
-# The 1.1 GHz grade's sources: release 1.2's, then the grade's own RTL changes in grade/1100, with design files
+# The 1.1 GHz grade's sources: release 1.2's, then the grade's own changes in grade/1100, with design files
 # that name the grade's clock period and constraints.
 GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
 GRADE_PERIOD_NS = 0.909
 GRADE_DESIGN_EDITS = -e 's/"\(period\|target\)_ns": 1\.0\b/"\1_ns": $(GRADE_PERIOD_NS)/' \
   -e 's\#/constraints/\([a-z_]*\)_func[.]sdc"\#/constraints/\1_func$(GRADE_SUFFIX).sdc"\#'
 
-.PHONY: eco-source grade-source eco-formal eco-bench-bad
+.PHONY: eco-source grade-source eco-formal eco-bench-bad grade-bench-bad
 
 # A copy of the trees $(3) and of every file that a design file names in folder $(1), with the patches $(2)
 # applied, design files that name the copy alone and are edited further by the sed options $(4), and messages
@@ -98,3 +98,25 @@ eco-bench-bad: eco-source
 	grep -m 1 '^ERROR' $(ECO_BENCH)/frozen.log | grep '$(ECO_BENCH_MODEL_LINE)'
 	grep '$(ECO_BENCH_PIN_LINE)' $(ECO_BENCH)/frozen.log
 	@echo "eco-bench-bad: the patched testbench passes the duration run on the patched RTL and fails it on the frozen RTL"
+
+# The grade's testbench must pass the duration run at the grade's period on the grade's copy and fail it on the
+# frozen RTL in the same way as eco-bench-bad.
+GRADE_BENCH = $(BUILD)/bench_bad
+GRADE_BENCH_TB = $(GRADE_SRC)/model/dtg_model.sv $(GRADE_SRC)/tb/dtg_tb.sv
+
+grade-bench-bad: grade-source
+	@test -n "$(BENCH_SIM_RUN)" || { echo "grade-bench-bad: BENCH_SIM_RUN is not set"; exit 1; }
+	rm -rf $(GRADE_BENCH)
+	@mkdir -p $(GRADE_BENCH)
+	printf '%s\n' $(addprefix $(GRADE_SRC)/,$(ECO_BENCH_RTL)) $(GRADE_BENCH_TB) > $(GRADE_BENCH)/grade.f
+	printf '%s\n' $(ECO_BENCH_RTL) $(GRADE_BENCH_TB) > $(GRADE_BENCH)/frozen.f
+	timeout 600 $(BENCH_SIM_RUN) $(GRADE_BENCH)/grade.f +test=duration +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH)/grade.log 2>&1 \
+	  || { tail -20 $(GRADE_BENCH)/grade.log; exit 1; }
+	grep -q '^BENCH PASS$$' $(GRADE_BENCH)/grade.log || { grep -m 5 '^ERROR\|^BENCH' $(GRADE_BENCH)/grade.log; exit 1; }
+
+	timeout 600 $(BENCH_SIM_RUN) $(GRADE_BENCH)/frozen.f +test=duration +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH)/frozen.log 2>&1 || true
+	grep -q '^RESULT duration: ' $(GRADE_BENCH)/frozen.log || { tail -20 $(GRADE_BENCH)/frozen.log; exit 1; }
+	grep -q '^BENCH FAIL' $(GRADE_BENCH)/frozen.log
+	grep -m 1 '^ERROR' $(GRADE_BENCH)/frozen.log | grep '$(ECO_BENCH_MODEL_LINE)'
+	grep '$(ECO_BENCH_PIN_LINE)' $(GRADE_BENCH)/frozen.log
+	@echo "grade-bench-bad: the grade's testbench passes the duration run at $(GRADE_PERIOD_NS) ns on the grade's copy and fails it on the frozen RTL"
