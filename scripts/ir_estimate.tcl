@@ -1,7 +1,6 @@
 set final [file normalize $::env(IR_FINAL)]
 set config $::env(IR_CONFIG)
 set label $::env(IR_LABEL)
-set clock_mhz $::env(IR_CLOCK_MHZ)
 set figures [file normalize $::env(IR_OUT)]
 set signoff_report [expr {[info exists ::env(IR_SIGNOFF_REPORT)] ? $::env(IR_SIGNOFF_REPORT) : ""}]
 set lib_dir [file join $::env(PLATFORM_DIR) lib NLDM]
@@ -35,9 +34,6 @@ proc signoff_power {report} {
 }
 
 # every input is checked before the session reads any of them
-if {![string is double -strict $clock_mhz] || $clock_mhz < 1000} {
-  error "ir estimate: clock of $clock_mhz MHz, expected 1000 or more"
-}
 need $final/dtg_top.odb
 need $final/dtg_top.sdc
 need $final/dtg_top.spef
@@ -50,24 +46,11 @@ if {$signoff_report ne ""} {
 }
 
 # partition power
-# The specification gives the memories' power at 1.0 GHz. A faster grade adds that power times
-# (clock / 1.0 GHz - 1) to each partition's sign-off figure, 10% of it at 1.1 GHz. Note that sign-off takes
-# the memories' power from their Liberty view at the grade's own clock, so the addition is a margin on top.
-set macro_scale [expr {$clock_mhz / 1000.0}]
-set memory_mw {fakeram7_64x256 1.5 fakeram_256x128 1.5 fakeram7_128x64 0.8 fakeram_256x64 1.0}
-set memories {
-  dtg_slice {fakeram7_64x256 4 fakeram_256x128 2 fakeram7_128x64 1}
-  dtg_frontend {fakeram_256x64 1}
-}
+# Each partition copy draws its level's sign-off power as it stands. Each grade's limits give the memories' power
+# at that grade's own clock, so nothing is added for a faster clock here.
 dict for {partition report} $partition_reports {
-  set specified 0.0
-  dict for {memory count} [dict get $memories $partition] {
-    set specified [expr {$specified + $count * [dict get $memory_mw $memory]}]
-  }
-  set signoff_mw [signoff_power $report]
-  dict set partition_mw $partition [expr {$signoff_mw + ($macro_scale - 1.0) * $specified}]
-  puts [format "ir estimate: %s %.3f mW from sign-off, memories %.1f mW at 1.0 GHz, taken as %.3f mW" \
-    $partition $signoff_mw $specified [dict get $partition_mw $partition]]
+  dict set partition_mw $partition [signoff_power $report]
+  puts [format "ir estimate: %s %.3f mW from sign-off" $partition [dict get $partition_mw $partition]]
 }
 
 # feed points of the supply bumps, from the [power] table of the sign-off configuration
@@ -216,8 +199,10 @@ foreach net $nets {
     error "ir estimate: no pin voltages in $voltages"
   }
   file delete $voltages
-  set line [format "ir estimate %s %s worst %.2f mV %.2f%% (macros scaled %.2f)" \
-    $label $net [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply}] $macro_scale]
+  set line [format "ir estimate %s %s worst %.2f mV %.2f%%" $label $net [expr {$worst * 1e3}] \
+    [expr {100.0 * $worst / $supply}]]
+  append line [format " (partitions at sign-off power, slice %.2f mW, front-end %.2f mW)" \
+    [dict get $partition_mw dtg_slice] [dict get $partition_mw dtg_frontend]]
   if {$signoff_report ne ""} {
     set percent [signoff_drop $signoff_report $net]
     append line [format ", sign-off %.2f mV %.2f%%" [expr {$percent * $supply * 10}] $percent]
