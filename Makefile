@@ -136,7 +136,7 @@ place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
 	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard flow/$(1)/pdn.tcl) flow/$(1)/setup.tcl \
-	  flow/$(1)/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE)
+	  flow/$(1)/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
@@ -258,6 +258,11 @@ define pnr_view
 	scripts/check_log.tcl $(BUILD)/$(1)/views/run_$(2).log
 endef
 
+# The 1.1 GHz grade's tops get a denser M8 and M9 mesh (flow/dtg_top/pdn.tcl), which release 1.2's do not, so
+# that its layouts stay as built.
+TOP_GRID_ENV = $(if $(GRADE),DENSE_MESH=1)
+PNR_ENV_dtg_top = $(TOP_GRID_ENV)
+
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call back_end,$(level),$(level))))
@@ -268,7 +273,8 @@ $(foreach level,$(LEVELS),$(eval $(call back_end,$(level),$(level))))
 REDUCED = $(BUILD)/dtg_top_reduced
 BASE_PLACED = $(BUILD)/dtg_top/place/dtg_top
 BLOCK_dtg_top_reduced = dtg_top
-PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb $(if $(GRADE),PORT_BUFFERS_AT_PINS=1)
+PNR_ENV_dtg_top_reduced = OUTLINE=reduced ECO_START=$(BASE_PLACED).odb $(if $(GRADE),PORT_BUFFERS_AT_PINS=1) \
+  $(TOP_GRID_ENV)
 # The ECO marks cells dont_touch, which its placed DEF does not show, so the clock tree stage also follows the
 # ECO's scripts.
 ECO_INPUTS_dtg_top_reduced = flow/lib/eco.tcl flow/dtg_top/eco.tcl

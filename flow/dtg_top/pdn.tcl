@@ -14,8 +14,22 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.8 -pitch $bus_stripe_pitch \
   -offset [expr {$bus_stripe_width + 1.6}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.8
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.8
+
+# upper mesh
+# The 1.1 GHz grade (DENSE_MESH=1) draws more current from the bumps, and most of its drop lies in the M8 and M9
+# mesh between them. Its M8 straps come at half the pitch, and both layers at 2 um, the widest that M8 allows.
+# The M9 pitch stays, because the bumps stand on every second M9 strap of their net.
+set mesh_width 1.6
+set mesh_spacing 1.6
+set m8_pitch 19.2
+if {[info exists ::env(DENSE_MESH)] && $::env(DENSE_MESH)} {
+  set mesh_width 2.0
+  set mesh_spacing 1.2
+  set m8_pitch 9.6
+}
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset 4.8
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 19.2 -offset 4.8
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
