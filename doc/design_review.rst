@@ -167,8 +167,9 @@ of the design plan and the interface document.
 The plan's section for the 1.1 GHz grade was reviewed in the same way
 before any change for the grade, by working its budgets, latency, power
 and floorplan claims through with the figures of release 1.2. Rows G1 to
-G7 come from that review. The plan was revised for each, and no RTL change
-was needed for the grade.
+G7 come from that review. The plan was revised for each, and the grade's
+timing closed without an RTL change. Its one RTL change, a reset on the top's
+``trig_frame`` register, mends a fault that its testbench found at 909 ps.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +244,93 @@ was needed for the grade.
        bumps, held by the pin comparison against release 1.2. Spares are
        placed again at about 1%.
      - make compare-pins-release GRADE=1100; make size GRADE=1100
+
+Testbench period patch
+----------------------
+
+The grade's patch of the testbench (``grade/1100/tb-period.patch``) was
+reviewed once, with only the interface document, the locked testbench and
+the patch at hand, for any check that it weakens or any behaviour that it
+changes beyond its two items. The review found no weakened check. Rows P1
+to P9 are its findings. The patch was not edited after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - P1
+     - The floor of the ring pause at 1.0 ns equals the old integer
+       division for every positive count, and both give no pause for a
+       negative one.
+     - none
+     - No change.
+     - the twelve runs at 1.0 ns on release 1.2's copy with and without
+       the patch, same RESULT and FIGURE lines
+   * - P2
+     - At 909 ps the pause shrinks from 209,414 to 190,358 ring periods,
+       so frame_carry fits its 2.2 million-cycle watchdog. The ring is
+       idle during the pause and every later check of the run can still
+       fail.
+     - intended
+     - No change.
+     - frame_carry at dtg_top_1100 and dtg_top_reduced_1100 in the bench
+       and at gate level (2,112,440 cycles)
+   * - P3
+     - The second hunk's context is not the locked testbench's, because
+       the patch is made on the copy that carries the trigger rearm's
+       bench change.
+     - process
+     - The grade's copy applies the patch after that change, exactly (no
+       fuzz, no offset). The rearm's bench change has its own record.
+     - make grade-source GRADE=1100
+   * - P4
+     - At 1.0 ns every delay of the testbench falls on the same time at
+       100 fs as at 1 ps, and no line prints a time.
+     - none
+     - No change.
+     - the twelve runs at 1.0 ns, as P1
+   * - P5
+     - At 909 ps the clock runs at exactly 0.909 ns, the period that the
+       ring predictions use, and the minimum core reset of 56 cycles still
+       spans five ring periods.
+     - intended
+     - No change.
+     - the sign-off command's clock line (0.909000) in every run of the
+       four grade configurations
+   * - P6
+     - At exactly 909 ps a falling edge of the core clock meets an edge of
+       the ring clock once in about 5,000 cycles, and the order of the
+       testbench's core and ring steps in that time step is the
+       simulator's choice.
+     - changes 909 ps only
+     - Kept, and listed as a weakness of the testbench. Rising edges of
+       the two clocks never meet, so the design sees no such race.
+     - the duration run at seeds 1 to 20 at 909 ps (plain build), every
+       run of the grade in both builds
+   * - P7
+     - The ring phase moves 1 ps a ring period at 909 ps, against 10 ps at
+       910 ps, so each test sweeps the phases fewer times.
+     - changes 909 ps only
+     - No change. The checks are windows.
+     - coverage at the grade (lines 100%, branches 99.4% at the tops)
+   * - P8
+     - A ``timescale`` directive stays in force for files compiled after
+       the testbench.
+     - possible change at 1.0 ns
+     - The testbench is the last source of every build that the sign-off
+       command makes. Only the command's own probe follows it, with its
+       own ``timescale``, and the netlists and models before it have no
+       delays. The patch applies to the grade alone.
+     - the sign-off command's build lines (bench, coverage, gate level,
+       mutants); the runs of P1
+   * - P9
+     - Clock and predictions agree only for periods that are a multiple of
+       200 fs. A period of 0.90909 ns would be rounded again.
+     - none at 1.0 ns and 909 ps
+     - No check added, because the patch changes no check.
+     - noted as a limit of the testbench
