@@ -475,3 +475,8 @@ Records
   Release 1.3: the 1.1 GHz grade in both outlines beside release 1.2, its first layout, the two closure
   steps, the testbench items that fail at 909 ps, make signoff in a clean clone, and the figures against
   release 1.2.
+
+``2026-12-26-testbench-period.rst``
+  The grade's patch of the testbench for the period, its runs at 1.0 ns and 909 ps, the checks failing on the
+  frozen RTL, why the duration run stopped only under coverage, the testbench's weaknesses, and the fault of the
+  top's ``trig_frame`` at the reset that the grade mends.

@@ -64,7 +64,7 @@ dtg_slice_1100,excepted_endpoints,0
 dtg_slice_1100,exceptions,4
 dtg_slice_1100,hold_slack_ns,0.013298
 dtg_slice_1100,period_ns,0.909
-dtg_slice_1100,power_mw,33.2475
+dtg_slice_1100,power_mw,34.2473
 dtg_slice_1100,setup_slack_ns,0.048802
 dtg_slice_1100,synth_cells,8522
 dtg_slice_1100,timed_endpoints,12862
