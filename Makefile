@@ -518,9 +518,9 @@ ci-eco-dtg_top: eco-source
 # 909 ps, and the early checks of every level and of the reduced outline on the synthesized netlists
 GRADE_BUILD = build/grade_1100
 CI_GRADE_EARLY = $(foreach level,$(LEVELS) dtg_top_reduced,ci-grade-early-$(level))
-CI_GRADE_STEPS = ci-grade-bench $(CI_GRADE_EARLY)
+CI_GRADE_STEPS = ci-grade-bench ci-grade-bench-bad $(CI_GRADE_EARLY)
 
-.PHONY: ci-grade ci-grade-synth ci-grade-bench $(CI_GRADE_EARLY)
+.PHONY: ci-grade ci-grade-synth ci-grade-bench ci-grade-bench-bad $(CI_GRADE_EARLY)
 ci-grade: $(CI_GRADE_STEPS)
 
 ci-grade-synth:
@@ -528,6 +528,10 @@ ci-grade-synth:
 
 ci-grade-bench: ci-grade-synth
 	$(CI_SIGNOFF) signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
+
+# the grade's testbench failing on the frozen RTL
+ci-grade-bench-bad: ci-grade-synth
+	$(MAKE) --no-print-directory GRADE=1100 grade-bench-bad
 
 # the reduced outline is checked on the base top's netlist
 $(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
@@ -822,15 +826,15 @@ include mk/eco.mk
 # front-end, the sign-off command on the slice, the changed front-end and both tops on it in turn, the comparison
 # of the tops' own files with the release's and the release's hand-off, then the project's own checks on both
 # outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
-# way with GRADE=1100, with its pins also compared with release 1.2's and its port buffers checked. make
-# signoff-1.1 signs off release 1.1 itself. Every step runs, each failure is listed in failed.txt, and the run
+# way with GRADE=1100, with its pins also compared with release 1.2's, its port buffers checked and its
+# testbench seen to fail on the frozen RTL. make signoff-1.1 signs off release 1.1 itself. Every step runs, each failure is listed in failed.txt, and the run
 # fails at the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs
 # every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -888,7 +892,7 @@ endef
 
 define grade_1100
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
-	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad,GRADE=1100,_1100)
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad,GRADE=1100,_1100)
 endef
 
 # release 1.3: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
