@@ -780,10 +780,14 @@ same chip floorplan. The die, every top-level pin (place, layer and
 shape, north pins included) and the supply bumps are release 1.2's in
 both outlines, which ``make compare-pins-release GRADE=1100`` shows for
 each outline against release 1.2's top in the same outline. The
-partitions keep their outlines, macro places and pins, and the top keeps
-its partition places and power grid. The register ring, scan and both
-resets are unchanged, and so is every rule of the interface
-specification, trigger rearm included.
+partitions keep their outlines, macro places, pins and power grids. The
+top keeps its partition places, its rails and M5 to M7 straps, and has a
+denser M8 and M9 mesh (see Power). The register ring, scan and both resets
+are unchanged, and so is every rule of the interface specification,
+trigger rearm included. The grade's top clears ``trig_frame`` with the core
+reset, as the reset table above requires. Release 1.2's top can show the
+last frame without its pulse for one cycle when a trigger fires in the
+edge at which the core reset reaches the front-end.
 
 ``make handoff GRADE=1100`` writes the grade's views under
 ``build/grade_1100/handoff``, in the folders and with the files of the
@@ -834,12 +838,12 @@ keep their inside share of 500 ps as well, with 409 ps of outside delay.
 Power
 ~~~~~
 
-The grade draws about 1.07 times release 1.2's power at the testbench's
+The grade draws about 1.1 times release 1.2's power at the testbench's
 workload (table below, sign-off's power at TT from the workload's
 activity). Leakage barely moves, because repair used few faster cells.
-The memories' power in the sign-off figures comes from their Liberty
-views and rises with the clock. The IR limits of the sign-off
-configurations still use the specification's memory power at 1.0 GHz.
+The grade's sign-off configurations give the memories' power at 1.1 GHz
+(1.65 mW for a 64x256 or 256x128 macro, 0.88 mW for a 128x64 and 1.1 mW for
+the 256x64), added to the power of their Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -851,26 +855,27 @@ configurations still use the specification's memory power at 1.0 GHz.
      - Leakage, release 1.2 and grade
    * - slice, each
      - 31.21 mW
-     - 33.25 mW
+     - 34.25 mW
      - 0.905 and 0.905 mW
    * - front-end
      - 5.87 mW
-     - 6.35 mW
+     - 6.46 mW
      - 0.136 and 0.142 mW
    * - block, at the top
      - 132.8 mW
-     - 141.6 mW
+     - 145.8 mW
      - 3.76 and 3.77 mW
 
-The top's static IR drop rises from 1.85% to 1.97% of its 2.0% share
-(sign-off, base outline, worst rail). The router's own analysis, with the
-memories' power scaled to 1.1 GHz on top of the partitions' sign-off
-power, estimates 1.93% on VDD and 2.19% on VSS at the base top, and
-1.93% and 1.54% at the reduced top (``make ir-estimate GRADE=1100``). On
-release 1.2's base top the same analysis reads VSS 0.26 points above
-sign-off, so the estimate's VSS figure is high, but the top's drop has no
-margin left at the grade. A chip that runs the grade with the memories at
-their 1.1 GHz power should add supply bumps over slice 2 in the south-west,
-where the worst VSS point of the estimate lies (28.6, 67.5 um), or widen
-the M8 and M9 mesh there, and run the top's IR analysis again with its
-own package model.
+At that power the 1.1 GHz top with release 1.2's grid would drop about
+2.0% on VDD, the whole of its share, and most of the drop lies in the M8
+and M9 mesh between the bumps. The grade's top therefore has M8 straps at
+a 9.6 um pitch in place of 19.2 um, and M8 and M9 straps 2.0 um wide in
+place of 1.6 um, at the same offsets. The supply bumps stand where they
+stood, on the same M9 straps, which are now wider. The M7 straps and the
+third of the M7 tracks left free for the chip's buses are unchanged, and
+no signal uses M8 or M9. The static IR drop at the top is then 1.24% (VDD)
+and 1.14% (VSS) in the base outline, against 1.85% and 1.73% for release
+1.2 at 1.0 GHz, and the partitions' own drop is at most 0.58% (slice) and
+0.45% (front-end), so the worst path from a bump to a cell drops at most
+1.82% of the supply. A chip that runs the grade needs no more bumps than
+release 1.2's.

@@ -1112,7 +1112,13 @@ grade-source GRADE=1100``. The copy holds the frozen files with the late
 change's patches (``eco/``) and then the grade's own RTL changes, one patch
 each in ``grade/1100``, applied in name order. Its design files give the
 core clock 0.909 ns, so the testbench runs with ``+period_ns=0.909``. The
-testbench and model are the locked ones. Each level's constraints for the
+model is the locked one. The testbench takes one patch for the period
+(``grade/1100/tb-period.patch``): a 100 fs time precision, so that the
+clock runs at exactly the period from which the testbench predicts the
+ring's arrivals, and frame_carry's ring pause sized from both periods. The
+grade's one RTL change clears the top's ``trig_frame`` register with the
+core reset (``grade/1100/trig-frame-reset.patch``), after the testbench
+showed the frame without its pulse in the cycle in which the reset arrives. Each level's constraints for the
 grade (``constraints/*_1100.sdc``) set the period and then read the 1.0 GHz
 grade's, in which every figure that depends on the period is derived from
 it. ``GRADE=1100`` on any make target builds and checks the grade under
@@ -1334,6 +1340,14 @@ sign-off's figure. If the top misses its share, more feed points or a
 denser M8 and M9 mesh over slice 2 come first, and the integration notes
 say so.
 
+The grade's sign-off limits give the macros' power at 1.1 GHz (1.65 mW for
+a 64x256 or 256x128 macro, 0.88 mW for a 128x64 and 1.1 mW for the
+256x64). Most of the top's drop lay in the M8 and M9 mesh between the
+bumps, so the grade's top has M8 straps at half the pitch (9.6 um) and M8
+and M9 straps 2.0 um wide in place of 1.6 um, with the same bumps and the
+same M7 straps (``DENSE_MESH``, set only for the grade). Release 1.2's
+tops keep their mesh.
+
 Verification
 ------------
 
@@ -1397,12 +1411,13 @@ Open points
   repair there can only add buffers and size registers, buffers, inverters
   and clock gates, which closed it with +115.5 ps of setup slack.
 
-* The 1.1 GHz grade's top uses 1.97% of its 2.0% IR drop share, with no
-  margin for the memories' power at 1.1 GHz, and its reduced top meets
-  setup by 6.5 ps.
-* The locked testbench's frame_carry run exceeds its watchdog at 909 ps,
-  and its duration run stops in the coverage build, so no configuration
-  of the grade reaches SIGNOFF PASS (``tb/pending``).
+* The grade's testbench still projects the input stream one cycle late
+  when the ring clock's edge falls in the first half of a core cycle, and
+  its stimulus at a seed depends on the simulator's build
+  (``runs/2026-12-26-testbench-period.rst``).
+* Release 1.2's top shows ``trig_frame`` without its pulse for one cycle
+  when a trigger fires in the edge at which the core reset reaches the
+  front-end. Its RTL is frozen, so only the grade mends it.
 
 RTL freeze
 ----------
