@@ -86,19 +86,19 @@ dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,133223
 dtg_top_1100,bench_spectrum_cycles,512
 dtg_top_1100,bench_trigger_latency_cycles,16
-dtg_top_1100,cell_area_um2,2032.64
+dtg_top_1100,cell_area_um2,2094.48
 dtg_top_1100,core_area_um2,73824
 dtg_top_1100,die_area_um2,73824
-dtg_top_1100,excepted_endpoints,1880
+dtg_top_1100,excepted_endpoints,2072
 dtg_top_1100,exceptions,16
-dtg_top_1100,hold_slack_ns,0.012305
+dtg_top_1100,hold_slack_ns,0.012512
 dtg_top_1100,max_delays_ns,5.909
 dtg_top_1100,period_ns,0.909
-dtg_top_1100,power_mw,141.596
-dtg_top_1100,setup_slack_ns,0.06422
-dtg_top_1100,synth_cells,5658
+dtg_top_1100,power_mw,145.832
+dtg_top_1100,setup_slack_ns,0.057827
+dtg_top_1100,synth_cells,5710
 dtg_top_1100,timed_endpoints,15012
-dtg_top_1100,wire_length_um,133543
+dtg_top_1100,wire_length_um,136193
 dtg_top_eco,bench_spectrum_cycles,512
 dtg_top_eco,bench_trigger_latency_cycles,16
 dtg_top_eco,cell_area_um2,1999.37
@@ -131,19 +131,19 @@ dtg_top_reduced,timed_endpoints,15012
 dtg_top_reduced,wire_length_um,135136
 dtg_top_reduced_1100,bench_spectrum_cycles,512
 dtg_top_reduced_1100,bench_trigger_latency_cycles,16
-dtg_top_reduced_1100,cell_area_um2,1969.89
+dtg_top_reduced_1100,cell_area_um2,2079.05
 dtg_top_reduced_1100,core_area_um2,67838.3
 dtg_top_reduced_1100,die_area_um2,67838.3
-dtg_top_reduced_1100,excepted_endpoints,1880
+dtg_top_reduced_1100,excepted_endpoints,2072
 dtg_top_reduced_1100,exceptions,16
-dtg_top_reduced_1100,hold_slack_ns,0.011982
+dtg_top_reduced_1100,hold_slack_ns,0.012719
 dtg_top_reduced_1100,max_delays_ns,5.909
 dtg_top_reduced_1100,period_ns,0.909
-dtg_top_reduced_1100,power_mw,141.635
-dtg_top_reduced_1100,setup_slack_ns,0.006461
-dtg_top_reduced_1100,synth_cells,5658
+dtg_top_reduced_1100,power_mw,145.771
+dtg_top_reduced_1100,setup_slack_ns,0.026769
+dtg_top_reduced_1100,synth_cells,5710
 dtg_top_reduced_1100,timed_endpoints,15012
-dtg_top_reduced_1100,wire_length_um,138413
+dtg_top_reduced_1100,wire_length_um,135097
 dtg_top_reduced_eco,bench_spectrum_cycles,512
 dtg_top_reduced_eco,bench_trigger_latency_cycles,16
 dtg_top_reduced_eco,cell_area_um2,1948.95
