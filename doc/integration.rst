@@ -871,7 +871,8 @@ At that power the 1.1 GHz top with release 1.2's grid would drop about
 and M9 mesh between the bumps. The grade's top therefore has M8 straps at
 a 9.6 um pitch in place of 19.2 um, and M8 and M9 straps 2.0 um wide in
 place of 1.6 um, at the same offsets. The supply bumps stand where they
-stood, on the same M9 straps, which are now wider. The M7 straps and the
+stood, on the same M9 straps, which are now wider, so the supply pins of
+the top's abstract (the M9 straps) are 2.0 um wide. The M7 straps and the
 third of the M7 tracks left free for the chip's buses are unchanged, and
 no signal uses M8 or M9. The static IR drop at the top is then 1.24% (VDD)
 and 1.14% (VSS) in the base outline, against 1.85% and 1.73% for release
