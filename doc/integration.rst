@@ -793,9 +793,10 @@ edge at which the core reset reaches the front-end.
 ``build/grade_1100/handoff``, in the folders and with the files of the
 hand-off views above, each folder with its manifest. Against release
 1.2's hand-off every layout, netlist, parasitic, constraint and timing
-file differs, because every level is laid out again. The top's abstract
-and pin file are the same in both outlines, and so is the slice's
-abstract. The front-end's abstract holds the same lines in another order.
+file differs, because every level is laid out again. The top's pin file
+is the same in both outlines, and its abstract differs in the width of the
+M9 supply pins alone. The slice's abstract is the same, and the
+front-end's holds the same lines in another order.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
