@@ -795,8 +795,8 @@ hand-off views above, each folder with its manifest. Against release
 1.2's hand-off every layout, netlist, parasitic, constraint and timing
 file differs, because every level is laid out again. The top's pin file
 is the same in both outlines, and its abstract differs in the width of the
-M9 supply pins alone. The slice's abstract is the same, and the
-front-end's holds the same lines in another order.
+M9 supply pins alone. The slice's and the front-end's abstracts and pin
+files are the same.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~

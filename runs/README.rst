@@ -420,6 +420,83 @@ the run did not route.
      - 0
      - as grade rows
      - -
+   * - grade-port-buffers-2
+     - 05d0702
+     - dtg_top (1.1 GHz)
+     - to GDS, flow's timing, port buffers at their pins and held
+     - +59.6
+     - 0
+     - +12.7 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-port-buffers-2
+     - 05d0702
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, flow's timing, port buffers at their pins and held
+     - +14.2
+     - 0
+     - +12.1 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-grid
+     - 7d58881
+     - dtg_top (1.1 GHz)
+     - to GDS, flow's timing, dense M8 and M9 mesh, IR 1.24% (sign-off ir)
+     - +57.5
+     - 0
+     - +12.2 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-grid
+     - 7d58881
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, flow's timing, dense M8 and M9 mesh, IR 1.22% (sign-off ir)
+     - +8.7
+     - 0
+     - +13.1 (FF)
+     - none
+     - 0
+     - -
+     - -
+   * - grade-1.4
+     - 3b56d92
+     - dtg_top (1.1 GHz)
+     - to GDS, mesh, port buffers and trig_frame reset together, sign-off PASS
+     - +57.3
+     - 0
+     - +11.7 (FF)
+     - none
+     - 0
+     - 20,512 with fill
+     - 92.67%
+   * - grade-1.4
+     - 3b56d92
+     - dtg_top_reduced (1.1 GHz)
+     - to GDS, as above, sign-off PASS
+     - +29.8
+     - 0
+     - +12.5 (FF)
+     - none
+     - 0
+     - 14,797 with fill
+     - 91.64%
+   * - release-1.4
+     - 3b56d92
+     - every level, both grades and outlines
+     - make signoff in a clean clone: PASS at all eight configurations
+     - top +57.8, reduced +26.8 (1.1 GHz, sign-off)
+     - 0
+     - +9.0 (FF, 1.1 GHz front-end)
+     - none
+     - 0
+     - as grade rows
+     - -
 
 Records
 -------
@@ -480,3 +557,8 @@ Records
   The grade's patch of the testbench for the period, its runs at 1.0 ns and 909 ps, the checks failing on the
   frozen RTL, why the duration run stopped only under coverage, the testbench's weaknesses, and the fault of the
   top's ``trig_frame`` at the reset that the grade mends.
+
+``2026-12-26-release-1.4.rst``
+  Release 1.4: the 1.1 GHz grade signed off, with the testbench's period patch, the top's trig_frame reset, the
+  denser top mesh read from the drop map, the port buffers at their pins, CI side by side, make signoff in a
+  clean clone, and the grade against release 1.3.

@@ -10,7 +10,7 @@ height.
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
-This is release 1.3, built from commit 69146e8. It holds two grades of the same function and outline:
+This is release 1.4, built from commit 3b56d92. It holds two grades of the same function and outline:
 
 - The 1.0 GHz grade is release 1.2 as it was (built then from 18c2e96): the frozen RTL laid out as release 1.1,
   with the trigger rearm as a metal-only ECO of the routed front-end (`eco/`, `make eco-patch`, `make
@@ -18,112 +18,106 @@ This is release 1.3, built from commit 69146e8. It holds two grades of the same 
   commit, GDS time stamps aside.
 - The 1.1 GHz grade (`GRADE=1100`, `build/grade_1100`) is a full-layer implementation of release 1.2's function
   at a 909 ps clock, in both outlines, with the same die, top-level pins and supply bumps, so the chip needs no
-  change to take it (`make compare-pins-release GRADE=1100`). Its RTL is release 1.2's, because every level
-  closed without an RTL change (doc/plan.rst, 1.1 GHz grade).
+  change to take it (`make compare-pins-release GRADE=1100`). Its RTL is release 1.2's with one change at the
+  top's `trig_frame` register (below).
 
 The figures come from one `make signoff` in a fresh clone of that commit with the locked limits beside it (run
-release-1.3 in `runs/README.rst`, record `runs/2026-12-26-release-1.3.rst`), 121 minutes. It gave SIGNOFF PASS
-at dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco with every own check of the 1.0 GHz grade
-passing, and SIGNOFF OPEN at dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100, whose
-open items, listed in `tb/pending`, are runs of the locked testbench that fail at 909 ps (frame_carry on its
-watchdog, the duration run under coverage) and the tops' levels checks, which take the partitions' OPEN. Every own check of the
-1.1 GHz grade passed on both outlines, with both outlines' pins identical to release 1.2's, and both grades'
-hand-off views were built. The run ends with `signoff: failed` naming the grade's four configurations, because
-only SIGNOFF PASS counts. The later commits change documents, records, one comment of the Makefile, the paths
-that `make ir-estimate` reads (same figures) and the way CI runs its steps (same checks, see Use).
+release-1.4 in `runs/README.rst`, record `runs/2026-12-26-release-1.4.rst`), 107 minutes. It gave
+SIGNOFF PASS at all eight configurations, dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco for
+the 1.0 GHz grade and dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100 for the 1.1 GHz
+grade, with every own check of both outlines of both grades passing, both outlines' pins of the 1.1 GHz grade
+identical to release 1.2's, and both grades' hand-off views built. `signoff lock` passes. The later commits
+change documents, records and pictures only.
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
-Since release 1.2:
+Since release 1.3, all in the 1.1 GHz grade:
 
-- Constraints take the core period from a variable. `constraints/*_1100.sdc` set 909 ps and read the 1.0 GHz
-  grade's files, in which the partition port delays (the period less 350 ps), the top's functional scan port
-  delays (the period less 500 ps) and the bounds on the reset pins and clock crossings (one period) follow.
-- The grade's sources are a copy (`make grade-source GRADE=1100`) with the late change's patches and the
-  grade's own RTL changes, of which there are none. Its testbench is the locked one at `+period_ns=0.909`.
-- Closure at 909 ps took two changes (record `runs/2026-12-26-release-1.3.rst`): the top's scan ports keep
-  their 1.0 GHz inside share in the functional mode (the base top missed by 4.0 ps from `scan_in[5]` into
-  slice 1), and the grade's outline change puts the port buffers back at their pins (the reduced top missed by
-  0.7 ps on `m_axis_dens_tready`).
-- `make ir-estimate GRADE=1100` estimates the top's IR drop with the memories' power scaled to 1.1 GHz, beside
-  a calibration on release 1.2's tops.
-- CI also makes the grade's copy, runs its top's design description and testbench at 909 ps and the early
-  checks of its synthesized levels (`make ci-grade`). Trials of `.ci/run` with an empty HOME passed in fresh clones
-  of 69146e8 (23.9 minutes, with the release run beside it) and of a680179 (20.7 minutes on an otherwise idle
-  machine), against the 20 minutes that CI aims at.
+- The testbench takes one patch for the period (`grade/1100/tb-period.patch`): a 100 fs time precision, so
+  that the clock runs at exactly 0.909 ns, the period from which it predicts the ring's arrivals, and
+  frame_carry's ring pause sized from both clock periods. At 1.0 ns it gives release 1.2's lines in all twelve
+  runs, and `make grade-bench-bad GRADE=1100` shows it failing on the frozen RTL (record
+  `runs/2026-12-26-testbench-period.rst`, review `doc/design_review.rst`, P1 to P9).
+- With the exact clock the gate-level core_reset run showed `trig_frame` without its pulse for one cycle when
+  a trigger fires in the edge at which the core reset reaches the front-end. The grade's top clears
+  `trig_frame` with the core reset (`grade/1100/trig-frame-reset.patch`). `tb/pending` is empty.
+- The locked limits give the memories' power at 1.1 GHz. The top's M8 straps stand at half the pitch and its
+  M8 and M9 straps are 2.0 um wide (`DENSE_MESH`), which takes the top's IR drop from 2.02% to 1.24%.
+- Port buffers of both outlines stand at their pins: placement buffers are removed until none is left on a
+  port's net, and the port buffers are held from the clock tree on (`PORT_BUFFERS_AT_PINS`). `make
+  port-buffers GRADE=1100` checks that each is the first cell on its port's net and within 20 um of its pin.
+- CI runs its steps two at a time at four threads, in 14.1 minutes with the release run beside it.
 
 ## Targets and results
 
 Setup is the sign-off command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. The 1.0 GHz columns are release 1.2's (run release-1.2, commit 18c2e96),
-whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.3 at commit
-69146e8. The last column names the check or step that gave each figure.
+whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.4 at commit
+3b56d92. The last column names the check or step that gave each figure.
 
 | Target | Specified | 1.0 GHz, base | 1.0 GHz, reduced | 1.1 GHz, base | 1.1 GHz, reduced | From |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS at all four | PASS (reduced top) | OPEN at all four, items in `tb/pending` | OPEN (reduced top) | sign-off |
-| Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +48.8 ps, front-end +36.2 ps, top +64.2 ps | top +6.5 ps | sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +13.3 ps, front-end +9.0 ps, top +12.3 ps | top +12.0 ps | sign-off slack |
-| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +9.5 ps, hold +8.2 ps; shift: setup +708.9 ps, hold +8.2 ps | func: setup +15.9 ps, hold +12.6 ps; shift: setup +695.2 ps | make flat-timing |
-| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | within +0.6 and -0.8 ps | within +0.6 and -0.8 ps | make model-check |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS at all four | PASS (reduced top) | PASS at all four | PASS (reduced top) | sign-off |
+| Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +48.8 ps, front-end +36.2 ps, top +57.8 ps | top +26.8 ps | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +13.3 ps, front-end +9.0 ps, top +12.5 ps | top +12.7 ps | sign-off slack |
+| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +16.0 ps, hold +11.7 ps; shift: setup +715.6 ps, hold +11.7 ps | func: setup +26.0 ps, hold +12.5 ps; shift: setup +713.2 ps | make flat-timing |
+| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | within +0.4 and -0.7 ps | within +0.4 and -0.7 ps | make model-check |
 | Sustained input | one spectrum per 512 cycles | 512 cycles per spectrum | same RTL | 512 cycles per spectrum | same RTL | bench workload |
 | Trigger latency | at most 19 cycles | 16 cycles | same RTL | 16 cycles | same RTL | bench workload |
-| Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | same RTL, proof on the copy | same RTL | make formal, make eco-formal |
-| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 17.0 ps (clk) | met, 12.2 ps | met, port skew 21.5 ps (at most 45.5) | met, 11.9 ps | sign-off clocks |
+| Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | proved on the copy | same RTL | make formal, make eco-formal |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | release 1.2's record | same RTL | top: lines 100%, branches 99.4%, mutants 28 of 30 and 20 of 20 | same | sign-off coverage, mutants |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 17.0 ps (clk) | met, 12.2 ps | met, port skew 18.8 ps (at most 45.5) | met, 12.8 ps | sign-off clocks |
+| Port buffers | (own check) each port's first cell, within 20 um of its pin | not checked (release 1.2 as built) | 64 over 20 um, 70 behind repair buffers (`make port-buffers-bad`) | all within 2.38 um | all within 1.84 um | make port-buffers |
 | Starting utilization | 52% in slices and front-end | 52.07% (slice), 51.98% (front-end) | same partitions | 52.09% (slice), 51.74% (front-end) | same partitions | make targets |
 | Outline | about 1.3 times as wide as tall; reduced: 8% of the height off the north edge | 307.908 x 239.76 um, 73,824 um2 (goal at most 73,830), 1.28 | 307.908 x 220.32 um, 67,838 um2 | same die | same die | sign-off goals |
 | Kept pins | west, south and east unchanged, north moved with the edge; the 1.1 GHz grade as release 1.2 | - | 174 pins identical, 49 north pins 19.44 um lower in order | all 223 pins identical to release 1.2's base top | all 223 pins identical to release 1.2's reduced top | make compare-pins, make compare-pins-release |
 | Channels | at most 12 um | 11.862 um widest | 11.862 um | 11.862 um | 11.862 um | make targets |
 | M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | 33.5% | 33.5% | 33.5% | make targets |
-| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | 0.3% (slice), 9.7% (front-end), 2.1% (top) | 4.8% (top) | make targets |
-| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS; worst sum 2.26% | top 1.66% VDD, 1.39% VSS | top 1.97% VDD, 1.85% VSS; worst sum 2.43%; estimate with the memories at 1.1 GHz 1.93% VDD, 2.19% VSS | top 1.77% VDD, 1.48% VSS; estimate 1.93%, 1.54% | sign-off ir, make targets, make ir-estimate |
-| Power at the workload | (recorded, no target) | block 132.8 mW, leakage 3.76 mW | block 132.6 mW | block 141.6 mW, leakage 3.77 mW | block 141.6 mW | sign-off power |
+| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | 0.3% (slice), 9.7% (front-end), 2.4% (top) | 3.9% (top) | make targets |
+| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS; worst sum 2.26% | top 1.66% VDD, 1.39% VSS | top 1.24% VDD, 1.14% VSS; slice 0.34% and 0.58%, front-end 0.45% and 0.42%; worst sum 1.73%; memories at their 1.1 GHz power | top 1.22% VDD, 1.11% VSS; worst sum 1.70% | sign-off ir, make targets |
+| Power at the workload | (recorded, no target) | block 132.8 mW, leakage 3.76 mW | block 132.6 mW | block 145.8 mW, leakage 3.77 mW | block 145.8 mW | sign-off power |
 | Scan | full scan, balanced chains | 15 core chains of 923 or 924 flops, ring chain 315, all 16 shift | same chains | 15 chains of 923 or 924, ring chain 315, all 16 shift | same chains | make scan-sim |
 | Spare cells | about 1% of each level's placed cells | 117 a slice, 72 front-end (2 used), 126 top; 664 of 666 left | 126 top | 117 a slice, 72 front-end, 126 top; 666 left | 126 top | make size |
-| Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 65,905 placed function cells | 65,503 | make size |
+| Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 66,744 placed function cells | 66,376 | make size |
 
 ## What is closed and what is open
 
-The 1.0 GHz grade (release 1.2) is signed off at every level of both outlines, as before, and every own check
-passes on it. The 1.1 GHz grade is not signed off. Every sign-off check of its four configurations passes except
-items of the locked testbench that fail at 909 ps, which stand in `tb/pending` with their causes, so each
-configuration ends OPEN, the tops also through their levels check, which takes the partitions' OPEN. Every own
-check of the grade passes on both outlines, and its hand-off views are built (`build/grade_1100/handoff`). No
-sign-off item of the design is pending, so there is no `signoff/pending`. `make signoff` lists the grade's four
-configurations as failed, because only SIGNOFF PASS counts. Open and weak points of the 1.1 GHz grade:
+Both grades are signed off at every level of both outlines, with SIGNOFF PASS at all eight configurations,
+and every own check passes on both outlines of both grades. The 1.1 GHz grade's pins are release 1.2's in
+both outlines. `tb/pending` is empty, and no sign-off item of the design is pending, so there is no
+`signoff/pending`. Open and weak points of the 1.1 GHz grade:
 
-- The frame_carry run stops on its watchdog at 909 ps in the bench, gate-level and mutant checks of both tops.
-  The locked testbench pauses the ring clock for a number of ring periods that it sizes at ten core cycles each,
-  eleven at 909 ps, so the run needs about 2.30 million core cycles against its 2.2 million. The mutant check
-  therefore drew no mutant at the grade's tops. The grade's RTL is release 1.2's, whose top mutants were 28 of
-  30 and 20 of 20, and the frame number proof holds at any period.
-- The duration run stops in the coverage build only, on the testbench's own stimulus check, while the same run
-  passes in the plain build at the same seed. The testbench's clock runs at 910 ps (its half period rounded to
-  1 ps) while it predicts the ring's arrivals in core cycles from 0.909 ns, and both builds pass at
-  `+period_ns` 0.91, 0.905, 0.9 and 1.0. Coverage has no figure at the grade.
-- The top's IR drop is 1.97% of its 2.0% share at the base outline, and the estimate with the memories' power
-  scaled to 1.1 GHz reads 2.19% on VSS, whose calibration on release 1.2 reads 0.26 points high. The share has
-  no margin for the memories' 1.1 GHz power, and the integration notes ask a chip that runs the grade to add
-  supply bumps over slice 2 or widen the mesh there.
-- The reduced top meets setup by 6.5 ps at sign-off, on `m_axis_dens_tready` into the density FIFO's output
-  clock gate, whose port buffer still stands 97 um from its pin after the port buffers were put back at their
-  pins. Global placement left a chain of two buffers on that port, `fix_port_buffers` removes only the first,
-  and the buffer left on the port's net hides the port buffer behind it. Removing such buffers until none is
-  left would mend it, but that procedure serves every level of both grades and would rebuild release 1.2's
-  layouts, so it was not changed. Flat timing's setup margin at the base outline is 9.5 ps, on the density
-  output registers.
-- The top's functional-mode scan port budget is 409 ps at the grade, against the density budget of 500 ps that
-  those ports have at 1.0 GHz. They carry no data in that mode, and shift mode keeps its 4 ns.
-- The outline change of the grade puts port buffers back at their pins, which release 1.2's outline change
-  does not, so that release 1.2's reduced top stays as built (`PORT_BUFFERS_AT_PINS`).
-- The testbench runs the grade's clock at 910 ps, not 909 ps, because of its 1 ps precision.
+- The testbench still projects the input stream one cycle late when the ring clock's edge falls in the first
+  half of a core cycle, and its stimulus at a seed depends on the simulator's build (a `&&` whose right side
+  draws a random number is evaluated in full by Verilator's plain build). Every run passes in both builds at
+  909 ps, but the duration run's stop of release 1.3 can come back with other stimulus. At exactly 909 ps the
+  order of the testbench's core and ring steps at coinciding clock edges is the simulator's
+  (`runs/2026-12-26-testbench-period.rst`, design review P6).
+- The 100 fs precision keeps the testbench's clock and its predictions equal only for periods that are a
+  multiple of 200 fs.
+- No run at 909 ps reaches the saturating arm of the density scaler, which the runs at 1.0 ns reach.
+- The reduced top's worst path is the `m_axis_dens_tready` input to the density FIFO's output clock gate at
+  +26.8 ps, and flat timing's worst functional setup path at the base outline has +16.0 ps.
+- The top's IR drop reads a partition's current along its M6 pins from the top's vias, so its figure depends
+  on where the abstract's pin rectangles end. The pins hold the largest share of the drop with the grade's
+  mesh.
+- The top's functional-mode scan port budget is 409 ps at the grade, against 500 ps at 1.0 GHz. The ports
+  carry no data in that mode, and shift mode keeps its 4 ns.
+- The grade's flow settings (`DENSE_MESH`, `PORT_BUFFERS_AT_PINS`, `GRADE_TOP_ENV`) are special cases selected
+  by `GRADE`, so that release 1.2's layouts stay as built. Release 1.2's reduced top therefore keeps 64 port
+  buffers more than 20 um from their pins, and its top keeps the release 1.2 fault below.
+- `scan_en` and `test_mode` have no port buffer at either grade's tops: the flow's port buffering passes over
+  ports that the constraints hold by case analysis, and each net reaches a single buffer of the signal's tree.
 
 Open and weak points that stay from release 1.2:
 
+- Release 1.2's top shows the last trigger's frame on `trig_frame` without its pulse for one cycle when a
+  trigger fires in the edge at which the core reset reaches the front-end, against the interface's reset
+  values. Its RTL is frozen, so only the 1.1 GHz grade mends it; release 1.2's sign-off starts do not reach it.
 - tool: the tops' own layouts are copied from release 1.1 unchanged, and the sign-off command refuses a frozen
-  start that is the final layout itself ("frozen.start is the final layout itself", tried again for release
-  1.3 with signoff 1.6d, `--only frozen` on a scratch copy of `dtg_top_eco.toml`), and reads no release
-  database of another schema. The tops' [frozen]
+  start that is the final layout itself ("frozen.start is the final layout itself", tried again for releases
+  1.3 and 1.4 with signoff 1.6d, `--only frozen` on a scratch copy of `dtg_top_eco.toml` with the final DEF as
+  start), and reads no release database of another schema. The tops' [frozen]
   tables therefore start from release 1.1's top netlists and hold ports, netlist, logic and clock tree, and
   `make tops-unchanged` holds each top's DEF, netlist, parasitics and constraints byte for byte to release
   1.1's, which a moved cell fails (`make tops-unchanged-bad`). Cells moved and nets routed again are not
@@ -180,16 +174,17 @@ proof (`make formal`, which needs SymbiYosys, Yosys with read_slang, and z3). Fo
 makes the patched copy (`make eco-source`), runs the front-end's design description and the top's description
 and testbench on it, shows the patched testbench failing on the frozen RTL (`make eco-bench-bad`) and proves
 the frame number on the copy (`make eco-formal`). For the 1.1 GHz grade (`make ci-grade`) it makes the grade's
-copy, synthesizes every level, runs the top's design description and testbench at 909 ps and the early
-constraint checks of every level and of the reduced outline on the synthesized netlists.
+copy, synthesizes every level, runs the top's design description and testbench at 909 ps, shows the grade's
+testbench failing on the frozen RTL (`make grade-bench-bad`), and runs the early constraint checks of every
+level and of the reduced outline on the synthesized netlists.
 
 `make ci` runs these steps two at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
 sign-off run in them four cores (`signoff run -j 4`), because the command otherwise takes every core of the
 machine. CI therefore takes at most eight of the machine's 15 cores. A failing step does not stop the others,
 and `make ci` fails at the end, naming each step that failed. In fresh clones of 1f50801 with an empty HOME,
 `.ci/run` took 13.6 and 13.0 minutes beside other work (mean load average 9.5 and 8.5, CI included), against
-20.6 minutes for the same steps one after another at 9.7 (record `runs/2026-12-26-ci-time.rst`). No trial had
-a release run beside it.
+20.6 minutes for the same steps one after another at 9.7, and 14.1 minutes in a fresh clone of 3b56d92 with
+release 1.4's release run beside it (mean load average 13.7, record `runs/2026-12-26-ci-time.rst`).
 
 CI leaves the rest to `make signoff`:
 
@@ -202,10 +197,11 @@ CI leaves the rest to `make signoff`:
 | The own checks of the final layouts in both outlines: scan shift, four-state reset, flat timing, targets, bump feed points, size and spares, model check | the flow's floorplan, scan and constraint checks of the placed slice |
 | The pin comparisons (`make compare-pins`, `make compare-pins-release`) and the hand-off views of both grades | nothing |
 
-The own checks' failing cases (the targets ending in `-bad` and `-cut`) run in neither, except
-`eco-bench-bad`, which CI runs.
+Of the own checks' failing cases (the targets ending in `-bad` and `-cut`), CI runs `eco-bench-bad` and
+`grade-bench-bad`, and `make signoff` runs `port-buffers-bad` and `grade-bench-bad`. The others run in
+neither.
 
-`make signoff` builds release 1.3. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
+`make signoff` builds release 1.4. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
 from the RTL to GDS, derives the late change's patch again and compares it with the committed one (`make
 eco-patch`), applies it to the routed front-end (`make eco-final`), runs the sign-off command on dtg_slice,
 dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco, then the project's own checks on both outlines (scan
@@ -213,7 +209,9 @@ shift, four-state reset, flat timing, targets, bump feed points, size with spare
 the pin comparison and the hand-off (`build/handoff_eco`). For the 1.1 GHz grade it builds every level and
 both outlines under `build/grade_1100`, runs the sign-off command on dtg_slice_1100, dtg_frontend_1100,
 dtg_top_1100 and dtg_top_reduced_1100, compares both outlines' pins with release 1.2's (`make
-compare-pins-release`), and runs the same own checks, the pin comparison and the hand-off
+compare-pins-release`), checks the port buffers of both outlines (`make port-buffers`, and `make
+port-buffers-bad` on release 1.2's reduced top), shows the grade's testbench failing on the frozen RTL (`make
+grade-bench-bad`), and runs the same own checks, the pin comparison and the hand-off
 (`build/grade_1100/handoff`) with `GRADE=1100`. Every step runs, and the run fails at the end if any step
 failed, listing each. `make signoff-1.2` and `make signoff-1100` run one grade, `make signoff-1.1` signs off
 release 1.1 itself, and `make ir-estimate GRADE=1100` gives the top's IR drop estimate. `make final` builds every
