@@ -77,46 +77,34 @@ eco-formal: eco-source
 # first against the model and then at the pins. BENCH_SIM_RUN comes from tools/tools.mk.
 ECO_BENCH = $(BUILD)/eco/bench_bad
 ECO_BENCH_RTL = rtl/dtg_pkg.sv $(filter-out rtl/dtg_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.v))
-ECO_BENCH_TB = $(ECO_SRC)/model/dtg_model.sv $(ECO_SRC)/tb/dtg_tb.sv
 ECO_BENCH_MODEL_LINE = ^ERROR cycle [0-9]*: no trigger for frame [0-9]* within 19 cycles of its TLAST$$
 ECO_BENCH_PIN_LINE = ^ERROR cycle [0-9]*: seven over spectra at DURATION 3: triggers at spectra 3, expected 3 6$$
 
-eco-bench-bad: eco-source
-	@test -n "$(BENCH_SIM_RUN)" || { echo "eco-bench-bad: BENCH_SIM_RUN is not set"; exit 1; }
-	rm -rf $(ECO_BENCH)
-	@mkdir -p $(ECO_BENCH)
-	printf '%s\n' $(addprefix $(ECO_SRC)/,$(ECO_BENCH_RTL)) $(ECO_BENCH_TB) > $(ECO_BENCH)/patched.f
-	printf '%s\n' $(ECO_BENCH_RTL) $(ECO_BENCH_TB) > $(ECO_BENCH)/frozen.f
-	timeout 600 $(BENCH_SIM_RUN) $(ECO_BENCH)/patched.f +test=duration +period_ns=1 > $(ECO_BENCH)/patched.log 2>&1 \
-	  || { tail -20 $(ECO_BENCH)/patched.log; exit 1; }
-	grep -q '^BENCH PASS$$' $(ECO_BENCH)/patched.log || { grep -m 5 '^ERROR\|^BENCH' $(ECO_BENCH)/patched.log; exit 1; }
+# One testbench on its copy and on the frozen RTL: target, copy folder, output folder, period in ns, and the
+# message of a pass. The simulator returns 0 after BENCH FAIL as well, so the lines alone decide.
+define bench_bad
+	@test -n "$(BENCH_SIM_RUN)" || { echo "$(1): BENCH_SIM_RUN is not set"; exit 1; }
+	rm -rf $(3)
+	@mkdir -p $(3)
+	printf '%s\n' $(addprefix $(2)/,$(ECO_BENCH_RTL)) $(2)/model/dtg_model.sv $(2)/tb/dtg_tb.sv > $(3)/patched.f
+	printf '%s\n' $(ECO_BENCH_RTL) $(2)/model/dtg_model.sv $(2)/tb/dtg_tb.sv > $(3)/frozen.f
+	timeout 600 $(BENCH_SIM_RUN) $(3)/patched.f +test=duration +period_ns=$(4) > $(3)/patched.log 2>&1 \
+	  || { tail -20 $(3)/patched.log; exit 1; }
+	grep -q '^BENCH PASS$$' $(3)/patched.log || { grep -m 5 '^ERROR\|^BENCH' $(3)/patched.log; exit 1; }
+	timeout 600 $(BENCH_SIM_RUN) $(3)/frozen.f +test=duration +period_ns=$(4) > $(3)/frozen.log 2>&1 || true
+	grep -q '^RESULT duration: ' $(3)/frozen.log || { tail -20 $(3)/frozen.log; exit 1; }
+	grep -q '^BENCH FAIL' $(3)/frozen.log
+	grep -m 1 '^ERROR' $(3)/frozen.log | grep '$(ECO_BENCH_MODEL_LINE)'
+	grep '$(ECO_BENCH_PIN_LINE)' $(3)/frozen.log
+	@echo "$(1): $(5)"
+endef
 
-# the simulator returns 0 after BENCH FAIL as well, so the lines alone decide
-	timeout 600 $(BENCH_SIM_RUN) $(ECO_BENCH)/frozen.f +test=duration +period_ns=1 > $(ECO_BENCH)/frozen.log 2>&1 || true
-	grep -q '^RESULT duration: ' $(ECO_BENCH)/frozen.log || { tail -20 $(ECO_BENCH)/frozen.log; exit 1; }
-	grep -q '^BENCH FAIL' $(ECO_BENCH)/frozen.log
-	grep -m 1 '^ERROR' $(ECO_BENCH)/frozen.log | grep '$(ECO_BENCH_MODEL_LINE)'
-	grep '$(ECO_BENCH_PIN_LINE)' $(ECO_BENCH)/frozen.log
-	@echo "eco-bench-bad: the patched testbench passes the duration run on the patched RTL and fails it on the frozen RTL"
+eco-bench-bad: eco-source
+	$(call bench_bad,eco-bench-bad,$(ECO_SRC),$(ECO_BENCH),1,the patched testbench passes the duration run on the patched RTL and fails it on the frozen RTL)
 
 # The grade's testbench must pass the duration run at the grade's period on the grade's copy and fail it on the
-# frozen RTL in the same way as eco-bench-bad.
+# frozen RTL in the same way.
 GRADE_BENCH = $(BUILD)/bench_bad
-GRADE_BENCH_TB = $(GRADE_SRC)/model/dtg_model.sv $(GRADE_SRC)/tb/dtg_tb.sv
 
 grade-bench-bad: grade-source
-	@test -n "$(BENCH_SIM_RUN)" || { echo "grade-bench-bad: BENCH_SIM_RUN is not set"; exit 1; }
-	rm -rf $(GRADE_BENCH)
-	@mkdir -p $(GRADE_BENCH)
-	printf '%s\n' $(addprefix $(GRADE_SRC)/,$(ECO_BENCH_RTL)) $(GRADE_BENCH_TB) > $(GRADE_BENCH)/grade.f
-	printf '%s\n' $(ECO_BENCH_RTL) $(GRADE_BENCH_TB) > $(GRADE_BENCH)/frozen.f
-	timeout 600 $(BENCH_SIM_RUN) $(GRADE_BENCH)/grade.f +test=duration +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH)/grade.log 2>&1 \
-	  || { tail -20 $(GRADE_BENCH)/grade.log; exit 1; }
-	grep -q '^BENCH PASS$$' $(GRADE_BENCH)/grade.log || { grep -m 5 '^ERROR\|^BENCH' $(GRADE_BENCH)/grade.log; exit 1; }
-
-	timeout 600 $(BENCH_SIM_RUN) $(GRADE_BENCH)/frozen.f +test=duration +period_ns=$(GRADE_PERIOD_NS) > $(GRADE_BENCH)/frozen.log 2>&1 || true
-	grep -q '^RESULT duration: ' $(GRADE_BENCH)/frozen.log || { tail -20 $(GRADE_BENCH)/frozen.log; exit 1; }
-	grep -q '^BENCH FAIL' $(GRADE_BENCH)/frozen.log
-	grep -m 1 '^ERROR' $(GRADE_BENCH)/frozen.log | grep '$(ECO_BENCH_MODEL_LINE)'
-	grep '$(ECO_BENCH_PIN_LINE)' $(GRADE_BENCH)/frozen.log
-	@echo "grade-bench-bad: the grade's testbench passes the duration run at $(GRADE_PERIOD_NS) ns on the grade's copy and fails it on the frozen RTL"
+	$(call bench_bad,grade-bench-bad,$(GRADE_SRC),$(GRADE_BENCH),$(GRADE_PERIOD_NS),the grade's testbench passes the duration run at $(GRADE_PERIOD_NS) ns on the grade's copy and fails it on the frozen RTL)
