@@ -827,9 +827,9 @@ include mk/eco.mk
 # of the tops' own files with the release's and the release's hand-off, then the project's own checks on both
 # outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
 # way with GRADE=1100, with its pins also compared with release 1.2's, its port buffers checked and its
-# testbench seen to fail on the frozen RTL. make signoff-1.1 signs off release 1.1 itself. Every step runs, each failure is listed in failed.txt, and the run
-# fails at the end if any step failed. The sign-off runs stand on a line of their own, because make -n runs
-# every line that names $(MAKE).
+# testbench seen to fail on the frozen RTL. make signoff-1.1 signs off release 1.1 itself. Every step runs,
+# each failure is listed in failed.txt, and the run fails at the end if any step failed. The sign-off runs
+# stand on a line of their own, because make -n runs every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
@@ -895,7 +895,7 @@ define grade_1100
 	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad,GRADE=1100,_1100)
 endef
 
-# release 1.3: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
+# release 1.4: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
 .PHONY: signoff signoff-1.2 signoff-1100 signoff-1.1
 signoff:
 	rm -f $(SIGNOFF_OUT)/failed.txt
