@@ -128,6 +128,7 @@ Unchecked and weak points
 - The trials above had no release run beside them. A later trial of ``.ci/run`` in a fresh clone of 3b56d92,
   which also runs ``grade-bench-bad``, with an empty HOME and release 1.4's release run beside it (its 1.0 GHz
   sign-off runs, which take every core), passed in 14.1 minutes (848 s) at a mean load average of 13.7 (7.2 to
-  20.1, sampled every 30 s) on 15 cores.
+  20.1, sampled every 30 s) on 15 cores. A last trial in a fresh clone of 2092f54, with the two bad-testbench
+  checks on one recipe, passed in 14.7 minutes (879 s) with no other work on the machine.
 - The mutant check calls a mutant a survivor when its proof is still undecided after about a minute. Four
   cores a run and a loaded machine make that more likely. The survivors were the same in every trial.
