@@ -142,6 +142,11 @@ ir-estimate GRADE=1100``, which now takes each partition's sign-off power as it 
 the 1.1 GHz memory power) read 1.16% and 1.22% at the base top and 1.08% and 1.02% at the reduced top before
 sign-off. Its calibration on release 1.2 still reads 1.76% and 1.99% against sign-off's 1.85% and 1.73%.
 
+At sign-off (run release-1.4) the top drops 1.24% (VDD) and 1.14% (VSS) at the base outline and 1.22% and
+1.11% at the reduced one, 0.76 points or more under the 2.0% share. The slice drops 0.34% and 0.58% and the
+front-end 0.45% and 0.42%, 0.42 points or more under 1.0%. Along the worst path, a partition's drop and the
+top's on the same rail sum to at most 1.73% (slice, VSS, base outline), 1.27 points under 3%.
+
 The reduced top's port buffer
 -----------------------------
 
