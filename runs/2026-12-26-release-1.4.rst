@@ -207,7 +207,10 @@ no port buffer by design.
 
 The reduced top's worst path is still ``m_axis_dens_tready`` into the density FIFO's output clock gate, now
 through its port buffer at the pin: +26.8 ps at sign-off (+6.5 ps in release 1.3), and +57.8 ps at the base
-top. The port buffer drives the gate's enable logic from the pin over the east channel, five cells deep.
+top. The port buffer drives the gate's enable logic from the pin over the east channel, five cells deep. Flat
+timing's worst functional setup path is ``u_dens_fifo.out_data[50]`` to ``m_axis_dens_tdata[50]`` at the base
+outline (+16.0 ps, +9.5 ps in release 1.3) and the front-end's mapper (``sub_diff[3][2]`` to ``mul_over[3]``) at
+the reduced one (+26.0 ps). Its worst hold path is inside the density FIFO (+11.7 ps).
 
 CI
 --
