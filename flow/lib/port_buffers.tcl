@@ -6,7 +6,7 @@
 # net, since placement can leave a chain of them on one port, and the port buffers then go back to their pins.
 proc fix_port_buffers {} {
   set block [ord::get_db_block]
-  set at_pins [expr {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)}]
+  set at_pins [port_buffers_at_pins]
   # remove_buffers keeps a buffer next to a dont_touch cell, such as a port buffer of an earlier placement, and
   # one that it takes for a feedthrough, so the passes end once one removes nothing
   if {$at_pins} {
@@ -48,9 +48,25 @@ proc fix_port_buffers {} {
   }
 }
 
+proc port_buffers_at_pins {} {
+  return [expr {[info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS)}]
+}
+
 # buffer_ports names its buffers inputN and outputN
 proc port_buffer {name} {
   return [regexp {^(input|output)\d+$} $name]
+}
+
+proc port_buffers_on_net {net} {
+  set buffers {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[port_buffer [[$iterm getInst] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
 }
 
 proc port_buffers_of {block} {
@@ -93,13 +109,7 @@ proc place_port_buffers_at_pins {} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set box [$bterm getBBox]
-    set buffers {}
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[port_buffer [$inst getName]]} {
-        lappend buffers $inst
-      }
-    }
+    set buffers [port_buffers_on_net [$bterm getNet]]
     # the clock ports have none
     if {[llength $buffers] == 0} continue
     if {[llength $buffers] > 1} {
@@ -121,7 +131,7 @@ proc place_port_buffers_at_pins {} {
 # them instead. The nets from the pins to them are dont_touch, since hold repair otherwise put its buffers ahead
 # of two input port buffers.
 proc hold_port_buffers {} {
-  if {![info exists ::env(PORT_BUFFERS_AT_PINS)] || !$::env(PORT_BUFFERS_AT_PINS)} return
+  if {![port_buffers_at_pins]} return
   set block [ord::get_db_block]
   set held 0
   foreach name [port_buffers_of $block] {
@@ -131,13 +141,9 @@ proc hold_port_buffers {} {
   set nets 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[port_buffer [[$iterm getInst] getName]]} {
-        $net setDoNotTouch 1
-        incr nets
-        break
-      }
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [port_buffers_on_net $net]]} {
+      $net setDoNotTouch 1
+      incr nets
     }
   }
   puts "port buffers: $held port buffers held in place, $nets port nets dont_touch"
