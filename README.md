@@ -27,8 +27,9 @@ SIGNOFF PASS at all eight configurations, dtg_slice, dtg_frontend_eco, dtg_top_e
 the 1.0 GHz grade and dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100 for the 1.1 GHz
 grade, with every own check of both outlines of both grades passing, both outlines' pins of the 1.1 GHz grade
 identical to release 1.2's, and both grades' hand-off views built. `signoff lock` passes. The later commits
-change documents, records, pictures and Makefile comments, and let the two checks of a testbench failing on
-the frozen RTL share one recipe, with the same results.
+change documents, records, pictures and Makefile comments, let the two checks of a testbench failing on the
+frozen RTL share one recipe, with the same results, and share the port-buffer procedures' net walk, after
+which both grades' layouts and views rebuilt byte for byte.
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
