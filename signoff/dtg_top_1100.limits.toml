@@ -71,3 +71,8 @@ max = 19
 [[goal]]
 figure = "die_area_um2"
 max = 73830
+
+# power recovery: at most 90% of the block's power at the workload of run release-1.4 (145.8 mW)
+[[goal]]
+figure = "power_mw"
+max = 131.2
