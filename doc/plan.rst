@@ -1348,6 +1348,137 @@ and M9 straps 2.0 um wide in place of 1.6 um, with the same bumps and the
 same M7 straps (``DENSE_MESH``, set only for the grade). Release 1.2's
 tops keep their mesh.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+At release 1.4 the grade draws 145.8 mW at the workload (base top, run
+release-1.4), and the grade's tops must draw at most 131.2 mW. Sign-off
+charges each SRAM twice. Its limits add the specification's figure for
+each instance (1.65, 1.65, 0.88 and 1.1 mW at 1.1 GHz), and the macros'
+Liberty adds 1.345 pJ on each rising and on each falling edge of the clock
+pin, with no condition on the chip enable. That is 2.96 mW for each of the
+29 macros at 1.1 GHz, or 85.8 mW for the block (59%), while every macro's
+enable is low in most cycles of the workload.
+
+.. list-table:: Sign-off power at the workload, release 1.4, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part
+     - Slice
+     - Front-end
+     - Top logic
+     - Block
+   * - macros, specification's figure
+     - 10.78
+     - 1.10
+     -
+     - 44.22
+   * - macros, Liberty clock pin
+     - 20.72
+     - 2.96
+     -
+     - 85.84
+   * - macros, Liberty leakage and other pins
+     - 0.99
+     - 0.13
+     -
+     - 4.10
+   * - standard cells
+     - 1.75
+     - 2.27
+     - 2.39
+     - 11.65
+   * - total
+     - 34.25
+     - 6.46
+     - 2.39
+     - 145.83
+
+.. list-table:: Share of cycles with each macro's enable high, workload
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Enable
+     - Write
+     - Instances
+   * - count store (pair of fakeram7_64x256)
+     - 12.9%
+     - 6.1%
+     - 4 per slice
+   * - history (fakeram_256x128)
+     - 2.9%
+     - 1.5%
+     - 2 per slice
+   * - mask (fakeram7_128x64)
+     - 12.6%
+     - 0.4%
+     - 1 per slice
+   * - trigger log (fakeram_256x64)
+     - 0.06%
+     - 0.05%
+     - 1
+
+With its enable low a macro neither reads nor writes and its read port
+holds, so its clock can stop in those cycles. Each macro's clock therefore
+comes through a clock gate enabled by that macro's chip enable, with the
+scan enable as every other gate's (``grade/1100/memory-clock-gates.patch``).
+The two count macros of a pair share their enable and one gate, so a slice
+has five new gates and the front-end one. No port changes, and no register
+changes its cycle. The enables are an OR of two or three signals from the
+units' registers, so each gate's enable arrives early, and the gate's
+clock pin sits at the top of its own subtree, which the clock tree
+balances with the other sinks.
+
+.. list-table:: Expected saving of the memory clock gates
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Clock pin, now
+     - Clock pin, gated
+     - Saving, block
+   * - count store, 16 instances
+     - 2.96 mW each
+     - 0.38 mW each
+     - 41.2 mW
+   * - history, 8 instances
+     - 2.96 mW each
+     - 0.09 mW each
+     - 23.0 mW
+   * - mask, 4 instances
+     - 2.96 mW each
+     - 0.37 mW each
+     - 10.3 mW
+   * - trigger log, 1 instance
+     - 2.96 mW
+     - 0.002 mW
+     - 3.0 mW
+   * - total
+     -
+     -
+     - 77.5 mW
+
+The expected block power is about 68 mW, less the gates' own power and
+the clock tree's change. This lever alone is more than five times the
+recovery asked for. Every other part of the power is small beside it. The
+standard cells of all levels draw 11.65 mW together, of which the clock
+trees are 4.26 mW (0.67 mW in a slice, 0.49 mW in the front-end and
+1.11 mW at the top) and the registers 4.40 mW. Further register gating, a
+restructured clock tree, downsizing or fewer hold buffers could each
+save well under 1 mW of the block's power and would spend margin at every
+level, so none of them is taken.
+
+The saving rests on the macros' Liberty, which charges every clock edge
+in full whatever the enable. A compiled SRAM that draws less while
+deselected would gain less from the gates. The clock gates also cost
+setup margin on the enable paths, because a gate's clock arrives earlier
+than its macro's. The first placement and clock tree with the gates read
++20.8 ps of setup at the slice and +12.9 ps at the front-end (release 1.4:
++28.2 and +22.3 ps), and in both cases the worst paths are port paths
+that do not pass a new gate.
+
 Verification
 ------------
 
