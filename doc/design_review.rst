@@ -334,3 +334,119 @@ to P9 are its findings. The patch was not edited after the review.
      - none at 1.0 ns and 909 ps
      - No check added, because the patch changes no check.
      - noted as a limit of the testbench
+
+Memory clock gates
+------------------
+
+The plan of the grade's power recovery (the memories' clock gates) was
+reviewed once, with only the requirements, the interface document and the
+plan at hand, by working the cases at the gated macros through it: the
+cycles after each reset, the ring's writes between frames, back-pressure
+on the density stream, scan shift and capture, an unknown enable, the
+gates' enable timing and the power figures. Rows M1 to M12 are its
+findings. The plan's wording was mended for M1, M10 and M12. The patch
+was written before the review ended and was not changed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - M1
+     - The plan did not say what a macro's read data does after an edge
+       with its enable low. If it went unknown there, the ungated design
+       could never use it, and gating would only hide a late use.
+     - question
+     - The macros' models keep the last word read while the enable is
+       low, and the plan now says so. Gated and free-running clocks then
+       give the same read data in every cycle.
+     - make memory-gate-proof (each of the four macro models, gated
+       against free-running)
+   * - M2
+     - Each gate's enable must be exactly its macro's chip enable, and
+       the two macros of a count pair must share it in every cycle.
+     - risk
+     - The gate takes the same signal that drives the macro's chip enable
+       (a pair's enable drives both of its macros' pins).
+     - make memory-gate-proof; the sign-off equivalence of every netlist
+       with the grade's RTL
+   * - M3
+     - A core reset during an access, and the mask sweep after reset,
+       must keep their macro accesses.
+     - none
+     - No change. The sweep's writes hold the mask's enable high.
+     - the testbench's reset runs at every level of the grade, RTL and
+       final netlist
+   * - M4
+     - Before the first reset an unknown enable makes the gated clock
+       unknown. A simulator that did not take a rise to X as an edge
+       would hold a known read port where the free clock gives X.
+     - risk, simulation only
+     - No change. The four-state reset simulation checks the control
+       outputs after reset. No mutant forces an enable to X.
+     - make xcheck GRADE=1100, both outlines
+   * - M5
+     - Ring writes between frames (the mask write after the last column)
+       need the mask's enable high in their cycle.
+     - none
+     - No change.
+     - the testbench's ring and frame_carry runs
+   * - M6
+     - Data read from a macro and used over several cycles (a column's
+       eight beats, a history word, a mask word) must not depend on a
+       read port that a gated clock would hold differently.
+     - question
+     - The read port holds in both cases (M1), so any such use sees the
+       same word.
+     - make memory-gate-proof; the testbench's backpressure run
+   * - M7
+     - In scan shift the gates are open, as the macros' clocks were. In
+       capture a macro is clocked only with its enable high. The chains
+       do not change, and the gates' own faults are not observed.
+     - none
+     - No change. The project has no test-pattern generation, so the
+       gates' fault coverage is not measured.
+     - make scan-sim GRADE=1100 SCAN_STAGE=final, both outlines
+   * - M8
+     - The enable must settle before the edge at the gate, which arrives
+       earlier than at the macro, and the macros' input hold can move
+       with their new clock arrival.
+     - risk
+     - Judged on the routed layouts at sign-off, SS and FF, functional
+       and shift modes, with the enable paths' own slack in the run
+       record.
+     - the sign-off timing of dtg_slice_1100 and dtg_frontend_1100
+   * - M9
+     - In zero-delay netlist simulation a macro's clock now passes the
+       gate's AND and can rise after a short input path has changed.
+     - risk
+     - No change.
+     - the testbench on the synthesized and final netlists of the grade
+       (sign-off's gate-level runs)
+   * - M10
+     - The plan said "less the gates' own power", and the enables' shares
+       are those of a workload at about half the full input rate.
+     - error (wording)
+     - Mended: "before the gates' own power"; the plan states the input
+       rate, the saving at the full rate (about 69 mW) and that the
+       figures are estimates.
+     - the sign-off power of every level of the grade
+   * - M11
+     - The saving shows only if sign-off's power gives each gated clock
+       its simulated activity.
+     - risk
+     - The sign-off activity of each macro's clock pin is compared with
+       its enable's share in the run record.
+     - the sign-off power of dtg_slice_1100 and dtg_frontend_1100
+   * - M12
+     - The plan said that ``grade/1100`` holds no RTL change, against its
+       two RTL patches, and did not cite a run for the claim that no port
+       changes.
+     - error (wording)
+     - Mended: the grade needed no RTL change for timing. The port claim
+       rests on the runs in M1 to M9.
+     - as M1 to M9

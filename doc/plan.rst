@@ -1275,7 +1275,7 @@ these figures (flow's timing at SS).
 After the scan port budget and, in the outline change, the port buffers
 put back at their pins, every level met setup and hold at sign-off
 (slice +48.8 ps, front-end +36.2 ps, top +64.2 ps, reduced top +6.5 ps),
-so ``grade/1100`` holds no RTL change.
+so the grade needed no RTL change for timing.
 
 A path that synthesis, placement and sizing cannot close is changed in the
 RTL (an extra pipeline stage, a split compare, a moved register), each
@@ -1358,7 +1358,11 @@ each instance (1.65, 1.65, 0.88 and 1.1 mW at 1.1 GHz), and the macros'
 Liberty adds 1.345 pJ on each rising and on each falling edge of the clock
 pin, with no condition on the chip enable. That is 2.96 mW for each of the
 29 macros at 1.1 GHz, or 85.8 mW for the block (59%), while every macro's
-enable is low in most cycles of the workload.
+enable is low in most cycles of the workload. In the partitions' own
+workload a slice receives a column in about 12% of cycles, half the full
+input rate of one column every fourth cycle. At the full rate the
+enables are high about twice as often, and the gates below would save
+about 69 mW in place of 77.5 mW.
 
 .. list-table:: Sign-off power at the workload, release 1.4, mW
    :header-rows: 1
@@ -1420,8 +1424,10 @@ enable is low in most cycles of the workload.
      - 0.05%
      - 1
 
-With its enable low a macro neither reads nor writes and its read port
-holds, so its clock can stop in those cycles. Each macro's clock therefore
+A macro samples its chip enable at the rising clock edge. With the
+enable low it neither reads nor writes and its read data keeps the last
+word read, as the macros' models state, so its clock can stop in those
+cycles. Each macro's clock therefore
 comes through a clock gate enabled by that macro's chip enable, with the
 scan enable as every other gate's (``grade/1100/memory-clock-gates.patch``).
 The two count macros of a pair share their enable and one gate, so a slice
@@ -1460,8 +1466,9 @@ balances with the other sinks.
      -
      - 77.5 mW
 
-The expected block power is about 68 mW, less the gates' own power and
-the clock tree's change. This lever alone is more than five times the
+The expected block power is about 68 mW, before the gates' own power
+(about 0.1 mW) and the change in the clock trees. It is an estimate, as
+every figure that rests on the macros' typical-only Liberty. This lever alone is more than five times the
 recovery asked for. Every other part of the power is small beside it. The
 standard cells of all levels draw 11.65 mW together, of which the clock
 trees are 4.26 mW (0.67 mW in a slice, 0.49 mW in the front-end and
