@@ -617,6 +617,47 @@ FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/final/$(le
 FINAL_NETLISTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/final/$(level).v) $(TOP_FINAL).v
 CHECK_TIMEOUT = timeout 1800
 
+# vectorless power of each partition after placement and after the clock tree, as the flow sees it
+STAGE_POWER = $(BUILD)/stage_power
+STAGE_POWER_STAGES = place cts
+
+.PHONY: stage-power
+stage-power: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/cts/$(level).def) scripts/stage_power.tcl
+	@mkdir -p $(STAGE_POWER)
+	for level in $(PARTITIONS); do \
+	  for stage in $(STAGE_POWER_STAGES); do \
+	    BLOCK=$$level BUILD_DIR=$(BUILD)/$$level VIEW_CORNER=TT STAGE=$$stage \
+	      $(CHECK_TIMEOUT) $(PNR_RUN) scripts/stage_power.tcl > $(STAGE_POWER)/$$level.$$stage.log 2>&1 \
+	      || { tail -5 $(STAGE_POWER)/$$level.$$stage.log; exit 1; }; \
+	    grep -q '^Total ' $(STAGE_POWER)/$$level.$$stage.log || { echo "stage-power: no total in $$level $$stage"; exit 1; }; \
+	    printf '%s %s ' $$level $$stage; grep '^Total ' $(STAGE_POWER)/$$level.$$stage.log; \
+	  done; \
+	done
+
+# setup and hold at the enables of the memories' clock gates on each partition's final layout; a memory
+# without a gate fails
+GATE_ENABLES = $(BUILD)/gate_enables
+
+.PHONY: gate-enables gate-enables-bad
+gate-enables: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).def) scripts/gate_enables.tcl
+	@mkdir -p $(GATE_ENABLES)
+	for level in $(PARTITIONS); do \
+	  BLOCK=$$level BUILD_DIR=$(BUILD)/$$level $(CHECK_TIMEOUT) $(PNR_RUN) scripts/gate_enables.tcl \
+	    > $(GATE_ENABLES)/$$level.log 2>&1 || { tail -5 $(GATE_ENABLES)/$$level.log; exit 1; }; \
+	  ! grep '^memory ' $(GATE_ENABLES)/$$level.log || exit 1; \
+	  grep -q '^gate ' $(GATE_ENABLES)/$$level.log || { echo "gate-enables: no gate in $$level"; exit 1; }; \
+	  grep '^gate ' $(GATE_ENABLES)/$$level.log | sed "s/^/$$level /"; \
+	done
+
+# release 1.2's slice, whose memories run on the free clock, must fail
+gate-enables-bad: scripts/gate_enables.tcl
+	@mkdir -p $(GATE_ENABLES)
+	test -r $(RELEASE_BUILD)/dtg_slice/final/dtg_slice.odb
+	BLOCK=dtg_slice BUILD_DIR=$(RELEASE_BUILD)/dtg_slice $(CHECK_TIMEOUT) $(PNR_RUN) scripts/gate_enables.tcl \
+	  > $(GATE_ENABLES)/bad.log 2>&1 || { tail -5 $(GATE_ENABLES)/bad.log; exit 1; }
+	grep -c '^memory .* has no clock gate$$' $(GATE_ENABLES)/bad.log | grep -qx 7
+	@echo "gate-enables-bad: release 1.2's slice has seven memories without a clock gate"
+
 # placed size: standard cells of each final layout and of the whole block, four slices, the front-end and the top,
 # then the spare cells that a metal-only change used and those left
 SIZE = $(BUILD)/placed_size$(RESULT_SUFFIX).txt
