@@ -634,6 +634,36 @@ stage-power: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/cts/$(level).def) s
 	  done; \
 	done
 
+# the power at the workload of each level of the grade, by unit, cell kind and flop activity, from its sign-off
+# report and final netlist; a report folder with a line cut short must fail
+POWER_BREAKDOWN = $(BUILD)/power_breakdown
+POWER_NETLIST_dtg_slice = $(BUILD)/dtg_slice/final/dtg_slice.v
+POWER_NETLIST_dtg_frontend = $(BUILD)/dtg_frontend/final/dtg_frontend.v
+POWER_NETLIST_dtg_top = $(BUILD)/dtg_top/final/dtg_top.v
+POWER_NETLIST_dtg_top_reduced = $(REDUCED)/final/dtg_top.v
+POWER_PARTITIONS = $(foreach level,$(PARTITIONS),--partition $(SIGNOFF_REPORTS)/$(level)$(GRADE_SUFFIX))
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown: scripts/power_breakdown.py
+	@test -n "$(GRADE)" || { echo "power-breakdown: GRADE is not set"; exit 1; }
+	@mkdir -p $(POWER_BREAKDOWN)
+	for level in $(LEVELS) dtg_top_reduced; do \
+	  case $$level in dtg_top*) partitions="$(POWER_PARTITIONS)" ;; *) partitions= ;; esac; \
+	  netlist=$$(case $$level in \
+	    dtg_slice) echo $(POWER_NETLIST_dtg_slice) ;; dtg_frontend) echo $(POWER_NETLIST_dtg_frontend) ;; \
+	    dtg_top) echo $(POWER_NETLIST_dtg_top) ;; dtg_top_reduced) echo $(POWER_NETLIST_dtg_top_reduced) ;; esac); \
+	  scripts/power_breakdown.py --report $(SIGNOFF_REPORTS)/$${level}$(GRADE_SUFFIX) --netlist $$netlist \
+	    --limits signoff/$${level}$(GRADE_SUFFIX).limits.toml $$partitions > $(POWER_BREAKDOWN)/$$level.rst \
+	    || { cat $(POWER_BREAKDOWN)/$$level.rst; exit 1; }; \
+	  grep -m1 '^power_mw ' $(POWER_BREAKDOWN)/$$level.rst | sed "s/^/power-breakdown: $$level /"; \
+	done
+
+power-breakdown-bad: scripts/power_breakdown.py
+	! scripts/power_breakdown.py --report tests/cases/power_breakdown --netlist /dev/null \
+	  --limits signoff/dtg_slice_1100.limits.toml > $(BUILD)/power_breakdown_bad.log 2>&1
+	grep -q '^power_breakdown: .*instances.tsv:4: cannot parse' $(BUILD)/power_breakdown_bad.log
+	@echo "power-breakdown-bad: a line cut short in the power table stops the breakdown"
+
 # setup and hold at the enables of the memories' clock gates on each partition's final layout; a memory
 # without a gate fails
 GATE_ENABLES = $(BUILD)/gate_enables
