@@ -891,6 +891,7 @@ include mk/ir_estimate.mk
 include mk/formal.mk
 include mk/eco_source.mk
 include mk/eco.mk
+include mk/memory_clock.mk
 
 # Sign-off of release 1.2 (the 1.0 GHz grade): every level rebuilt to its final layout and views, then the
 # reduced outline, the patch derived again and compared with the committed one, and the ECO stage's changed
