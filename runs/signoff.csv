@@ -15,18 +15,18 @@ dtg_frontend,timed_endpoints,5196
 dtg_frontend,wire_length_um,45059.6
 dtg_frontend_1100,bench_spectrum_cycles,512
 dtg_frontend_1100,bench_trigger_latency_cycles,16
-dtg_frontend_1100,cell_area_um2,1031.05
+dtg_frontend_1100,cell_area_um2,1030.67
 dtg_frontend_1100,core_area_um2,2309.82
 dtg_frontend_1100,die_area_um2,2309.82
 dtg_frontend_1100,excepted_endpoints,0
 dtg_frontend_1100,exceptions,4
-dtg_frontend_1100,hold_slack_ns,0.009035
+dtg_frontend_1100,hold_slack_ns,0.014598
 dtg_frontend_1100,period_ns,0.909
-dtg_frontend_1100,power_mw,6.35125
-dtg_frontend_1100,setup_slack_ns,0.036171
-dtg_frontend_1100,synth_cells,5066
-dtg_frontend_1100,timed_endpoints,5196
-dtg_frontend_1100,wire_length_um,45587.1
+dtg_frontend_1100,power_mw,3.5054
+dtg_frontend_1100,setup_slack_ns,0.0323
+dtg_frontend_1100,synth_cells,5121
+dtg_frontend_1100,timed_endpoints,5198
+dtg_frontend_1100,wire_length_um,45574.4
 dtg_frontend_eco,bench_spectrum_cycles,512
 dtg_frontend_eco,bench_trigger_latency_cycles,16
 dtg_frontend_eco,cell_area_um2,1022.73
@@ -57,18 +57,18 @@ dtg_slice,timed_endpoints,12862
 dtg_slice,wire_length_um,175050
 dtg_slice_1100,bench_spectrum_cycles,512
 dtg_slice_1100,bench_trigger_latency_cycles,16
-dtg_slice_1100,cell_area_um2,1839.6
+dtg_slice_1100,cell_area_um2,1820.23
 dtg_slice_1100,core_area_um2,10464.8
 dtg_slice_1100,die_area_um2,12345.2
 dtg_slice_1100,excepted_endpoints,0
 dtg_slice_1100,exceptions,4
-dtg_slice_1100,hold_slack_ns,0.013298
+dtg_slice_1100,hold_slack_ns,0.008156
 dtg_slice_1100,period_ns,0.909
-dtg_slice_1100,power_mw,34.2473
-dtg_slice_1100,setup_slack_ns,0.048802
-dtg_slice_1100,synth_cells,8522
-dtg_slice_1100,timed_endpoints,12862
-dtg_slice_1100,wire_length_um,176274
+dtg_slice_1100,power_mw,15.5021
+dtg_slice_1100,setup_slack_ns,0.040602
+dtg_slice_1100,synth_cells,8532
+dtg_slice_1100,timed_endpoints,12872
+dtg_slice_1100,wire_length_um,174616
 dtg_top,bench_spectrum_cycles,512
 dtg_top,bench_trigger_latency_cycles,16
 dtg_top,cell_area_um2,1999.37
@@ -86,19 +86,19 @@ dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,133223
 dtg_top_1100,bench_spectrum_cycles,512
 dtg_top_1100,bench_trigger_latency_cycles,16
-dtg_top_1100,cell_area_um2,2094.48
+dtg_top_1100,cell_area_um2,1929.58
 dtg_top_1100,core_area_um2,73824
 dtg_top_1100,die_area_um2,73824
 dtg_top_1100,excepted_endpoints,2072
 dtg_top_1100,exceptions,16
-dtg_top_1100,hold_slack_ns,0.012512
+dtg_top_1100,hold_slack_ns,0.007769
 dtg_top_1100,max_delays_ns,5.909
 dtg_top_1100,period_ns,0.909
-dtg_top_1100,power_mw,145.832
-dtg_top_1100,setup_slack_ns,0.057827
+dtg_top_1100,power_mw,67.9799
+dtg_top_1100,setup_slack_ns,0.080086
 dtg_top_1100,synth_cells,5710
 dtg_top_1100,timed_endpoints,15012
-dtg_top_1100,wire_length_um,136193
+dtg_top_1100,wire_length_um,130641
 dtg_top_eco,bench_spectrum_cycles,512
 dtg_top_eco,bench_trigger_latency_cycles,16
 dtg_top_eco,cell_area_um2,1999.37
