@@ -42,3 +42,50 @@ formal-bad: formal-tools
 	$(call formal_mutant,record_after_advance,dtg_fe_trigger,induction,record_waiting)
 	$(call formal_mutant,entry_from_counter,dtg_fe_trigger,induction,trigger_frame)
 	@echo "formal-bad: every broken copy fails the proof"
+
+# the memory clock gates of the 1.1 GHz grade against the free clock, one task per memory macro
+MEMORY_GATE_TASKS = sram_64x256 sram_256x128 sram_128x64 sram_256x64
+MEMORY_GATE_JOBS = 4
+
+.PHONY: memory-gate-proof memory-gate-proof-bad
+
+memory-gate-proof: formal-tools
+	@mkdir -p $(FORMAL)
+	rm -rf $(FORMAL)/memory_clock_gate $(FORMAL)/memory_clock_gate_*
+	$(FORMAL_TIMEOUT) sby -f -j $(MEMORY_GATE_JOBS) --prefix $(FORMAL)/memory_clock_gate formal/memory_clock_gate.sby \
+	  > $(FORMAL)/memory_clock_gate.log 2>&1 || { tail -30 $(FORMAL)/memory_clock_gate.log; exit 1; }
+	for task in $(MEMORY_GATE_TASKS); do \
+	  grep -q '^PASS' $(FORMAL)/memory_clock_gate_$$task/status || { echo "memory-gate-proof: $$task not proven"; exit 1; }; \
+	done
+	grep -E 'summary: (engine|successful)|DONE' $(FORMAL)/memory_clock_gate.log
+
+# a copy of the harness with a broken gate enable takes the place of the original: the name of the sed script
+# in tests/cases/formal, then the assertions of which at least one must fail (grep -E alternatives). every
+# task must fail in the base case, with a counterexample from the start.
+define memory_gate_mutant
+	@mkdir -p $(FORMAL)/memory_gate_bad/$(1)_harness
+	sed -f tests/cases/formal/$(1).sed formal/memory_clock_gate.sv > $(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate.sv
+	test "$$(diff formal/memory_clock_gate.sv $(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate.sv | grep -c '^>')" = 1
+	sed 's#^formal/memory_clock_gate\.sv$$#$(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate.sv#' formal/memory_clock_gate.sby \
+	  > $(FORMAL)/memory_gate_bad/$(1).sby
+	grep -q '^$(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate\.sv$$' $(FORMAL)/memory_gate_bad/$(1).sby
+	! $(FORMAL_TIMEOUT) sby -f -j $(MEMORY_GATE_JOBS) --prefix $(FORMAL)/memory_gate_bad/$(1) $(FORMAL)/memory_gate_bad/$(1).sby \
+	  > $(FORMAL)/memory_gate_bad/$(1).log 2>&1
+	for task in $(MEMORY_GATE_TASKS); do \
+	  log=$(FORMAL)/memory_gate_bad/$(1)_$$task/logfile.txt; \
+	  grep -q '^FAIL' $(FORMAL)/memory_gate_bad/$(1)_$$task/status \
+	    && grep -q 'returned FAIL for basecase' $$log \
+	    && grep -qE 'failed assertion memory_clock_gate\.($(2)) ' $$log \
+	    || { echo "memory-gate-proof-bad: $(1) did not fail $$task as expected"; exit 1; }; \
+	done
+	grep -E 'summary: (engine|counterexample|  failed)|DONE' $(FORMAL)/memory_gate_bad/$(1).log
+endef
+
+# a dropped write also parts the read ports, since only the free copy's takes its write value, so either
+# assertion can fail first
+memory-gate-proof-bad: formal-tools
+	rm -rf $(FORMAL)/memory_gate_bad
+	$(call memory_gate_mutant,gate_enable_from_write,read_port_equal)
+	$(call memory_gate_mutant,gate_enable_inverted,read_port_equal|word_equal)
+	$(call memory_gate_mutant,gate_drops_writes,read_port_equal|word_equal)
+	@echo "memory-gate-proof-bad: every broken gate enable fails the proof"
