@@ -490,7 +490,7 @@ CI_JOBS = 2
 CI_THREADS = 4
 CI_SIGNOFF = signoff run -j $(THREADS)
 CI_STEPS = ci-function-dtg_top ci-grade ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
-  equivalence formal eco-bench-bad eco-formal
+  equivalence formal memory-gate-proof eco-bench-bad eco-formal
 
 .PHONY: ci ci-steps
 ci:
@@ -529,9 +529,10 @@ ci-grade-synth:
 ci-grade-bench: ci-grade-synth
 	$(CI_SIGNOFF) signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
 
-# the grade's testbench failing on the frozen RTL
+# the grade's testbench failing on the frozen RTL, then the memories' clock monitor in the grade's testbench, in
+# one make so that the grade's copy is made once at a time
 ci-grade-bench-bad: ci-grade-synth
-	$(MAKE) --no-print-directory GRADE=1100 grade-bench-bad
+	$(MAKE) --no-print-directory GRADE=1100 grade-bench-bad memory-clock-check
 
 # the reduced outline is checked on the base top's netlist
 $(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
@@ -906,7 +907,7 @@ SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PA
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -962,9 +963,13 @@ define release_1_2
 	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco)
 endef
 
+# the memories' clock gates of the 1.1 GHz grade: proof, monitor, enable timing and power
+GRADE_POWER_STEPS = memory-gate-proof memory-gate-proof-bad memory-clock-check memory-clock-check-mutants gate-enables \
+  gate-enables-bad power-breakdown power-breakdown-bad stage-power
+
 define grade_1100
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
-	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad,GRADE=1100,_1100)
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100)
 endef
 
 # release 1.4: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade

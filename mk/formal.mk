@@ -58,6 +58,7 @@ memory-gate-proof: formal-tools
 	  grep -q '^PASS' $(FORMAL)/memory_clock_gate_$$task/status || { echo "memory-gate-proof: $$task not proven"; exit 1; }; \
 	done
 	grep -E 'summary: (engine|successful)|DONE' $(FORMAL)/memory_clock_gate.log
+	@echo "memory-gate-proof: each of the $(words $(MEMORY_GATE_TASKS)) memory models keeps its array and read port behind its clock gate"
 
 # a copy of the harness with a broken gate enable takes the place of the original: the name of the sed script
 # in tests/cases/formal, then the assertions of which at least one must fail (grep -E alternatives). every
