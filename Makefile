@@ -258,10 +258,10 @@ define pnr_view
 	scripts/check_log.tcl $(BUILD)/$(1)/views/run_$(2).log
 endef
 
-# The 1.1 GHz grade's tops place their port buffers at their pins and get a denser M8 and M9 mesh
-# (flow/lib/port_buffers.tcl, flow/dtg_top/pdn.tcl), which release 1.2's do not, so that its layouts stay as
-# built.
-GRADE_TOP_ENV = $(if $(GRADE),PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1)
+# The 1.1 GHz grade's tops place their port buffers at their pins, get a denser M8 and M9 mesh and repair slew
+# with a margin on the routed estimate (flow/lib/port_buffers.tcl, flow/dtg_top/pdn.tcl,
+# flow/lib/global_route.tcl), which release 1.2's do not, so that its layouts stay as built.
+GRADE_TOP_ENV = $(if $(GRADE),PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1 SLEW_MARGIN=20)
 PNR_ENV_dtg_top = $(GRADE_TOP_ENV)
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))

@@ -22,8 +22,15 @@ report_stage global_route/routed
 report_corners global_route/routed
 
 # repair on the routed wires
+# SLEW_MARGIN keeps slews that much under their limit on the routed estimate. The reduced top of the 1.1 GHz
+# grade left a scan enable branch of 44 loads at 0.36 ns against 0.32 ns on its extracted wires, which this
+# estimate had put under the limit.
 global_route -start_incremental
-repair_design
+if {[info exists ::env(SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
