@@ -86,19 +86,19 @@ dtg_top,timed_endpoints,15012
 dtg_top,wire_length_um,133223
 dtg_top_1100,bench_spectrum_cycles,512
 dtg_top_1100,bench_trigger_latency_cycles,16
-dtg_top_1100,cell_area_um2,1929.58
+dtg_top_1100,cell_area_um2,1881.48
 dtg_top_1100,core_area_um2,73824
 dtg_top_1100,die_area_um2,73824
 dtg_top_1100,excepted_endpoints,2072
 dtg_top_1100,exceptions,16
-dtg_top_1100,hold_slack_ns,0.007769
+dtg_top_1100,hold_slack_ns,0.0087
 dtg_top_1100,max_delays_ns,5.909
 dtg_top_1100,period_ns,0.909
-dtg_top_1100,power_mw,67.9799
-dtg_top_1100,setup_slack_ns,0.080086
+dtg_top_1100,power_mw,67.9323
+dtg_top_1100,setup_slack_ns,0.07908
 dtg_top_1100,synth_cells,5710
 dtg_top_1100,timed_endpoints,15012
-dtg_top_1100,wire_length_um,130641
+dtg_top_1100,wire_length_um,130275
 dtg_top_eco,bench_spectrum_cycles,512
 dtg_top_eco,bench_trigger_latency_cycles,16
 dtg_top_eco,cell_area_um2,1999.37
@@ -131,19 +131,19 @@ dtg_top_reduced,timed_endpoints,15012
 dtg_top_reduced,wire_length_um,135136
 dtg_top_reduced_1100,bench_spectrum_cycles,512
 dtg_top_reduced_1100,bench_trigger_latency_cycles,16
-dtg_top_reduced_1100,cell_area_um2,2079.05
+dtg_top_reduced_1100,cell_area_um2,1989.95
 dtg_top_reduced_1100,core_area_um2,67838.3
 dtg_top_reduced_1100,die_area_um2,67838.3
 dtg_top_reduced_1100,excepted_endpoints,2072
 dtg_top_reduced_1100,exceptions,16
-dtg_top_reduced_1100,hold_slack_ns,0.012719
+dtg_top_reduced_1100,hold_slack_ns,0.010969
 dtg_top_reduced_1100,max_delays_ns,5.909
 dtg_top_reduced_1100,period_ns,0.909
-dtg_top_reduced_1100,power_mw,145.771
-dtg_top_reduced_1100,setup_slack_ns,0.026769
+dtg_top_reduced_1100,power_mw,67.7538
+dtg_top_reduced_1100,setup_slack_ns,0.025942
 dtg_top_reduced_1100,synth_cells,5710
 dtg_top_reduced_1100,timed_endpoints,15012
-dtg_top_reduced_1100,wire_length_um,135097
+dtg_top_reduced_1100,wire_length_um,135644
 dtg_top_reduced_eco,bench_spectrum_cycles,512
 dtg_top_reduced_eco,bench_trigger_latency_cycles,16
 dtg_top_reduced_eco,cell_area_um2,1948.95
