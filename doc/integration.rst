@@ -789,6 +789,11 @@ reset, as the reset table above requires. Release 1.2's top can show the
 last frame without its pulse for one cycle when a trigger fires in the
 edge at which the core reset reaches the front-end.
 
+Each SRAM macro of the grade is clocked through a clock gate that its
+chip enable opens, so its clock pin pulses only in the cycles in which it
+is read or written. This changes no port's behaviour and no register's
+cycle, and halves the block's power at the workload (see Power).
+
 ``make handoff GRADE=1100`` writes the grade's views under
 ``build/grade_1100/handoff``, in the folders and with the files of the
 hand-off views above, each folder with its manifest. Against release
@@ -796,7 +801,10 @@ hand-off views above, each folder with its manifest. Against release
 file differs, because every level is laid out again. The top's pin file
 is the same in both outlines, and its abstract differs in the width of the
 M9 supply pins alone. The slice's and the front-end's abstracts and pin
-files are the same.
+files are the same. Against release 1.4's grade the layouts, netlists,
+parasitics and timing views of every level differ, because every level
+was laid out again with the memories' clock gates, and the abstracts and
+pin files are the same.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -839,35 +847,44 @@ keep their inside share of 500 ps as well, with 409 ps of outside delay.
 Power
 ~~~~~
 
-The grade draws about 1.1 times release 1.2's power at the testbench's
-workload (table below, sign-off's power at TT from the workload's
-activity). Leakage barely moves, because repair used few faster cells.
 The grade's sign-off configurations give the memories' power at 1.1 GHz
 (1.65 mW for a 64x256 or 256x128 macro, 0.88 mW for a 128x64 and 1.1 mW for
-the 256x64), added to the power of their Liberty views.
+the 256x64), added to the power of their Liberty views, which charge
+2.96 mW a macro at 1.1 GHz for a clock pin that pulses in every cycle.
+Release 1.4's grade drew about 1.1 times release 1.2's power at the
+testbench's workload. Since release 1.5 each macro's clock pulses only in
+the cycles in which it is enabled (0.06% to 12.9% of the workload's
+cycles), and the grade draws about half of release 1.2's power (table
+below, sign-off's power at TT from the workload's activity). Leakage
+barely moves. All these figures rest on the macros' typical-only Liberty,
+so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Level
      - Release 1.2
-     - 1.1 GHz grade
-     - Leakage, release 1.2 and grade
+     - Grade, release 1.4
+     - Grade, release 1.5
+     - Leakage, release 1.2 and 1.5
    * - slice, each
      - 31.21 mW
      - 34.25 mW
-     - 0.905 and 0.905 mW
+     - 15.50 mW
+     - 0.905 and 0.909 mW
    * - front-end
      - 5.87 mW
      - 6.46 mW
-     - 0.136 and 0.142 mW
+     - 3.51 mW
+     - 0.136 and 0.143 mW
    * - block, at the top
      - 132.8 mW
      - 145.8 mW
-     - 3.76 and 3.77 mW
+     - 67.98 mW
+     - 3.76 and LEAK_BLOCK mW
 
-At that power the 1.1 GHz top with release 1.2's grid would drop about
+At release 1.4's power the 1.1 GHz top with release 1.2's grid would drop about
 2.0% on VDD, the whole of its share, and most of the drop lies in the M8
 and M9 mesh between the bumps. The grade's top therefore has M8 straps at
 a 9.6 um pitch in place of 19.2 um, and M8 and M9 straps 2.0 um wide in
@@ -875,9 +892,10 @@ place of 1.6 um, at the same offsets. The supply bumps stand where they
 stood, on the same M9 straps, which are now wider, so the supply pins of
 the top's abstract (the M9 straps) are 2.0 um wide. The M7 straps and the
 third of the M7 tracks left free for the chip's buses are unchanged, and
-no signal uses M8 or M9. The static IR drop at the top is then 1.24% (VDD)
-and 1.14% (VSS) in the base outline, against 1.85% and 1.73% for release
-1.2 at 1.0 GHz, and the partitions' own drop is at most 0.58% (slice) and
-0.45% (front-end), so the worst path from a bump to a cell drops at most
-1.82% of the supply. A chip that runs the grade needs no more bumps than
-release 1.2's.
+no signal uses M8 or M9. With the memories' clock gates the static IR
+drop at the top is 1.12% (VDD) and 0.95% (VSS) in the base outline, against
+1.24% and 1.14% in release 1.4 and 1.85% and 1.73% for release 1.2 at
+1.0 GHz, and the partitions' own drop is at most 0.53% (slice) and 0.52%
+(front-end), so the worst path from a bump to a cell drops at most 1.57% of
+the supply. A chip that runs the grade needs no more bumps than release
+1.2's.

@@ -10,7 +10,7 @@ height.
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
-This is release 1.4, built from commit 3b56d92. It holds two grades of the same function and outline:
+This is release 1.5, built from commit RELEASE_COMMIT. It holds two grades of the same function and outline:
 
 - The 1.0 GHz grade is release 1.2 as it was (built then from 18c2e96): the frozen RTL laid out as release 1.1,
   with the trigger rearm as a metal-only ECO of the routed front-end (`eco/`, `make eco-patch`, `make
@@ -18,37 +18,32 @@ This is release 1.4, built from commit 3b56d92. It holds two grades of the same 
   commit, GDS time stamps aside.
 - The 1.1 GHz grade (`GRADE=1100`, `build/grade_1100`) is a full-layer implementation of release 1.2's function
   at a 909 ps clock, in both outlines, with the same die, top-level pins and supply bumps, so the chip needs no
-  change to take it (`make compare-pins-release GRADE=1100`). Its RTL is release 1.2's with one change at the
-  top's `trig_frame` register (below).
+  change to take it (`make compare-pins-release GRADE=1100`). Its RTL is release 1.2's with two changes: the
+  top's `trig_frame` register is cleared with the core reset, and each SRAM macro's clock comes through a clock
+  gate opened by the macro's chip enable, which halves the grade's power at the workload (below).
 
 The figures come from one `make signoff` in a fresh clone of that commit with the locked limits beside it (run
-release-1.4 in `runs/README.rst`, record `runs/2026-12-26-release-1.4.rst`), 107 minutes. It gave
-SIGNOFF PASS at all eight configurations, dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco for
-the 1.0 GHz grade and dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100 for the 1.1 GHz
-grade, with every own check of both outlines of both grades passing, both outlines' pins of the 1.1 GHz grade
-identical to release 1.2's, and both grades' hand-off views built. `signoff lock` passes. The later commits
-change documents, records, pictures and Makefile comments, let the two checks of a testbench failing on the
-frozen RTL share one recipe, with the same results, and share the port-buffer procedures' net walk, after
-which both grades' layouts and views rebuilt byte for byte.
+release-1.5 in `runs/README.rst`, record `runs/RELEASE_RECORD`). RELEASE_SUMMARY
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
-Since release 1.3, all in the 1.1 GHz grade:
+Since release 1.4, all in the 1.1 GHz grade (record `runs/2026-12-26-power-recovery.rst`):
 
-- The testbench takes one patch for the period (`grade/1100/tb-period.patch`): a 100 fs time precision, so
-  that the clock runs at exactly 0.909 ns, the period from which it predicts the ring's arrivals, and
-  frame_carry's ring pause sized from both clock periods. At 1.0 ns it gives release 1.2's lines in all twelve
-  runs, and `make grade-bench-bad GRADE=1100` shows it failing on the frozen RTL (record
-  `runs/2026-12-26-testbench-period.rst`, review `doc/design_review.rst`, P1 to P9).
-- With the exact clock the gate-level core_reset run showed `trig_frame` without its pulse for one cycle when
-  a trigger fires in the edge at which the core reset reaches the front-end. The grade's top clears
-  `trig_frame` with the core reset (`grade/1100/trig-frame-reset.patch`). `tb/pending` is empty.
-- The locked limits give the memories' power at 1.1 GHz. The top's M8 straps stand at half the pitch and its
-  M8 and M9 straps are 2.0 um wide (`DENSE_MESH`), which takes the top's IR drop from 2.02% to 1.24%.
-- Port buffers of both outlines stand at their pins: placement buffers are removed until none is left on a
-  port's net, and the port buffers are held from the clock tree on (`PORT_BUFFERS_AT_PINS`). `make
-  port-buffers GRADE=1100` checks that each is the first cell on its port's net and within 20 um of its pin.
-- CI runs its steps two at a time at four threads, in 14.1 minutes with the release run beside it.
+- The sign-off power at the workload was 145.8 mW, and 59% of it was the SRAM macros' Liberty clock-pin
+  energy, charged on every clock edge whatever the enable (2.96 mW a macro), while the macros' enables are high
+  in 0.06% to 12.9% of the workload's cycles (`make power-breakdown GRADE=1100` gives the breakdown of every
+  level). Each macro's clock now comes through a clock gate opened by its chip enable, with the scan enable on
+  its test enable (`grade/1100/memory-clock-gates.patch`, five gates a slice and one in the front-end). The
+  block draws 67.98 mW at the base top and RED_POWER mW at the reduced top, against the goal of at most
+  131.2 mW.
+- A proof for each memory model shows the gated memory keeping the same array and read port as one on the free
+  clock (`make memory-gate-proof`, with `memory-gate-proof-bad`), a monitor in the grade's testbench requires
+  each memory's clock to pulse exactly in the cycles in which a unit asked for an access (`make
+  memory-clock-check`, with `memory-clock-check-mutants` catching the slice's three surviving mutants), and
+  `make gate-enables` gives the gates' enable timing on the final layouts. The plan of the change was reviewed
+  once (`doc/design_review.rst`, M1 to M12).
+- The tops' repair before detailed routing keeps slews 20% under their limit (`SLEW_MARGIN`), after the reduced
+  top left a scan enable branch of 44 loads at 0.36 ns against 0.32 ns on its extracted wires.
 
 ## Targets and results
 
@@ -177,8 +172,10 @@ makes the patched copy (`make eco-source`), runs the front-end's design descript
 and testbench on it, shows the patched testbench failing on the frozen RTL (`make eco-bench-bad`) and proves
 the frame number on the copy (`make eco-formal`). For the 1.1 GHz grade (`make ci-grade`) it makes the grade's
 copy, synthesizes every level, runs the top's design description and testbench at 909 ps, shows the grade's
-testbench failing on the frozen RTL (`make grade-bench-bad`), and runs the early constraint checks of every
-level and of the reduced outline on the synthesized netlists.
+testbench failing on the frozen RTL (`make grade-bench-bad`), runs the memories' clock monitor in the grade's
+testbench (`make memory-clock-check`), and runs the early constraint checks of every level and of the reduced
+outline on the synthesized netlists. It also proves the memory clock gates on the memory models (`make
+memory-gate-proof`).
 
 `make ci` runs these steps two at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
 sign-off run in them four cores (`signoff run -j 4`), because the command otherwise takes every core of the
@@ -199,11 +196,12 @@ CI leaves the rest to `make signoff`:
 | The own checks of the final layouts in both outlines: scan shift, four-state reset, flat timing, targets, bump feed points, size and spares, model check | the flow's floorplan, scan and constraint checks of the placed slice |
 | The pin comparisons (`make compare-pins`, `make compare-pins-release`) and the hand-off views of both grades | nothing |
 
-Of the own checks' failing cases (the targets ending in `-bad` and `-cut`), CI runs `eco-bench-bad` and
-`grade-bench-bad`, and `make signoff` runs `port-buffers-bad` and `grade-bench-bad`. The others run in
-neither.
+Of the own checks' failing cases (the targets ending in `-bad`, `-cut` and `-mutants`), CI runs
+`eco-bench-bad` and `grade-bench-bad`, and `make signoff` runs `port-buffers-bad`, `grade-bench-bad`,
+`memory-gate-proof-bad`, `memory-clock-check-mutants`, `gate-enables-bad` and `power-breakdown-bad`. The
+others run in neither.
 
-`make signoff` builds release 1.4. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
+`make signoff` builds release 1.5. For the 1.0 GHz grade it rebuilds release 1.1's layouts of both outlines
 from the RTL to GDS, derives the late change's patch again and compares it with the committed one (`make
 eco-patch`), applies it to the routed front-end (`make eco-final`), runs the sign-off command on dtg_slice,
 dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco, then the project's own checks on both outlines (scan
@@ -213,7 +211,9 @@ both outlines under `build/grade_1100`, runs the sign-off command on dtg_slice_1
 dtg_top_1100 and dtg_top_reduced_1100, compares both outlines' pins with release 1.2's (`make
 compare-pins-release`), checks the port buffers of both outlines (`make port-buffers`, and `make
 port-buffers-bad` on release 1.2's reduced top), shows the grade's testbench failing on the frozen RTL (`make
-grade-bench-bad`), and runs the same own checks, the pin comparison and the hand-off
+grade-bench-bad`), runs the memory clock gates' proof, monitor, enable timing, power breakdown and stage power
+(`make memory-gate-proof memory-clock-check gate-enables power-breakdown stage-power`, each with its failing
+case), and runs the same own checks, the pin comparison and the hand-off
 (`build/grade_1100/handoff`) with `GRADE=1100`. Every step runs, and the run fails at the end if any step
 failed, listing each. `make signoff-1.2` and `make signoff-1100` run one grade, `make signoff-1.1` signs off
 release 1.1 itself, and `make ir-estimate GRADE=1100` gives the top's IR drop estimate. `make final` builds every
