@@ -881,8 +881,8 @@ so they are estimates.
    * - block, at the top
      - 132.8 mW
      - 145.8 mW
-     - 67.98 mW
-     - 3.76 and LEAK_BLOCK mW
+     - 67.93 mW
+     - 3.76 and 3.79 mW
 
 At release 1.4's power the 1.1 GHz top with release 1.2's grid would drop about
 2.0% on VDD, the whole of its share, and most of the drop lies in the M8
@@ -893,7 +893,7 @@ stood, on the same M9 straps, which are now wider, so the supply pins of
 the top's abstract (the M9 straps) are 2.0 um wide. The M7 straps and the
 third of the M7 tracks left free for the chip's buses are unchanged, and
 no signal uses M8 or M9. With the memories' clock gates the static IR
-drop at the top is 1.12% (VDD) and 0.95% (VSS) in the base outline, against
+drop at the top is 1.12% (VDD) and 0.96% (VSS) in the base outline, against
 1.24% and 1.14% in release 1.4 and 1.85% and 1.73% for release 1.2 at
 1.0 GHz, and the partitions' own drop is at most 0.53% (slice) and 0.52%
 (front-end), so the worst path from a bump to a cell drops at most 1.57% of

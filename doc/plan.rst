@@ -1487,7 +1487,7 @@ than its macro's. The first placement and clock tree with the gates read
 that do not pass a new gate.
 
 At sign-off the slice draws 15.50 mW and the front-end 3.51 mW, and the
-block 67.98 mW at the base top (run power-recovery), as the table above
+block 67.93 mW at the base top (67.75 mW at the reduced top) (run power-recovery), as the table above
 expected. The gates' enables have at least 85 ps of setup and 90 ps of
 hold margin on the final layouts (``make gate-enables GRADE=1100``).
 

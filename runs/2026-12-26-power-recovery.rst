@@ -6,8 +6,8 @@ now draw at most 131.2 mW. The breakdown of sign-off's own power reports showed 
 of the 29 SRAM macros is charged 1.345 pJ on every rising and every falling edge of its clock pin by its
 Liberty view, whatever its chip enable, which is 2.96 mW a macro at 1.1 GHz. In the workload the enables are
 high in 0.06 to 12.9% of cycles. The grade now clocks each macro through a clock gate enabled by its chip
-enable (``grade/1100/memory-clock-gates.patch``), and the block draws 67.98 mW at the base top and
-67.754 mW at the reduced top (run power-recovery, main build at commit COMMIT), 53% less, with every level
+enable (``grade/1100/memory-clock-gates.patch``), and the block draws 67.93 mW at the base top and
+67.75 mW at the reduced top (run power-recovery, main build at commit 61e4023), 53% less, with every level
 signed off.
 
 Where the power went
@@ -35,7 +35,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 6.457
      - 3.505
      - 145.832
-     - 67.980
+     - 67.932
      - 67.754
    * - clock_power_mw
      - 0.666
@@ -43,7 +43,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 0.488
      - 0.505
      - 1.106
-     - 1.196
+     - 1.197
      - 1.021
    * - sequential_power_mw
      - 0.633
@@ -51,7 +51,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 1.131
      - 1.116
      - 0.740
-     - 0.767
+     - 0.765
      - 0.750
    * - combinational_power_mw
      - 0.453
@@ -59,7 +59,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 0.650
      - 0.654
      - 0.539
-     - 0.503
+     - 0.457
      - 0.469
    * - macro_power_mw
      - 32.495
@@ -75,7 +75,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 4.440
      - 1.480
      - 1.494
-     - 1.510
+     - 1.481
      - 1.375
    * - switching_power_mw
      - 0.831
@@ -83,7 +83,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 0.775
      - 0.782
      - 0.881
-     - 0.939
+     - 0.929
      - 0.853
    * - leakage_power_mw
      - 0.905
@@ -91,7 +91,7 @@ come from the sign-off reports of run release-1.4 and that run's final netlists.
      - 0.142
      - 0.143
      - 0.011
-     - 0.017
+     - 0.009
      - 0.012
 
 At the tops the macro figure is the partitions' power, each as its own sign-off run measured it, and the
@@ -125,7 +125,7 @@ trigger log, and then the clock tree's leaf buffers at 0.02 mW each.
      - 0.469 (91)
      - 0.484 (87)
      - 1.061 (554)
-     - 1.103 (314)
+     - 1.104 (314)
    * - clock gates
      - 0.019 (12)
      - 0.023 (17)
@@ -139,42 +139,42 @@ trigger log, and then the clock tree's leaf buffers at 0.02 mW each.
      - 0.164 (546)
      - 0.164 (546)
      - 0.342 (2,820)
-     - 0.368 (2,820)
+     - 0.363 (2,820)
    * - flops on the free clock
      - 0.301 (209)
      - 0.298 (209)
      - 0.967 (543)
      - 0.951 (543)
      - 0.398 (370)
-     - 0.399 (370)
+     - 0.401 (370)
    * - other combinational
      - 0.254 (6,000)
      - 0.232 (6,005)
      - 0.450 (3,965)
      - 0.458 (4,019)
      - 0.068 (2,484)
-     - 0.067 (2,479)
+     - 0.064 (2,479)
    * - repair buffers
      - 0.147 (650)
      - 0.149 (707)
      - 0.080 (240)
      - 0.081 (220)
      - 0.388 (2,403)
-     - 0.375 (2,329)
+     - 0.325 (1,688)
    * - hold buffers
      - 0.036 (1,966)
      - 0.023 (1,623)
      - 0.073 (1,084)
      - 0.068 (995)
      - 0.036 (3,983)
-     - 0.008 (2,327)
+     - 0.011 (2,379)
    * - port buffers
      - 0.016 (204)
      - 0.016 (204)
      - 0.046 (773)
      - 0.047 (773)
      - 0.046 (219)
-     - 0.052 (219)
+     - 0.056 (219)
 
 The top's flops include those on the ring clock (143 free, 175 gated). By unit, the slice's count update
 datapath (``u_update``) drew 0.55 mW, its readout 0.17 mW and its sequencer 0.18 mW. The top's density FIFO
@@ -298,9 +298,9 @@ Timing
      - +14.6 ps
    * - top
      - +57.8 ps
-     - +80.1 ps
+     - +79.1 ps
      - +12.5 ps
-     - +7.8 ps
+     - +8.7 ps
    * - reduced top
      - +26.8 ps
      - +25.9 ps
@@ -387,13 +387,13 @@ the spares stay at 666 with none used, a third of M7 stays free, and every own c
      - Release 1.5
    * - power at the workload, base and reduced top
      - 145.8 and 145.8 mW
-     - 67.98 and 67.754 mW
+     - 67.93 and 67.75 mW
    * - slice, front-end power
      - 34.25, 6.46 mW
      - 15.50, 3.51 mW
    * - leakage, block
      - 3.77 mW
-     - LEAK_BLOCK mW
+     - 3.79 mW
    * - flat timing func, base: setup, hold
      - +16.0, +11.7 ps
      - +24.8, +9.4 ps
@@ -405,7 +405,7 @@ the spares stay at 666 with none used, a third of M7 stays free, and every own c
      - +726.4, +731.8 ps
    * - IR drop, top VDD and VSS (base)
      - 1.24%, 1.14%
-     - 1.12%, 0.95%
+     - 1.12%, 0.96%
    * - IR drop, top VDD and VSS (reduced)
      - 1.22%, 1.11%
      - 0.57%, 0.51%
@@ -420,7 +420,7 @@ the spares stay at 666 with none used, a third of M7 stays free, and every own c
      - 1.57%
    * - SLVT share, slice, front-end, top
      - 0.3%, 9.7%, 2.4% (reduced 3.9%)
-     - SLVT_NEW
+     - 2.1%, 11.3%, 1.6% (reduced 3.2%)
    * - placed function cells, base and reduced
      - 66,744 and 66,376
      - 63,120 and 64,419
@@ -445,6 +445,13 @@ What was not run or is weak
   does not check scan shift, the cycles before the first reset, or the gates on registers.
 - The proof treats the models' unknown values as one fixed value in both copies, and covers the behavioural
   models, not a real SRAM. Gate timing is left to sign-off.
-- The top's clock tree came out with 314 cells against 554 and 2,327 hold buffers against 3,983, with the
+- The top's clock tree came out with 314 cells against 554 and 2,379 hold buffers against 3,983, with the
   same latency range. The cause was not studied.
 - No gate's fault coverage is measured, because the project has no test-pattern generation.
+- Timing repair took more SLVT cells than in release 1.4 (slice 2.1% against 0.3%, front-end 11.3% against
+  9.7%), within the 32% limit. Which paths took them was not read.
+- The reduced top's IR drop (0.57% VDD) is half the base top's (1.12%, at a clock buffer of the top near the
+  front-end). The base top's worst point moved from slice 2 to that buffer, and the difference between the
+  outlines was not studied.
+- Before the slew margin the base top read 67.98 mW, +80.1 ps and +7.8 ps at sign-off. Those runs are
+  superseded by the figures above.

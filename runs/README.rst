@@ -497,6 +497,39 @@ the run did not route.
      - 0
      - as grade rows
      - -
+   * - power-recovery
+     - 61e4023
+     - dtg_slice (1.1 GHz, memory clock gates)
+     - to GDS, sign-off PASS
+     - +40.6 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - none
+     - 0
+     - see the record
+     - -
+   * - power-recovery
+     - 61e4023
+     - dtg_frontend (1.1 GHz, memory clock gates)
+     - to GDS, sign-off PASS
+     - +32.3 (sign-off)
+     - 0
+     - +14.6 (sign-off)
+     - none
+     - 0
+     - see the record
+     - -
+   * - power-recovery
+     - 61e4023
+     - dtg_top and dtg_top_reduced (1.1 GHz), slew margin 20%
+     - to GDS, sign-off PASS at both
+     - top +79.1, reduced +25.9 (sign-off)
+     - 0
+     - +8.7, +11.0 (sign-off)
+     - none
+     - 0
+     - see the record
+     - -
 
 Records
 -------
@@ -562,3 +595,8 @@ Records
   Release 1.4: the 1.1 GHz grade signed off, with the testbench's period patch, the top's trig_frame reset, the
   denser top mesh read from the drop map, the port buffers at their pins, CI side by side, make signoff in a
   clean clone, and the grade against release 1.3.
+
+``2026-12-26-power-recovery.rst``
+  The 1.1 GHz grade's power at the workload, where it went (the memories' clock-pin energy), the memories'
+  clock gates, their proof, monitor and enable timing, the reduced top's slew, and the grade against release
+  1.4.

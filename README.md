@@ -34,7 +34,7 @@ Since release 1.4, all in the 1.1 GHz grade (record `runs/2026-12-26-power-recov
   in 0.06% to 12.9% of the workload's cycles (`make power-breakdown GRADE=1100` gives the breakdown of every
   level). Each macro's clock now comes through a clock gate opened by its chip enable, with the scan enable on
   its test enable (`grade/1100/memory-clock-gates.patch`, five gates a slice and one in the front-end). The
-  block draws 67.98 mW at the base top and RED_POWER mW at the reduced top, against the goal of at most
+  block draws 67.93 mW at the base top and 67.75 mW at the reduced top, against the goal of at most
   131.2 mW.
 - A proof for each memory model shows the gated memory keeping the same array and read port as one on the free
   clock (`make memory-gate-proof`, with `memory-gate-proof-bad`), a monitor in the grade's testbench requires
@@ -49,33 +49,33 @@ Since release 1.4, all in the 1.1 GHz grade (record `runs/2026-12-26-power-recov
 
 Setup is the sign-off command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. The 1.0 GHz columns are release 1.2's (run release-1.2, commit 18c2e96),
-whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.4 at commit
-3b56d92. The last column names the check or step that gave each figure.
+whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.5 at commit
+RELEASE_COMMIT. The last column names the check or step that gave each figure.
 
 | Target | Specified | 1.0 GHz, base | 1.0 GHz, reduced | 1.1 GHz, base | 1.1 GHz, reduced | From |
 |---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | PASS at all four | PASS (reduced top) | PASS at all four | PASS (reduced top) | sign-off |
-| Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +48.8 ps, front-end +36.2 ps, top +57.8 ps | top +26.8 ps | sign-off slack |
-| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +13.3 ps, front-end +9.0 ps, top +12.5 ps | top +12.7 ps | sign-off slack |
-| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +16.0 ps, hold +11.7 ps; shift: setup +715.6 ps, hold +11.7 ps | func: setup +26.0 ps, hold +12.5 ps; shift: setup +713.2 ps | make flat-timing |
-| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | within +0.4 and -0.7 ps | within +0.4 and -0.7 ps | make model-check |
+| Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +40.6 ps, front-end +32.3 ps, top +79.1 ps | top +25.9 ps | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +8.2 ps, front-end +14.6 ps, top +8.7 ps | top +11.0 ps | sign-off slack |
+| Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +24.8 ps, hold +9.4 ps; shift: setup +726.4 ps, hold +9.4 ps | func: setup +24.8 ps, hold +7.5 ps; shift: setup +731.8 ps | make flat-timing |
+| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | MODEL_BASE | MODEL_REDUCED | make model-check |
 | Sustained input | one spectrum per 512 cycles | 512 cycles per spectrum | same RTL | 512 cycles per spectrum | same RTL | bench workload |
 | Trigger latency | at most 19 cycles | 16 cycles | same RTL | 16 cycles | same RTL | bench workload |
 | Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | proved on the copy | same RTL | make formal, make eco-formal |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | release 1.2's record | same RTL | top: lines 100%, branches 99.4%, mutants 28 of 30 and 20 of 20 | same | sign-off coverage, mutants |
-| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 17.0 ps (clk) | met, 12.2 ps | met, port skew 18.8 ps (at most 45.5) | met, 12.8 ps | sign-off clocks |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | release 1.2's record | same RTL | top: lines 100%, branches 99.4%, mutants 28 of 30 and 20 of 20; slice 28 of 30 and 19 of 20 (release 1.4: 29 of 30) | same | sign-off coverage, mutants |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 17.0 ps (clk) | met, 12.2 ps | met, port skew 18.5 ps (at most 45.5) | met, 18.8 ps | sign-off clocks |
 | Port buffers | (own check) each port's first cell, within 20 um of its pin | not checked (release 1.2 as built) | 64 over 20 um, 70 behind repair buffers (`make port-buffers-bad`) | all within 2.38 um | all within 1.84 um | make port-buffers |
-| Starting utilization | 52% in slices and front-end | 52.07% (slice), 51.98% (front-end) | same partitions | 52.09% (slice), 51.74% (front-end) | same partitions | make targets |
+| Starting utilization | 52% in slices and front-end | 52.07% (slice), 51.98% (front-end) | same partitions | 52.15% (slice), 51.90% (front-end) | same partitions | make targets |
 | Outline | about 1.3 times as wide as tall; reduced: 8% of the height off the north edge | 307.908 x 239.76 um, 73,824 um2 (goal at most 73,830), 1.28 | 307.908 x 220.32 um, 67,838 um2 | same die | same die | sign-off goals |
 | Kept pins | west, south and east unchanged, north moved with the edge; the 1.1 GHz grade as release 1.2 | - | 174 pins identical, 49 north pins 19.44 um lower in order | all 223 pins identical to release 1.2's base top | all 223 pins identical to release 1.2's reduced top | make compare-pins, make compare-pins-release |
 | Channels | at most 12 um | 11.862 um widest | 11.862 um | 11.862 um | 11.862 um | make targets |
 | M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | 33.5% | 33.5% | 33.5% | make targets |
-| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | 0.3% (slice), 9.7% (front-end), 2.4% (top) | 3.9% (top) | make targets |
-| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS; worst sum 2.26% | top 1.66% VDD, 1.39% VSS | top 1.24% VDD, 1.14% VSS; slice 0.34% and 0.58%, front-end 0.45% and 0.42%; worst sum 1.73%; memories at their 1.1 GHz power | top 1.22% VDD, 1.11% VSS; worst sum 1.70% | sign-off ir, make targets |
-| Power at the workload | (recorded, no target) | block 132.8 mW, leakage 3.76 mW | block 132.6 mW | block 145.8 mW, leakage 3.77 mW | block 145.8 mW | sign-off power |
+| SLVT share | at most 32% of cells | 0.3% (slice), 4.7% (front-end), 2.1% (top) | 2.2% (top) | 2.1% (slice), 11.3% (front-end), 1.6% (top) | 3.2% (top) | make targets |
+| Static IR drop | at most 3% per rail, 1.0% per partition and 2.0% at the top | top 1.85% VDD, 1.73% VSS; worst sum 2.26% | top 1.66% VDD, 1.39% VSS | top 1.12% VDD, 0.96% VSS; slice 0.21% and 0.53%, front-end 0.45% and 0.52%; worst sum 1.57%; memories at their 1.1 GHz power | top 0.57% VDD, 0.51% VSS; worst sum 1.04% | sign-off ir, make targets |
+| Power at the workload | 1.1 GHz grade: at most 131.2 mW (release 1.4: 145.8 mW) | block 132.8 mW, leakage 3.76 mW | block 132.6 mW | block 67.93 mW (slice 15.50, front-end 3.51), leakage 3.79 mW | block 67.75 mW | sign-off power and goals, make power-breakdown |
 | Scan | full scan, balanced chains | 15 core chains of 923 or 924 flops, ring chain 315, all 16 shift | same chains | 15 chains of 923 or 924, ring chain 315, all 16 shift | same chains | make scan-sim |
 | Spare cells | about 1% of each level's placed cells | 117 a slice, 72 front-end (2 used), 126 top; 664 of 666 left | 126 top | 117 a slice, 72 front-end, 126 top; 666 left | 126 top | make size |
-| Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 66,744 placed function cells | 66,376 | make size |
+| Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 63,120 placed function cells | 64,419 | make size |
 
 ## What is closed and what is open
 
