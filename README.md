@@ -81,8 +81,24 @@ RELEASE_COMMIT. The last column names the check or step that gave each figure.
 
 Both grades are signed off at every level of both outlines, with SIGNOFF PASS at all eight configurations,
 and every own check passes on both outlines of both grades. The 1.1 GHz grade's pins are release 1.2's in
-both outlines. `tb/pending` is empty, and no sign-off item of the design is pending, so there is no
+both outlines, and both of its tops meet the power goal of at most 131.2 mW at the workload (67.93 and
+67.75 mW). `tb/pending` is empty, and no sign-off item of the design is pending, so there is no
 `signoff/pending`. Open and weak points of the 1.1 GHz grade:
+
+- The power saving of release 1.5 rests on the SRAMs' typical-only Liberty, which charges every clock edge in
+  full whatever the enable. A compiled SRAM that draws less while deselected would gain less from the memory
+  clock gates, and every power figure is an estimate.
+- The slice's mutant count is 28 of 30, one below release 1.4's 29 of 30. The new survivor (23) holds the test
+  enable of one memory clock gate high, and survivor 16 enables a count pair in every cycle. Both change power
+  and no port, so the locked testbench cannot see them. `make memory-clock-check-mutants` shows the memory
+  clock monitor catching both, and control survivor 102.
+- The monitor trusts the history and mask units' own request terms, and does not check scan shift or the
+  cycles before the first reset. The memory gate proof covers the memory models, not real SRAMs, and treats
+  their unknown values as one fixed value. The project's equivalence flow cannot compare the gated slice with
+  release 1.4's, because the macros are black boxes whose clock pins differ, and it reports them as different
+  there.
+- The grade's tops repair slew with a 20% margin before detailed routing (`SLEW_MARGIN`), another setting
+  selected by `GRADE`. The grade has no stage that repairs a routed database.
 
 - The testbench still projects the input stream one cycle late when the ring clock's edge falls in the first
   half of a core cycle, and its stimulus at a seed depends on the simulator's build (a `&&` whose right side
@@ -94,13 +110,13 @@ both outlines. `tb/pending` is empty, and no sign-off item of the design is pend
   multiple of 200 fs.
 - No run at 909 ps reaches the saturating arm of the density scaler, which the runs at 1.0 ns reach.
 - The reduced top's worst path is the `m_axis_dens_tready` input to the density FIFO's output clock gate at
-  +26.8 ps, and flat timing's worst functional setup path at the base outline has +16.0 ps.
+  +25.9 ps, and flat timing's worst functional setup path has +24.8 ps in both outlines.
 - The top's IR drop reads a partition's current along its M6 pins from the top's vias, so its figure depends
   on where the abstract's pin rectangles end. The pins hold the largest share of the drop with the grade's
   mesh.
 - The top's functional-mode scan port budget is 409 ps at the grade, against 500 ps at 1.0 GHz. The ports
   carry no data in that mode, and shift mode keeps its 4 ns.
-- The grade's flow settings (`DENSE_MESH`, `PORT_BUFFERS_AT_PINS`, `GRADE_TOP_ENV`) are special cases selected
+- The grade's flow settings (`DENSE_MESH`, `PORT_BUFFERS_AT_PINS`, `SLEW_MARGIN`, `GRADE_TOP_ENV`) are special cases selected
   by `GRADE`, so that release 1.2's layouts stay as built. Release 1.2's reduced top therefore keeps 64 port
   buffers more than 20 um from their pins, and its top keeps the release 1.2 fault below.
 - `scan_en` and `test_mode` have no port buffer at either grade's tops: the flow's port buffering passes over
@@ -183,7 +199,9 @@ machine. CI therefore takes at most eight of the machine's 15 cores. A failing s
 and `make ci` fails at the end, naming each step that failed. In fresh clones of 1f50801 with an empty HOME,
 `.ci/run` took 13.6 and 13.0 minutes beside other work (mean load average 9.5 and 8.5, CI included), against
 20.6 minutes for the same steps one after another at 9.7, and 14.1 minutes in a fresh clone of 3b56d92 with
-release 1.4's release run beside it (mean load average 13.7, record `runs/2026-12-26-ci-time.rst`).
+release 1.4's release run beside it (mean load average 13.7, record `runs/2026-12-26-ci-time.rst`). With the
+memory clock gates' proof and monitor added, `.ci/run` passed in 15.4 minutes in a fresh clone of 61e4023 with
+an empty HOME and release 1.5's release run beside it (15-minute load average 12.5 at its end).
 
 CI leaves the rest to `make signoff`:
 
