@@ -47,12 +47,16 @@ formal-bad: formal-tools
 MEMORY_GATE_TASKS = sram_64x256 sram_256x128 sram_128x64 sram_256x64
 MEMORY_GATE_JOBS = 4
 
+# sby joins make's job server when it finds one, and under make -j its tasks then waited for a slot until
+# their time limit, so these runs get a job server of their own
+MEMORY_GATE_SBY = env -u MAKEFLAGS -u MFLAGS sby -f -j $(MEMORY_GATE_JOBS)
+
 .PHONY: memory-gate-proof memory-gate-proof-bad
 
 memory-gate-proof: formal-tools
 	@mkdir -p $(FORMAL)
 	rm -rf $(FORMAL)/memory_clock_gate $(FORMAL)/memory_clock_gate_*
-	$(FORMAL_TIMEOUT) sby -f -j $(MEMORY_GATE_JOBS) --prefix $(FORMAL)/memory_clock_gate formal/memory_clock_gate.sby \
+	$(FORMAL_TIMEOUT) $(MEMORY_GATE_SBY) --prefix $(FORMAL)/memory_clock_gate formal/memory_clock_gate.sby \
 	  > $(FORMAL)/memory_clock_gate.log 2>&1 || { tail -30 $(FORMAL)/memory_clock_gate.log; exit 1; }
 	for task in $(MEMORY_GATE_TASKS); do \
 	  grep -q '^PASS' $(FORMAL)/memory_clock_gate_$$task/status || { echo "memory-gate-proof: $$task not proven"; exit 1; }; \
@@ -70,7 +74,7 @@ define memory_gate_mutant
 	sed 's#^formal/memory_clock_gate\.sv$$#$(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate.sv#' formal/memory_clock_gate.sby \
 	  > $(FORMAL)/memory_gate_bad/$(1).sby
 	grep -q '^$(FORMAL)/memory_gate_bad/$(1)_harness/memory_clock_gate\.sv$$' $(FORMAL)/memory_gate_bad/$(1).sby
-	! $(FORMAL_TIMEOUT) sby -f -j $(MEMORY_GATE_JOBS) --prefix $(FORMAL)/memory_gate_bad/$(1) $(FORMAL)/memory_gate_bad/$(1).sby \
+	! $(FORMAL_TIMEOUT) $(MEMORY_GATE_SBY) --prefix $(FORMAL)/memory_gate_bad/$(1) $(FORMAL)/memory_gate_bad/$(1).sby \
 	  > $(FORMAL)/memory_gate_bad/$(1).log 2>&1
 	for task in $(MEMORY_GATE_TASKS); do \
 	  log=$(FORMAL)/memory_gate_bad/$(1)_$$task/logfile.txt; \
