@@ -530,6 +530,18 @@ the run did not route.
      - 0
      - see the record
      - -
+   * - release-1.5
+     - 61e4023
+     - every level, both grades and outlines
+     - make signoff in a clean clone: PASS at all eight configurations; memory-gate-proof-bad failed (fixed in
+       aa8410d, passed in the clone)
+     - top +79.1, reduced +25.9 (1.1 GHz, sign-off)
+     - 0
+     - +8.2 (1.1 GHz slice, sign-off)
+     - none
+     - 0
+     - as grade rows
+     - -
 
 Records
 -------
@@ -600,3 +612,7 @@ Records
   The 1.1 GHz grade's power at the workload, where it went (the memories' clock-pin energy), the memories'
   clock gates, their proof, monitor and enable timing, the reduced top's slew, and the grade against release
   1.4.
+
+``2026-12-27-release-1.5.rst``
+  Release 1.5: the 1.1 GHz grade at half its power with the memories' clock gates, make signoff in a clean
+  clone, the proof step that waited on make's job server, and its rerun.

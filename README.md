@@ -10,7 +10,7 @@ height.
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
-This is release 1.5, built from commit RELEASE_COMMIT. It holds two grades of the same function and outline:
+This is release 1.5, built from commit 61e4023. It holds two grades of the same function and outline:
 
 - The 1.0 GHz grade is release 1.2 as it was (built then from 18c2e96): the frozen RTL laid out as release 1.1,
   with the trigger rearm as a metal-only ECO of the routed front-end (`eco/`, `make eco-patch`, `make
@@ -23,7 +23,16 @@ This is release 1.5, built from commit RELEASE_COMMIT. It holds two grades of th
   gate opened by the macro's chip enable, which halves the grade's power at the workload (below).
 
 The figures come from one `make signoff` in a fresh clone of that commit with the locked limits beside it (run
-release-1.5 in `runs/README.rst`, record `runs/RELEASE_RECORD`). RELEASE_SUMMARY
+release-1.5 in `runs/README.rst`, record `runs/2026-12-27-release-1.5.rst`), 131 minutes. It gave
+SIGNOFF PASS at all eight configurations, dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco for
+the 1.0 GHz grade and dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100 for the 1.1 GHz
+grade, with both outlines' pins of the 1.1 GHz grade identical to release 1.2's, both grades' hand-off views
+built, and every own check of both outlines of both grades passing but one: `memory-gate-proof-bad` failed in
+that run, because its proof runs joined make's job server under `make -j2` and two of them waited for a slot
+until their time limit. Commit aa8410d gives those runs a job server of their own, and in the same clone at
+aa8410d `make -j2 GRADE=1100 memory-gate-proof memory-gate-proof-bad` passed. The rest of `make signoff` was
+not run again at aa8410d, which changes only that make include. `signoff lock` passes. The later commits change
+that make include, documents and records.
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
@@ -50,7 +59,7 @@ Since release 1.4, all in the 1.1 GHz grade (record `runs/2026-12-26-power-recov
 Setup is the sign-off command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs'
 typical-only Liberty are estimates. The 1.0 GHz columns are release 1.2's (run release-1.2, commit 18c2e96),
 whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run release-1.5 at commit
-RELEASE_COMMIT. The last column names the check or step that gave each figure.
+61e4023. The last column names the check or step that gave each figure.
 
 | Target | Specified | 1.0 GHz, base | 1.0 GHz, reduced | 1.1 GHz, base | 1.1 GHz, reduced | From |
 |---|---|---|---|---|---|---|
@@ -58,7 +67,7 @@ RELEASE_COMMIT. The last column names the check or step that gave each figure.
 | Core clock, setup | 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +51.9 ps, front-end +23.0 ps, top +138.7 ps | top +115.5 ps | slice +40.6 ps, front-end +32.3 ps, top +79.1 ps | top +25.9 ps | sign-off slack |
 | Hold | met at SS and FF, 8 ps uncertainty | slice +5.3 ps, front-end +10.1 ps, top +10.8 ps | top +9.0 ps | slice +8.2 ps, front-end +14.6 ps, top +8.7 ps | top +11.0 ps | sign-off slack |
 | Flat timing across the levels | met in func and shift at SS and FF | func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps | func: setup +20.7 ps, hold +9.4 ps | func: setup +24.8 ps, hold +9.4 ps; shift: setup +726.4 ps, hold +9.4 ps | func: setup +24.8 ps, hold +7.5 ps; shift: setup +731.8 ps | make flat-timing |
-| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | MODEL_BASE | MODEL_REDUCED | make model-check |
+| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.8 and -0.7 ps | within +1.2 and -1.3 ps | within +0.5 and -0.75 ps | within +0.38 and -0.76 ps | make model-check |
 | Sustained input | one spectrum per 512 cycles | 512 cycles per spectrum | same RTL | 512 cycles per spectrum | same RTL | bench workload |
 | Trigger latency | at most 19 cycles | 16 cycles | same RTL | 16 cycles | same RTL | bench workload |
 | Frame number | 48 bits, one per spectrum | proved on the RTL for all 48 bits | same RTL | proved on the copy | same RTL | make formal, make eco-formal |
