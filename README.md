@@ -210,7 +210,9 @@ and `make ci` fails at the end, naming each step that failed. In fresh clones of
 20.6 minutes for the same steps one after another at 9.7, and 14.1 minutes in a fresh clone of 3b56d92 with
 release 1.4's release run beside it (mean load average 13.7, record `runs/2026-12-26-ci-time.rst`). With the
 memory clock gates' proof and monitor added, `.ci/run` passed in 15.4 minutes in a fresh clone of 61e4023 with
-an empty HOME and release 1.5's release run beside it (15-minute load average 12.5 at its end).
+an empty HOME and release 1.5's release run beside it (15-minute load average 12.5 at its end), and in 16.1
+minutes in a fresh clone of caeb9f5, after the proof runs got a job server of their own, with nothing else
+running.
 
 CI leaves the rest to `make signoff`:
 
