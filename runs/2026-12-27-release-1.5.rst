@@ -67,5 +67,5 @@ What was not run
 ----------------
 
 - The own checks' failing cases that ``make signoff`` does not run (README, Use) were not run again.
-- No whole CI trial ran on the commits after 61e4023, which change ``mk/formal.mk``, documents and records.
+- CI passed again in 16.1 minutes in a fresh clone of caeb9f5, which holds the ``mk/formal.mk`` fix.
 - ``make signoff`` was not run again in full at aa8410d.
