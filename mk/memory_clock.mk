@@ -14,8 +14,8 @@ memory-clock-setup:
 # option file of the copy in folder $(1), in folder $(2)
 define memory_clock_files
 	@mkdir -p $(2)
-	{ echo $(1)/rtl/dtg_pkg.sv; ls $(1)/rtl/*.sv | LC_ALL=C sort | grep -v '/dtg_pkg[.]sv$$'; ls $(1)/tb/models/*.v; \
-	  echo $(1)/model/dtg_model.sv $(1)/tb/dtg_tb.sv tests/memory_clock/monitor.sv | tr ' ' '\n'; } > $(2)/files.f
+	printf '%s\n' $(addprefix $(1)/,$(ECO_BENCH_RTL)) $(1)/model/dtg_model.sv $(1)/tb/dtg_tb.sv \
+	  tests/memory_clock/monitor.sv > $(2)/files.f
 endef
 
 # every test with the option file in folder $(1) at the grade's period, each log judged by its lines because the
