@@ -4,6 +4,10 @@ FORMAL = $(BUILD)/formal
 FORMAL_TOOLS = sby yosys yosys-smtbmc z3
 FORMAL_TIMEOUT = timeout 1200
 
+# sby joins make's job server when it finds one, and under make -j the memory gate proof's tasks then waited
+# for a slot until their time limit, so every proof runs with a job server of its own
+FORMAL_SBY = env -u MAKEFLAGS -u MFLAGS sby
+
 .PHONY: formal formal-bad formal-tools
 
 formal-tools:
@@ -15,7 +19,7 @@ formal-tools:
 # sby exits 0 for PASS alone, so UNKNOWN, FAIL, ERROR and a time-out all stop here
 formal: formal-tools
 	@mkdir -p $(FORMAL)
-	$(FORMAL_TIMEOUT) sby -f -d $(FORMAL)/frame_number formal/frame_number.sby > $(FORMAL)/frame_number.log 2>&1 \
+	$(FORMAL_TIMEOUT) $(FORMAL_SBY) -f -d $(FORMAL)/frame_number formal/frame_number.sby > $(FORMAL)/frame_number.log 2>&1 \
 	  || { tail -30 $(FORMAL)/frame_number.log; exit 1; }
 	grep -q '^PASS' $(FORMAL)/frame_number/status
 	grep -E 'summary: (engine|successful)|DONE' $(FORMAL)/frame_number.log
@@ -29,7 +33,7 @@ define formal_mutant
 	test "$$(diff rtl/$(2).sv $(FORMAL)/bad/$(1)_rtl/$(2).sv | grep -c '^>')" = 1
 	sed 's#^rtl/$(2)\.sv$$#$(FORMAL)/bad/$(1)_rtl/$(2).sv#' formal/frame_number.sby > $(FORMAL)/bad/$(1).sby
 	grep -q '^$(FORMAL)/bad/$(1)_rtl/$(2)\.sv$$' $(FORMAL)/bad/$(1).sby
-	! $(FORMAL_TIMEOUT) sby -f -d $(FORMAL)/bad/$(1) $(FORMAL)/bad/$(1).sby > $(FORMAL)/bad/$(1).log 2>&1
+	! $(FORMAL_TIMEOUT) $(FORMAL_SBY) -f -d $(FORMAL)/bad/$(1) $(FORMAL)/bad/$(1).sby > $(FORMAL)/bad/$(1).log 2>&1
 	grep -q 'returned FAIL for $(3)' $(FORMAL)/bad/$(1).log
 	grep -q 'failed assertion frame_number_check\.$(4) ' $(FORMAL)/bad/$(1).log
 	grep -E 'summary: (engine|counterexample|  failed)|DONE' $(FORMAL)/bad/$(1).log
@@ -47,9 +51,7 @@ formal-bad: formal-tools
 MEMORY_GATE_TASKS = sram_64x256 sram_256x128 sram_128x64 sram_256x64
 MEMORY_GATE_JOBS = 4
 
-# sby joins make's job server when it finds one, and under make -j its tasks then waited for a slot until
-# their time limit, so these runs get a job server of their own
-MEMORY_GATE_SBY = env -u MAKEFLAGS -u MFLAGS sby -f -j $(MEMORY_GATE_JOBS)
+MEMORY_GATE_SBY = $(FORMAL_SBY) -f -j $(MEMORY_GATE_JOBS)
 
 .PHONY: memory-gate-proof memory-gate-proof-bad
 
