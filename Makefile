@@ -84,6 +84,9 @@ LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
+# a level's block files, in a folder of the variant's where it has a floorplan of its own
+FLOW_DIR = $(if $(wildcard flow/$(1)$(GRADE_SUFFIX)/setup.tcl),flow/$(1)$(GRADE_SUFFIX),flow/$(1))
+
 FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl flow/lib/spares.tcl
 PLACE_INPUTS = $(FLOW_LIB) scripts/check_floorplan.tcl scripts/check_constraints.tcl flow/lib/spares.tcl
@@ -135,14 +138,14 @@ global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard flow/$(1)/pdn.tcl) flow/$(1)/setup.tcl \
-	  flow/$(1)/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard $(call FLOW_DIR,$(1))/pdn.tcl) $(call FLOW_DIR,$(1))/setup.tcl \
+	  $(call FLOW_DIR,$(1))/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def $(CHAIN_REPORTS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl flow/$(1)/setup.tcl \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl $(call FLOW_DIR,$(1))/setup.tcl \
 	  $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) $(CHAIN_REPORTS_$(1)) -- $(LAYOUT_DONT_USE)
 
@@ -152,7 +155,7 @@ $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl flow/$(1)/setup.tcl $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl $(call FLOW_DIR,$(1))/setup.tcl $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
@@ -164,7 +167,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl flow/$(1)/setup.tcl $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl $(call FLOW_DIR,$(1))/setup.tcl $(call SDC_INPUTS,$(1)) \
 	  -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
@@ -195,28 +198,28 @@ route-$(1): $(BUILD)/$(1)/route/$(2).def
 final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
 	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
 
 $(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/global_route/$(2).def: $(BUILD)/$(1)/global_route/inputs.sha
 	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl flow/$(2)/setup.tcl flow/$(2)/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
 	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl flow/$(2)/setup.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl $(call FLOW_DIR,$(2))/setup.tcl \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
@@ -260,8 +263,11 @@ endef
 
 # The 1.1 GHz grade's tops place their port buffers at their pins, get a denser M8 and M9 mesh and repair slew
 # with a margin on the routed estimate (flow/lib/port_buffers.tcl, flow/dtg_top/pdn.tcl,
-# flow/lib/global_route.tcl), which release 1.2's do not, so that its layouts stay as built.
-GRADE_TOP_ENV = $(if $(GRADE),PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1 SLEW_MARGIN=20)
+# flow/lib/global_route.tcl), which release 1.2's do not, so that its layouts stay as built. The 32-row
+# derivative's top has a power grid of its own (flow/dtg_top_r32/pdn.tcl).
+GRADE_TOP_ENV_1100 = PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1 SLEW_MARGIN=20
+GRADE_TOP_ENV_r32 = PORT_BUFFERS_AT_PINS=1 SLEW_MARGIN=20
+GRADE_TOP_ENV = $(GRADE_TOP_ENV_$(GRADE))
 PNR_ENV_dtg_top = $(GRADE_TOP_ENV)
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))

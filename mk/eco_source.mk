@@ -5,10 +5,15 @@ ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_TREES = rtl model tb formal
 COPY_DESIGNS = design.json designs/dtg_frontend.json designs/dtg_slice.json
 
-# The 1.1 GHz grade's sources: release 1.2's, then the grade's own changes in grade/1100, with design files
-# that name the grade's clock period and constraints.
-GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard grade/$(GRADE)/*.patch))
-GRADE_PERIOD_NS = 0.909
+# A variant's sources: release 1.2's, then the variant's own changes in grade/$(GRADE), with design files that
+# name the variant's clock period and constraints. GRADE=1100 is the 1.1 GHz grade. GRADE=r32 is the 32-row
+# derivative, which starts from the 1.1 GHz grade's RTL (the top's frame register reset and the memories'
+# clock gates) at release 1.2's clock, so the grade's testbench period change is left out.
+GRADE_BASE_PATCHES_r32 = grade/1100/memory-clock-gates.patch grade/1100/trig-frame-reset.patch
+GRADE_PATCHES = $(ECO_PATCHES) $(GRADE_BASE_PATCHES_$(GRADE)) $(sort $(wildcard grade/$(GRADE)/*.patch))
+GRADE_PERIOD_NS_1100 = 0.909
+GRADE_PERIOD_NS_r32 = 1.0
+GRADE_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
 GRADE_DESIGN_EDITS = -e 's/"\(period\|target\)_ns": 1\.0\b/"\1_ns": $(GRADE_PERIOD_NS)/' \
   -e 's\#/constraints/\([a-z_]*\)_func[.]sdc"\#/constraints/\1_func$(GRADE_SUFFIX).sdc"\#'
 
@@ -66,8 +71,9 @@ eco-source:
 
 grade-source:
 	@test -n "$(GRADE)" || { echo "grade-source: GRADE is not set"; exit 1; }
+	@test -n "$(GRADE_PERIOD_NS)" || { echo "grade-source: no clock period for GRADE=$(GRADE)"; exit 1; }
 	$(call source_copy,$(GRADE_SRC),$(GRADE_PATCHES),$(ECO_TREES) constraints,$(GRADE_DESIGN_EDITS),grade-source)
-	! grep -q '"period_ns": 1[.]0\b' $(addprefix $(GRADE_SRC)/,$(COPY_DESIGNS))
+	test -z "$$(grep -L '"period_ns": $(GRADE_PERIOD_NS)\b' $(addprefix $(GRADE_SRC)/,$(COPY_DESIGNS)))"
 
 # the frame number proof on the patched copy, run from inside it with the proof's own make include
 eco-formal: eco-source

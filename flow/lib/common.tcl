@@ -4,6 +4,13 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
+# a variant with a floorplan of its own, such as the 32-row derivative, keeps its block files in a folder named
+# after the block and the variant
+set flow_dir flow/$block_name
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [file isdirectory flow/${block_name}_$::env(GRADE)]} {
+  set flow_dir flow/${block_name}_$::env(GRADE)
+}
+
 # standard cells of every threshold flavor at one corner, the slow one unless a view of another is written
 source flow/lib/liberty.tcl
 source flow/lib/constraints.tcl

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source flow/$block_name/setup.tcl
-source flow/$block_name/clock.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/clock.tcl
 source flow/lib/port_buffers.tcl
 
 read_corner_libraries $macros $partitions

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 source flow/lib/eco_patch.tcl
 
 read_libraries $macros $partitions

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/$block_name/setup.tcl
+source $flow_dir/setup.tcl
 source flow/lib/port_buffers.tcl
 source flow/lib/spares.tcl
 

@@ -1,0 +1,2 @@
+# the 32-row derivative, at the clock of release 1.2
+source constraints/dtg_top_shift.sdc
