@@ -1055,3 +1055,97 @@ cycles. ``cfg_clear`` reaches the slices no later than the
 ``col_pre_valid`` of the last column of the spectrum that caused it. After reset the slice writes
 zeros to all 128 mask words, which takes 128 cycles. Readout reads take
 only cycles in which the update does not use the pair.
+
+32-row derivative
+-----------------
+
+The 32-row derivative is the block for a lower-cost analyzer, with ROWS =
+32. Its density map is 512 display columns by 32 amplitude rows, so a
+column holds 32 cells and is read out in 4 beats. The core runs at
+1.0 GHz with the trigger rule of release 1.2. The sections above hold for
+the derivative unchanged, apart from the values and rules given here. The
+top-level ports keep their widths, edges and budgets, and spectrum
+framing, the count and trigger rules, the trigger log, the resets and
+their minimum lengths and the scan chains are as given above.
+
+Row code and bin mapping
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row code keeps its format ``{hit, 0, row[5:0]}``, and the row field
+runs from 0 to 31. Bit 5 of a code is therefore always 0, and a hit gives a
+code from 0x80 to 0x9F.
+
+The mapper forms d, p and r as given under Bin mapping, and the code has
+hit 1 and row ``min(r, 31)``. Every r above 31 is clamped, so any bin with
+r of 31 or more gives the code 0x9F, and a negative d still gives 0x00. At
+the reset values, row r covers magnitudes 256r to 256r+255 for r up to 30,
+and row 31 covers magnitudes 7936 to 65535. A bin of magnitude 0x2000 then
+gives r = 32 and the code 0x9F.
+
+Density stream
+~~~~~~~~~~~~~~
+
+A density map is 2048 beats, column by column from display column 0 to
+511, at 4 beats a column. Beat b of a column (b = 0 to 3) carries rows 8b
+to 8b+7, with row 8b+i at ``m_axis_dens_tdata[8i+7:8i]``.
+``m_axis_dens_tlast`` is high on the last beat of column 511 only, which is
+beat 2047 of the map. Each column's 32 counts are taken from the count
+store in one read. The cell value, DENSITY_SHIFT and the back-pressure
+rules are those of Density beat and Density map.
+
+Where Requests that meet and the slice's readout speak of a count pair,
+the derivative has a single count macro in its place, which holds either
+the even or the odd local columns of the slice. A readout read and an
+update meet on that macro with the outcome given there, and all 32 cells
+of the column come from the same read.
+
+Register ring and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift register stays 128 bits. The command word, the opcodes, the
+status word and the register map, with every register's width and reset
+value, are those of Register ring and Registers. MASK_WRITE writes the 32
+mask bits of display column j = [120:112] from data bits 31:0, bit r for
+row r, and data bits 63:32 are ignored.
+
+A core reset returns the registers to their reset values and starts a new
+accumulation. The mask of every cell is 0 after it, because each slice
+writes zeros to all 128 mask words during INIT, as at 64 rows.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+RDO_LAT and the cycle in which the front-end sees the first readout beat
+are unchanged, and the other 3 beats of the column follow the first in
+consecutive cycles. The front-end requests a column only when it holds 4
+credits, one for each beat of the column, and it still keeps requests to
+one slice at least 8 cycles apart.
+
+The ports below differ from the tables under dtg_frontend and dtg_slice.
+Every other partition port is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 7 13 50
+
+   * - Partition
+     - Port
+     - Dir
+     - Width
+     - Use
+   * - dtg_frontend
+     - ``mask_bits``
+     - out
+     - ROWS (32)
+     - mask bits, bit r for row r
+   * - dtg_slice
+     - ``mask_bits``
+     - in
+     - ROWS (32)
+     - mask bits, bit r for row r
+   * - dtg_slice
+     - ``rdo_data``
+     - out
+     - 64
+     - counts of rows 8b to 8b+7 in beat b (b = 0 to 3), row 8b+i at
+       [8i+7:8i]

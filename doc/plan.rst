@@ -1491,6 +1491,148 @@ block 67.93 mW at the base top (67.75 mW at the reduced top) (run power-recovery
 expected. The gates' enables have at least 85 ps of setup and 90 ps of
 hold margin on the final layouts (``make gate-enables GRADE=1100``).
 
+32-row derivative
+-----------------
+
+The 32-row derivative is the block for a lower-cost analyzer, with 32
+amplitude rows in place of 64. The requirements accept 32 to 64 rows at two
+64x256 count macros for each 32 rows, so a slice keeps two count macros in
+place of four and the block holds 21 SRAM macros. Its function is release
+1.2's with the 1.1 GHz grade's two RTL changes (``trig_frame`` cleared with
+the core reset, and each memory's clock through its clock gate), and its
+core clock is 1.0 GHz. Every other target is that of the 1.0 GHz grade:
+the corner and its OCV, the clock uncertainty, the port budgets, the
+interfaces and their edges, scan, the routing layers, the Vt mix, the IR
+drop shares and the outline rule. What changes at the ports and registers
+is given in the interface specification (section 32-row derivative). Its
+sign-off levels are dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32. The
+1.0 GHz and 1.1 GHz grades stay as they are and are still built and signed
+off.
+
+The derivative's sources are a copy in ``build/grade_r32/src`` made by
+``make grade-source GRADE=r32``. The copy holds the frozen files with the
+late change's patches (``eco/``), then the 1.1 GHz grade's
+``grade/1100/memory-clock-gates.patch`` and
+``grade/1100/trig-frame-reset.patch``, and then the derivative's own
+patches in ``grade/r32``, applied in name order. These set ROWS = 32 in
+dtg_pkg and fit the slice and the front-end to it. The 1.1 GHz grade's
+testbench period patch is left out, because the derivative keeps the
+1.0 ns clock, which its design files give. Each level's constraints
+(``constraints/*_r32.sdc``) read the 1.0 GHz grade's. ``GRADE=r32`` on any
+make target builds and checks the derivative under ``build/grade_r32``.
+
+Memories at 32 rows
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 28 18
+
+   * - Use
+     - Macro
+     - Words x bits
+     - Instances
+     - Total
+   * - count store
+     - fakeram7_64x256
+     - 64 x 256
+     - ``u_count0``, ``u_count1`` in each slice
+     - 8
+   * - history ring
+     - fakeram_256x128
+     - 256 x 128
+     - ``u_hist0``, ``u_hist1`` in each slice
+     - 8
+   * - mask store
+     - fakeram7_128x64
+     - 128 x 64
+     - ``u_mask`` in each slice
+     - 4
+   * - trigger log
+     - fakeram_256x64
+     - 256 x 64
+     - ``u_log`` in the front-end
+     - 1
+   * - total
+     -
+     -
+     -
+     - 21
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Macro
+     - Contents
+     - Address and bits
+   * - C0
+     - rows 0 to 31, even local columns
+     - address k div 2, bits [8r+7:8r] hold row r
+   * - C1
+     - rows 0 to 31, odd local columns
+     - address k div 2, bits [8r+7:8r] hold row r
+
+Local column k is in macro k mod 2, so a column's 256-bit count word comes
+from one macro in one read, and that macro takes the place of the 64-row
+count pair. The slot timing is that of the count store at 64 rows, so a
+macro is busy for at most two of every eight cycles and readout reads take
+only cycles that the update leaves free. Each macro's clock comes through
+the clock gate that the 64-row slice gives its pair, so a slice still has
+five memory clock gates.
+
+Mask word k holds the mask bits of local column k in bits 31:0, bit r for
+row r, and bits 63:32 are not used. The zero sweep after reset still
+writes all 128 words, so INIT_CYCLES stays 160. The history ring holds
+8-bit row codes at any ROWS and is unchanged, as is the trigger log.
+
+Update datapath
+~~~~~~~~~~~~~~~
+
+A column's 256-bit count word leaves its macro, passes through 32 adders
+and 32 threshold compares with the column's 32 mask bits, and returns to
+the same macro within the column's four-cycle slot. The pipeline keeps the
+stages of Pipeline and trigger latency, so the trigger path is as long as
+at 64 rows. The slice's readout returns a column in 4 beats of eight
+cells, and the front-end reserves 4 FIFO credits for each column that it
+requests.
+
+Power
+~~~~~
+
+The power grid is sized from the specification's macro figures at
+1.0 GHz, which the derivative's sign-off limits also use. The IR drop is
+shared between the levels as in the block's Power section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - mW each
+     - Per slice
+     - Block
+   * - fakeram7_64x256
+     - 1.5
+     - 3.0
+     - 12.0
+   * - fakeram_256x128
+     - 1.5
+     - 3.0
+     - 12.0
+   * - fakeram7_128x64
+     - 0.8
+     - 0.8
+     - 3.2
+   * - fakeram_256x64
+     - 1.0
+     -
+     - 1.0
+   * - total
+     -
+     - 6.8
+     - 28.2
+
 Verification
 ------------
 
