@@ -84,8 +84,8 @@ LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
-# a level's block files, in a folder of the variant's where it has a floorplan of its own
-FLOW_DIR = $(if $(wildcard flow/$(1)$(GRADE_SUFFIX)/setup.tcl),flow/$(1)$(GRADE_SUFFIX),flow/$(1))
+# a level's block file, the variant's own where it has one
+FLOW_FILE = $(firstword $(wildcard flow/$(1)$(GRADE_SUFFIX)/$(2)) flow/$(1)/$(2))
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl flow/lib/spares.tcl
@@ -138,14 +138,14 @@ global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard $(call FLOW_DIR,$(1))/pdn.tcl) $(call FLOW_DIR,$(1))/setup.tcl \
-	  $(call FLOW_DIR,$(1))/floorplan.tcl $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
+	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard $(call FLOW_FILE,$(1),pdn.tcl)) $(call FLOW_FILE,$(1),setup.tcl) \
+	  $(call FLOW_FILE,$(1),floorplan.tcl) $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def $(CHAIN_REPORTS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl $(call FLOW_DIR,$(1))/setup.tcl \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl $(call FLOW_FILE,$(1),setup.tcl) \
 	  $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) $(CHAIN_REPORTS_$(1)) -- $(LAYOUT_DONT_USE)
 
@@ -155,7 +155,7 @@ $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl $(call FLOW_DIR,$(1))/setup.tcl $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl $(call FLOW_FILE,$(1),setup.tcl) $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
@@ -167,7 +167,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl $(call FLOW_DIR,$(1))/setup.tcl $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl $(call FLOW_FILE,$(1),setup.tcl) $(call SDC_INPUTS,$(1)) \
 	  -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
@@ -198,28 +198,28 @@ route-$(1): $(BUILD)/$(1)/route/$(2).def
 final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
 	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
 
 $(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/global_route/$(2).def: $(BUILD)/$(1)/global_route/inputs.sha
 	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl $(call FLOW_DIR,$(2))/setup.tcl $(call FLOW_DIR,$(2))/clock.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
 	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl $(call FLOW_DIR,$(2))/setup.tcl \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl $(call FLOW_FILE,$(2),setup.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
@@ -327,6 +327,9 @@ compare-pins-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pins/move_w
 # same outline, north pins included.
 RELEASE_BUILD ?= build
 RELEASE_TOPS = $(RELEASE_BUILD)/eco
+# the tops of each variant: the 32-row derivative has the base outline alone
+GRADE_TOPS_r32 = dtg_top
+GRADE_TOPS = $(or $(GRADE_TOPS_$(GRADE)),dtg_top dtg_top_reduced)
 # the sign-off command writes every configuration's report here
 SIGNOFF_REPORTS = build/signoff
 
@@ -354,6 +357,27 @@ compare-pins-release-bad: $(FINAL_PAIR) scripts/compare_pins.tcl tests/cases/pin
 	test "$$(grep -c 'moved from' $(PINS)/release_bad/comparison.txt)" = 1
 	@echo "compare-pins-release-bad: the moved west pin fails the comparison with release 1.2"
 
+# The 32-row derivative's top is smaller than release 1.2's, so its pins keep their edges, layers and order
+# along each edge rather than their places.
+.PHONY: pin-order pin-order-bad
+pin-order: $(CHECK_BUILD)/dtg_top/final/dtg_top.def scripts/compare_pins.tcl
+	@mkdir -p $(PINS)
+	scripts/compare_pins.tcl -order $(RELEASE_TOPS)/dtg_top/final/dtg_top.def $< > $(PINS)/order.txt \
+	  || { cat $(PINS)/order.txt; exit 1; }
+	cat $(PINS)/order.txt
+
+# a copy of the top with the places of its first two east pins swapped must fail
+pin-order-bad: $(CHECK_BUILD)/dtg_top/final/dtg_top.def scripts/compare_pins.tcl tests/cases/pins/swap_east_pins.tcl
+	rm -rf $(PINS)/order_bad
+	@mkdir -p $(PINS)/order_bad
+	tests/cases/pins/swap_east_pins.tcl $< $(PINS)/order_bad/dtg_top.def
+	! scripts/compare_pins.tcl -order $(RELEASE_TOPS)/dtg_top/final/dtg_top.def $(PINS)/order_bad/dtg_top.def \
+	  > $(PINS)/order_bad/order.txt
+	cat $(PINS)/order_bad/order.txt
+	grep -q "^compare_pins: the east pins changed their order along the edge$$" $(PINS)/order_bad/order.txt
+	test "$$(grep -c 'changed their order' $(PINS)/order_bad/order.txt)" = 1
+	@echo "pin-order-bad: two swapped east pins fail the order check"
+
 # Each port of the grade's tops meets its port buffer first, and the buffer stands within 20 um of the pin. The
 # clock ports have none.
 PORT_BUFFER_LIMIT_UM = 20
@@ -361,9 +385,9 @@ PORT_BUFFER_CHECK = PB_LIMIT=$(PORT_BUFFER_LIMIT_UM) PB_UNBUFFERED="clk ring_clk
   scripts/port_buffer_distance.tcl
 
 .PHONY: port-buffers port-buffers-bad
-port-buffers: $(FINAL_PAIR) scripts/port_buffer_distance.tcl
+port-buffers: $(foreach top,$(GRADE_TOPS),$(CHECK_BUILD)/$(top)/final/dtg_top.def) scripts/port_buffer_distance.tcl
 	@mkdir -p $(PINS)
-	status=0; for top in dtg_top dtg_top_reduced; do \
+	status=0; for top in $(GRADE_TOPS); do \
 	  rm -f $(PINS)/port_buffers_$$top.txt; \
 	  PB_DB=$(CHECK_BUILD)/$$top/final/dtg_top.odb PB_OUT=$(PINS)/port_buffers_$$top.txt $(PORT_BUFFER_CHECK) \
 	    > $(PINS)/port_buffers_$$top.log 2>&1 || { tail -30 $(PINS)/port_buffers_$$top.log; status=1; }; \
@@ -913,11 +937,12 @@ SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PA
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
-SIGNOFF_GREP = "^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+CLOSING_STEPS = compare-pins handoff
+SIGNOFF_GREP = "^pin-order-bad: \|^derivative[-a-z]*: \|^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
-# take the suffix
+# take the suffix, then the checks of the reduced outline and the closing steps
 define signoff_sequence
 	@mkdir -p $(SIGNOFF_OUT)
 	for config in $(1); do \
@@ -936,13 +961,13 @@ define signoff_sequence
 	    || echo "make $$check $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}$(4).log || true; \
 	done
-	for check in $(REDUCED_CHECKS); do \
+	for check in $(5); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final TOP_DIR=dtg_top_reduced $(3) \
 	    > $(SIGNOFF_OUT)/$${check}_reduced$(4).log 2>&1 \
 	    || echo "make $$check TOP_DIR=dtg_top_reduced $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}_reduced$(4).log || true; \
 	done
-	for step in compare-pins handoff; do \
+	for step in $(6); do \
 	  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_OUT)/$${step}$(4).log 2>&1 \
 	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
@@ -960,13 +985,13 @@ GRADE_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS) dtg_top_reduced,$(level)_1100)
 grade-reports:
 	@test -n "$(GRADE)" || { echo "grade-reports: GRADE is not set"; exit 1; }
 	@mkdir -p $(SIGNOFF_OUT)
-	for level in $(LEVELS) dtg_top_reduced; do \
+	for level in $(PARTITIONS) $(GRADE_TOPS); do \
 	  ln -sfn $(abspath $(SIGNOFF_REPORTS))/$${level}$(GRADE_SUFFIX) $(SIGNOFF_OUT)/$$level; done
 
 define release_1_2
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory eco-patch eco-final
-	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco)
+	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco,$(REDUCED_CHECKS),$(CLOSING_STEPS))
 endef
 
 # the memories' clock gates of the 1.1 GHz grade: proof, monitor, enable timing and power
@@ -975,8 +1000,27 @@ GRADE_POWER_STEPS = memory-gate-proof memory-gate-proof-bad memory-clock-check m
 
 define grade_1100
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
-	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100)
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100,$(REDUCED_CHECKS),$(CLOSING_STEPS))
 endef
+
+# The 32-row derivative's first full pass: its three levels to GDS, the sign-off command on each, the order of
+# its top's pins against release 1.2, its port buffers, the enables of its memories' clock gates, its testbench
+# and proof checks, then the own checks. It is not part of make signoff until it closes.
+R32_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
+R32_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)_r32)
+R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DERIVATIVE_STEPS)
+
+define derivative_r32
+	$(MAKE) --no-print-directory GRADE=r32 $(R32_LAYOUTS)
+	$(call signoff_sequence,$(R32_SIGNOFF_CONFIGS),$(R32_STEPS),GRADE=r32,_r32,,)
+endef
+
+.PHONY: signoff-r32
+signoff-r32:
+	rm -f $(SIGNOFF_OUT)/failed.txt
+	$(derivative_r32)
+	$(signoff_verdict)
+	@echo "signoff: every level and every check of the 32-row derivative passed"
 
 # release 1.4: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
 .PHONY: signoff signoff-1.2 signoff-1100 signoff-1.1
@@ -1003,7 +1047,7 @@ signoff-1100:
 signoff-1.1:
 	rm -f $(SIGNOFF_OUT)/failed.txt
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(call signoff_sequence,$(LEVELS) dtg_top_reduced,,,)
+	$(call signoff_sequence,$(LEVELS) dtg_top_reduced,,,,$(REDUCED_CHECKS),$(CLOSING_STEPS))
 	$(signoff_verdict)
 	@echo "signoff: every level and every check of release 1.1 passed"
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env tclsh
 # usage: compare_pins.tcl BASE.def REDUCED.def STRIP_UM
+#        compare_pins.tcl -order RELEASE.def OTHER.def
 # Fails unless the reduced die is the base die less a north strip of STRIP_UM, every west, south and east pin of
 # the base outline is in the reduced outline at the same place, on the same layer and with the same shape, and
 # every north pin is on the new north edge, on its layer, in its order along the edge and with its shape moved
-# down by exactly the strip.
+# down by exactly the strip. With -order, for a top of another size, it fails unless both layouts have the same
+# pins, each on the same edge and layer, in the same order along every edge.
 
 proc read_pins {path} {
   if {![file readable $path]} {
@@ -65,6 +67,62 @@ proc read_pins {path} {
     exit 2
   }
   return [list $units [list $x0 $y0 $x1 $y1] $pins]
+}
+
+# pin names of one edge in their order along it, west to east or south to north
+proc edge_order {pins edge} {
+  set entries {}
+  dict for {name pin} $pins {
+    lassign $pin pin_edge layer box
+    if {$pin_edge ne $edge} continue
+    set position [expr {$edge in {north south} ? [lindex $box 0] : [lindex $box 1]}]
+    lappend entries [list $name $position]
+  }
+  lmap entry [lsort -integer -index 1 [lsort -index 0 $entries]] {lindex $entry 0}
+}
+
+if {[lindex $argv 0] eq "-order"} {
+  if {[llength $argv] != 3} {
+    puts stderr "usage: compare_pins.tcl -order RELEASE.def OTHER.def"
+    exit 2
+  }
+  set release_pins [lindex [read_pins [lindex $argv 1]] 2]
+  set other_pins [lindex [read_pins [lindex $argv 2]] 2]
+  set failures {}
+  foreach name [lsort [dict keys $other_pins]] {
+    if {![dict exists $release_pins $name]} {
+      lappend failures "pin $name is not in the release"
+    }
+  }
+  foreach name [lsort [dict keys $release_pins]] {
+    if {![dict exists $other_pins $name]} {
+      lappend failures "pin $name is missing"
+      continue
+    }
+    lassign [dict get $release_pins $name] edge layer
+    lassign [dict get $other_pins $name] other_edge other_layer
+    if {$other_edge ne $edge} {
+      lappend failures "pin $name moved from the $edge edge to the $other_edge edge"
+    } elseif {$other_layer ne $layer} {
+      lappend failures "pin $name moved from $layer to $other_layer"
+    }
+  }
+  foreach edge {west south east north} {
+    set order [edge_order $release_pins $edge]
+    if {$order ne [edge_order $other_pins $edge]} {
+      lappend failures "the $edge pins changed their order along the edge"
+    }
+    puts [format "compare_pins: %-5s %3d pins of the release" $edge [llength $order]]
+  }
+  foreach failure $failures {
+    puts "compare_pins: $failure"
+  }
+  if {[llength $failures]} {
+    puts "compare_pins: FAIL, [llength $failures] differences"
+    exit 1
+  }
+  puts "compare_pins: PASS, every pin on its edge and layer in the release's order"
+  exit 0
 }
 
 if {[llength $argv] != 3 || ![string is double -strict [lindex $argv 2]]} {

@@ -1,7 +1,7 @@
 # The floorplan checks on one stage's layout of one level, for scripts/check_targets.tcl, which reads this
 # session's log. Starting utilization is held at the floorplan, the rest on the final layout.
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 set stage $::env(TARGETS_STAGE)
 read_libraries $macros $partitions

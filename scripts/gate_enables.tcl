@@ -2,7 +2,7 @@
 # with its extracted wires, at the slow and the fast corner.
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 read_corner_libraries $macros $partitions
 read_db $build_dir/final/$block_name.odb

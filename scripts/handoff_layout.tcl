@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/models.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/models.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 # one corner a session, with the partitions' views of that corner
 set handoff_dir $::env(HANDOFF_DIR)

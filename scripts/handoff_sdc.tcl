@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 # both layout corners, as in the final stage, so that each port budget names the register that the mode's
 # constraints chose there

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 # a hand-off SDC read on its own at one corner, with the final layout and its extracted wires
 read_libraries $macros $partitions

@@ -2,7 +2,7 @@
 # 0.1 times a cycle and the analysis carries that through the logic and the clock gates. It stands beside the
 # workload figures of sign-off, which need the final netlist.
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 set stage $::env(STAGE)
 read_libraries $macros $partitions

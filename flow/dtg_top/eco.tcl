@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-source $flow_dir/floorplan.tcl
+source [block_file floorplan.tcl]
 set strip [expr {$base_top - [[$block getDieArea] yMax]}]
 if {$strip != round($north_strip * [$block getDbUnitsPerMicron])} {
   error "eco: the die lost [microns $strip] um, the north strip is $north_strip um"
@@ -38,7 +38,7 @@ foreach net_name {VDD VSS} {
     odb::dbBPin_destroy $pin
   }
 }
-source $flow_dir/pdn.tcl
+source [block_file pdn.tcl]
 
 # north pins
 # Each pin on the old north edge is drawn again with the same layer and shape, lower by the strip, so that

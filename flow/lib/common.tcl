@@ -4,11 +4,16 @@ set platform_dir $::env(PLATFORM_DIR)
 set lib_dir [file join $platform_dir lib NLDM]
 set lef_dir [file join $platform_dir lef]
 
-# a variant with a floorplan of its own, such as the 32-row derivative, keeps its block files in a folder named
-# after the block and the variant
-set flow_dir flow/$block_name
-if {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [file isdirectory flow/${block_name}_$::env(GRADE)]} {
-  set flow_dir flow/${block_name}_$::env(GRADE)
+# a block file of the variant where it has its own, such as the 32-row derivative's floorplan, else the block's
+proc block_file {name} {
+  global block_name
+  if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set own flow/${block_name}_$::env(GRADE)/$name
+    if {[file exists $own]} {
+      return $own
+    }
+  }
+  return flow/$block_name/$name
 }
 
 # standard cells of every threshold flavor at one corner, the slow one unless a view of another is written

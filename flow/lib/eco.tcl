@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 source flow/lib/port_buffers.tcl
 source flow/lib/spares.tcl
 
@@ -9,7 +9,7 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the level's changes, which end with a legal placement
-source $flow_dir/eco.tcl
+source [block_file eco.tcl]
 
 source scripts/check_floorplan.tcl
 source scripts/check_constraints.tcl

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 source flow/lib/eco_patch.tcl
 
 # Each variant of the patch is applied to the released layout and timed at the slow corner on wires estimated

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 source flow/lib/eco_patch.tcl
 
 read_libraries $macros $partitions

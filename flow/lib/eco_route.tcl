@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 # Every net but the rerouted ones is special here, so the router keeps its wires and only routes the rest.
 # The patch's wires stay below M5, which keeps M5, M6 and their vias as released.

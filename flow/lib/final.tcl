@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
 source flow/lib/final_outputs.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 read_corner_libraries $macros $partitions
 read_db $build_dir/route/$block_name.odb

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 read_libraries $macros $partitions
 read_verilog [file join [file dirname $build_dir] $top synth $top.v]
@@ -7,7 +7,7 @@ link_design $top
 read_constraints
 
 # outline, macros and pin plan
-source $flow_dir/floorplan.tcl
+source [block_file floorplan.tcl]
 
 # taps
 lassign $macro_halo halo_x halo_y
@@ -18,8 +18,8 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 source scripts/scan_swap.tcl
 
 # power grid, the partitions' own unless the level has one
-if {[file exists $flow_dir/pdn.tcl]} {
-  source $flow_dir/pdn.tcl
+if {[file exists [block_file pdn.tcl]]} {
+  source [block_file pdn.tcl]
 } else {
   source flow/lib/pdn.tcl
 }

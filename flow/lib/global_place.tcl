@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 read_libraries $macros $partitions
 read_db $build_dir/floorplan/$block_name.odb

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/corners.tcl
-source $flow_dir/setup.tcl
-source $flow_dir/clock.tcl
+source [block_file setup.tcl]
+source [block_file clock.tcl]
 
 read_corner_libraries $macros $partitions
 read_db $build_dir/cts/$block_name.odb

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/models.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 # one corner a session, so that the view holds only that corner's delays
 read_libraries $macros $partitions

@@ -1,7 +1,7 @@
 # A spare flop whose scan enable is taken off its tie net and put on the reset net is no longer a spare, so the
 # floorplan check must report it as a scan flop off scan_en, and the constraint check its clock as unclocked.
 source flow/lib/common.tcl
-source $flow_dir/setup.tcl
+source [block_file setup.tcl]
 
 read_libraries $macros $partitions
 read_db $build_dir/final/$block_name.odb
