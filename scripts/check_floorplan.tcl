@@ -243,8 +243,13 @@ if {$hardened} {
 
   # north strip
   # In the base outline the north strip of at least 8% of the height holds no partition. The reduced outline
-  # is the base less that strip, with the partitions where they were.
-  if {$north_strip < $north_strip_share * $base_height - 0.001} {
+  # is the base less that strip, with the partitions where they were. A top with one outline (the 32-row
+  # derivative's) has no strip, and its die is held to the aspect band alone.
+  if {![info exists north_strip]} {
+    set outline base
+    set north_strip 0.0
+    set base_height $die_height
+  } elseif {$north_strip < $north_strip_share * $base_height - 0.001} {
     lappend failures [format "north strip %.3f um is under %.0f%% of the %.3f um base height" $north_strip \
       [expr {100 * $north_strip_share}] $base_height]
   }
