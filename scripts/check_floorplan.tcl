@@ -81,8 +81,10 @@ foreach row [$block getRows] {
 set figures [utilization]
 set cell_area [dict get $figures cell_um2]
 set utilization_pct [dict get $figures utilization_pct]
+# A level whose setup plans another band (the 32-row derivative's slice) is held to its plan in the flow, and
+# make targets holds it to the target band.
 if {[info exists check_utilization] && $check_utilization && !$hardened} {
-  lassign $utilization_band low high
+  lassign [expr {[info exists planned_utilization_band] ? $planned_utilization_band : $utilization_band}] low high
   if {$utilization_pct < $low || $utilization_pct > $high} {
     lappend failures [format "utilization %.2f%% is outside %.0f to %.0f%%" $utilization_pct $low $high]
   }

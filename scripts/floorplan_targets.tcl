@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source [block_file setup.tcl]
 
 set stage $::env(TARGETS_STAGE)
+unset -nocomplain planned_utilization_band
 read_libraries $macros $partitions
 read_db $build_dir/$stage/$block_name.odb
 

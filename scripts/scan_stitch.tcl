@@ -491,11 +491,14 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
+    # placement may buffer the enable with clock inverters as well as plain buffers and inverters
+    if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
       lappend old_buffers $inst
-      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV $kind]}]]
     } elseif {$inverted} {
       error "scan: [$inst getName] takes scan_en inverted"
+    } elseif {[[$iterm getMTerm] getName] ni {SE scan_en}} {
+      error "scan: scan_en reaches [$inst getName] ($master) at [[$iterm getMTerm] getName], which is no scan enable"
     } else {
       lappend enable_loads $iterm
     }
