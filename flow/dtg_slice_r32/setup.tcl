@@ -3,29 +3,30 @@ set macros {fakeram7_64x256 fakeram_256x128 fakeram7_128x64}
 set partitions {}
 
 # outline
-# The height holds the west history macro below the mask macro (84 + 21.6 um). The two count macros stand one
-# above the other in a single column between the history macros, so the width holds two history columns, one
-# count column, the datapath channel and the halos. The datapath channel keeps the 64-row slice's 9.18 um, which
-# sets the starting utilization at 46%: at 52% the channel is 7.2 um or narrower, and in three floorplans the
-# count words' wires overflowed the global route by 3,600 to 9,600 gcell edges. Both sizes are whole rows and
-# sites.
-set die_width 77.868
+# The height holds the east history macro below the mask macro (84 + 21.6 um). The width holds the datapath
+# channel along the port edge, the count column, whose two macros stand one above the other, and the two
+# history macros with the history channel between them. In the stacked count column each bit of the write word
+# runs about 50 um between the two macros' pins, so the datapath channel is 11.2 um, which sets the starting
+# utilization at 36%. At 9.2 um the global route overflowed by 5,100 gcell edges, and at 52% (a channel of
+# 7.2 um or less) three floorplans overflowed by 3,600 to 9,600. Both sizes are whole rows and sites.
+set die_width 83.376
 set die_height 105.84
-set planned_utilization_band {44.0 48.0}
+set planned_utilization_band {34.0 38.0}
+set datapath_channel 11.184
 
 # macro spacing
-# The east history macro stands against the count column's back with the halos alone between them, so that the
-# datapath channel gets the width. Its pins reach the channel over the count column on M5 and M6. The halo is
-# 1 um beside the macros, where their M4 pins are, and two rows above and below them.
-set history_gap 2.0
+# The history channel is 3.5 um, as each history macro's pin channel in the 64-row slice. The west history
+# macro stands against the count column's back with the halos alone between them. The halo is 1 um beside the
+# macros, where their M4 pins are, and two rows above and below them.
+set history_gap 3.5
 set macro_halo {1.0 0.54}
 
 # power grid
 set strap_pitch 5.4
 
 # pin plan
-# Most of the port edge is covered by the east history macro, so only M6 reaches its pins. Pins are ordered by
-# interface from the south, as in the 64-row slice.
+# The port edge is the west edge, along the datapath channel, so the top mirrors the slices that the 64-row top
+# places unmirrored. Pins are on M6 and ordered by interface from the south, as in the 64-row slice.
 set port_ports {
   clk rst_n scan_en test_mode scan_in* scan_out*
   mask_valid mask_col* mask_bits*
@@ -34,7 +35,7 @@ set port_ports {
   ovr_valid ovr_flag
   rdo_req rdo_col* rdo_valid rdo_data*
 }
-set pin_plan [list [list right M6 6 [expr {$die_height - 6}] $port_ports]]
+set pin_plan [list [list left M6 6 [expr {$die_height - 6}] $port_ports]]
 
 # placement
 set place_density 0.75
@@ -46,6 +47,6 @@ set clock_layers M4-M6
 # floorplan checks
 set macro_orientations {
   g_count*0*.u_count.* R0 g_count*1*.u_count.* MX
-  u_hist0.* MY u_hist1.* R0 u_mask.* MY
+  u_hist0.* MY u_hist1.* R0 u_mask.* R0
 }
 set scan_exclude {}
