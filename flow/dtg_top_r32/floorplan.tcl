@@ -4,10 +4,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # partitions
 foreach {name x y orientation} [list \
-    u_slice0 $west_column $north_row R0 \
-    u_slice1 $east_column $north_row MY \
-    u_slice2 $west_column 0 R0 \
-    u_slice3 $east_column 0 MY] {
+    u_slice0 $west_column $north_row MY \
+    u_slice1 $east_column $north_row R0 \
+    u_slice2 $west_column 0 MY \
+    u_slice3 $east_column 0 R0] {
   set inst [lindex [instances_of dtg_slice $name] 0]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }

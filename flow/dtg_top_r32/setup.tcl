@@ -15,8 +15,8 @@ set die_height 220.32
 set partition_grid 0.192
 
 # partitions
-# The slices stand in two rows of two, slices 1 and 3 mirrored so that every slice's port edge faces the
-# column between the halves. The front-end stands in the middle of that column, across the stream channel
+# The slices stand in two rows of two, slices 0 and 2 mirrored so that every slice's port edge, its west edge,
+# faces the column between the halves. The front-end stands in the middle of that column, across the stream channel
 # between the slice rows, with a channel of just under 12 um to each side. The column above and below it holds
 # the top's own logic, with the strips beside the array.
 lassign [partition_size dtg_slice] slice_width slice_height
@@ -62,7 +62,7 @@ set clock_layers M4-M7
 
 # floorplan checks
 set macro_orientations {
-  u_slice0 R0 u_slice2 R0 u_slice1 MY u_slice3 MY u_frontend R0
+  u_slice0 MY u_slice2 MY u_slice1 R0 u_slice3 R0 u_frontend R0
 }
 set scan_exclude {u_ring.u_ack_sync.meta* u_cmd_port.u_req_sync.meta*}
 
