@@ -12,10 +12,53 @@ def = "$grade/dtg_top/final/dtg_top.def"
 gds = "$grade/dtg_top/final/dtg_top.gds"
 
 [power]
-# supply bumps, one line a bump, from scripts/bump_sources.tcl (make bump-sources GRADE=r32)
+# supply bumps at a 38.4 um pitch, 7 by 6, with 20 um pads, one line a bump, from
+# scripts/bump_sources.tcl (make bump-sources)
 sources.VDD = [
+  ["M9", 27.200, 6.160], ["M9", 27.200, 10.160], ["M9", 27.200, 14.160], ["M9", 27.200, 18.160], ["M9", 27.200, 22.160],
+  ["M9", 104.000, 6.160], ["M9", 104.000, 10.160], ["M9", 104.000, 14.160], ["M9", 104.000, 18.160], ["M9", 104.000, 22.160],
+  ["M9", 180.800, 6.160], ["M9", 180.800, 10.160], ["M9", 180.800, 14.160], ["M9", 180.800, 18.160], ["M9", 180.800, 22.160],
+  ["M9", 257.600, 6.160], ["M9", 257.600, 10.160], ["M9", 257.600, 14.160], ["M9", 257.600, 18.160], ["M9", 257.600, 22.160],
+  ["M9", 65.600, 44.560], ["M9", 65.600, 48.560], ["M9", 65.600, 52.560], ["M9", 65.600, 56.560], ["M9", 65.600, 60.560],
+  ["M9", 142.400, 44.560], ["M9", 142.400, 48.560], ["M9", 142.400, 52.560], ["M9", 142.400, 56.560], ["M9", 142.400, 60.560],
+  ["M9", 219.200, 44.560], ["M9", 219.200, 48.560], ["M9", 219.200, 52.560], ["M9", 219.200, 56.560], ["M9", 219.200, 60.560],
+  ["M9", 27.200, 82.960], ["M9", 27.200, 86.960], ["M9", 27.200, 90.960], ["M9", 27.200, 94.960], ["M9", 27.200, 98.960],
+  ["M9", 104.000, 82.960], ["M9", 104.000, 86.960], ["M9", 104.000, 90.960], ["M9", 104.000, 94.960], ["M9", 104.000, 98.960],
+  ["M9", 180.800, 82.960], ["M9", 180.800, 86.960], ["M9", 180.800, 90.960], ["M9", 180.800, 94.960], ["M9", 180.800, 98.960],
+  ["M9", 257.600, 82.960], ["M9", 257.600, 86.960], ["M9", 257.600, 90.960], ["M9", 257.600, 94.960], ["M9", 257.600, 98.960],
+  ["M9", 65.600, 121.360], ["M9", 65.600, 125.360], ["M9", 65.600, 129.360], ["M9", 65.600, 133.360], ["M9", 65.600, 137.360],
+  ["M9", 142.400, 121.360], ["M9", 142.400, 125.360], ["M9", 142.400, 129.360], ["M9", 142.400, 133.360], ["M9", 142.400, 137.360],
+  ["M9", 219.200, 121.360], ["M9", 219.200, 125.360], ["M9", 219.200, 129.360], ["M9", 219.200, 133.360], ["M9", 219.200, 137.360],
+  ["M9", 27.200, 159.760], ["M9", 27.200, 163.760], ["M9", 27.200, 167.760], ["M9", 27.200, 171.760], ["M9", 27.200, 175.760],
+  ["M9", 104.000, 159.760], ["M9", 104.000, 163.760], ["M9", 104.000, 167.760], ["M9", 104.000, 171.760], ["M9", 104.000, 175.760],
+  ["M9", 180.800, 159.760], ["M9", 180.800, 163.760], ["M9", 180.800, 167.760], ["M9", 180.800, 171.760], ["M9", 180.800, 175.760],
+  ["M9", 257.600, 159.760], ["M9", 257.600, 163.760], ["M9", 257.600, 167.760], ["M9", 257.600, 171.760], ["M9", 257.600, 175.760],
+  ["M9", 65.600, 198.160], ["M9", 65.600, 202.160], ["M9", 65.600, 206.160], ["M9", 65.600, 210.160], ["M9", 65.600, 214.160],
+  ["M9", 142.400, 198.160], ["M9", 142.400, 202.160], ["M9", 142.400, 206.160], ["M9", 142.400, 210.160], ["M9", 142.400, 214.160],
+  ["M9", 219.200, 198.160], ["M9", 219.200, 202.160], ["M9", 219.200, 206.160], ["M9", 219.200, 210.160], ["M9", 219.200, 214.160],
 ]
 sources.VSS = [
+  ["M9", 62.400, 6.160], ["M9", 62.400, 10.160], ["M9", 62.400, 14.160], ["M9", 62.400, 18.160], ["M9", 62.400, 22.160],
+  ["M9", 139.200, 6.160], ["M9", 139.200, 10.160], ["M9", 139.200, 14.160], ["M9", 139.200, 18.160], ["M9", 139.200, 22.160],
+  ["M9", 216.000, 6.160], ["M9", 216.000, 10.160], ["M9", 216.000, 14.160], ["M9", 216.000, 18.160], ["M9", 216.000, 22.160],
+  ["M9", 24.000, 44.560], ["M9", 24.000, 48.560], ["M9", 24.000, 52.560], ["M9", 24.000, 56.560], ["M9", 24.000, 60.560],
+  ["M9", 100.800, 44.560], ["M9", 100.800, 48.560], ["M9", 100.800, 52.560], ["M9", 100.800, 56.560], ["M9", 100.800, 60.560],
+  ["M9", 177.600, 44.560], ["M9", 177.600, 48.560], ["M9", 177.600, 52.560], ["M9", 177.600, 56.560], ["M9", 177.600, 60.560],
+  ["M9", 254.400, 44.560], ["M9", 254.400, 48.560], ["M9", 254.400, 52.560], ["M9", 254.400, 56.560], ["M9", 254.400, 60.560],
+  ["M9", 62.400, 82.960], ["M9", 62.400, 86.960], ["M9", 62.400, 90.960], ["M9", 62.400, 94.960], ["M9", 62.400, 98.960],
+  ["M9", 139.200, 82.960], ["M9", 139.200, 86.960], ["M9", 139.200, 90.960], ["M9", 139.200, 94.960], ["M9", 139.200, 98.960],
+  ["M9", 216.000, 82.960], ["M9", 216.000, 86.960], ["M9", 216.000, 90.960], ["M9", 216.000, 94.960], ["M9", 216.000, 98.960],
+  ["M9", 24.000, 121.360], ["M9", 24.000, 125.360], ["M9", 24.000, 129.360], ["M9", 24.000, 133.360], ["M9", 24.000, 137.360],
+  ["M9", 100.800, 121.360], ["M9", 100.800, 125.360], ["M9", 100.800, 129.360], ["M9", 100.800, 133.360], ["M9", 100.800, 137.360],
+  ["M9", 177.600, 121.360], ["M9", 177.600, 125.360], ["M9", 177.600, 129.360], ["M9", 177.600, 133.360], ["M9", 177.600, 137.360],
+  ["M9", 254.400, 121.360], ["M9", 254.400, 125.360], ["M9", 254.400, 129.360], ["M9", 254.400, 133.360], ["M9", 254.400, 137.360],
+  ["M9", 62.400, 159.760], ["M9", 62.400, 163.760], ["M9", 62.400, 167.760], ["M9", 62.400, 171.760], ["M9", 62.400, 175.760],
+  ["M9", 139.200, 159.760], ["M9", 139.200, 163.760], ["M9", 139.200, 167.760], ["M9", 139.200, 171.760], ["M9", 139.200, 175.760],
+  ["M9", 216.000, 159.760], ["M9", 216.000, 163.760], ["M9", 216.000, 167.760], ["M9", 216.000, 171.760], ["M9", 216.000, 175.760],
+  ["M9", 24.000, 198.160], ["M9", 24.000, 202.160], ["M9", 24.000, 206.160], ["M9", 24.000, 210.160], ["M9", 24.000, 214.160],
+  ["M9", 100.800, 198.160], ["M9", 100.800, 202.160], ["M9", 100.800, 206.160], ["M9", 100.800, 210.160], ["M9", 100.800, 214.160],
+  ["M9", 177.600, 198.160], ["M9", 177.600, 202.160], ["M9", 177.600, 206.160], ["M9", 177.600, 210.160], ["M9", 177.600, 214.160],
+  ["M9", 254.400, 198.160], ["M9", 254.400, 202.160], ["M9", 254.400, 206.160], ["M9", 254.400, 210.160], ["M9", 254.400, 214.160],
 ]
 
 [[mode]]
