@@ -374,7 +374,7 @@ pin-order-bad: $(CHECK_BUILD)/dtg_top/final/dtg_top.def scripts/compare_pins.tcl
 	! scripts/compare_pins.tcl -order $(RELEASE_TOPS)/dtg_top/final/dtg_top.def $(PINS)/order_bad/dtg_top.def \
 	  > $(PINS)/order_bad/order.txt
 	cat $(PINS)/order_bad/order.txt
-	grep -q "^compare_pins: the east pins changed their order along the edge$$" $(PINS)/order_bad/order.txt
+	grep -q "^compare_pins: the east pins on M[46] changed their order along the edge$$" $(PINS)/order_bad/order.txt
 	test "$$(grep -c 'changed their order' $(PINS)/order_bad/order.txt)" = 1
 	@echo "pin-order-bad: two swapped east pins fail the order check"
 
@@ -923,6 +923,7 @@ include mk/formal.mk
 include mk/eco_source.mk
 include mk/eco.mk
 include mk/memory_clock.mk
+include mk/derivative.mk
 
 # Sign-off of release 1.2 (the 1.0 GHz grade): every level rebuilt to its final layout and views, then the
 # reduced outline, the patch derived again and compared with the committed one, and the ECO stage's changed
@@ -1008,6 +1009,7 @@ endef
 # and proof checks, then the own checks. It is not part of make signoff until it closes.
 R32_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 R32_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)_r32)
+DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal
 R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DERIVATIVE_STEPS)
 
 define derivative_r32

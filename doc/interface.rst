@@ -1066,7 +1066,9 @@ column holds 32 cells and is read out in 4 beats. The core runs at
 the derivative unchanged, apart from the values and rules given here. The
 top-level ports keep their widths, edges and budgets, and spectrum
 framing, the count and trigger rules, the trigger log, the resets and
-their minimum lengths and the scan chains are as given above.
+their minimum lengths are as given above. The scan chains keep their number,
+ports and order of levels, and their lengths follow from the derivative's
+flops.
 
 Row code and bin mapping
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1118,8 +1120,11 @@ Partition ports
 RDO_LAT and the cycle in which the front-end sees the first readout beat
 are unchanged, and the other 3 beats of the column follow the first in
 consecutive cycles. The front-end requests a column only when it holds 4
-credits, one for each beat of the column, and it still keeps requests to
-one slice at least 8 cycles apart.
+credits, one for each beat of the column, and any two of its requests are
+at least 8 cycles apart, whichever slices they go to. The beats of two
+columns therefore never arrive in one cycle, at most 4 beats arrive in any
+8 cycles, and without back-pressure a density map takes 4096 cycles, as at
+64 rows.
 
 The ports below differ from the tables under dtg_frontend and dtg_slice.
 Every other partition port is unchanged.

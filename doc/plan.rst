@@ -1116,9 +1116,11 @@ model is the locked one. The testbench takes one patch for the period
 (``grade/1100/tb-period.patch``): a 100 fs time precision, so that the
 clock runs at exactly the period from which the testbench predicts the
 ring's arrivals, and frame_carry's ring pause sized from both periods. The
-grade's one RTL change clears the top's ``trig_frame`` register with the
+grade's first RTL change clears the top's ``trig_frame`` register with the
 core reset (``grade/1100/trig-frame-reset.patch``), after the testbench
-showed the frame without its pulse in the cycle in which the reset arrives. Each level's constraints for the
+showed the frame without its pulse in the cycle in which the reset arrives.
+Its second, in release 1.5, puts each memory's clock through a clock gate
+(``grade/1100/memory-clock-gates.patch``, see Power recovery). Each level's constraints for the
 grade (``constraints/*_1100.sdc``) set the period and then read the 1.0 GHz
 grade's, in which every figure that depends on the period is derived from
 it. ``GRADE=1100`` on any make target builds and checks the grade under
@@ -1506,8 +1508,12 @@ interfaces and their edges, scan, the routing layers, the Vt mix, the IR
 drop shares and the outline rule. What changes at the ports and registers
 is given in the interface specification (section 32-row derivative). Its
 sign-off levels are dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32. The
-1.0 GHz and 1.1 GHz grades stay as they are and are still built and signed
-off.
+derivative is a product of its own at a row count that the requirements
+accept, laid out and signed off at full size, and not a stand-in for the
+64-row block, which stays the design whose size and figures this plan
+gives. The 1.0 GHz and 1.1 GHz grades stay as they are and are still built
+and signed off. The derivative has one outline, the base, and no reduced
+outline.
 
 The derivative's sources are a copy in ``build/grade_r32/src`` made by
 ``make grade-source GRADE=r32``. The copy holds the frozen files with the
@@ -1536,7 +1542,7 @@ Memories at 32 rows
    * - count store
      - fakeram7_64x256
      - 64 x 256
-     - ``u_count0``, ``u_count1`` in each slice
+     - ``g_count[0].u_count``, ``g_count[1].u_count`` in each slice
      - 8
    * - history ring
      - fakeram_256x128
@@ -1582,7 +1588,8 @@ the clock gate that the 64-row slice gives its pair, so a slice still has
 five memory clock gates.
 
 Mask word k holds the mask bits of local column k in bits 31:0, bit r for
-row r, and bits 63:32 are not used. The zero sweep after reset still
+row r, and bits 63:32 are written as 0 by every write, the zero sweep
+included, and never read. The zero sweep after reset still
 writes all 128 words, so INIT_CYCLES stays 160. The history ring holds
 8-bit row codes at any ROWS and is unchanged, as is the trigger log.
 

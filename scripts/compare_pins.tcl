@@ -5,7 +5,7 @@
 # the base outline is in the reduced outline at the same place, on the same layer and with the same shape, and
 # every north pin is on the new north edge, on its layer, in its order along the edge and with its shape moved
 # down by exactly the strip. With -order, for a top of another size, it fails unless both layouts have the same
-# pins, each on the same edge and layer, in the same order along every edge.
+# pins, each on the same edge and layer, in the same order along every edge on each layer.
 
 proc read_pins {path} {
   if {![file readable $path]} {
@@ -23,7 +23,11 @@ proc read_pins {path} {
     puts stderr "compare_pins: no DIEAREA in $path"
     exit 2
   }
-  if {![regexp {\nPINS\s+(\d+)\s*;(.*?)\nEND PINS} $text -> count section]} {
+  # the section is cut out first, because a lazy match over the whole file takes minutes on a large top
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text $start]
+  if {$start < 0 || $end < 0 ||
+      ![regexp {^\nPINS\s+(\d+)\s*;(.*)$} [string range $text $start [expr {$end - 1}]] -> count section]} {
     puts stderr "compare_pins: no PINS section in $path"
     exit 2
   }
@@ -69,12 +73,12 @@ proc read_pins {path} {
   return [list $units [list $x0 $y0 $x1 $y1] $pins]
 }
 
-# pin names of one edge in their order along it, west to east or south to north
-proc edge_order {pins edge} {
+# pin names of one edge and layer in their order along the edge, west to east or south to north
+proc edge_order {pins edge on_layer} {
   set entries {}
   dict for {name pin} $pins {
     lassign $pin pin_edge layer box
-    if {$pin_edge ne $edge} continue
+    if {$pin_edge ne $edge || $layer ne $on_layer} continue
     set position [expr {$edge in {north south} ? [lindex $box 0] : [lindex $box 1]}]
     lappend entries [list $name $position]
   }
@@ -107,12 +111,18 @@ if {[lindex $argv 0] eq "-order"} {
       lappend failures "pin $name moved from $layer to $other_layer"
     }
   }
+  # Pins of one edge on two layers take the free tracks of each layer, so only the order on each layer is held.
   foreach edge {west south east north} {
-    set order [edge_order $release_pins $edge]
-    if {$order ne [edge_order $other_pins $edge]} {
-      lappend failures "the $edge pins changed their order along the edge"
+    set layers [lsort -unique [lmap {name pin} $release_pins {expr {[lindex $pin 0] eq $edge ? [lindex $pin 1] : [continue]}}]]
+    set count 0
+    foreach layer $layers {
+      set order [edge_order $release_pins $edge $layer]
+      if {$order ne [edge_order $other_pins $edge $layer]} {
+        lappend failures "the $edge pins on $layer changed their order along the edge"
+      }
+      incr count [llength $order]
     }
-    puts [format "compare_pins: %-5s %3d pins of the release" $edge [llength $order]]
+    puts [format "compare_pins: %-5s %3d pins of the release on %s" $edge $count [join $layers " and "]]
   }
   foreach failure $failures {
     puts "compare_pins: $failure"
