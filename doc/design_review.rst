@@ -450,3 +450,110 @@ was written before the review ended and was not changed after it.
      - Mended: the grade needed no RTL change for timing. The port claim
        rests on the runs in M1 to M9.
      - as M1 to M9
+
+32-row derivative
+-----------------
+
+The plan of the 32-row derivative was reviewed once, with only the
+requirements, the plan and the derivative's section of the interface
+document at hand, by working cases at its limits and at mode changes
+through it: bins that clamp to row 31 and bins at row 0, a column's last
+beat and a map's last beat under back-pressure, a ring strobe between
+spectra, a mask write of a column, scan shift and capture through the
+gated memories, the first spectrum after each reset and history depths 4
+and 16. Rows R1 to R9 are its findings. The review found no fault in the
+row clamp, the count and mask word layouts, the macro count and power, the
+four-cycle slot with two count macros, the trigger latency, both history
+depths, the memory clock gates and the resets. The derivative's first RTL
+patch was being written while the review ran, and the interface section
+and the plan were mended after it for R3, R6, R7, R8 and R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - R1
+     - The plan gave the derivative no floorplan. The 64-row slice's
+       outline without two count macros leaves 25% utilization, and a
+       slice with the count macros stacked is about 1.0 times as wide as
+       tall at the top, so the top needs another arrangement.
+     - high
+     - The plan's Floorplan and Outline sections of the derivative give the
+       slice, whose count macros stand one above the other, and the top,
+       whose array of partitions has strips of top rows beside it for the
+       1.3 outline. The derivative has one outline and no reduced one.
+     - make signoff-r32 (first full pass); make targets GRADE=r32; the
+       routing trials in runs/2026-12-27-derivative-first-pass.rst
+   * - R2
+     - No 32-row model or testbench was planned, and a 64-row prediction
+       of a bin at 0x2000 differs from the derivative's.
+     - high
+     - The locked testbench and model take ROWS from dtg_pkg. The
+       testbench's cases take their rows modulo ROWS
+       (``grade/r32/tb-rows.patch``), which changes stimulus only.
+     - the twelve runs at every derivative level; make
+       derivative-bench-bad (a copy whose mask writes take data bits
+       63:32 fails); the mapper's clamp branch in the front-end's branch
+       coverage
+   * - R3
+     - The rules let two columns' beats arrive in one cycle when requests
+       to two slices are one cycle apart, or leave the stream's pace
+       unstated.
+     - medium
+     - The interface now says that any two readout requests are at least
+       8 cycles apart, so a map takes 4096 cycles without back-pressure.
+       The RTL already kept that spacing.
+     - the backpressure and workload runs; the testbench does not check
+       the pace (the front-end's mutant 2, a 6-cycle spacing, survives)
+   * - R4
+     - A mask write applied at a spectrum's end could meet the next
+       spectrum's column-0 mask read.
+     - medium
+     - No change. The interface's rules on when commands are applied and
+       on a mask write meeting a mask read give the outcome, unchanged at
+       32 rows.
+     - the ring run against the model; whether a run applies a mask
+       write in the cycle of that case was not checked
+   * - R5
+     - The outcome of a mask write that arrives during INIT was not
+       stated in the derivative's section.
+     - medium
+     - No change. The interface holds WRITE_REG, MASK_WRITE and CLEAR
+       during INIT, as at 64 rows.
+     - the core_reset and ring runs; whether a run sends a mask write
+       during INIT was not checked
+   * - R6
+     - The scan chains' lengths at 32 rows were not stated.
+     - medium
+     - The interface says the chains keep their number, ports and order
+       of levels, with lengths from the derivative's flops.
+     - make scan-sim GRADE=r32 (16 chains of 662 or 663 flops and the
+       ring's chain of 315 shift)
+   * - R7
+     - A smaller build in the repository sits against the rule of one
+       design at full size without a stand-in.
+     - medium
+     - The plan says that the derivative is a product of its own at an
+       accepted row count, signed off at full size, and that the 64-row
+       block stays the design of the plan.
+     - the plan
+   * - R8
+     - The plan did not say whether the top changes, nor what is written
+       in the mask's bits 63:32.
+     - low
+     - The top's ports are unchanged and its inner mask wires are ROWS
+       bits wide. Bits 63:32 are written as 0 by every write, the sweep
+       included.
+     - make derivative-bench-bad; the sign-off equivalence of the
+       derivative's netlists with its RTL
+   * - R9
+     - The 1.1 GHz grade's section spoke of one RTL change where the
+       derivative's spoke of two.
+     - low
+     - The grade's section names both patches.
+     - the plan
