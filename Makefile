@@ -519,7 +519,7 @@ spares-bad: $(BUILD)/dtg_slice/final/dtg_slice.def $(BUILD)/scan_sim/cells.v $(B
 CI_JOBS = 2
 CI_THREADS = 4
 CI_SIGNOFF = signoff run -j $(THREADS)
-CI_STEPS = ci-function-dtg_top ci-grade ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
+CI_STEPS = ci-function-dtg_top ci-grade ci-r32 ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
   equivalence formal memory-gate-proof eco-bench-bad eco-formal
 
 .PHONY: ci ci-steps
@@ -567,6 +567,28 @@ ci-grade-bench-bad: ci-grade-synth
 # the reduced outline is checked on the base top's netlist
 $(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
 	$(CI_SIGNOFF) signoff/$*_1100.toml --early $(GRADE_BUILD)/$(*:%_reduced=%)/synth/$(*:%_reduced=%).v
+
+# the 32-row derivative: its copy of the sources and its synthesized levels, the top's description and
+# testbench, the testbench failing on a broken copy, and the early checks of every level on the synthesized
+# netlists; its coverage, mutants, memory clock monitor and proof run in make signoff-r32
+R32_BUILD = build/grade_r32
+CI_R32_EARLY = $(foreach level,$(LEVELS),ci-r32-early-$(level))
+CI_R32_STEPS = ci-r32-bench ci-r32-bench-bad $(CI_R32_EARLY)
+
+.PHONY: ci-r32 ci-r32-synth ci-r32-bench ci-r32-bench-bad $(CI_R32_EARLY)
+ci-r32: $(CI_R32_STEPS)
+
+ci-r32-synth:
+	$(MAKE) --no-print-directory GRADE=r32 grade-source $(foreach level,$(LEVELS),synth-$(level))
+
+ci-r32-bench: ci-r32-synth
+	$(CI_SIGNOFF) signoff/dtg_top_r32.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_r32
+
+ci-r32-bench-bad: ci-r32-synth
+	$(MAKE) --no-print-directory GRADE=r32 derivative-bench-bad
+
+$(CI_R32_EARLY): ci-r32-early-%: ci-r32-synth
+	$(CI_SIGNOFF) signoff/$*_r32.toml --early $(R32_BUILD)/$*/synth/$*.v
 
 # constraints and taps of every level before routing: the slice on the layout that CI places, the others on
 # their synthesized netlists
