@@ -1640,6 +1640,122 @@ shared between the levels as in the block's Power section.
      - 6.8
      - 28.2
 
+Floorplan
+~~~~~~~~~
+
+The derivative's block files are in ``flow/dtg_slice_r32`` and
+``flow/dtg_top_r32``. The front-end keeps its floorplan, whose synthesized
+netlist fills it to 52.53% at the floorplan. The derivative's slice is
+83.376 x 105.84 um. From its port edge, the west edge, it holds the
+datapath channel, the count column, whose two macros stand one above the
+other with their pins toward the channel, and the two history macros,
+which face each other across a 3.5 um history channel with the mask macro
+above the east one. C1 stands at the south edge mirrored in y, half an M4
+pitch up so that its pins meet the tracks, and C0 stands right above it,
+so that both read ports meet in the middle of the channel. The update reads
+a column's word from one macro and writes it back there in the column's
+slot, and the codes come in and the readout leaves through the port edge
+beside it. The history write word, which goes to both history macros,
+crosses the history channel straight, and only the codes, the aged codes
+and the mask bits cross the count column.
+
+In a stacked count column each bit of the write word runs about 50 um
+between the two macros' pins, against 9 um across the channel between the
+facing macros of the 64-row slice. The datapath channel is therefore
+11.184 um wide, and the slice starts at 35.71% utilization, not 52%. Its
+floorplan was chosen from routing trials at the global route
+(``runs/2026-12-27-derivative-first-pass.rst``). At 52% the channel is
+7.2 um or narrower, and three floorplans overflowed the global route by
+3,585 to 9,553 gcell edges. With the count macros side by side, as in the
+64-row slice, the history macros beside them set a height of 84 um and
+the slice starts near 26%.
+
+The top keeps the 64-row top's arrangement: two rows of two slices, with
+the front-end in the column between them and a channel of 11.67 um to each
+side, and the stream channel between the rows. Slices 0 and 2 are
+mirrored, since the derivative slice's ports are on its west edge. That
+array is 241.1 um wide and 220.32 um tall, so strips of the top's own rows
+of 22.7 um stand beside it on the west and east edges, where the spectrum
+enters and the density leaves, to give the outline its 1.3 aspect. The
+top's pins are on the 64-row top's edges, layers and order, its port
+buffers stand at their pins, a third of the M7 tracks is left to the chip,
+and the partitions' grid and the top's M8 and M9 mesh are those of the
+1.0 GHz grade.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 18 34
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Starting utilization
+   * - dtg_slice_r32
+     - 83.376 x 105.84
+     - 8,824.5
+     - 35.71% (52% specified)
+   * - dtg_frontend_r32
+     - 50.922 x 45.36
+     - 2,309.8
+     - 52.53%
+   * - dtg_top_r32
+     - 286.416 x 220.32 (1.30)
+     - 63,103.2
+     - widest channel 11.67 um
+
+Size
+~~~~
+
+Cells at the first synthesis of each level, with the scan flops not yet
+swapped in, beside release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Derivative
+     - Release 1.2
+     - Registers (derivative)
+   * - slice
+     - 5,029
+     - 8,520
+     - 1,511
+   * - front-end
+     - 5,425
+     - 5,120
+     - 1,056
+   * - top
+     - 5,676
+     - 5,680
+     - 3,158
+   * - block (four slices)
+     - 31,217
+     - 44,880
+     - 10,258
+
+Testbench and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench and model take ROWS from dtg_pkg. The testbench's
+cases name rows and mask bits up to 63, so ``grade/r32/tb-rows.patch``
+takes their rows modulo ROWS, which leaves the testbench unchanged at 64
+rows and changes no check, tolerance, watchdog or run length. ``make
+derivative-bench-bad GRADE=r32`` shows the patched testbench failing a copy
+whose mask writes take the upper data bits. The memory clock monitor of
+the 1.1 GHz grade, fitted to two count macros, runs in every test (``make
+derivative-memory-clock`` and its failing cases ``-bad``), outside the
+sign-off command's testbench, whose design check refuses a bench that
+reaches inside the design. The frame number proof runs on the
+derivative's front-end (``make derivative-formal``).
+
+The derivative's RTL is frozen at its first full pass, that is at
+``grade/r32/rows.patch`` of commit e2515a8. A later change to it needs a
+reason from a report, a review or a failing test.
+
 Verification
 ------------
 
