@@ -2,14 +2,15 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [lis
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-# partitions
-foreach {name x y orientation} [list \
-    u_slice0 0 $north_row R0 \
-    u_slice1 $east_column $north_row MY \
-    u_slice2 0 0 R0 \
-    u_slice3 $east_column 0 MY] {
+# partitions, in the orientations that the floorplan checks hold
+foreach {name x y} [list \
+    u_slice0 $west_column $north_row \
+    u_slice1 $east_column $north_row \
+    u_slice2 $west_column 0 \
+    u_slice3 $east_column 0] {
   set inst [lindex [instances_of dtg_slice $name] 0]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orientations $name] \
+    -exact
 }
 set frontend [lindex [instances_of dtg_frontend u_frontend] 0]
 place_macro -macro_name [$frontend getName] -location [list $frontend_x $frontend_y] -orientation R0 -exact

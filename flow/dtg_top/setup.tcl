@@ -24,6 +24,7 @@ set partition_grid 0.192
 lassign [partition_size dtg_slice] slice_width slice_height
 lassign [partition_size dtg_frontend] frontend_width frontend_height
 set north_row [snap [expr {$base_height - $north_strip - $slice_height}] $partition_grid]
+set west_column 0
 set east_column [snap [expr {$die_width - $slice_width}] $partition_grid]
 set frontend_x [snap [expr {($slice_width + $east_column - $frontend_width) / 2}] $partition_grid]
 set frontend_y [snap [expr {($slice_height + $north_row - $frontend_height) / 2}] $partition_grid]
