@@ -41,6 +41,20 @@ dtg_frontend_eco,setup_slack_ns,0.022959
 dtg_frontend_eco,synth_cells,5070
 dtg_frontend_eco,timed_endpoints,5196
 dtg_frontend_eco,wire_length_um,45095.8
+dtg_frontend_r32,bench_spectrum_cycles,512
+dtg_frontend_r32,bench_trigger_latency_cycles,16
+dtg_frontend_r32,cell_area_um2,1029.13
+dtg_frontend_r32,core_area_um2,2309.82
+dtg_frontend_r32,die_area_um2,2309.82
+dtg_frontend_r32,excepted_endpoints,0
+dtg_frontend_r32,exceptions,4
+dtg_frontend_r32,hold_slack_ns,0.012975
+dtg_frontend_r32,period_ns,1
+dtg_frontend_r32,power_mw,3.18421
+dtg_frontend_r32,setup_slack_ns,0.040343
+dtg_frontend_r32,synth_cells,5425
+dtg_frontend_r32,timed_endpoints,5002
+dtg_frontend_r32,wire_length_um,41500
 dtg_slice,bench_spectrum_cycles,512
 dtg_slice,bench_trigger_latency_cycles,16
 dtg_slice,cell_area_um2,1831.01
