@@ -128,6 +128,21 @@ dtg_top_eco,setup_slack_ns,0.138677
 dtg_top_eco,synth_cells,5680
 dtg_top_eco,timed_endpoints,15012
 dtg_top_eco,wire_length_um,133223
+dtg_top_r32,bench_spectrum_cycles,512
+dtg_top_r32,bench_trigger_latency_cycles,16
+dtg_top_r32,cell_area_um2,1906.76
+dtg_top_r32,core_area_um2,63103.2
+dtg_top_r32,die_area_um2,63103.2
+dtg_top_r32,excepted_endpoints,2072
+dtg_top_r32,exceptions,16
+dtg_top_r32,hold_slack_ns,0.009663
+dtg_top_r32,max_delays_ns,6
+dtg_top_r32,period_ns,1
+dtg_top_r32,power_mw,44.5789
+dtg_top_r32,setup_slack_ns,0.10019
+dtg_top_r32,synth_cells,5676
+dtg_top_r32,timed_endpoints,14564
+dtg_top_r32,wire_length_um,117876
 dtg_top_reduced,bench_spectrum_cycles,512
 dtg_top_reduced,bench_trigger_latency_cycles,16
 dtg_top_reduced,cell_area_um2,1948.95
