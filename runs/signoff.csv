@@ -83,6 +83,20 @@ dtg_slice_1100,setup_slack_ns,0.040602
 dtg_slice_1100,synth_cells,8532
 dtg_slice_1100,timed_endpoints,12872
 dtg_slice_1100,wire_length_um,174616
+dtg_slice_r32,bench_spectrum_cycles,512
+dtg_slice_r32,bench_trigger_latency_cycles,16
+dtg_slice_r32,cell_area_um2,1108.79
+dtg_slice_r32,core_area_um2,6944.16
+dtg_slice_r32,die_area_um2,8824.52
+dtg_slice_r32,excepted_endpoints,0
+dtg_slice_r32,exceptions,4
+dtg_slice_r32,hold_slack_ns,0.011806
+dtg_slice_r32,period_ns,1
+dtg_slice_r32,power_mw,9.91633
+dtg_slice_r32,setup_slack_ns,0.03714
+dtg_slice_r32,synth_cells,5029
+dtg_slice_r32,timed_endpoints,7908
+dtg_slice_r32,wire_length_um,141669
 dtg_top,bench_spectrum_cycles,512
 dtg_top,bench_trigger_latency_cycles,16
 dtg_top,cell_area_um2,1999.37
