@@ -264,7 +264,7 @@ endef
 # The 1.1 GHz grade's tops place their port buffers at their pins, get a denser M8 and M9 mesh and repair slew
 # with a margin on the routed estimate (flow/lib/port_buffers.tcl, flow/dtg_top/pdn.tcl,
 # flow/lib/global_route.tcl), which release 1.2's do not, so that its layouts stay as built. The 32-row
-# derivative's top has a power grid of its own (flow/dtg_top_r32/pdn.tcl).
+# derivative's top places its port buffers at their pins and keeps release 1.2's mesh.
 GRADE_TOP_ENV_1100 = PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1 SLEW_MARGIN=20
 GRADE_TOP_ENV_r32 = PORT_BUFFERS_AT_PINS=1 SLEW_MARGIN=20
 GRADE_TOP_ENV = $(GRADE_TOP_ENV_$(GRADE))

@@ -156,3 +156,70 @@ Placed timing
 At SS with scan flops, clock gates, 5% OCV and 30 ps uncertainty, after placement and before the clock tree:
 slice -3.32 ps (the ``rst_n`` port's paths, against 650 ps of outside delay), front-end +20.86 ps, top
 +0.89 ps, all within 5% of the period. The clock tree stage gave +33.89, +14.35 and +52.73 ps.
+
+Sign-off of the first pass
+--------------------------
+
+The sign-off command ran on each level's final layout in both modes at SS, TT and FF, one level at a time, the
+front-end and the top with ``--record``. Each failed on one check, none of them a violation of the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Level
+     - Passed
+     - Failed
+   * - dtg_slice_r32
+     - 27
+     - record: ``runs/signoff.csv`` had no row for the new configuration ("run once with --record")
+   * - dtg_frontend_r32
+     - 26
+     - structure: "32 unread inputs not listed under [[allow]] what = "unread_input": cfg_cmd_data[32] ...".
+       At 32 rows MASK_WRITE takes data bits 31:0 and no command reads bits 63:32, so they are now listed with
+       that reason, and ``--only structure`` passes.
+   * - dtg_top_r32
+     - 28
+     - levels: the two partitions' reports said FAIL
+
+Lines of the runs::
+
+  SIGNOFF FAIL dtg_slice_r32 (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF FAIL dtg_frontend_r32 (not signed off): 26 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF FAIL dtg_top_r32 (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Worst setup path (SS)
+     - Worst hold path (FF)
+   * - slice
+     - +37.1 ps, ``mask_valid`` port to the mask port's clock gate
+     - +11.8 ps, ``u_update.count_old[85]`` to ``u_update.count_wdata[85]``
+   * - front-end
+     - +40.3 ps, ``u_framing.in_last`` to ``u_framing.frame_number[47]``
+     - +13.0 ps, ``u_command.cmd_data[25]`` to ``u_command.sts_error_count[5]``
+   * - top
+     - +100.2 ps, ``m_axis_dens_tready`` port to ``u_dens_fifo.count[1]``
+     - +9.7 ps, ``s_axis_spec_tdata[17]`` port to ``spec_data[17]``
+
+Static IR drop: slice 0.30%, front-end 0.55% (VDD) and 0.50% (VSS), top 0.58% (VDD, at slice 3) and 0.49%
+(VSS), against 1.0% a partition and 2.0% at the top. Power at the workload, an estimate on the SRAMs'
+typical-only Liberty: slice 9.92 mW, front-end 3.18 mW, block 44.58 mW. DRC, LVS, antennas, routing and the
+power grid passed at every level. Coverage and mutants at sign-off equal the function runs above.
+
+Flat timing through the hierarchy (``make flat-timing GRADE=r32``)::
+
+  flat timing func slow: setup wns 31.71 ps tns 0.00 ps, hold wns 12.21 ps tns 0.00 ps, pass
+  flat timing func fast: setup wns 269.28 ps tns 0.00 ps, hold wns 2.30 ps tns 0.00 ps, pass
+  flat timing shift slow: setup wns 790.11 ps tns 0.00 ps, hold wns 12.21 ps tns 0.00 ps, pass
+  flat timing shift fast: setup wns 903.11 ps tns 0.00 ps, hold wns 2.30 ps tns 0.00 ps, pass
+
+The project's own checks with ``GRADE=r32`` on the final layouts: ``scan-sim`` (all 16 chains shift: 15 of 662
+or 663 flops, the ring's of 315), ``xcheck`` (no control output unknown after the resets), ``model-check`` (every
+model within +0.47 and -0.70 ps), ``port-buffers`` (221 ports, 0 over 20 um, worst 1.30 um), ``pin-order`` and
+``pin-order-bad``, ``gate-enables`` (every memory clock gate's enable met, at least 149.4 ps setup and
+103.5 ps hold), ``size`` (46,469 placed cells; spares 63 a slice, 72 in the front-end and 126 at the top) and
+``bump-sources`` passed.

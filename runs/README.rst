@@ -542,6 +542,61 @@ the run did not route.
      - 0
      - as grade rows
      - -
+   * - signoff-bd3b7c8
+     - bd3b7c8
+     - every level, both grades and outlines
+     - make signoff in a clean clone: every level and every check of both grades passed
+     - as release-1.5
+     - 0
+     - as release-1.5
+     - none
+     - 0
+     - as grade rows
+     - -
+   * - r32-floorplan-trials
+     - 4a7a91b to 368f1be
+     - dtg_slice_r32
+     - global route (nine arrangements and widths), detailed route of two
+     - -20.92 to +13.06 (after repair at the global route)
+     - -
+     - +15.3 (FF)
+     - 9,553 to 777; 1,257 kept
+     - 8,612 at 46.33%; 0 kept
+     - 970 to 1,109
+     - 51.94% to 35.00% at the floorplan
+   * - r32-first-pass
+     - f928657
+     - dtg_slice_r32
+     - sign-off, every mode
+     - +37.1
+     - 0
+     - +11.8
+     - 1,257
+     - 0
+     - 1,108.8
+     - 35.71% at the floorplan
+   * - r32-first-pass
+     - f928657
+     - dtg_frontend_r32
+     - sign-off, every mode
+     - +40.3
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 1,029.1
+     - 52.53% at the floorplan
+   * - r32-first-pass
+     - f928657
+     - dtg_top_r32
+     - sign-off, every mode
+     - +100.2
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 1,906.8
+     - -
 
 Records
 -------
@@ -616,3 +671,16 @@ Records
 ``2026-12-27-release-1.5.rst``
   Release 1.5: the 1.1 GHz grade at half its power with the memories' clock gates, make signoff in a clean
   clone, the proof step that waited on make's job server, and its rerun.
+
+``2026-12-27-clock-tree-study.rst``
+  Why the 1.1 GHz top's clock tree and hold buffers shrank in release 1.5: release 1.4's grade rebuilt and
+  its clock tree and repair logs compared with release 1.5's. No fault.
+
+``2026-12-27-derivative-first-pass.rst``
+  The 32-row derivative's first full pass: its patches and function checks, the slice floorplan trials that
+  set its 35.7% starting utilization, the top's outline, placed timing, and the sign-off runs of its three
+  levels.
+
+``2026-12-27-signoff-bd3b7c8.rst``
+  The whole make signoff after the proof runs' job server fix, in a clean clone, passing both grades; both
+  grades rebuilt byte for byte after the derivative's flow changes.
