@@ -6,7 +6,8 @@ trigger with a 48-bit frame number when in each of a programmed number of consec
 the map is above a threshold, logs the last 256 triggers, and streams the map as 8-bit density. It is built in
 ASAP7 as one front-end partition, four slice partitions and a top level, with 29 SRAM macros, in two speed
 grades, 1.0 GHz and 1.1 GHz, and in two outlines, the base outline and a reduced one without the north 8% of the
-height.
+height. A 32-row derivative for a lower-cost analyzer, with 21 SRAM macros, has had its first full pass and is
+not signed off (below).
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
@@ -30,9 +31,12 @@ grade, with both outlines' pins of the 1.1 GHz grade identical to release 1.2's,
 built, and every own check of both outlines of both grades passing but one: `memory-gate-proof-bad` failed in
 that run, because its proof runs joined make's job server under `make -j2` and two of them waited for a slot
 until their time limit. Commit aa8410d gives those runs a job server of their own, and in the same clone at
-aa8410d `make -j2 GRADE=1100 memory-gate-proof memory-gate-proof-bad` passed. The rest of `make signoff` was
-not run again at aa8410d, which changes only that make include. `signoff lock` passes. The later commits change
-that make include, documents and records.
+aa8410d `make -j2 GRADE=1100 memory-gate-proof memory-gate-proof-bad` passed. A second whole `make signoff`,
+in a fresh clone of bd3b7c8 after the job server fixes, passed every level and every check of both grades in
+151 minutes (run signoff-bd3b7c8, record `runs/2026-12-27-signoff-bd3b7c8.rst`). The 32-row derivative's
+later changes to the flow scripts leave both grades' 104 layout and view files and the derived patch byte for
+byte as that run built them, and the own checks whose scripts changed pass again on both grades. `signoff
+lock` passes.
 
 <img src="runs/img/dtg_top_1100_routed_small.png" width="320" alt="Routed top level of the 1.1 GHz grade in the base outline">
 
@@ -86,13 +90,71 @@ whose layouts this commit rebuilds unchanged. The 1.1 GHz columns come from run 
 | Spare cells | about 1% of each level's placed cells | 117 a slice, 72 front-end (2 used), 126 top; 664 of 666 left | 126 top | 117 a slice, 72 front-end, 126 top; 666 left | 126 top | make size |
 | Size | about 107,000 cells | 64,794 placed function cells | 64,332 | 63,120 placed function cells | 64,419 | make size |
 
+## 32-row derivative, first pass
+
+The derivative (`GRADE=r32`, `build/grade_r32`) is the 1.1 GHz grade's RTL with ROWS = 32 at the 1.0 GHz
+clock: two 64x256 count macros a slice and 21 SRAM macros in the block, made as a patched copy (`grade/r32`)
+so that release 1.2 and the 1.1 GHz grade rebuild as they were. Its specification is the section "32-row
+derivative" of `doc/interface.rst`, its plan the section of the same name in `doc/plan.rst`, and its plan's
+review rows R1 to R9 of `doc/design_review.rst`. Its RTL is frozen at `grade/r32/rows.patch` of e2515a8. Its
+first full pass took dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32 to GDS and through the sign-off command
+in every mode (commits e2515a8 to f928657 for the layouts, record `runs/2026-12-27-derivative-first-pass.rst`).
+The sign-off command gives SIGNOFF PASS at all three levels, but the derivative is not signed off: its slice
+starts at 35.71% utilization against the requirements' 52%, and `make targets GRADE=r32` fails that line (19 of
+20 lines pass).
+
+<img src="runs/img/dtg_top_r32_routed.png" width="320" alt="Routed top level of the 32-row derivative">
+
+| Target | Specified | Derivative | From |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | PASS at all three levels (second runs; the first runs failed only record, structure and levels) | sign-off |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slice +37.1 ps, front-end +40.3 ps, top +100.2 ps | sign-off slack |
+| Hold | met at SS and FF, 8 ps uncertainty | slice +11.8 ps, front-end +13.0 ps, top +9.7 ps | sign-off slack |
+| Placed timing before the clock tree | within about 5% of the period | slice -3.3 ps (reset port), front-end +20.9 ps, top +0.9 ps | flow, place stage |
+| Flat timing across the levels | met in func and shift at SS and FF | func: setup +31.7 ps, hold +2.3 ps (FF); shift: setup +790.1 ps | make flat-timing GRADE=r32 |
+| Timing models against the layouts | (own check) at most 2 ps optimistic, 10 ps pessimistic | within +0.47 and -0.70 ps | make model-check GRADE=r32 |
+| Sustained input, trigger latency | one spectrum per 512 cycles, at most 19 cycles | 512 cycles, 16 cycles | bench workload |
+| Frame number | 48 bits, one per spectrum | proved on the derivative's front-end | make derivative-formal GRADE=r32 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught | top: 100%, 99.7%, 28 of 30, 19 of 20; slice: 100%, 100%, 29 of 30, 19 of 20; front-end: 100%, 100%, 28 of 30, 19 of 20 | sign-off coverage, mutants |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, port skew 13.5 ps | sign-off clocks |
+| Port buffers | (own check) each port's first cell, within 20 um of its pin | all within 1.30 um | make port-buffers GRADE=r32 |
+| Top pins | release 1.2's edges, in its order on each edge | all 223 on release 1.2's edges and layers, in its order on each layer | make pin-order GRADE=r32 |
+| Starting utilization | 52% in slices and front-end | slice 35.71% (missed), front-end 52.53%; on the final layouts the standard cells fill 43.6% (slice) and 64.0% (front-end) of the area free of macros | make targets GRADE=r32, sign-off cell area |
+| Outline | about 1.3 times as wide as tall | 286.416 x 220.32 um, 63,103 um2, 1.30; slice 83.376 x 105.84 um, front-end 50.922 x 45.36 um | sign-off figures |
+| Channels | at most 12 um | 11.67 um widest | make targets GRADE=r32 |
+| M7 for the chip's buses | a third of the tracks left free | 33.5% blocked in stripes | make targets GRADE=r32 |
+| SLVT share | at most 32% of cells | 2.9% (slice), 4.5% (front-end), 1.7% (top) | make targets GRADE=r32 |
+| Static IR drop | 1.0% per partition, 2.0% at the top, 3% in all | slice 0.30%, front-end 0.55%, top 0.58% (worst rails); worst sum 1.13% | sign-off ir, make targets GRADE=r32 |
+| Power at the workload | (estimate) | block 44.58 mW | sign-off power |
+| Scan | full scan, balanced chains | 15 core chains of 662 or 663 flops, ring chain 315, all 16 shift | make scan-sim GRADE=r32 |
+| Spare cells | about 1% of each level's placed cells | 63 a slice, 72 front-end, 126 top (450 of 46,469) | make size GRADE=r32 |
+| Size | 32 to 64 rows accepted at two 64x256 macros per 32 rows | 46,469 placed function cells, 21 macros | make size GRADE=r32 |
+
+Open in the derivative:
+
+- The slice starts at 35.71% utilization against 52%. With its two count macros stacked, each bit of the write
+  word runs about 50 um between their pins, and three floorplans at 52% overflowed the global route by 3,585 to
+  9,553 gcell edges; only an 11.2 um datapath channel routed clean. Duplicating the update datapath, one at
+  each count macro, would shorten those wires and let the slice shrink; it changes the frozen RTL and needs a
+  report's reason, which the first pass's record gives.
+- The memory clock monitor is not in the sign-off command's testbench: the command's design check refuses a
+  testbench that binds into the design, and its mutant check simulates one flattened netlist (tool: row in
+  `tb/pending`). `make derivative-memory-clock GRADE=r32` runs it in every test, and `-bad` shows it catching
+  the slice's two sign-off survivors, which only clock a count macro without a request.
+- The testbench does not check the density stream's pace, so the front-end's mutant 2 (readout requests every
+  6 cycles in place of 8) survives.
+- The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
+  pins differs.
+- The derivative is not part of `make signoff`; `make signoff-r32` runs its pass. The derivative's rows in
+  `runs/signoff.csv` come from its sign-off runs of this pass.
+
 ## What is closed and what is open
 
 Both grades are signed off at every level of both outlines, with SIGNOFF PASS at all eight configurations,
 and every own check passes on both outlines of both grades. The 1.1 GHz grade's pins are release 1.2's in
 both outlines, and both of its tops meet the power goal of at most 131.2 mW at the workload (67.93 and
-67.75 mW). `tb/pending` is empty, and no sign-off item of the design is pending, so there is no
-`signoff/pending`. Open and weak points of the 1.1 GHz grade:
+67.75 mW). No sign-off item of either grade is pending. `tb/pending` holds one tool: row, for the 32-row
+derivative's memory clock monitor (above). Open and weak points of the 1.1 GHz grade:
 
 - The power saving of release 1.5 rests on the SRAMs' typical-only Liberty, which charges every clock edge in
   full whatever the enable. A compiled SRAM that draws less while deselected would gain less from the memory
@@ -200,7 +262,10 @@ copy, synthesizes every level, runs the top's design description and testbench a
 testbench failing on the frozen RTL (`make grade-bench-bad`), runs the memories' clock monitor in the grade's
 testbench (`make memory-clock-check`), and runs the early constraint checks of every level and of the reduced
 outline on the synthesized netlists. It also proves the memory clock gates on the memory models (`make
-memory-gate-proof`).
+memory-gate-proof`). For the 32-row derivative (`make ci-r32`) it makes the derivative's copy, synthesizes
+every level, runs the top's lock, design description and testbench at 32 rows, shows the derivative's
+testbench failing on a copy whose mask writes take the upper data bits (`make derivative-bench-bad
+GRADE=r32`), and runs the early constraint checks of its three levels on the synthesized netlists.
 
 `make ci` runs these steps two at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
 sign-off run in them four cores (`signoff run -j 4`), because the command otherwise takes every core of the
@@ -212,7 +277,9 @@ release 1.4's release run beside it (mean load average 13.7, record `runs/2026-1
 memory clock gates' proof and monitor added, `.ci/run` passed in 15.4 minutes in a fresh clone of 61e4023 with
 an empty HOME and release 1.5's release run beside it (15-minute load average 12.5 at its end), and in 16.1
 minutes in a fresh clone of caeb9f5, after the proof runs got a job server of their own, with nothing else
-running.
+running. With the 32-row derivative's steps added (`make ci-r32`, 4.8 minutes on its own at `-j 2`), it passed
+in 18.8 minutes in a fresh clone of 849fcf2 with an empty HOME, beside a sign-off run and the grades' own
+checks (15-minute load average 19 at its start and 15 at its end).
 
 CI leaves the rest to `make signoff`:
 
@@ -225,8 +292,18 @@ CI leaves the rest to `make signoff`:
 | The own checks of the final layouts in both outlines: scan shift, four-state reset, flat timing, targets, bump feed points, size and spares, model check | the flow's floorplan, scan and constraint checks of the placed slice |
 | The pin comparisons (`make compare-pins`, `make compare-pins-release`) and the hand-off views of both grades | nothing |
 
+`make signoff-r32` runs the derivative's first full pass: its three levels to GDS and their views, the
+sign-off command on dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32 (with their coverage and mutants, which CI
+leaves out), the order of the top's pins against release 1.2's (`make pin-order`, with `pin-order-bad`), its
+port buffers, its memory clock gates' enables, the derivative's testbench on a broken copy, the memory clock
+monitor in every test and on three broken copies (`make derivative-memory-clock`, with `-bad`), the frame
+number proof on its front-end (`make derivative-formal`), and the own checks (scan shift, four-state reset,
+flat timing, targets, bump feed points, size, model check). It is not part of `make signoff`, because the
+derivative is not signed off.
+
 Of the own checks' failing cases (the targets ending in `-bad`, `-cut` and `-mutants`), CI runs
-`eco-bench-bad` and `grade-bench-bad`, and `make signoff` runs `port-buffers-bad`, `grade-bench-bad`,
+`eco-bench-bad`, `grade-bench-bad` and `derivative-bench-bad`, `make signoff-r32` runs `pin-order-bad`,
+`derivative-bench-bad` and `derivative-memory-clock-bad`, and `make signoff` runs `port-buffers-bad`, `grade-bench-bad`,
 `memory-gate-proof-bad`, `memory-clock-check-mutants`, `gate-enables-bad` and `power-breakdown-bad`. The
 others run in neither.
 
