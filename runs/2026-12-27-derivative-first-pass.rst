@@ -243,5 +243,9 @@ SLVT cells are 2.9% (slice), 4.5% (front-end) and 1.7% (top) of each level's cel
 standard cells (sign-off's cell area) fill 43.6% of the slice's area free of macros (1,108.8 of 2,542.2 um2)
 and 64.0% of the front-end's (1,029.1 of 1,607.6 um2).
 
-The derivative's RTL is frozen at this pass. ``make signoff-r32``, which runs all of the above as one command,
-was not run end to end; its steps were run one by one as listed here.
+The derivative's RTL is frozen at this pass.
+
+``make signoff-r32``, which runs all of the above as one command, ran end to end at cdded96 in the main
+checkout in 46 minutes, with the layouts unchanged. It gave SIGNOFF PASS at all three levels (28, 28 and 30
+passed), and every step and own check passed but ``make targets GRADE=r32``, on the slice's starting
+utilization, so it ended ``signoff: failed: make targets GRADE=r32``.

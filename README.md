@@ -145,8 +145,10 @@ Open in the derivative:
   6 cycles in place of 8) survives.
 - The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
   pins differs.
-- The derivative is not part of `make signoff`; `make signoff-r32` runs its pass. The derivative's rows in
-  `runs/signoff.csv` come from its sign-off runs of this pass.
+- The derivative is not part of `make signoff`. `make signoff-r32` ran end to end at cdded96 in the main
+  checkout (46 minutes): SIGNOFF PASS at its three levels and every step and own check passing but `make
+  targets GRADE=r32`, so it ends `signoff: failed`. The derivative's rows in `runs/signoff.csv` come from its
+  sign-off runs of this pass.
 
 ## What is closed and what is open
 
