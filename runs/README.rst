@@ -597,6 +597,17 @@ the run did not route.
      - 0
      - 1,906.8
      - -
+   * - signoff-r32
+     - cdded96
+     - the derivative's three levels
+     - make signoff-r32: SIGNOFF PASS at all three; targets failed (slice starting utilization 35.71%)
+     - slice +37.1, front-end +40.3, top +100.2 (sign-off)
+     - 0
+     - +9.7 (top, sign-off)
+     - as r32-first-pass
+     - 0
+     - as r32-first-pass
+     - 35.71% (slice), 52.53% (front-end) at the floorplan
 
 Records
 -------
