@@ -70,7 +70,7 @@ fits, so only the stream's pace changes, which the testbench does not check), fr
 control 101 (``record_duration != 0`` stuck true, as in release 1.2), slice 14 and slice control 102 (a count
 macro enabled without a request; power only). ``make derivative-memory-clock-bad GRADE=r32`` shows the memory
 clock monitor catching both slice survivors in every test. The one uncovered branch is ``dtg_reset_sync``'s
-``test_mode`` arm. The issue's wish that the sign-off testbench bind the monitor could not be met: sign-off's
+``test_mode`` arm. The sign-off testbench could not be made to bind the monitor: sign-off's
 design check refuses a testbench that reaches inside the design ("2 places where the bench reaches inside the
 design: ... bind dtg_slice_sequencer, ... bind dtg_fe_log"), and its mutant check simulates one flattened
 netlist, so the monitor runs in ``make derivative-memory-clock`` (all twelve tests, no violation) and stands in
