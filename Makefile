@@ -1031,7 +1031,7 @@ endef
 # and proof checks, then the own checks. It is not part of make signoff until it closes.
 R32_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 R32_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)_r32)
-DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal
+DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal derivative-readout-pace derivative-readout-pace-bad
 R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DERIVATIVE_STEPS)
 
 define derivative_r32

@@ -1,12 +1,13 @@
 # checks of the 32-row derivative (GRADE=r32) that sign-off does not make: its testbench on a broken copy, the
-# memory clock monitor in every test and on broken copies, and the frame number proof on its front-end
+# memory clock monitor in every test and on broken copies, the readout pace monitor in every test and on a broken
+# copy, and the frame number proof on its front-end
 DERIVATIVE = $(BUILD)/derivative
 DERIVATIVE_TESTS = workload ring ring_reset core_reset backpressure framing duration gaps duration_hold log clear \
   frame_carry
 DERIVATIVE_PERIOD_NS = 1.0
 
 .PHONY: derivative-grade derivative-setup derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad \
-  derivative-formal
+  derivative-formal derivative-readout-pace derivative-readout-pace-bad
 
 derivative-grade:
 	@test "$(GRADE)" = r32 || { echo "derivative: the checks need GRADE=r32"; exit 1; }
@@ -99,3 +100,63 @@ derivative-memory-clock-bad: derivative-setup grade-source
 derivative-formal: derivative-grade grade-source
 	@test -f $(GRADE_SRC)/formal/frame_number.sby || { echo "derivative-formal: $(GRADE_SRC)/formal/frame_number.sby is missing"; exit 1; }
 	$(MAKE) --no-print-directory -C $(GRADE_SRC) -f $(CURDIR)/mk/formal.mk formal BUILD=$(abspath $(DERIVATIVE))
+
+# The readout pace monitor binds into the front-end and requires any two column requests at its rdo_req ports to
+# be at least 8 cycles apart, which the locked testbench does not check. It runs with the memory clock monitor's
+# file list in every test, because each of them streams density maps, and a run without a request fails.
+DERIVATIVE_PACE = $(DERIVATIVE)/readout_pace
+DERIVATIVE_PACE_MONITOR = $(CURDIR)/tests/derivative/readout_pace.sv
+DERIVATIVE_PACE_SUMMARY = ^readout pace: [0-9]* requests checked, [0-9]* violations; smallest gap
+DERIVATIVE_PACE_ERROR = readout pace: requests at cycles [0-9]* and [0-9]* are 6 cycles apart, at least 8 required$$
+
+# option file of the sources in folder $(1) with both monitors, in folder $(2)
+define derivative_pace_files
+	$(call derivative_files,$(1),$(2)/files.f,monitor)
+	test -f $(DERIVATIVE_PACE_MONITOR) || { echo "derivative: $(DERIVATIVE_PACE_MONITOR) is missing"; exit 1; }
+	printf '%s\n' $(DERIVATIVE_PACE_MONITOR) >> $(2)/files.f
+endef
+
+# every test with the option file in folder $(1); each log must end its run and hold one summary line with
+# requests, and then either no violation and a passing testbench, or with $(2) set a violation and its error line
+define derivative_pace_runs
+	@command -v $(firstword $(BENCH_SIM_RUN)) > /dev/null || { echo "derivative: $(firstword $(BENCH_SIM_RUN)) not found"; exit 1; }
+	failed=0; \
+	for test in $(DERIVATIVE_TESTS); do \
+	  log=$(1)/$$test.log; \
+	  timeout 600 $(BENCH_SIM_RUN) $(1)/files.f +test=$$test +period_ns=$(DERIVATIVE_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  summary=$$(grep '$(DERIVATIVE_PACE_SUMMARY)' $$log); \
+	  bench=$$(grep -m 1 '^BENCH' $$log); \
+	  error=$$(grep -m 1 'readout pace: [a-z]' $$log); \
+	  verdict=fail; \
+	  if ! grep -q "^RESULT $$test: " $$log; then \
+	    echo "readout pace: $$test: the run ended before its RESULT line"; \
+	  elif [ "$$(printf '%s\n' "$$summary" | grep -c .)" != 1 ]; then \
+	    echo "readout pace: $$test: no single summary line"; \
+	  elif printf '%s\n' "$$summary" | grep -q '^readout pace: 0 requests'; then \
+	    echo "readout pace: $$test: no column request"; \
+	  elif [ -z "$(2)" ]; then \
+	    if [ $$status = 0 ] && [ "$$bench" = "BENCH PASS" ] && [ -z "$$error" ] \
+	      && printf '%s\n' "$$summary" | grep -q ' checked, 0 violations;'; then verdict=pass; fi; \
+	  else \
+	    if printf '%s\n' "$$summary" | grep -q ' checked, [1-9][0-9]* violations;' \
+	      && printf '%s\n' "$$error" | grep -q '$(DERIVATIVE_PACE_ERROR)'; then verdict=pass; fi; \
+	  fi; \
+	  echo "readout pace: $$test: $${summary#readout pace: }, $${bench:-no BENCH line}, simulator exit $$status$${error:+; $${error##*: readout pace: }}"; \
+	  [ $$verdict = pass ] || { failed=1; grep -m 5 'ERROR\|^BENCH' $$log; }; \
+	done; \
+	test $$failed = 0
+endef
+
+derivative-readout-pace: derivative-setup grade-source
+	rm -rf $(DERIVATIVE_PACE)/derivative
+	$(call derivative_pace_files,$(GRADE_SRC),$(DERIVATIVE_PACE)/derivative)
+	$(call derivative_pace_runs,$(DERIVATIVE_PACE)/derivative,)
+	@echo "derivative-readout-pace: every two column requests of the front-end at least 8 cycles apart in $(words $(DERIVATIVE_TESTS)) tests, each with requests and BENCH PASS"
+
+# the sign-off mutant that survived the locked testbench: a request reloads the gap with 5 in place of 7
+derivative-readout-pace-bad: derivative-setup grade-source
+	$(call derivative_broken_copy,derivative/readout_gap_5,$(DERIVATIVE_PACE)/gap_5,dtg_fe_readout,61)
+	$(call derivative_pace_files,$(DERIVATIVE_PACE)/gap_5/src,$(DERIVATIVE_PACE)/gap_5)
+	$(call derivative_pace_runs,$(DERIVATIVE_PACE)/gap_5,broken)
+	@echo "derivative-readout-pace-bad: the copy whose requests come 6 cycles apart fails the readout pace monitor in $(words $(DERIVATIVE_TESTS)) tests"
