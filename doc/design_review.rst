@@ -508,8 +508,9 @@ and the plan were mended after it for R3, R6, R7, R8 and R9.
      - The interface now says that any two readout requests are at least
        8 cycles apart, so a map takes 4096 cycles without back-pressure.
        The RTL already kept that spacing.
-     - the backpressure and workload runs; the testbench does not check
-       the pace (the front-end's mutant 2, a 6-cycle spacing, survives)
+     - make derivative-readout-pace (any two requests at least 8 cycles
+       apart in all 12 tests) and -bad (a 6-cycle spacing, the front-end's
+       mutant 2, which the locked testbench passes, fails)
    * - R4
      - A mask write applied at a spectrum's end could meet the next
        spectrum's column-0 mask read.

@@ -1749,8 +1749,11 @@ whose mask writes take the upper data bits. The memory clock monitor of
 the 1.1 GHz grade, fitted to two count macros, runs in every test (``make
 derivative-memory-clock`` and its failing cases ``-bad``), outside the
 sign-off command's testbench, whose design check refuses a bench that
-reaches inside the design. The frame number proof runs on the
-derivative's front-end (``make derivative-formal``).
+reaches inside the design. A second monitor requires any two of the
+front-end's column requests to be at least 8 cycles apart (``make
+derivative-readout-pace``, with ``-bad``), which the testbench does not
+check. The frame number proof runs on the derivative's front-end (``make
+derivative-formal``).
 
 The derivative's RTL is frozen at its first full pass, that is at
 ``grade/r32/rows.patch`` of commit e2515a8. A later change to it needs a

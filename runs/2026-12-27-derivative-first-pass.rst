@@ -65,7 +65,9 @@ Survivors and their causes: top 2 (the hit bit of the aged code stuck for row 23
 has its hit bit), top 27 (bit 1 of the sequencer's slot inverted; every aging spectrum has an even number of
 columns a slice), top control 98 (the readout tail register loads on beats 0, 1 and 3; the buffer cannot change
 while a column is sent), front-end 2 (readout requests every 6 cycles in place of 8; a 4-beat column still
-fits, so only the stream's pace changes, which the testbench does not check), front-end 28 (the framing flag
+fits, so only the stream's pace changes, which the locked testbench does not check; ``make
+derivative-readout-pace-bad GRADE=r32`` shows a monitor bound into the front-end, which requires any two column
+requests to be at least 8 cycles apart, failing it in all 12 tests), front-end 28 (the framing flag
 ``new_pending`` clears at beat 256; no restart falls between beats 1 and 255 of an open spectrum), front-end
 control 101 (``record_duration != 0`` stuck true, as in release 1.2), slice 14 and slice control 102 (a count
 macro enabled without a request; power only). ``make derivative-memory-clock-bad GRADE=r32`` shows the memory
@@ -245,7 +247,9 @@ and 64.0% of the front-end's (1,029.1 of 1,607.6 um2).
 
 The derivative's RTL is frozen at this pass.
 
-``make signoff-r32``, which runs all of the above as one command, ran end to end at cdded96 in the main
+``make derivative-readout-pace GRADE=r32`` and its failing case were added after that run and passed at
+1450d4b (every test 0 violations with a smallest gap of 8 cycles; the broken copy 6 cycles apart in every
+test). ``make signoff-r32``, which runs all of the above as one command, ran end to end at cdded96 in the main
 checkout in 46 minutes, with the layouts unchanged. It gave SIGNOFF PASS at all three levels (28, 28 and 30
 passed), and every step and own check passed but ``make targets GRADE=r32``, on the slice's starting
 utilization, so it ended ``signoff: failed: make targets GRADE=r32``.

@@ -141,8 +141,11 @@ Open in the derivative:
   testbench that binds into the design, and its mutant check simulates one flattened netlist (tool: row in
   `tb/pending`). `make derivative-memory-clock GRADE=r32` runs it in every test, and `-bad` shows it catching
   the slice's two sign-off survivors, which only clock a count macro without a request.
-- The testbench does not check the density stream's pace, so the front-end's mutant 2 (readout requests every
-  6 cycles in place of 8) survives.
+- The locked testbench does not check the density stream's pace, so the front-end's mutant 2 (readout requests
+  every 6 cycles in place of 8) survives sign-off's mutant check. A monitor of the project's own (`make
+  derivative-readout-pace GRADE=r32`) requires any two column requests to be at least 8 cycles apart in all 12
+  tests, and `derivative-readout-pace-bad` shows it failing that mutant; like the memory clock monitor it runs
+  outside sign-off.
 - The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
   pins differs.
 - The derivative is not part of `make signoff`. `make signoff-r32` ran end to end at cdded96 in the main
@@ -298,14 +301,15 @@ CI leaves the rest to `make signoff`:
 sign-off command on dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32 (with their coverage and mutants, which CI
 leaves out), the order of the top's pins against release 1.2's (`make pin-order`, with `pin-order-bad`), its
 port buffers, its memory clock gates' enables, the derivative's testbench on a broken copy, the memory clock
-monitor in every test and on three broken copies (`make derivative-memory-clock`, with `-bad`), the frame
+monitor in every test and on three broken copies (`make derivative-memory-clock`, with `-bad`), the readout
+pace monitor (`make derivative-readout-pace`, with `-bad`), the frame
 number proof on its front-end (`make derivative-formal`), and the own checks (scan shift, four-state reset,
 flat timing, targets, bump feed points, size, model check). It is not part of `make signoff`, because the
 derivative is not signed off.
 
 Of the own checks' failing cases (the targets ending in `-bad`, `-cut` and `-mutants`), CI runs
 `eco-bench-bad`, `grade-bench-bad` and `derivative-bench-bad`, `make signoff-r32` runs `pin-order-bad`,
-`derivative-bench-bad` and `derivative-memory-clock-bad`, and `make signoff` runs `port-buffers-bad`, `grade-bench-bad`,
+`derivative-bench-bad`, `derivative-memory-clock-bad` and `derivative-readout-pace-bad`, and `make signoff` runs `port-buffers-bad`, `grade-bench-bad`,
 `memory-gate-proof-bad`, `memory-clock-check-mutants`, `gate-enables-bad` and `power-breakdown-bad`. The
 others run in neither.
 
