@@ -247,9 +247,9 @@ and 64.0% of the front-end's (1,029.1 of 1,607.6 um2).
 
 The derivative's RTL is frozen at this pass.
 
-``make derivative-readout-pace GRADE=r32`` and its failing case were added after that run and passed at
-1450d4b (every test 0 violations with a smallest gap of 8 cycles; the broken copy 6 cycles apart in every
-test). ``make signoff-r32``, which runs all of the above as one command, ran end to end at cdded96 in the main
+``make signoff-r32``, which runs all of the above as one command, ran end to end at cdded96 in the main
 checkout in 46 minutes, with the layouts unchanged. It gave SIGNOFF PASS at all three levels (28, 28 and 30
 passed), and every step and own check passed but ``make targets GRADE=r32``, on the slice's starting
-utilization, so it ended ``signoff: failed: make targets GRADE=r32``.
+utilization, so it ended ``signoff: failed: make targets GRADE=r32``. ``make derivative-readout-pace
+GRADE=r32`` and its failing case joined the run's steps after it and passed on their own at 1450d4b (every
+test 0 violations with a smallest gap of 8 cycles; the broken copy 6 cycles apart in every test).
