@@ -516,7 +516,7 @@ spares-bad: $(BUILD)/dtg_slice/final/dtg_slice.def $(BUILD)/scan_sim/cells.v $(B
 # Continuous integration runs its steps CI_JOBS at a time, the longest first, with every program at THREADS
 # threads. A sign-off run takes every core of the machine unless told otherwise, so in CI each takes THREADS.
 # Every step runs to its end even where another fails, and make ci fails if any step did.
-CI_JOBS = 2
+CI_JOBS = 3
 CI_THREADS = 4
 CI_SIGNOFF = signoff run -j $(THREADS)
 CI_STEPS = ci-function-dtg_top ci-grade ci-r32 ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
