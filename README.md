@@ -272,9 +272,9 @@ every level, runs the top's lock, design description and testbench at 32 rows, s
 testbench failing on a copy whose mask writes take the upper data bits (`make derivative-bench-bad
 GRADE=r32`), and runs the early constraint checks of its three levels on the synthesized netlists.
 
-`make ci` runs these steps two at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
+`make ci` runs these steps three at a time (`CI_JOBS`), the longest first, at `THREADS=4`, and gives each
 sign-off run in them four cores (`signoff run -j 4`), because the command otherwise takes every core of the
-machine. CI therefore takes at most eight of the machine's 15 cores. A failing step does not stop the others,
+machine. CI therefore takes at most twelve of the machine's 15 cores. A failing step does not stop the others,
 and `make ci` fails at the end, naming each step that failed. In fresh clones of 1f50801 with an empty HOME,
 `.ci/run` took 13.6 and 13.0 minutes beside other work (mean load average 9.5 and 8.5, CI included), against
 20.6 minutes for the same steps one after another at 9.7, and 14.1 minutes in a fresh clone of 3b56d92 with
@@ -284,7 +284,9 @@ an empty HOME and release 1.5's release run beside it (15-minute load average 12
 minutes in a fresh clone of caeb9f5, after the proof runs got a job server of their own, with nothing else
 running. With the 32-row derivative's steps added (`make ci-r32`, 4.8 minutes on its own at `-j 2`), it passed
 in 18.8 minutes in a fresh clone of 849fcf2 with an empty HOME, beside a sign-off run and the grades' own
-checks (15-minute load average 19 at its start and 15 at its end).
+checks (15-minute load average 19 at its start and 15 at its end), and in 20.8 minutes in a fresh clone of
+e4c1159 (the readout pace monitor added) on a nearly idle machine, two steps at a time. With three steps at a
+time it passed in 15.3 minutes in a fresh clone of f866402 with an empty HOME (load average 8.4 during it).
 
 CI leaves the rest to `make signoff`:
 
