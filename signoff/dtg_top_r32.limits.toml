@@ -1,4 +1,4 @@
-# 32-row derivative of the block, at the 1.0 GHz targets; its outline goal follows its first full pass
+# 32-row derivative of the block, at the 1.0 GHz targets; outline from its first full pass (286.416 x 220.32 um)
 kind = "block"
 kit = "asap7"
 cells = 18000
@@ -68,3 +68,7 @@ max = 512
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 19
+
+[[goal]]
+figure = "die_area_um2"
+max = 63104
