@@ -84,8 +84,9 @@ LAYOUT_DONT_USE = DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 export LAYOUT_DONT_USE
 
-# a level's block file, the variant's own where it has one
+# a level's block file, the variant's own where it has one, and its setup with the settings that the variants share
 FLOW_FILE = $(firstword $(wildcard flow/$(1)$(GRADE_SUFFIX)/$(2)) flow/$(1)/$(2))
+SETUP_FILES = $(call FLOW_FILE,$(1),setup.tcl) $(wildcard flow/$(1)/shared.tcl)
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/liberty.tcl flow/lib/constraints.tcl flow/lib/pins.tcl flow/lib/pdn.tcl
 FLOOR_INPUTS = $(FLOW_LIB) flow/lib/floorplan.tcl scripts/scan_swap.tcl scripts/check_floorplan.tcl flow/lib/spares.tcl
@@ -138,14 +139,14 @@ global-place-$(1): $(BUILD)/$(1)/global_place/$(1).def
 place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 $(BUILD)/$(1)/floorplan/inputs.sha: $(BUILD)/$(1)/synth/$(1).v $(VIEWS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard $(call FLOW_FILE,$(1),pdn.tcl)) $(call FLOW_FILE,$(1),setup.tcl) \
+	@scripts/stamp.sh $$@ $$< $(FLOOR_INPUTS) $(wildcard $(call FLOW_FILE,$(1),pdn.tcl)) $(call SETUP_FILES,$(1)) \
 	  $(call FLOW_FILE,$(1),floorplan.tcl) $(call SDC_INPUTS,$(1)) $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/floorplan/$(1).def: $(BUILD)/$(1)/floorplan/inputs.sha
 	$(call pnr_stage,$(1),floorplan,flow/lib/floorplan.tcl)
 
 $(BUILD)/$(1)/global_place/inputs.sha: $(BUILD)/$(1)/floorplan/$(1).def $(CHAIN_REPORTS_$(1)) FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl $(call FLOW_FILE,$(1),setup.tcl) \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) flow/lib/global_place.tcl scripts/scan_stitch.tcl $(call SETUP_FILES,$(1)) \
 	  $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) $(CHAIN_REPORTS_$(1)) -- $(LAYOUT_DONT_USE)
 
@@ -155,7 +156,7 @@ $(BUILD)/$(1)/global_place/$(1).def: $(BUILD)/$(1)/global_place/inputs.sha
 $(BUILD)/$(1)/global_place/scan_chains.txt: $(BUILD)/$(1)/global_place/$(1).def ;
 
 $(BUILD)/$(1)/place/inputs.sha: $(BUILD)/$(1)/global_place/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl $(call FLOW_FILE,$(1),setup.tcl) $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(PLACE_INPUTS) $(CELL_INPUTS) flow/lib/place.tcl $(call SETUP_FILES,$(1)) $(call SDC_INPUTS,$(1)) \
 	  $(VIEWS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
@@ -167,7 +168,7 @@ $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/inputs.sha
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib
 
 $(BUILD)/$(1)/views/inputs.sha: $(BUILD)/$(1)/final/$(1).def FORCE
-	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl $(call FLOW_FILE,$(1),setup.tcl) $(call SDC_INPUTS,$(1)) \
+	@scripts/stamp.sh $$@ $$< $(FLOW_LIB) flow/lib/models.tcl flow/lib/views.tcl $(call SETUP_FILES,$(1)) $(call SDC_INPUTS,$(1)) \
 	  -- $(LAYOUT_DONT_USE)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/inputs.sha
@@ -198,28 +199,28 @@ route-$(1): $(BUILD)/$(1)/route/$(2).def
 final-$(1): $(BUILD)/$(1)/final/$(2).gds
 
 $(BUILD)/$(1)/cts/inputs.sha: $(BUILD)/$(1)/place/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/cts.tcl $(CELL_INPUTS) $(call SETUP_FILES,$(2)) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) $(ECO_INPUTS_$(1)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/cts/$(2).def: $(BUILD)/$(1)/cts/inputs.sha
 	$(call pnr_stage,$(1),cts,flow/lib/cts.tcl)
 
 $(BUILD)/$(1)/global_route/inputs.sha: $(BUILD)/$(1)/cts/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/global_route.tcl $(call SETUP_FILES,$(2)) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/global_route/$(2).def: $(BUILD)/$(1)/global_route/inputs.sha
 	$(call pnr_stage,$(1),global_route,flow/lib/global_route.tcl)
 
 $(BUILD)/$(1)/route/inputs.sha: $(BUILD)/$(1)/global_route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl $(call FLOW_FILE,$(2),setup.tcl) $(call FLOW_FILE,$(2),clock.tcl) \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/route.tcl $(call SETUP_FILES,$(2)) $(call FLOW_FILE,$(2),clock.tcl) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/route/$(2).def: $(BUILD)/$(1)/route/inputs.sha
 	$(call pnr_stage,$(1),route,flow/lib/route.tcl)
 
 $(BUILD)/$(1)/final/inputs.sha: $(BUILD)/$(1)/route/$(2).def FORCE
-	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl $(call FLOW_FILE,$(2),setup.tcl) \
+	@scripts/stamp.sh $$@ $$< $(ROUTE_INPUTS) flow/lib/final.tcl flow/lib/final_outputs.tcl $(call SETUP_FILES,$(2)) \
 	  $(call SDC_INPUTS,$(2)) $(VIEWS_$(2)) -- $(LAYOUT_DONT_USE) $(PNR_ENV_$(1))
 
 $(BUILD)/$(1)/final/$(2).def: $(BUILD)/$(1)/final/inputs.sha
@@ -288,7 +289,7 @@ ECO_INPUTS_dtg_top_reduced = flow/lib/eco.tcl flow/dtg_top/eco.tcl
 place-dtg_top_reduced: $(REDUCED)/place/dtg_top.def
 
 $(REDUCED)/place/inputs.sha: $(BASE_PLACED).def FORCE
-	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(CELL_INPUTS) $(ECO_INPUTS_dtg_top_reduced) flow/dtg_top/setup.tcl \
+	@scripts/stamp.sh $@ $< $(PLACE_INPUTS) $(CELL_INPUTS) $(ECO_INPUTS_dtg_top_reduced) $(call SETUP_FILES,dtg_top) \
 	  flow/dtg_top/floorplan.tcl flow/dtg_top/pdn.tcl $(call SDC_INPUTS,dtg_top) $(VIEWS_dtg_top) \
 	  -- $(LAYOUT_DONT_USE) $(PNR_ENV_dtg_top_reduced)
 

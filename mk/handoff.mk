@@ -45,7 +45,7 @@ endef
 # The final stage writes the database, netlist and parasitics beside the DEF, so the DEF stands for all four.
 define handoff_written
 $(3)/work/layout.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(CHECK_ABSTRACTS)) FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_layout.tcl $(call FLOW_FILE,$(1),setup.tcl) \
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(HANDOFF_SCRIPTS) scripts/handoff_layout.tcl $(call SETUP_FILES,$(1)) \
 	  -- $(4) $(LAYOUT_DONT_USE)
 
 $(3)/$(1)_pins.txt: $(3)/work/layout.sha
@@ -53,11 +53,11 @@ $(3)/$(1)_pins.txt: $(3)/work/layout.sha
 	  $(if $(filter dtg_top,$(1)),HANDOFF_ABSTRACT=1))
 
 $(3)/work/liberty.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl $(call FLOW_FILE,$(1),setup.tcl) \
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_liberty.tcl $(call SETUP_FILES,$(1)) \
 	  $(call SDC_INPUTS,$(1)) -- $(4) $(LAYOUT_DONT_USE)
 
 $(3)/work/sdc.sha: $(2)/final/$(1).def $(if $(filter dtg_top,$(1)),$(HANDOFF_PARTITION_VIEWS)) FORCE
-	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl $(call FLOW_FILE,$(1),setup.tcl) \
+	@scripts/stamp.sh $$@ $$(filter-out FORCE,$$^) $(2)/final/$(1).odb $(2)/final/$(1).spef $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl $(call SETUP_FILES,$(1)) \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc $(if $(GRADE),$(call sdc,$(1),$(mode)))) -- $(4) $(LAYOUT_DONT_USE)
 
 $(foreach mode,$(HANDOFF_MODES),$(3)/$(1)_$(mode).sdc): $(3)/$(1)_%.sdc: $(3)/work/sdc.sha scripts/handoff_check_sdc.tcl
@@ -147,7 +147,7 @@ $(HANDOFF)/reduced/pin_comparison.txt: $(HANDOFF_PIN_LAYOUTS) scripts/compare_pi
 
 .PHONY: handoff handoff-partitions handoff-release handoff-sdc-bad handoff-changes-bad
 handoff: $(foreach outline,$(HANDOFF_OUTLINES),handoff-$(outline)) handoff-partitions
-	@echo "handoff: the views of both outlines and of both partitions$(if $(ECO), of the changed design,) are in $(HANDOFF)"
+	@echo "handoff: the views of $(if $(filter reduced,$(HANDOFF_OUTLINES)),both outlines,the top's base outline) and of both partitions$(if $(ECO), of the changed design,) are in $(HANDOFF)"
 handoff-partitions: $(foreach level,$(PARTITIONS),$(HANDOFF)/$(level)/manifest.txt)
 handoff-release:
 	$(MAKE) --no-print-directory handoff ECO=

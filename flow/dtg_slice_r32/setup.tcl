@@ -16,37 +16,20 @@ set datapath_channel 11.184
 
 # macro spacing
 # The history channel is 3.5 um, as each history macro's pin channel in the 64-row slice. The west history
-# macro stands against the count column's back with the halos alone between them. The halo is 1 um beside the
-# macros, where their M4 pins are, and two rows above and below them.
+# macro stands against the count column's back with the halos alone between them.
 set history_gap 3.5
-set macro_halo {1.0 0.54}
 
-# power grid
-set strap_pitch 5.4
+# halo, power grid, ports and placement of the 64-row slice
+source flow/dtg_slice/shared.tcl
 
 # pin plan
 # The port edge is the west edge, along the datapath channel, so the top mirrors the slices that the 64-row top
-# places unmirrored. Pins are on M6 and ordered by interface from the south, as in the 64-row slice.
-set port_ports {
-  clk rst_n scan_en test_mode scan_in* scan_out*
-  mask_valid mask_col* mask_bits*
-  cfg_threshold* cfg_depth* cfg_clear
-  col_pre_valid col_pre_first col_pre_new col_valid col_code*
-  ovr_valid ovr_flag
-  rdo_req rdo_col* rdo_valid rdo_data*
-}
+# places unmirrored.
 set pin_plan [list [list left M6 6 [expr {$die_height - 6}] $port_ports]]
-
-# placement
-set place_density 0.75
-set tap_distance 25
 set spare_groups 7
-set signal_layers M2-M6
-set clock_layers M4-M6
 
 # floorplan checks
 set macro_orientations {
   g_count*0*.u_count.* R0 g_count*1*.u_count.* MX
   u_hist0.* MY u_hist1.* R0 u_mask.* R0
 }
-set scan_exclude {}
