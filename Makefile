@@ -876,15 +876,44 @@ define floorplan_targets
 	done; true
 endef
 
-.PHONY: targets targets-bad
+.PHONY: targets targets-bad targets-pending-bad
+
+# the project's one list of open items, which the sign-off command reads as well
+OPEN_ITEMS = tb/pending
 targets: $(FINAL_LAYOUTS)
 	rm -rf $(TARGETS)
 	@mkdir -p $(TARGETS)
 	$(call floorplan_targets,$(TARGETS),)
 	scripts/check_targets.tcl -logs $(TARGETS) -signoff $(CHECK_SIGNOFF) -netlists $(CHECK_BUILD) -layouts $(CHECK_BUILD) \
-	  -top $(TOP_DIR) > $(TARGETS)/targets.txt \
+	  -top $(TOP_DIR) -pending $(OPEN_ITEMS) -suffix '$(GRADE_SUFFIX)' > $(TARGETS)/targets.txt \
 	  || { cat $(TARGETS)/targets.txt; exit 1; }
 	cat $(TARGETS)/targets.txt
+
+# The derivative's missed target stands as a row of the open items. The check must fail on the open items
+# without that row, with a row for a target that is met, and with a row that names no target.
+TARGETS_PENDING_BAD = $(TARGETS)/pending_bad
+TARGETS_PENDING_CASES = met_row unknown_row
+targets-pending-bad: targets
+	@test "$(GRADE)" = r32 || { echo "targets-pending-bad: only the derivative has a listed target (GRADE=r32)"; exit 1; }
+	rm -rf $(TARGETS_PENDING_BAD)
+	@mkdir -p $(TARGETS_PENDING_BAD)
+	sed -n 's/^MISS .*; listed in $(subst /,[/],$(OPEN_ITEMS)) as \([^ ]*\)$$/\1/p' $(TARGETS)/targets.txt \
+	  > $(TARGETS_PENDING_BAD)/rows.txt
+	test -s $(TARGETS_PENDING_BAD)/rows.txt
+	grep -v -F -f $(TARGETS_PENDING_BAD)/rows.txt $(OPEN_ITEMS) > $(TARGETS_PENDING_BAD)/unlisted.txt || true
+	$(foreach case,$(TARGETS_PENDING_CASES),cat $(OPEN_ITEMS) tests/cases/targets/pending_$(case).txt \
+	  > $(TARGETS_PENDING_BAD)/$(case).txt;)
+	for case in unlisted $(TARGETS_PENDING_CASES); do \
+	  ! scripts/check_targets.tcl -logs $(TARGETS) -signoff $(CHECK_SIGNOFF) -netlists $(CHECK_BUILD) \
+	    -layouts $(CHECK_BUILD) -top $(TOP_DIR) -pending $(TARGETS_PENDING_BAD)/$$case.txt -suffix '$(GRADE_SUFFIX)' \
+	    > $(TARGETS_PENDING_BAD)/$$case.out 2>&1 || exit 1; \
+	  echo "targets-pending-bad: $$case"; grep -v '^pass' $(TARGETS_PENDING_BAD)/$$case.out | sed 's/^/  /'; \
+	done
+	test "$$(grep -c '^FAIL' $(TARGETS_PENDING_BAD)/unlisted.out)" = "$$(grep -c . $(TARGETS_PENDING_BAD)/rows.txt)"
+	! grep -q '^MISS' $(TARGETS_PENDING_BAD)/unlisted.out
+	grep -q '^FAIL  pending .* stands for a target that is met$$' $(TARGETS_PENDING_BAD)/met_row.out
+	grep -q '^FAIL  pending .* names no target of these levels$$' $(TARGETS_PENDING_BAD)/unknown_row.out
+	@echo "targets-pending-bad: the targets check fails without the listed row, with a row for a met target and with a row that names no target"
 
 # every target missed once: SLVT cells in place of the others, the layouts broken by
 # tests/cases/targets/break_layout.tcl, and sign-off reports whose drops are raised

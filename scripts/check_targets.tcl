@@ -1,14 +1,17 @@
 #!/usr/bin/env tclsh
-# usage: check_targets.tcl -logs DIR -signoff DIR [-netlists DIR] [-layouts DIR] [-top FOLDER]
+# usage: check_targets.tcl -logs DIR -signoff DIR [-netlists DIR] [-layouts DIR] [-top FOLDER] [-pending FILE -suffix SUFFIX]
 # The specification's targets that sign-off does not judge, one line each, from the final netlists, the logs of
 # scripts/floorplan_targets.tcl (LEVEL_STAGE.log in -logs) and each level's sign-off report (LEVEL/report.json in
 # -signoff). The top's netlist, layout and report are in the folder -top (dtg_top, or dtg_top_reduced for the
-# reduced outline). Exits 1 when any target is missed or cannot be read.
+# reduced outline). A missed target whose key (the level's folder, the variant's -suffix, a hyphen and the target,
+# such as dtg_slice_r32-start_utilization) is a row of the open items in -pending is printed as MISS and does not
+# fail; a row of that form whose target is met, or which names no target, fails. Exits 1 when any target is
+# missed without its row or cannot be read.
 package require json
 
-set options [dict create -netlists build -layouts build -top dtg_top]
+set options [dict create -netlists build -layouts build -top dtg_top -pending "" -suffix ""]
 foreach {option value} $argv {
-  if {$option ni {-logs -signoff -netlists -layouts -top}} {
+  if {$option ni {-logs -signoff -netlists -layouts -top -pending -suffix}} {
     puts stderr "check_targets: unknown option $option"
     exit 2
   }
@@ -35,12 +38,48 @@ proc folder {level} {
   expr {$level eq "dtg_top" ? [dict get $options -top] : $level}
 }
 
+# rows of the open items that name a target of these levels
+set listed [dict create]
+set used {}
+set pending [dict get $options -pending]
+if {$pending ne ""} {
+  if {![file readable $pending]} {
+    puts stderr "check_targets: cannot read $pending"
+    exit 2
+  }
+  set handle [open $pending]
+  set prefixes {}
+  foreach level $levels {
+    lappend prefixes [folder $level][dict get $options -suffix]-
+  }
+  while {[gets $handle line] >= 0} {
+    set key [lindex [split [string trim $line]] 0]
+    foreach prefix $prefixes {
+      if {[string first $prefix $key] == 0} {
+        dict set listed $key listed
+      }
+    }
+  }
+  close $handle
+}
+
 proc result {passed target level text} {
-  global misses
-  if {!$passed} {
+  global misses listed used options pending
+  set key [folder $level][dict get $options -suffix]-$target
+  if {[dict exists $listed $key] && $key ni $used} {
+    lappend used $key
+  }
+  if {$passed} {
+    set verdict pass
+  } elseif {[dict exists $listed $key]} {
+    set verdict MISS
+    append text "; listed in $pending as $key"
+    dict set listed $key missed
+  } else {
+    set verdict FAIL
     incr misses
   }
-  puts [format "%-5s %-18s %-13s %s" [expr {$passed ? "pass" : "FAIL"}] $target $level $text]
+  puts [format "%-5s %-18s %-13s %s" $verdict $target $level $text]
 }
 
 # threshold mix of the final netlists
@@ -248,8 +287,26 @@ foreach level $partitions {
   }
 }
 
+# a row must stand for a missed target
+set missed {}
+dict for {key state} $listed {
+  if {$key ni $used} {
+    puts [format "%-5s %-18s %-13s %s" FAIL pending - "$key in $pending names no target of these levels"]
+    incr misses
+  } elseif {$state ne "missed"} {
+    puts [format "%-5s %-18s %-13s %s" FAIL pending - "$key in $pending stands for a target that is met"]
+    incr misses
+  } else {
+    lappend missed $key
+  }
+}
+
 if {$misses} {
   puts stderr "check_targets: $misses targets missed or not read"
   exit 1
 }
-puts "check_targets: every target met"
+if {[llength $missed]} {
+  puts "check_targets: [llength $missed] missed and listed in $pending ([join $missed {, }]), every other target met"
+} else {
+  puts "check_targets: every target met"
+}
