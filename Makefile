@@ -977,21 +977,25 @@ include mk/eco.mk
 include mk/memory_clock.mk
 include mk/derivative.mk
 
-# Sign-off of release 1.2 (the 1.0 GHz grade): every level rebuilt to its final layout and views, then the
-# reduced outline, the patch derived again and compared with the committed one, and the ECO stage's changed
-# front-end, the sign-off command on the slice, the changed front-end and both tops on it in turn, the comparison
-# of the tops' own files with the release's and the release's hand-off, then the project's own checks on both
-# outlines, the comparison of their pins and the hand-off, all with ECO=1. The 1.1 GHz grade follows the same
-# way with GRADE=1100, with its pins also compared with release 1.2's, its port buffers checked and its
-# testbench seen to fail on the frozen RTL. make signoff-1.1 signs off release 1.1 itself. Every step runs,
-# each failure is listed in failed.txt, and the run fails at the end if any step failed. The sign-off runs
-# stand on a line of their own, because make -n runs every line that names $(MAKE).
+# Sign-off of release 1.6: three products, each rebuilt from the sources to its final layouts and views and then
+# judged in one sequence. Release 1.2 (the 1.0 GHz grade): the reduced outline, the patch derived again and
+# compared with the committed one, and the ECO stage's changed front-end, the sign-off command on the slice,
+# the changed front-end and both tops on it in turn, the comparison of the tops' own files with the release's
+# and the release's hand-off, then the project's own checks on both outlines, the comparison of their pins and
+# the hand-off, all with ECO=1. The 1.1 GHz grade follows the same way with GRADE=1100, with its pins also
+# compared with release 1.2's, its port buffers checked and its testbench seen to fail on the frozen RTL. The
+# 32-row derivative (GRADE=r32) has one outline, the order of its top's pins against release 1.2's, its own
+# function checks and its hand-off. make signoff-1.1 signs off release 1.1 itself.
+# Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step failed. A
+# target that is missed and listed in the open items is printed as MISS, gathered in listed.txt and named in
+# the last line, which then reads "open". The sign-off runs stand on a line of their own, because make -n runs
+# every line that names $(MAKE).
 SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level)) \
   final-dtg_top_reduced
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
 CLOSING_STEPS = compare-pins handoff
-SIGNOFF_GREP = "^pin-order-bad: \|^derivative[-a-z]*: \|^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^MISS \|^targets-pending-bad: \|^pin-order-bad: \|^derivative[-a-z]*: \|^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -1008,28 +1012,42 @@ define signoff_sequence
 	  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_OUT)/$${step}$(4).log 2>&1 \
 	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
+	  $(call signoff_listed,$${step}$(4),make $$step $(3)); \
 	done
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final $(3) > $(SIGNOFF_OUT)/$${check}$(4).log 2>&1 \
 	    || echo "make $$check $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}$(4).log || true; \
+	  $(call signoff_listed,$${check}$(4),make $$check $(3)); \
 	done
 	for check in $(5); do \
 	  $(MAKE) --no-print-directory $$check SCAN_STAGE=final TOP_DIR=dtg_top_reduced $(3) \
 	    > $(SIGNOFF_OUT)/$${check}_reduced$(4).log 2>&1 \
 	    || echo "make $$check TOP_DIR=dtg_top_reduced $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${check}_reduced$(4).log || true; \
+	  $(call signoff_listed,$${check}_reduced$(4),make $$check TOP_DIR=dtg_top_reduced $(3)); \
 	done
 	for step in $(6); do \
 	  $(MAKE) --no-print-directory $$step $(3) > $(SIGNOFF_OUT)/$${step}$(4).log 2>&1 \
 	    || echo "make $$step $(3)" >> $(SIGNOFF_OUT)/failed.txt; \
 	  grep -h $(SIGNOFF_GREP) $(SIGNOFF_OUT)/$${step}$(4).log || true; \
+	  $(call signoff_listed,$${step}$(4),make $$step $(3)); \
 	done
 endef
 
+# the MISS lines of step log $(1).log, after the step's command $(2)
+signoff_listed = sed -n "s/^MISS  */$(2): /p" $(SIGNOFF_OUT)/$(1).log >> $(SIGNOFF_OUT)/listed.txt
+
+# the verdict on $(1): failed, open with the listed misses, or passed
 define signoff_verdict
 	@if [ -s $(SIGNOFF_OUT)/failed.txt ]; then echo "signoff: failed:"; cat $(SIGNOFF_OUT)/failed.txt; exit 1; fi
+	@if [ -s $(SIGNOFF_OUT)/listed.txt ]; then \
+	  echo "signoff: listed misses, each a row of $(OPEN_ITEMS):"; cat $(SIGNOFF_OUT)/listed.txt; \
+	  echo "signoff: open: every level and every check of $(1) passed but the $$(grep -c . $(SIGNOFF_OUT)/listed.txt) listed above"; \
+	else echo "signoff: every level and every check of $(1) passed"; fi
 endef
+
+signoff_start = rm -f $(SIGNOFF_OUT)/failed.txt $(SIGNOFF_OUT)/listed.txt
 
 # The 1.1 GHz grade's own checks read each level's sign-off report through a link under the level's name.
 GRADE_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS) dtg_top_reduced,$(level)_1100)
@@ -1041,69 +1059,69 @@ grade-reports:
 	for level in $(PARTITIONS) $(GRADE_TOPS); do \
 	  ln -sfn $(abspath $(SIGNOFF_REPORTS))/$${level}$(GRADE_SUFFIX) $(SIGNOFF_OUT)/$$level; done
 
-define release_1_2
+# the layouts of each product; the other two compare their tops' pins and port buffers with release 1.2's
+.PHONY: layouts-1.2 layouts-1100 layouts-r32
+layouts-1.2:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(MAKE) --no-print-directory eco-patch eco-final
+
+layouts-1100:
+	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
+
+R32_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
+layouts-r32:
+	$(MAKE) --no-print-directory GRADE=r32 $(R32_LAYOUTS)
+
+# each product's sequence, which make -j runs side by side
+.PHONY: product-1.2 product-1100 product-r32
+product-1.2: layouts-1.2
 	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco,$(REDUCED_CHECKS),$(CLOSING_STEPS))
-endef
 
 # the memories' clock gates of the 1.1 GHz grade: proof, monitor, enable timing and power
 GRADE_POWER_STEPS = memory-gate-proof memory-gate-proof-bad memory-clock-check memory-clock-check-mutants gate-enables \
   gate-enables-bad power-breakdown power-breakdown-bad stage-power
 
-define grade_1100
-	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
+product-1100: layouts-1100 layouts-1.2
 	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100,$(REDUCED_CHECKS),$(CLOSING_STEPS))
-endef
 
-# The 32-row derivative's first full pass: its three levels to GDS, the sign-off command on each, the order of
-# its top's pins against release 1.2, its port buffers, the enables of its memories' clock gates, its testbench
-# and proof checks, then the own checks. It is not part of make signoff until it closes.
-R32_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
+# the derivative: the order of its top's pins against release 1.2's, its port buffers, the enables of its
+# memories' clock gates, its testbench and proof checks, then the own checks, its hand-off and the check of its
+# listed target
 R32_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)_r32)
-DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal derivative-readout-pace derivative-readout-pace-bad
+DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal \
+  derivative-readout-pace derivative-readout-pace-bad
 R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DERIVATIVE_STEPS)
 
-define derivative_r32
-	$(MAKE) --no-print-directory GRADE=r32 $(R32_LAYOUTS)
-	$(call signoff_sequence,$(R32_SIGNOFF_CONFIGS),$(R32_STEPS),GRADE=r32,_r32,,)
-endef
+product-r32: layouts-r32 layouts-1.2
+	$(call signoff_sequence,$(R32_SIGNOFF_CONFIGS),$(R32_STEPS),GRADE=r32,_r32,,handoff targets-pending-bad)
 
-.PHONY: signoff-r32
-signoff-r32:
-	rm -f $(SIGNOFF_OUT)/failed.txt
-	$(derivative_r32)
-	$(signoff_verdict)
-	@echo "signoff: every level and every check of the 32-row derivative passed"
-
-# release 1.4: release 1.2 (the 1.0 GHz grade) and the 1.1 GHz grade
-.PHONY: signoff signoff-1.2 signoff-1100 signoff-1.1
+# release 1.6: the three products; make -j6 runs them side by side
+.PHONY: signoff signoff-1.2 signoff-1100 signoff-r32 signoff-1.1
 signoff:
-	rm -f $(SIGNOFF_OUT)/failed.txt
-	$(release_1_2)
-	$(grade_1100)
-	$(signoff_verdict)
-	@echo "signoff: every level and every check of both grades passed"
+	$(signoff_start)
+	$(MAKE) --no-print-directory product-1.2 product-1100 product-r32
+	$(call signoff_verdict,the three products)
 
 signoff-1.2:
-	rm -f $(SIGNOFF_OUT)/failed.txt
-	$(release_1_2)
-	$(signoff_verdict)
-	@echo "signoff: every level and every check of release 1.2 passed"
+	$(signoff_start)
+	$(MAKE) --no-print-directory product-1.2
+	$(call signoff_verdict,release 1.2)
 
-# the grade alone, on release 1.2's tops as built
 signoff-1100:
-	rm -f $(SIGNOFF_OUT)/failed.txt
-	$(grade_1100)
-	$(signoff_verdict)
-	@echo "signoff: every level and every check of the 1.1 GHz grade passed"
+	$(signoff_start)
+	$(MAKE) --no-print-directory product-1100
+	$(call signoff_verdict,the 1.1 GHz grade)
+
+signoff-r32:
+	$(signoff_start)
+	$(MAKE) --no-print-directory product-r32
+	$(call signoff_verdict,the 32-row derivative)
 
 signoff-1.1:
-	rm -f $(SIGNOFF_OUT)/failed.txt
+	$(signoff_start)
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	$(call signoff_sequence,$(LEVELS) dtg_top_reduced,,,,$(REDUCED_CHECKS),$(CLOSING_STEPS))
-	$(signoff_verdict)
-	@echo "signoff: every level and every check of release 1.1 passed"
+	$(call signoff_verdict,release 1.1)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(REDUCED)

@@ -1,7 +1,9 @@
 # hand-off views for chip integration, with ECO=1 those of the changed design
 HANDOFF = $(BUILD)/handoff$(ECO_SUFFIX)
 RELEASE_HANDOFF = $(BUILD)/handoff
-HANDOFF_OUTLINES = base reduced
+# the 32-row derivative has the base outline alone
+HANDOFF_OUTLINES_r32 = base
+HANDOFF_OUTLINES = $(or $(HANDOFF_OUTLINES_$(GRADE)),base reduced)
 HANDOFF_BUILD_base = $(CHECK_BUILD)/dtg_top
 HANDOFF_BUILD_reduced = $(CHECK_BUILD)/dtg_top_reduced
 HANDOFF_CORNERS = SS TT FF
