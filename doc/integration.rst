@@ -899,3 +899,265 @@ drop at the top is 1.12% (VDD) and 0.96% (VSS) in the base outline, against
 (front-end), so the worst path from a bump to a cell drops at most 1.57% of
 the supply. A chip that runs the grade needs no more bumps than release
 1.2's.
+
+32-row derivative
+-----------------
+
+The 32-row derivative is a block of its own for a lower-cost analyzer,
+with 32 amplitude rows in place of 64 and 21 SRAM macros in place of 29.
+It has release 1.2's function, trigger rearm included, at the 1.0 GHz core
+clock, with the 1.1 GHz grade's two RTL changes: ``trig_frame`` is
+cleared with the core reset, and each memory is clocked through its clock
+gate. Seen from the chip it differs in the density map, which has 32 rows
+and 4 beats a column, and in MASK_WRITE, as the interface document gives
+(section 32-row derivative). Clocks, resets, the register ring, scan and
+every port budget are those of release 1.2, since the derivative's
+constraints read the 1.0 GHz grade's.
+
+The derivative has one outline, and it is not a drop-in for release 1.2.
+Its die is smaller, so its pins keep release 1.2's edges, layers and order
+but not their places. Its levels are signed off as ``dtg_slice_r32``,
+``dtg_frontend_r32`` and ``dtg_top_r32``. All three gave SIGNOFF PASS in
+run r32-first-pass (commit f928657) and again, with the layouts
+unchanged, in run signoff-r32 (commit cdded96). In both runs ``make
+targets GRADE=r32`` missed one target, the slice's starting utilization
+of 35.71% against 52%, which the design plan explains (section Slice
+starting utilization). The derivative's figures below come from the final
+layouts of run r32-first-pass or from the sign-off reports of run
+signoff-r32.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Block
+     - Size (um)
+     - Routing layers
+   * - ``dtg_top``, 32-row derivative
+     - 286.416 x 220.32 (63,103.2 um2)
+     - M1 to M7, power on M8 and M9
+   * - ``dtg_slice``, 32 rows (four copies)
+     - 83.376 x 105.84
+     - M1 to M6
+   * - ``dtg_frontend``, 32 rows
+     - 50.922 x 45.36
+     - M1 to M6
+
+The die is 1.3 times as wide as tall and takes 85.5% of the area of
+release 1.2's base outline. It is as tall as release 1.2's reduced outline
+and 21.492 um narrower. The partitions stand in release 1.2's array, and
+strips of the top's own rows, 22.656 um wide on the west and 22.752 um on
+the east, fill the width beside it. The strips hold the stream pins' port
+buffers, part of the density FIFO and spare cells, and are otherwise
+nearly empty (design plan, section Strips beside the array).
+
+The derivative's top has exactly the ports of release 1.2's top, 223
+signal ports with the same names, widths and directions, and the supply
+ports VDD and VSS. Nothing differs at the top's ports, as a comparison of
+the two tops' final DEFs shows. The partitions' ``mask_bits`` ports are
+32 bits wide in place of 64, which is inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 34 34
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span along the edge (um)
+     - Release 1.2 (um)
+   * - west
+     - 66
+     - M4 (33), M6 (33)
+     - y = 106.448 to 113.820
+     - y = 106.448 to 113.820
+   * - east
+     - 67
+     - M4 (34), M6 (33)
+     - y = 106.448 to 113.820
+     - y = 106.448 to 113.820
+   * - north
+     - 49
+     - M5
+     - x = 107.724 to 178.332
+     - x = 118.332 to 189.516
+   * - south
+     - 41
+     - M5
+     - x = 107.868 to 178.236
+     - x = 118.476 to 189.132
+
+The north pins touch y = 220.32 um. Every pin has the shape that it has in
+release 1.2. ``make pin-order GRADE=r32`` compares the derivative's final
+pins with release 1.2's base top and passed in both runs:
+
+.. code-block:: text
+
+   compare_pins: west   66 pins of the release on M4 and M6
+   compare_pins: south  41 pins of the release on M5
+   compare_pins: east   67 pins of the release on M4 and M6
+   compare_pins: north  49 pins of the release on M5
+   compare_pins: PASS, every pin on its edge and layer in the release's order
+
+Every pin is on release 1.2's edge and layer, and on each layer the pins
+of an edge follow release 1.2's order. ``make pin-order-bad`` shows the
+check failing on a copy with two east pins swapped.
+
+The places differ as follows. The M4 stream pins stand at release 1.2's
+heights, and the M6 stream pins 0 to 0.192 um lower, at most three M6
+tracks. The north and south pins stand 10.416 to 11.184 um further west,
+because the column between the slices, within which they are spread,
+runs from x = 107.032 to 179.288 um in the smaller die, against 117.640
+to 190.232 um in release 1.2. The stream pins take M4 and M6 in turn in
+port order, and each layer's pins are spread evenly over that layer's
+free tracks in the band of the stream channel (y = 106.34 to 113.932 um
+in both tops). In the derivative the strips carry the top's M6 supply
+straps out to the west and east edges, and the one at y = 113.913 um
+takes the top three M6 tracks of the band, which leaves 103 free M6
+tracks against 106 in release 1.2. The M6 pins therefore move slightly
+against the M4 pins, and the interleave of M4 and M6 pins along the west
+and east edges differs from release 1.2's, while each layer keeps its
+order.
+
+Supply bumps and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's M8 and M9 mesh is release 1.2's: straps 1.6 um wide at a pitch
+of 19.2 um, M9 north to south and M8 east to west, each VSS strap 3.2 um
+west of (or below) its VDD strap. The 15 M9 straps of each net are the
+supply pins of the abstract.
+
+The block expects 42 supply bumps, in 7 columns by 6 rows at a 38.4 um
+pitch, with VDD and VSS alternating along rows and columns and VDD in the
+south-west corner. In the block's coordinates the columns are at
+x = 25.6 + 38.4 i um (i = 0 to 6), on release 1.2's column grid, and the
+rows at y = 14.16 + 38.4 j um (j = 0 to 5), the rows of release 1.2's
+reduced outline, centred on the die's height. As in release 1.2 each pad
+lands on the M9 strap of its own net 1.6 um from its site (east for VDD,
+west for VSS) and must be joined to it along 16 um, over which the IR drop
+was signed off. The feed points are listed in the [power] table of
+``signoff/dtg_top_r32.toml``. ``make bump-sources GRADE=r32`` derives
+them again from the final layout and compares them with that table, and
+it passed in runs r32-first-pass and signoff-r32 with "21 VDD and 21 VSS
+bumps on M9, 7 by 6 sites at 38.4 um, 5 points a bump".
+
+Power at TT in sign-off's workload (the testbench's workload run in the
+functional mode) is given below beside release 1.2's, from the sign-off
+reports of run signoff-r32. It rests on the SRAMs' typical-only Liberty,
+and the activity comes from a run without cell delays, which leaves
+glitch power out, so every figure is an estimate. Of the block's
+44.58 mW, the top's own cells draw 1.73 mW. The derivative's memories are
+clocked through their clock gates, and a slice holds five macros in place
+of seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - 32-row derivative
+     - Release 1.2
+   * - slice, each
+     - 9.92 mW
+     - 31.21 mW
+   * - front-end
+     - 3.18 mW
+     - 5.87 mW
+   * - block, at the top
+     - 44.58 mW
+     - 132.8 mW
+
+Static IR drop, from the sign-off runs of the three levels with the
+bumps above as the top's sources (run signoff-r32):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Static IR drop
+     - VDD
+     - VSS
+     - Limit
+   * - top, from the bumps to the partition pins
+     - 0.58%
+     - 0.49%
+     - 2.0%
+   * - slice
+     - 0.27%
+     - 0.30%
+     - 1.0%
+   * - front-end
+     - 0.55%
+     - 0.50%
+     - 1.0%
+   * - top and slice together
+     - 0.86%
+     - 0.80%
+     - 3.0%
+   * - top and front-end together
+     - 1.13%
+     - 0.99%
+     - 3.0%
+
+Routing, scan and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 stripes left to the chip's buses follow the rule of Routing over
+the block from the derivative's west edge (k = 0 to 29) and cover 33.5%
+of its M7 tracks (``make targets GRADE=r32``). The 16 scan chains keep
+their ports and clocks. Chains 0 to 14 hold 662 or 663 flops and chain 15
+holds 315 (``make scan-sim GRADE=r32`` in run r32-first-pass). The spare
+groups are those of Spare cells, 7 in each slice, 8 in the front-end and
+14 at the top, so the block holds 50 groups and 450 spare cells (``make
+size GRADE=r32`` in the same run).
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff GRADE=r32`` writes the derivative's hand-off under
+``build/grade_r32/handoff``, in the folders ``base``, ``dtg_slice`` and
+``dtg_frontend``, with no reduced outline. The files are named and made
+as under Hand-off views, and each folder has its ``manifest.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Files
+   * - ``base``
+     - ``dtg_top.gds``, ``dtg_top.lef``, ``dtg_top_slow.lib``,
+       ``dtg_top_typical.lib``, ``dtg_top_fast.lib``, ``dtg_top.v``,
+       ``dtg_top_ss_tt_ff.spef``, ``dtg_top_func.sdc``,
+       ``dtg_top_shift.sdc``, ``dtg_top_pins.txt``, ``dtg_top.png``,
+       ``manifest.txt``
+   * - ``dtg_slice``
+     - ``dtg_slice.gds``, ``dtg_slice.lef``, ``dtg_slice_slow.lib``,
+       ``dtg_slice_typical.lib``, ``dtg_slice_fast.lib``, ``dtg_slice.v``,
+       ``dtg_slice_ss_tt_ff.spef``, ``dtg_slice_func.sdc``,
+       ``dtg_slice_shift.sdc``, ``dtg_slice_pins.txt``, ``manifest.txt``
+   * - ``dtg_frontend``
+     - ``dtg_frontend.gds``, ``dtg_frontend.lef``,
+       ``dtg_frontend_slow.lib``, ``dtg_frontend_typical.lib``,
+       ``dtg_frontend_fast.lib``, ``dtg_frontend.v``,
+       ``dtg_frontend_ss_tt_ff.spef``, ``dtg_frontend_func.sdc``,
+       ``dtg_frontend_shift.sdc``, ``dtg_frontend_pins.txt``,
+       ``manifest.txt``
+
+The timing models are at SS, TT and FF, and the SDC files give the
+functional mode and scan shift. There is no ``pin_comparison.txt``,
+because the derivative has no second outline. Its comparison with
+release 1.2 is that of ``make pin-order GRADE=r32`` above. Every file
+differs from release 1.2's hand-off, since every level is laid out again
+at 32 rows.
+
+On the derivative, sign-off ran DRC and LVS on each level's final GDS and
+proved each layout equal to its synthesized netlist, and ``make
+model-check GRADE=r32`` compared the slow and fast models of both
+partitions and of the top with their layouts, every figure within +0.47
+and -0.70 ps (run r32-first-pass). No figure in this section is taken from
+the hand-off files themselves, so their sizes, the reads of their SDC and
+the clock insertion delays of their models are not given here.

@@ -1659,28 +1659,106 @@ beside it. The history write word, which goes to both history macros,
 crosses the history channel straight, and only the codes, the aged codes
 and the mask bits cross the count column.
 
-In a stacked count column each bit of the write word runs about 50 um
-between the two macros' pins, against 9 um across the channel between the
-facing macros of the 64-row slice. The datapath channel is therefore
-11.184 um wide, and the slice starts at 35.71% utilization, not 52%. Its
-floorplan was chosen from routing trials at the global route
-(``runs/2026-12-27-derivative-first-pass.rst``). At 52% the channel is
-7.2 um or narrower, and three floorplans overflowed the global route by
-3,585 to 9,553 gcell edges. With the count macros side by side, as in the
-64-row slice, the history macros beside them set a height of 84 um and
-the slice starts near 26%.
-
 The top keeps the 64-row top's arrangement: two rows of two slices, with
 the front-end in the column between them and a channel of 11.67 um to each
 side, and the stream channel between the rows. Slices 0 and 2 are
 mirrored, since the derivative slice's ports are on its west edge. That
-array is 241.1 um wide and 220.32 um tall, so strips of the top's own rows
-of 22.7 um stand beside it on the west and east edges, where the spectrum
-enters and the density leaves, to give the outline its 1.3 aspect. The
-top's pins are on the 64-row top's edges, layers and order, its port
-buffers stand at their pins, a third of the M7 tracks is left to the chip,
-and the partitions' grid and the top's M8 and M9 mesh are those of the
-1.0 GHz grade.
+array is 241.0 um wide and 220.32 um tall, so strips of the top's own rows
+of 22.7 um stand beside it on the west and east edges (Strips beside the
+array). The top's pins are on the 64-row top's edges, layers and order,
+its port buffers stand at their pins, a third of the M7 tracks is left to
+the chip, and the partitions' grid and the top's M8 and M9 mesh are those
+of the 1.0 GHz grade.
+
+Slice starting utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's slice starts at 35.71% utilization against the 52% of
+the requirements, of which 50 to 54% is held. This is a listed miss of the
+derivative. It stands in ``tb/pending`` as
+``dtg_slice_r32-start_utilization``, and ``make targets GRADE=r32``
+reports it as missed.
+
+At 52% the slice is about 75.9 um wide, and only 1,745 um2 of its
+8,028 um2 is free of macros. In a stacked count column each bit of the
+write word runs about 50 um between the pins of the two count macros,
+against 9 um across the channel between the facing macros of the 64-row
+slice, so the datapath channel along the column needs about 11 um. The
+kept floorplan gives it 11.184 um, and the slice is then 83.376 um wide.
+The floorplans below were taken to the global route in run
+r32-floorplan-trials (commits 4a7a91b to 368f1be), and the kept one to
+sign-off in run r32-first-pass (commit f928657), as recorded in
+``runs/2026-12-27-derivative-first-pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Floorplan
+     - Datapath channel (um)
+     - Start
+     - Result
+   * - three arrangements at the specified size
+     - 7.2 or less
+     - 51.94%
+     - global route 3,585 to 9,553 gcell edges over capacity, stopped
+   * - mask above the west history macro
+     - 9.2
+     - 46.33%
+     - global route 2,796 edges over, detailed route 8,612 violations,
+       most over the lower count macro
+   * - history macros facing across one channel (kept)
+     - 11.184
+     - 35.71%
+     - global route 1,257 edges over, detailed route clean, sign-off
+       passed
+
+With the count macros side by side, as in the 64-row slice, the history
+macros beside them set a height of 84 um and the slice starts near 26%.
+
+The RTL is not changed to reach 52%. A slice at 52% would need an update
+datapath at each count macro, so that no write word runs between the two,
+which costs power and a new verification. It would gain nothing at the
+block, because a narrower slice shrinks no die. The top's height is two
+slices of 105.84 um and the stream channel between them, which the slice's
+width does not change, and its width follows from the height by the
+outline rule. The figures at 35.71% are those of the final layout of run
+r32-first-pass (commit f928657). Those at 52% are worked out from the
+trial slice of run r32-floorplan-trials and the top's setup
+(``flow/dtg_top_r32/setup.tcl``), and were never laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice at 35.71%
+     - Slice at 52%
+   * - slice
+     - 83.376 x 105.84 um
+     - about 75.9 x 105.84 um
+   * - top height, 2 x 105.84 um, stream channel 8.592 um and 0.048 um
+     - 220.32 um (816 rows)
+     - 220.32 um
+   * - top width, 1.3 x 220.32 um
+     - 286.416 um (5,304 sites)
+     - 286.416 um
+   * - array of partitions, 2 slices + 50.922 + 2 x 11.7 um
+     - 241.0 um
+     - about 226.0 um
+   * - strip at each side
+     - 22.7 um
+     - about 30.2 um
+   * - die
+     - 63,103.2 um2
+     - 63,103.2 um2
+
+The 0.048 um above the north slices is what is left when they are placed
+on the 0.192 um grid. The slice's height holds the east history macro
+below the mask macro (84 + 21.6 um, rounded up to 392 rows) and the
+stacked count column (2 x 46.8 um), whatever its width. Any slice narrower
+than about 106 um leaves the die as it is, and the saved width only widens
+the strips.
 
 Outline
 ~~~~~~~
@@ -1705,6 +1783,107 @@ Outline
      - 286.416 x 220.32 (1.30)
      - 63,103.2
      - widest channel 11.67 um
+
+Strips beside the array
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline must be 1.3 times as wide as tall, and the array of
+partitions is 241.008 um wide, from x = 22.656 to 263.664 um. Channels
+between partitions are held to 12 um, so the remaining 45.408 um of the
+width stands outside the array, as a strip of the top's own rows at the
+west edge and one at the east edge. The stream pins stand on these two
+edges, in the band of the stream channel, so the strips hold the port
+buffers and the routes from the pins into the channel. The east strip is
+0.096 um wider because the partitions stand on the 0.192 um grid.
+Without the strips the die would be 241.008 x 220.32 um, 1.09 times as
+wide as tall.
+
+The figures below are measured on the final layout of run r32-first-pass
+(commit f928657), which run signoff-r32 (commit cdded96) signed off
+unchanged. A cell is counted in a strip when its centre lies there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - West strip
+     - East strip
+     - Both
+   * - x (um)
+     - 0 to 22.656
+     - 263.664 to 286.416
+     -
+   * - area (um2)
+     - 4,991.6
+     - 5,012.7
+     - 10,004.3
+   * - share of the die
+     - 7.91%
+     - 7.94%
+     - 15.85%
+   * - placed cells, taps and fill aside
+     - 152
+     - 879
+     - 1,031 of the top's 11,227
+   * - their area (um2)
+     - 13.3
+     - 156.1
+     - 169.4 of the top's 1,906.8
+   * - tap cells
+     - 1,609
+     - 1,622
+     - 3,231
+   * - fill cells
+     - 161,366
+     - 157,373
+     - 318,739
+   * - pins
+     - 66 (33 on M4, 33 on M6)
+     - 67 (34 on M4, 33 on M6)
+     - 133
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed cells
+     - West strip
+     - East strip
+   * - port buffers (BUFx2)
+     - 66
+     - 67
+   * - registers of the density FIFO
+     -
+     - 269 (253 of its 2,015 storage flops, 16 of its 64 output
+       registers)
+   * - gates of the density FIFO and its outputs
+     -
+     - 177
+   * - hold buffers
+     -
+     - 233
+   * - other repair buffers and inverters
+     - 43
+     - 54
+   * - clock tree buffers
+     -
+     - 32
+   * - scan enable buffers
+     -
+     - 17
+   * - spare cells
+     - 43 (groups 0, 4, 10 and 12, and 3 cells of group 6)
+     - 30 (groups 3, 7 and 11)
+
+Outside the spare cells, every placed cell of the west strip stands in the
+rows from y = 106.1 to 114.5 um and every one of the east strip in those
+from y = 102.1 to 122.0 um, beside the stream channel. The rest of each
+strip holds spare cells, taps and fill, and carries the top's rails and M6
+straps, the M7 stripes left to the chip and the M8 and M9 mesh. The spectrum input
+registers stand in the stream channel (x = 70.9 to 113.8 um), not in the
+west strip. The density FIFO spreads out of the column between the slices
+and the stream channel into the east strip, toward its output pins.
 
 Size
 ~~~~
