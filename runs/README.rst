@@ -7,7 +7,8 @@ mode. Before the clock tree, clocks are ideal and hold is not repaired, so the h
 run is for information only. Routed runs give the flow's extracted timing, with hold at the fast corner
 (FF). Overflow is the count of global-route edges short of tracks, and DRC the detailed router's
 violations. Area is standard-cell area with taps, macros excluded. Overflow and DRC are empty where
-the run did not route.
+the run did not route. Each product's figures against the targets, what is closed and open, and what the make
+targets run are in ``results.rst``.
 
 .. list-table::
    :header-rows: 1
