@@ -890,10 +890,17 @@ targets: $(FINAL_LAYOUTS)
 	cat $(TARGETS)/targets.txt
 
 # The derivative's missed target stands as a row of the open items. The check must fail on the open items
-# without that row, with a row for a target that is met, and with a row that names no target.
+# without that row, with a row for a target that is met, and with a row that names no target. It reads the
+# floorplan sessions of the last make targets, so that the miss is printed once in a run.
 TARGETS_PENDING_BAD = $(TARGETS)/pending_bad
 TARGETS_PENDING_CASES = met_row unknown_row
-targets-pending-bad: targets
+targets-pending-bad: $(TARGETS)/targets.txt
+
+$(TARGETS)/targets.txt:
+	@echo "targets: $@ is missing; run make targets first"
+	@exit 1
+
+targets-pending-bad:
 	@test "$(GRADE)" = r32 || { echo "targets-pending-bad: only the derivative has a listed target (GRADE=r32)"; exit 1; }
 	rm -rf $(TARGETS_PENDING_BAD)
 	@mkdir -p $(TARGETS_PENDING_BAD)
