@@ -610,6 +610,29 @@ targets run are in ``results.rst``.
      - as r32-first-pass
      - 35.71% (slice), 52.53% (front-end) at the floorplan
 
+   * - release-1.6-first
+     - d09d7a4
+     - every level of the three products
+     - make signoff in a clean clone: SIGNOFF PASS at all eleven; open, the derivative's one listed miss printed twice
+     - as release-1.6
+     - 0
+     - as release-1.6
+     - as release-1.6
+     - 0
+     - as release-1.6
+     - as release-1.6
+   * - release-1.6
+     - fb75fa9
+     - every level of the three products
+     - make signoff in a clean clone: SIGNOFF PASS at all eleven; open, one listed miss (derivative slice starting utilization)
+     - as release-1.5, release-1.2 and r32-first-pass (layouts byte for byte)
+     - 0
+     - as those runs
+     - as those runs
+     - 0
+     - as those runs
+     - 35.71% (derivative slice, listed miss)
+
 Records
 -------
 
@@ -696,3 +719,7 @@ Records
 ``2026-12-27-signoff-bd3b7c8.rst``
   The whole make signoff after the proof runs' job server fix, in a clean clone, passing both grades; both
   grades rebuilt byte for byte after the derivative's flow changes.
+
+``2026-12-27-release-1.6.rst``
+  Release 1.6: the three products in one make signoff in a clean clone, the derivative beside release 1.2,
+  its listed utilization miss, and the byte-for-byte rebuild of every layout.

@@ -3,7 +3,8 @@ Results
 
 Lefkada-DTG is built as three products of one function: release 1.2, which is the 1.0 GHz grade, the 1.1 GHz
 grade (``GRADE=1100``, ``build/grade_1100``) and the 32-row derivative (``GRADE=r32``, ``build/grade_r32``).
-Release 1.5 holds the two grades, and release 1.6 will hold all three. Each figure below names its run, and the
+Release 1.6 holds all three (run release-1.6 at fb75fa9, ``2026-12-27-release-1.6.rst``), and rebuilt every
+layout of the runs below byte for byte. Each figure below names its run, and the
 table in ``README.rst`` of this folder gives the run's commit. Setup is the sign-off command's at SS, hold the
 worse of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -272,7 +273,9 @@ GRADE=r32`` shows the check failing without that row).
 layouts unchanged. It gave SIGNOFF PASS at the three levels and every step and own check passed but ``make
 targets GRADE=r32``, so it ended ``signoff: failed``. The derivative's rows in ``signoff.csv`` come from its
 sign-off runs of the first pass. The top's die goal of at most 63,104 um2 was locked at 9019079, after both
-runs, so the sign-off command has not yet checked it against the 63,103 um2 that they measured.
+runs. Run release-1.6 rebuilt the same layouts and gave SIGNOFF PASS at all three levels, with the goal met
+(63,103 um2), every own check passing and the slice's starting utilization as the one listed miss. It also
+built the derivative's hand-off views.
 
 .. image:: img/dtg_top_r32_routed.png
    :width: 320
@@ -407,7 +410,6 @@ derivative's two rows, its slice's starting utilization and its memory clock mon
   outside sign-off. It joined ``make signoff-r32`` after run signoff-r32 and passed on its own at 1450d4b.
 - The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
   pins differs.
-- The die goal of at most 63,104 um2 has not yet been checked by the sign-off command (above).
 
 1.1 GHz grade
 ~~~~~~~~~~~~~
@@ -541,7 +543,8 @@ server of their own, with nothing else running. With the 32-row derivative's ste
 beside a sign-off run and the grades' own checks (15-minute load average 19 at its start and 15 at its end), and
 in 20.8 minutes in a fresh clone of e4c1159 (the readout pace monitor added) on a nearly idle machine, two steps
 at a time. With three steps at a time it passed in 15.3 minutes in a fresh clone of f866402 with an empty HOME
-(load average 8.4 during it).
+(load average 8.4 during it). At release 1.6 (fb75fa9) it passed in 12.3 minutes with nothing else running,
+and in 21.9 minutes beside the release run (load about 30 on 15 cores).
 
 CI leaves the rest to ``make signoff``:
 

@@ -17,9 +17,10 @@ There are three products of the same function and top-level pins:
 - The 32-row derivative (`GRADE=r32`), at 1.0 GHz with 32 amplitude rows, two count macros a slice and 21 SRAM
   macros, on a die of 286.416 x 220.32 um.
 
-The two grades come in two outlines, the base outline and a reduced one without the north 8% of the height, and
-were last released together as release 1.5 (commit 61e4023). Release 1.6 will hold all three products. The two
-grades are signed off, and the derivative is not (below).
+The two grades come in two outlines, the base outline and a reduced one without the north 8% of the height.
+Release 1.6 (commit fb75fa9, run release-1.6) holds all three products: one `make signoff` in a fresh clone gave
+SIGNOFF PASS at all eleven configurations and passed every own check but one listed miss. The two grades are
+signed off. The derivative is not, because its slice misses the starting utilization (below).
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
@@ -67,7 +68,9 @@ the check that made it, and both outlines in full.
 3. Runs r32-first-pass at f928657 (layouts from e2515a8 on) and signoff-r32 at cdded96
    (`runs/2026-12-27-derivative-first-pass.rst`). The die goal was locked at 9019079, after these runs.
 
-<!-- release 1.6 figures -->
+Run release-1.6 at commit fb75fa9 (`runs/2026-12-27-release-1.6.rst`) rebuilt every layout of the three
+products from a fresh clone, byte for byte equal to the runs above, gave SIGNOFF PASS at all eleven
+configurations with the derivative's die goal met (63,103 um2), and passed every own check but the listed miss.
 
 ## Closed and open
 
@@ -97,14 +100,13 @@ Release 1.2 (1.0 GHz):
 
 32-row derivative:
 
-- Closed: SIGNOFF PASS at its three levels, the top's pins on release 1.2's edges, and 19 of the 20 target
-  lines.
+- Closed: SIGNOFF PASS at its three levels with the die goal met (63,103 of at most 63,104 um2), the top's
+  pins on release 1.2's edges, 19 of the 20 target lines, and its hand-off views (`make handoff GRADE=r32`),
+  all in run release-1.6.
 - Open: the slice starts at 35.71% utilization against 52%. This is a listed miss, the row
   `dtg_slice_r32-start_utilization` of `tb/pending`, the project's one list of open items, and `make targets
   GRADE=r32` prints it as MISS. At 52% the stacked count macros' write wires overflowed the global route in
   every floorplan tried, and only an 11.2 um datapath channel routed clean.
-- Open: the die goal of at most 63,104 um2 was locked after the runs above, so the sign-off command has not yet
-  checked it.
 - tool: the memory clock monitor is not in the sign-off testbench, whose design check refuses a bench that
   binds into the design (`tb/pending`). `make derivative-memory-clock` runs it in every test.
 - Open: front-end mutant 2 (readout requests 6 cycles apart in place of 8) survives sign-off, because the
@@ -131,8 +133,8 @@ frozen RTL, and proves the frame number. For the 1.1 GHz grade and the derivativ
 synthesizes every level, runs the top's testbench, shows the testbench failing on the frozen RTL (grade) or on a
 broken copy (derivative), and runs the early checks on the synthesized netlists. It also proves the memory clock
 gates on the memory models. `make ci` runs three steps at a time with four cores each, and fails at the end,
-naming each failed step. `.ci/run` installs any missing package and calls it. It passed in 15.3 minutes in a
-fresh clone of f866402.
+naming each failed step. `.ci/run` installs any missing package and calls it. It passed in 12.3 minutes in a
+fresh clone of fb75fa9.
 
 | Target | What it runs |
 |---|---|
