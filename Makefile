@@ -894,13 +894,12 @@ targets: $(FINAL_LAYOUTS)
 # floorplan sessions of the last make targets, so that the miss is printed once in a run.
 TARGETS_PENDING_BAD = $(TARGETS)/pending_bad
 TARGETS_PENDING_CASES = met_row unknown_row
-targets-pending-bad: $(TARGETS)/targets.txt
 
 $(TARGETS)/targets.txt:
 	@echo "targets: $@ is missing; run make targets first"
 	@exit 1
 
-targets-pending-bad:
+targets-pending-bad: $(TARGETS)/targets.txt
 	@test "$(GRADE)" = r32 || { echo "targets-pending-bad: only the derivative has a listed target (GRADE=r32)"; exit 1; }
 	rm -rf $(TARGETS_PENDING_BAD)
 	@mkdir -p $(TARGETS_PENDING_BAD)
