@@ -42,12 +42,13 @@ Clocks and resets
 Both clocks must run while their reset is low, because the logic behind
 each synchronizer uses synchronous reset. Either reset may be asserted
 alone at any time, and the interface document gives what each does to the
-other domain. A reset reaches the logic three or four edges after the pin
-falls and releases it four or five edges after the pin rises, so the
-block's ports take no transfer from then until the fifth cycle after the
-rise. After a core reset the block discards its input for 160 cycles and
-then up to and including the first TLAST, so the FFT engine may keep
-streaming through a reset.
+other domain. The logic is in reset from the third rising edge after the
+fall (the fourth when the pin falls close to an edge) through the fourth
+after the rise (the fifth), and the next edge is the first that takes a
+transfer. After a core reset the block discards its input for the 160
+cycles that start at the first edge out of reset and then up to and
+including the first TLAST, so the FFT engine may keep streaming through a
+reset.
 
 The chip's clock tree must be balanced to the block's own insertion
 delay, which the timing models give as the clock tree path of each clock

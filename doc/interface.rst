@@ -230,7 +230,8 @@ taken there.
      - Entered
      - Beats
    * - INIT
-     - when the core leaves reset, for 160 cycles
+     - when the core leaves reset, for the 160 cycles that start at the
+       first edge out of reset
      - discarded, while the slices clear their mask stores
    * - SYNC
      - at the end of INIT
@@ -276,7 +277,9 @@ Every forwarded beat updates the count store of its column. Only complete
 spectra are judged for the trigger. A framing error increments an 8-bit
 error count that saturates at 255, sets a sticky error flag, and starts a
 new accumulation. The discard in SYNC is not an error. The error count and
-flag are cleared by a core reset and by the CLEAR command.
+flag are cleared by a core reset and by the CLEAR command. A CLEAR applied
+in the cycle in which a spectrum ends with a framing error clears that
+error too.
 
 The frame number is a 48-bit counter that advances by one at every beat
 taken with TLAST after the core leaves reset, whatever the state (INIT,
@@ -446,9 +449,9 @@ command is done, which only a ring reset can cause, the core still
 completes the command but does not acknowledge it, and it then takes the
 next rising request as a new command.
 
-``ring_clk`` may stop while the handshake is idle and no strobe is being
-shifted in. The core does not use it, and the ring resumes where it
-stopped when the clock returns.
+``ring_clk`` may stop at any edge while the handshake is idle, inside a
+word too. The core does not use it, and the ring resumes where it stopped
+when the clock returns.
 
 Command word
 ~~~~~~~~~~~~
@@ -576,8 +579,9 @@ core reset. A ring reset does not change them.
      - DEPTH
      - 4:0
      - 4
-     - spectra in the window. Values below 4 are stored as 4 and above 16
-       as 16, and a change of the stored value starts a new accumulation.
+     - spectra in the window. Data bits 4:0 are stored, values below 4 as
+       4 and above 16 as 16, and a change of the stored value starts a new
+       accumulation.
    * - 4
      - DURATION
      - 7:0
@@ -683,15 +687,12 @@ takes the reset straight from the pin.
 Entry and exit
 ~~~~~~~~~~~~~~
 
-The reset reaches the logic at the third rising edge of its clock after the
-pin falls, or the fourth when the pin falls close to an edge. Until then
-the logic works normally, so a transfer in those cycles may still be taken
-(a density beat, a trigger pulse, a strobe), and a testbench must accept
-either outcome. The logic leaves reset at the fourth rising edge after the
-pin rises, or the fifth when the pin rises close to an edge. Every transfer
-offered from the reset's arrival through the first four cycles after the
-rise is ignored, and the first cycle in which a port takes a transfer again
-is the fifth after a rise that is clear of an edge.
+The logic is in reset from the third rising edge of its clock after the
+fall (the fourth when the pin falls close to an edge) through the fourth
+after the rise (the fifth), and the next edge is the first that takes a
+transfer. Until the reset arrives the logic works normally, so a transfer
+in those cycles may still be taken (a density beat, a trigger pulse, a
+strobe), and a testbench must accept either outcome.
 
 While the logic behind a port is in reset the port takes no transfer.
 
@@ -726,7 +727,8 @@ On the ring side, the core's copy of a command is dropped and the
 acknowledge falls. A request that is still high when the core leaves reset
 is taken again and applied, so a command whose handshake meets a core reset
 can be applied twice, and that is harmless because every command is
-idempotent. Settings applied before the reset are lost, and the host must
+idempotent. A request that falls in the last two ``clk`` edges of a core
+reset may still be taken and applied once. Settings applied before the reset are lost, and the host must
 send its configuration again. The core's status register is not reset, so
 a status word delivered for a command whose handshake a core reset cuts is
 that of one of its applications. The shift register, the
