@@ -135,6 +135,7 @@ reason = "the ring reset pin clears the two asynchronous stages of its synchroni
 
 [[crossing]]
 scheme = "other"
+modes = ["shift"]
 from = ["rst_n", "ring_rst_n"]
 reason = "in test_mode each reset synchronizer is bypassed and the pin drives the domain's synchronous reset, so that the tester controls reset; test_mode is 0 in functional operation"
 
