@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
-# scan shift holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift holds test mode high. The scan enable is left free, so that its paths to the scan flops and clock
+# gates are timed against its 4 ns input budget, and the functional paths are then timed at the shift period too.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

@@ -10,8 +10,8 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
-# scan shift holds the scan enable and the test mode high
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift holds test mode high. The scan enable is left free, so that its paths to the scan flops and clock
+# gates are timed against its 4 ns input budget, and the functional paths are then timed at the shift period too.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -55,6 +55,15 @@ set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_sdi ring_strobe scan_i
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_sdi ring_strobe scan_in[15]}]
 set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_sdo scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_sdo scan_out[15]}]
+
+# scan enable
+# The scan enable reaches both domains, so it arrives 4 ns after either clock. The registers and clock gates of
+# each domain are timed against their own clock, and the arrival from the other clock is bounded by the shift
+# period in place of the crossing's core period.
+set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # asynchronous resets
 # test mode takes the resets straight from the pins to every register of their domain, so the bound is half the
