@@ -264,16 +264,18 @@ endef
 
 # The 1.1 GHz grade's tops place their port buffers at their pins, get a denser M8 and M9 mesh and repair slew
 # with a margin on the routed estimate (flow/lib/port_buffers.tcl, flow/dtg_top/pdn.tcl,
-# flow/lib/global_route.tcl), which release 1.2's do not, so that its layouts stay as built. The 32-row
-# derivative's top places its port buffers at their pins and keeps release 1.2's mesh.
+# flow/lib/global_route.tcl), which release 1.2's do not. The 32-row derivative's top places its port buffers at
+# their pins and keeps release 1.2's mesh.
 GRADE_TOP_ENV_1100 = PORT_BUFFERS_AT_PINS=1 DENSE_MESH=1 SLEW_MARGIN=20
 GRADE_TOP_ENV_r32 = PORT_BUFFERS_AT_PINS=1 SLEW_MARGIN=20
 GRADE_TOP_ENV = $(GRADE_TOP_ENV_$(GRADE))
 PNR_ENV_dtg_top = $(GRADE_TOP_ENV)
 
-$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call layout,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call back_end,$(level),$(level))))
+# the levels that this make lays out; release 1.2's tops are laid out by a make of their own (mk/eco.mk)
+LAYOUT_LEVELS ?= $(LEVELS)
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call synthesis,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call back_end,$(level),$(level))))
 
 # the top in the reduced outline
 # An ECO on the base top's placed database takes the north strip off and places the top's cells again, and the
@@ -395,8 +397,8 @@ port-buffers: $(foreach top,$(GRADE_TOPS),$(CHECK_BUILD)/$(top)/final/dtg_top.de
 	  echo "port-buffers: $$top"; grep "^port buffer distance: " $(PINS)/port_buffers_$$top.txt || status=1; \
 	done; exit $$status
 
-# release 1.2's reduced top must fail: 64 of its port buffers stand over 20 um from their pins, and repair
-# buffers stand between 70 ports and their port buffers
+# release 1.2's reduced top must fail: 98 of its port buffers stand over 20 um from their pins, and repair
+# buffers stand between 69 ports and their port buffers
 port-buffers-bad: scripts/port_buffer_distance.tcl
 	rm -rf $(PINS)/port_buffers_bad
 	@mkdir -p $(PINS)/port_buffers_bad
@@ -404,7 +406,7 @@ port-buffers-bad: scripts/port_buffer_distance.tcl
 	  $(PORT_BUFFER_CHECK) > $(PINS)/port_buffers_bad/run.log 2>&1
 	cat $(PINS)/port_buffers_bad/report.txt
 	grep -q "^s_axis_spec_tdata.0.  *FAULT   port buffer input[0-9]* behind load_slew" $(PINS)/port_buffers_bad/report.txt
-	grep -q "^port buffer distance: .*, 64 port buffers over 20 um, 70 faults, " $(PINS)/port_buffers_bad/report.txt
+	grep -q "^port buffer distance: .*, 98 port buffers over 20 um, 69 faults, " $(PINS)/port_buffers_bad/report.txt
 	@echo "port-buffers-bad: release 1.2's reduced top fails"
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
@@ -521,7 +523,7 @@ CI_JOBS = 3
 CI_THREADS = 4
 CI_SIGNOFF = signoff run -j $(THREADS)
 CI_STEPS = ci-function-dtg_top ci-grade ci-r32 ci-function-dtg_slice ci-function-dtg_frontend ci-eco early ci-flow \
-  equivalence formal memory-gate-proof eco-bench-bad eco-formal
+  equivalence formal memory-gate-proof eco-bench-bad repair-bench-bad eco-formal
 
 .PHONY: ci ci-steps
 ci:
@@ -560,18 +562,19 @@ ci-grade-synth:
 ci-grade-bench: ci-grade-synth
 	$(CI_SIGNOFF) signoff/dtg_top_1100.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_1100
 
-# the grade's testbench failing on the frozen RTL, then the memories' clock monitor in the grade's testbench, in
-# one make so that the grade's copy is made once at a time
+# the grade's testbench failing on the frozen RTL, the repair tests failing without the command port repair,
+# then the memories' clock monitor in the grade's testbench, in one make so that the grade's copy is made once
+# at a time
 ci-grade-bench-bad: ci-grade-synth
-	$(MAKE) --no-print-directory GRADE=1100 grade-bench-bad memory-clock-check
+	$(MAKE) --no-print-directory GRADE=1100 grade-bench-bad repair-bench-bad memory-clock-check
 
 # the reduced outline is checked on the base top's netlist
 $(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
 	$(CI_SIGNOFF) signoff/$*_1100.toml --early $(GRADE_BUILD)/$(*:%_reduced=%)/synth/$(*:%_reduced=%).v
 
 # the 32-row derivative: its copy of the sources and its synthesized levels, the top's description and
-# testbench, the testbench failing on a broken copy, and the early checks of every level on the synthesized
-# netlists; its coverage, mutants, memory clock monitor and proof run in make signoff-r32
+# testbench, the testbench failing on a broken copy, the repair tests failing without the command port repair,
+# and the early checks of every level on the synthesized netlists; its coverage, mutants, memory clock monitor and proof run in make signoff-r32
 R32_BUILD = build/grade_r32
 CI_R32_EARLY = $(foreach level,$(LEVELS),ci-r32-early-$(level))
 CI_R32_STEPS = ci-r32-bench ci-r32-bench-bad $(CI_R32_EARLY)
@@ -586,7 +589,7 @@ ci-r32-bench: ci-r32-synth
 	$(CI_SIGNOFF) signoff/dtg_top_r32.toml --only lock,design,bench --out $(BUILD)/ci/dtg_top_r32
 
 ci-r32-bench-bad: ci-r32-synth
-	$(MAKE) --no-print-directory GRADE=r32 derivative-bench-bad
+	$(MAKE) --no-print-directory GRADE=r32 derivative-bench-bad repair-bench-bad
 
 $(CI_R32_EARLY): ci-r32-early-%: ci-r32-synth
 	$(CI_SIGNOFF) signoff/$*_r32.toml --early $(R32_BUILD)/$*/synth/$*.v
@@ -605,20 +608,17 @@ early-dtg_top_reduced: $(BUILD)/dtg_top/synth/dtg_top.v
 	$(CI_SIGNOFF) signoff/dtg_top_reduced.toml --early $<
 
 # The changed design as the own checks see it: the slice as built, the front-end's netlist, final layout and
-# views from the ECO stage with its earlier stages as built, and each top's final files from the ECO stage. The
-# ECO stage copies no database of the tops, whose layout it leaves as it is, so each top's links take the
-# release's. Links are replaced in place, so that a check that reads them meanwhile is not cut off.
+# views from the ECO stage with its earlier stages as built, and both tops as the ECO stage lays them out. Links
+# are replaced in place, so that a check that reads them meanwhile is not cut off.
 ECO_FRONTEND_FILES = synth/dtg_frontend.v $(foreach kind,def odb v spef sdc gds,final/dtg_frontend.$(kind)) \
   views/dtg_frontend.lef $(foreach view,slow typical fast,views/dtg_frontend_$(view).lib)
-ECO_TOP_KINDS = def v spef sdc gds
+ECO_TOP_FILES = $(foreach top,dtg_top dtg_top_reduced,$(foreach kind,def odb v spef sdc gds,$(top)/final/dtg_top.$(kind)))
 ECO_CONFIGS = dtg_slice:dtg_slice dtg_frontend:dtg_frontend_eco dtg_top:dtg_top_eco dtg_top_reduced:dtg_top_reduced_eco
 
 .PHONY: eco-links
 eco-links:
 	cd $(ECO_BUILD)/dtg_frontend && ls $(ECO_FRONTEND_FILES) > /dev/null
-	for top in dtg_top dtg_top_reduced; do for kind in $(ECO_TOP_KINDS); do \
-	  test -f $(ECO_BUILD)/$$top/final/dtg_top.$$kind || { echo "eco-links: $(ECO_BUILD)/$$top/final/dtg_top.$$kind is missing"; exit 1; }; \
-	done; done
+	cd $(ECO_BUILD) && ls $(ECO_TOP_FILES) > /dev/null
 	@mkdir -p $(ECO_LAYOUTS)/dtg_frontend $(ECO_REPORTS)
 	ln -sfn $(abspath $(BUILD)/dtg_slice) $(ECO_LAYOUTS)/dtg_slice
 	for entry in $(BUILD)/dtg_frontend/*; do case $${entry##*/} in synth|final|views) ;; \
@@ -626,13 +626,8 @@ eco-links:
 	for folder in synth final views; do \
 	  ln -sfn $(abspath $(ECO_BUILD))/dtg_frontend/$$folder $(ECO_LAYOUTS)/dtg_frontend/$$folder; done
 	for top in dtg_top dtg_top_reduced; do \
-	  mkdir -p $(ECO_LAYOUTS)/$$top/final; \
-	  for entry in $(BUILD)/$$top/*; do [ "$${entry##*/}" = final ] || \
-	    ln -sfn $(abspath $(BUILD))/$$top/$${entry##*/} $(ECO_LAYOUTS)/$$top/$${entry##*/}; done; \
-	  for kind in $(ECO_TOP_KINDS); do \
-	    ln -sfn $(abspath $(ECO_BUILD))/$$top/final/dtg_top.$$kind $(ECO_LAYOUTS)/$$top/final/dtg_top.$$kind; done; \
-	  ln -sfn $(abspath $(BUILD))/$$top/final/dtg_top.odb $(ECO_LAYOUTS)/$$top/final/dtg_top.odb; \
-	done
+	  [ -L $(ECO_LAYOUTS)/$$top ] || rm -rf $(ECO_LAYOUTS)/$$top; \
+	  ln -sfn $(abspath $(ECO_BUILD))/$$top $(ECO_LAYOUTS)/$$top; done
 	for pair in $(ECO_CONFIGS); do \
 	  ln -sfn $(abspath $(ECO_SIGNOFF))/$${pair#*:} $(ECO_REPORTS)/$${pair%%:*}; done
 
@@ -640,31 +635,6 @@ eco-links:
 ifneq ($(ECO),)
 $(ECO_LAYOUTS)/%: | eco-links ;
 endif
-
-# The ECO stage copies each top's own layout: its DEF, netlist, parasitics and constraints must equal the
-# release's byte for byte.
-TOPS_UNCHANGED = $(foreach top,dtg_top dtg_top_reduced,$(foreach kind,def v spef sdc,$(top)/final/dtg_top.$(kind)))
-
-.PHONY: tops-unchanged tops-unchanged-bad
-tops-unchanged:
-	$(foreach file,$(TOPS_UNCHANGED),cmp $(BUILD)/$(file) $(ECO_BUILD)/$(file) &&) true
-	@echo "tops-unchanged: the DEF, netlist, parasitics and constraints of both tops in $(ECO_BUILD) are the release's"
-
-# The check on a copy of the release's files in which the base top's first placed component is one site east
-# must fail on that DEF.
-TOPS_BAD = $(BUILD)/tops_unchanged_bad
-tops-unchanged-bad:
-	rm -rf $(TOPS_BAD)
-	$(foreach file,$(TOPS_UNCHANGED),mkdir -p $(dir $(TOPS_BAD)/$(file)) && ln -s $(abspath $(BUILD)/$(file)) $(TOPS_BAD)/$(file);)
-	rm $(TOPS_BAD)/dtg_top/final/dtg_top.def
-	awk '!done && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10); \
-	  $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH - 1); done = 1 } 1' \
-	  $(BUILD)/dtg_top/final/dtg_top.def > $(TOPS_BAD)/dtg_top/final/dtg_top.def
-	test "$$(diff $(BUILD)/dtg_top/final/dtg_top.def $(TOPS_BAD)/dtg_top/final/dtg_top.def | grep -c '^>')" = 1
-	! $(MAKE) --no-print-directory tops-unchanged ECO_BUILD=$(TOPS_BAD) > $(TOPS_BAD)/check.txt 2>&1
-	cat $(TOPS_BAD)/check.txt
-	grep -q "^$(BUILD)/dtg_top/final/dtg_top.def $(TOPS_BAD)/dtg_top/final/dtg_top.def differ" $(TOPS_BAD)/check.txt
-	@echo "tops-unchanged-bad: the base top's DEF with one component moved fails the comparison"
 
 # the project's own checks of the final layouts, beside sign-off
 FINAL_LAYOUTS = $(foreach level,$(PARTITIONS),$(CHECK_BUILD)/$(level)/final/$(level).def) $(TOP_FINAL).def
@@ -984,11 +954,11 @@ include mk/memory_clock.mk
 include mk/derivative.mk
 
 # Sign-off of release 1.6: three products, each rebuilt from the sources to its final layouts and views and then
-# judged in one sequence. Release 1.2 (the 1.0 GHz grade): the reduced outline, the patch derived again and
-# compared with the committed one, and the ECO stage's changed front-end, the sign-off command on the slice,
-# the changed front-end and both tops on it in turn, the comparison of the tops' own files with the release's
-# and the release's hand-off, then the project's own checks on both outlines, the comparison of their pins and
-# the hand-off, all with ECO=1. The 1.1 GHz grade follows the same way with GRADE=1100, with its pins also
+# judged in one sequence. Release 1.2 (the 1.0 GHz grade): release 1.1's layouts, the patch derived again and
+# compared with the committed one, the ECO stage's changed front-end and both tops laid out from the patched
+# copy, the sign-off command on the slice, the changed front-end and both tops in turn, and release 1.1's
+# hand-off, then the project's own checks on both outlines, the comparison of their pins and the hand-off, all
+# with ECO=1. The 1.1 GHz grade follows the same way with GRADE=1100, with its pins also
 # compared with release 1.2's, its port buffers checked and its testbench seen to fail on the frozen RTL. The
 # 32-row derivative (GRADE=r32) has one outline, the order of its top's pins against release 1.2's, its own
 # function checks and its hand-off. make signoff-1.1 signs off release 1.1 itself.
@@ -1001,7 +971,7 @@ SIGNOFF_LAYOUTS = $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PA
 SIGNOFF_CHECKS = scan-sim xcheck flat-timing targets bump-sources size model-check
 REDUCED_CHECKS = scan-sim-dtg_top_reduced xcheck flat-timing targets bump-sources size model-check
 CLOSING_STEPS = compare-pins handoff
-SIGNOFF_GREP = "^MISS \|^targets-pending-bad: \|^pin-order-bad: \|^derivative[-a-z]*: \|^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^tops-unchanged: \|^eco-links: "
+SIGNOFF_GREP = "^MISS \|^targets-pending-bad: \|^pin-order-bad: \|^derivative[-a-z]*: \|^memory-gate-proof\(-bad\)\?: \|^memory-clock-check\(-mutants\)\?: \|^gate-enables-bad: \|^dtg_[a-z]* gate \|^power-breakdown\(-bad\)\?: \|^dtg_[a-z]* \(place\|cts\) Total \|^grade-bench-bad: \|^repair-bench-bad: \|^port-buffers\(-bad\)\?: \|^port buffer distance: \|^compare-pins-release: \|^eco-patch: \|DONE (\|^flat timing \|^pass \|^FAIL \|^scan check: \|^xcheck: \|^bump-sources: \|^compare_pins: \|^block placed cells \|^block spare cells \|^spare used: \|^handoff: \|^model check\|^eco-links: "
 ECO_SIGNOFF_CONFIGS = dtg_slice dtg_frontend_eco dtg_top_eco dtg_top_reduced_eco
 
 # configurations, then the steps of make before the checks, then the settings of every make step, whose logs
@@ -1069,7 +1039,7 @@ grade-reports:
 .PHONY: layouts-1.2 layouts-1100 layouts-r32
 layouts-1.2:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory eco-patch eco-final
+	$(MAKE) --no-print-directory eco-patch eco-tops
 
 layouts-1100:
 	$(MAKE) --no-print-directory GRADE=1100 $(SIGNOFF_LAYOUTS)
@@ -1081,20 +1051,20 @@ layouts-r32:
 # each product's sequence, which make -j runs side by side
 .PHONY: product-1.2 product-1100 product-r32
 product-1.2: layouts-1.2
-	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal tops-unchanged eco-links handoff-release,ECO=1,_eco,$(REDUCED_CHECKS),$(CLOSING_STEPS))
+	$(call signoff_sequence,$(ECO_SIGNOFF_CONFIGS),eco-formal repair-bench-bad eco-links handoff-release,ECO=1,_eco,$(REDUCED_CHECKS),$(CLOSING_STEPS))
 
 # the memories' clock gates of the 1.1 GHz grade: proof, monitor, enable timing and power
 GRADE_POWER_STEPS = memory-gate-proof memory-gate-proof-bad memory-clock-check memory-clock-check-mutants gate-enables \
   gate-enables-bad power-breakdown power-breakdown-bad stage-power
 
 product-1100: layouts-1100 layouts-1.2
-	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100,$(REDUCED_CHECKS),$(CLOSING_STEPS))
+	$(call signoff_sequence,$(GRADE_SIGNOFF_CONFIGS),grade-reports compare-pins-release port-buffers port-buffers-bad grade-bench-bad repair-bench-bad $(GRADE_POWER_STEPS),GRADE=1100,_1100,$(REDUCED_CHECKS),$(CLOSING_STEPS))
 
 # the derivative: the order of its top's pins against release 1.2's, its port buffers, the enables of its
 # memories' clock gates, its testbench and proof checks, then the own checks, its hand-off and the check of its
 # listed target
 R32_SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),$(level)_r32)
-DERIVATIVE_STEPS = derivative-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal \
+DERIVATIVE_STEPS = derivative-bench-bad repair-bench-bad derivative-memory-clock derivative-memory-clock-bad derivative-formal \
   derivative-readout-pace derivative-readout-pace-bad
 R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DERIVATIVE_STEPS)
 

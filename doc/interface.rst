@@ -447,7 +447,12 @@ acknowledge is high, so neither is sampled while it changes.
 The core takes one command at a time. When the request falls before the
 command is done, which only a ring reset can cause, the core still
 completes the command but does not acknowledge it, and it then takes the
-next rising request as a new command.
+next rising request as a new command. The core keeps every request that
+it sees until it applies it: a request that rises while a withdrawn
+command is still being completed is copied and applied once, right after
+that command. While the core keeps such a command whose request has fallen
+as well, it holds the acknowledge high, so every strobe until the kept
+command starts finds the handshake busy.
 
 ``ring_clk`` may stop at any edge while the handshake is idle, inside a
 word too. The core does not use it, and the ring resumes where it stopped
@@ -723,8 +728,8 @@ front-end then passes through INIT and SYNC, and the masks are rewritten
 with zeros. The density stream is cut, and the first beat after the reset
 is beat 0 of column 0 of a new map.
 
-On the ring side, the core's copy of a command is dropped and the
-acknowledge falls. A request that is still high when the core leaves reset
+On the ring side, the core's copy of a command, a kept one included, is
+dropped and the acknowledge falls. A request that is still high when the core leaves reset
 is taken again and applied, so a command whose handshake meets a core reset
 can be applied twice, and that is harmless because every command is
 idempotent. A request that falls in the last two ``clk`` edges of a core
@@ -743,7 +748,10 @@ the core may still be copying it in the cycles after the request falls. After it
 synchronized acknowledge is low, so an acknowledge of an earlier command
 can never be taken for a later one. A command whose request the core has
 already seen is applied once, completed and not acknowledged, and its
-status is lost. A command whose request the core has not seen is not
+status is lost. This holds for a command accepted after a ring reset while
+the core still completes a withdrawn one, even when a second ring reset
+drops its request, and until that command starts a strobe is ignored and
+counted. A command whose request the core has not seen is not
 applied. A strobe taken before the reset reaches the ring logic holds its
 request for at least one ``ring_clk`` period, which the core always sees,
 so that command is applied once. The core's settings, counts, log and

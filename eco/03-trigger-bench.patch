@@ -1,6 +1,138 @@
 --- a/tb/dtg_tb.sv
 +++ b/tb/dtg_tb.sv
-@@ -1403,6 +1403,88 @@
+@@ -269,6 +269,12 @@
+   logic [127:0] status_hold_care [$];
+   int ignored_count;
+ 
++  // acknowledge held by the core for a kept command whose request fell
++  bit ack_held;
++  int ack_held_identity;
++  longint ack_held_lo;
++  longint ack_held_hi;
++
+   // shift register candidates as value and care masks
+   logic [127:0] sr_value [$];
+   logic [127:0] sr_care [$];
+@@ -628,6 +634,12 @@
+     endcase
+   endfunction
+ 
++  // The core issues a kept command once the command ahead of it completes, and the acknowledge falls there.
++  function automatic void ack_held_window();
++    ack_held_lo = core_free_lo < NEVER ? core_free_lo + CAPTURE_LO : NEVER;
++    ack_held_hi = core_free_hi < NEVER ? core_free_hi + CAPTURE_HI + SETTLE_CYCLES : NEVER;
++  endfunction
++
+   task automatic apply_command(longint apply_lo, longint apply_hi);
+     core_command.status_data = model.command(apply_lo, apply_hi, core_command.opcode, core_command.address,
+                                              core_command.data);
+@@ -646,6 +658,8 @@
+     if (core_queue.size() > 0) begin
+       guard_lo.push_back(core_free_lo + CAPTURE_LO - 2);
+       guard_hi.push_back(core_free_hi + CAPTURE_HI + 2);
++      if (ack_held && core_queue[0].identity == ack_held_identity)
++        ack_held_window();
+     end
+   endtask
+ 
+@@ -719,6 +733,18 @@
+       ambiguous = !retaken && core_command.complete_hi + RESET_SEEN_MARGIN > t;
+     end
+     cut_status.delete();
++
++    // the kept command whose request fell is dropped, and so is the acknowledge held for it
++    if (ack_held) begin
++      for (int index = core_queue.size() - 1; index >= 0; index--)
++        if (core_queue[index].identity == ack_held_identity)
++          core_queue.delete(index);
++      if (ack_held_lo > t)
++        ack_held_lo = t;
++      if (ack_held_hi > t + RESET_ARRIVAL + SETTLE_CYCLES)
++        ack_held_hi = t + RESET_ARRIVAL + SETTLE_CYCLES;
++    end
++
+     if (ambiguous) begin
+       // the ring may or may not have taken the acknowledge, so the command may be applied again
+       if (!harmless_after_reset(core_command))
+@@ -1058,7 +1084,8 @@
+   endfunction
+ 
+   function automatic bit ring_busy_certain(longint strobe_time);
+-    return ring_pending && !ring_pending_maybe_idle && strobe_time < ring_complete_lo;
++    return (ring_pending && !ring_pending_maybe_idle && strobe_time < ring_complete_lo) ||
++           (ack_held && strobe_time < ack_held_lo);
+   endfunction
+ 
+   // when a held command's spectrum end is known in advance, so is the end of its handshake
+@@ -1074,7 +1101,7 @@
+   endfunction
+ 
+   function automatic bit ring_idle_certain(longint strobe_time);
+-    return !ring_pending || strobe_time > predicted_settle();
++    return (!ring_pending || strobe_time > predicted_settle()) && (!ack_held || strobe_time > ack_held_hi);
+   endfunction
+ 
+   // decide, before shifting, whether the strobe that follows will be unambiguous
+@@ -1099,14 +1126,18 @@
+     bit busy;
+     command_t command;
+     ring_strobes++;
+-    busy = second || ring_pending;
+-    if (!second && ring_pending && !ring_busy_certain(strobe_time) && !ring_idle_certain(strobe_time))
++    busy = second || ring_pending || ack_held;
++    if (!second && (ring_pending || ack_held) && !ring_busy_certain(strobe_time) && !ring_idle_certain(strobe_time))
+       fail("bench: strobe while the handshake state is uncertain");
+     if (ring_pending && ring_idle_certain(strobe_time) && !second) begin
+       ring_pending = 1'b0;
+       status_hold_from_pending();
+       busy = 1'b0;
+     end
++    if (ack_held && ring_idle_certain(strobe_time) && !second) begin
++      ack_held = 1'b0;
++      busy = 1'b0;
++    end
+     if (busy) begin
+       if (ignored_count < 255)
+         ignored_count++;
+@@ -1172,6 +1203,15 @@
+       sr_clear();
+       status_hold_set_zero();
+       ignored_count = 0;
++
++      // A command that the core keeps behind a withdrawn one loses its request here. The core then holds the
++      // acknowledge high until it issues that command, so the ring leaves reset busy.
++      if (ring_pending && core_command_active && core_command.identity != ring_pending_identity &&
++          core_queue.size() > 0 && core_queue[0].identity == ring_pending_identity) begin
++        ack_held = 1'b1;
++        ack_held_identity = ring_pending_identity;
++        ack_held_window();
++      end
+       ring_pending = 1'b0;
+       ring_item_active = 1'b0;
+     end
+@@ -1260,6 +1300,8 @@
+       ring_pending = 1'b0;
+       status_hold_from_pending();
+     end
++    if (ack_held && strobe_core_cycle(1) > ack_held_hi)
++      ack_held = 1'b0;
+   endtask
+ 
+   always @(negedge ring_clk)
+@@ -1334,6 +1376,12 @@
+     queue_idle(4);
+   endtask
+ 
++  // no beat until INIT is over, then a single TLAST beat for SYNC
++  task automatic sync_input();
++    queue_idle(INIT_QUIET_HI + 10);
++    queue_beats(1, 0, 0);
++  endtask
++
+   task automatic finish_run();
+     ring_item_t item;
+     wait_stream_done();
+@@ -1403,6 +1451,88 @@
      $display("largest trigger latency %0d cycles", trigger_latency_max);
    endtask
  
@@ -89,7 +221,7 @@
    // sustained back-to-back spectra
    task automatic test_workload();
      int spectra;
-@@ -1464,9 +1546,11 @@
+@@ -1464,9 +1594,11 @@
    // ring protocol and command decode
    task automatic test_ring();
      ring_item_t item;
@@ -102,7 +234,7 @@
      configure(16'h0800, 16'h0200, 3, 5, 1, 1);
      send(OP_MASK_WRITE, 12'd200, row_bits(0, 63));
      send(OP_MASK_WRITE, 12'd7, row_bits(20, 30));
-@@ -1474,13 +1558,13 @@
+@@ -1474,13 +1606,13 @@
      set_pattern(1, 25, 0, ROWS - 1, 2);
      add_hot(1, 200, 12, 4);
      set_pattern(2, 25, 0, ROWS - 1, 2);
@@ -118,7 +250,7 @@
  
      // a strobe while the request waits for a boundary, then a back-to-back shift
      stream_strict = 1'b1;
-@@ -1927,6 +2011,15 @@
+@@ -1927,6 +2059,15 @@
        fail($sformatf("the region case gave %0d triggers, expected 2", trigger_count - fired_before));
      stream_strict = 1'b0;
  
@@ -134,7 +266,7 @@
      // mask writes to local columns 0 and 127 of each slice, applied from the next spectrum
      configure(16'h1000, 16'h0100, 1, 4, 1, 1);
      send(OP_MASK_WRITE, 12'd10, 64'd0);
-@@ -2067,24 +2160,60 @@
+@@ -2067,24 +2208,60 @@
      print_latency();
    endtask
  
@@ -200,7 +332,7 @@
      finish_run();
      print_latency();
    endtask
-@@ -2106,26 +2235,17 @@
+@@ -2106,26 +2283,17 @@
  
      // One-beat frames, the shortest that the input takes, bring the frame number to the carry at one per
      // cycle. No pin presets the counter, and each further bit would double the run, so bits 22 to 47
@@ -230,7 +362,161 @@
      wait_stream_done();
      wait_ring_done();
      wait_cycles(30);
-@@ -2280,7 +2400,7 @@
+@@ -2245,6 +2413,132 @@
+     print_latency();
+   endtask
+ 
++  // trig_pulse and trig_frame at every edge in reset, from the third after a fall that is clear of an edge to the
++  // fourth after the rise
++  task automatic check_trigger_reset();
++    @(negedge rst_n);
++    do begin
++      @(negedge clk);
++      if (cycle >= core_reset_fall + RESET_ARRIVAL - 1 && (trig_pulse !== 1'b0 || trig_frame !== 48'd0))
++        fail($sformatf("trig_frame %0d with trig_pulse %b at clk edge %0d after rst_n fell, expected 0 and 0 in reset",
++                       trig_frame, trig_pulse, cycle - core_reset_fall));
++    end while (core_in_reset || cycle < core_reset_rise + ACCEPT_AFTER_RISE);
++  endtask
++
++  // core resets at the minimum length some cycles after a trigger, while the front-end still holds its frame
++  task automatic test_reset_frame();
++    wait_resets_done();
++    for (int round = 0; round < 3; round++) begin
++      int spectra;
++      int fired_before;
++      logic [47:0] first_frame;
++      int fire_at [$];
++      fire_at.delete();
++      sync_input();
++      write_register(REG_THRESHOLD, 64'd0);
++      write_register(REG_DURATION, 64'd1);
++      send(OP_MASK_WRITE, 12'd3, '1);
++      wait_ring_done();
++      wait_stream_done();
++
++      // every spectrum fires, since each bin is a hit at the reset values and column 3 is masked in every row
++      set_pattern(1, random_range(0, 100), 0, ROWS - 1, random_range(0, 30));
++      spectra = random_range(2, 4);
++      fired_before = trigger_count;
++      first_frame = model.frame;
++      for (int index = 0; index < spectra; index++) begin
++        queue_spectrum(1);
++        fire_at.push_back(index + 1);
++      end
++      wait_stream_done();
++      while (expected_trigger_time.size() > 0)
++        @(posedge clk);
++      expect_triggers($sformatf("spectra before core reset %0d", round + 1), fired_before, first_frame, fire_at);
++
++      wait_cycles(random_range(40, 240));
++      fork
++        core_reset(core_reset_min);
++        check_trigger_reset();
++      join
++    end
++    finish_run();
++    print_latency();
++  endtask
++
++  // Sign-off takes twelve runs at most, so the ring_reset and core_reset runs go on with the tests of the kept
++  // command and of the frame register after both resets.
++  task automatic reset_between_tests();
++    fork
++      core_reset(core_reset_min);
++      ring_reset(RING_RESET_MIN);
++    join
++    wait_resets_done();
++  endtask
++
++  // A command held for the end of an open spectrum (A) loses its request to a ring reset, and the core keeps the
++  // next command (B) until A completes. A second ring reset drops B's request as well, so the core holds its
++  // acknowledge high until it issues B. With busy_strobe set, the ring must ignore a strobe (C) in that time and
++  // accept C once B is applied.
++  task automatic kept_command_case(bit busy_strobe);
++    int beats;
++    int fired_before;
++    logic [47:0] first_frame;
++    ring_item_t item;
++    wait_resets_done();
++    sync_input();
++    write_register(REG_DURATION, 64'd1);
++    send(OP_MASK_WRITE, 12'd3, '1);
++    wait_ring_done();
++    wait_stream_done();
++    set_pattern(1, 50, 0, ROWS - 1, 10);
++
++    // A, with the input stopped inside a spectrum
++    beats = random_range(50, 449);
++    fired_before = trigger_count;
++    first_frame = model.frame;
++    queue_beats(beats, -1, 1);
++    wait_beats_sent();
++    write_register(REG_THRESHOLD, 64'd0);
++    wait_strobe();
++    wait_cycles(random_range(100, 500));
++    ring_reset(RING_RESET_MIN);
++
++    // B, kept behind A
++    wait_cycles(60);
++    write_register(REG_DENSITY_SHIFT, 64'd7);
++    wait_strobe();
++    wait_cycles(random_range(200, 2200));
++    ring_reset(RING_RESET_MIN);
++
++    // C while the acknowledge is held
++    if (busy_strobe) begin
++      item = '{default: '0};
++      item.opcode = OP_WRITE_REG;
++      item.address = REG_DENSITY_SHIFT;
++      item.data = 64'd2;
++      item.expect_ignored = 1'b1;
++      send_item(item);
++      while (ring_items.size() > 0 || ring_item_active)
++        @(posedge clk);
++    end
++
++    // A at the end of the open spectrum, so only the next one fires, then B, whose shift the maps after it use
++    queue_beats(COLS - beats, COLS - beats - 1, 1);
++    queue_spectrum(1);
++    wait_stream_done();
++    wait_ring_done();
++    wait_cycles(8192);
++    expect_triggers("the spectra around a kept command", fired_before, first_frame, '{2});
++
++    if (busy_strobe) begin
++      write_register(REG_DENSITY_SHIFT, 64'd2);
++      wait_ring_done();
++      wait_cycles(8192);
++    end
++    finish_run();
++    print_latency();
++  endtask
++
+   task automatic run_test(string name);
+     case (name)
+       "workload": begin
+@@ -2256,12 +2550,18 @@
+         test_ring();
+       end
+       "ring_reset": begin
+-        watchdog_cycles = 250000;
++        watchdog_cycles = 390000;
+         test_ring_reset();
++        reset_between_tests();
++        kept_command_case(1'b0);
++        reset_between_tests();
++        kept_command_case(1'b1);
+       end
+       "core_reset": begin
+-        watchdog_cycles = 250000;
++        watchdog_cycles = 310000;
+         test_core_reset();
++        reset_between_tests();
++        test_reset_frame();
+       end
+       "backpressure": begin
+         watchdog_cycles = 150000;
+@@ -2280,7 +2580,7 @@
          test_gaps();
        end
        "duration_hold": begin
@@ -239,3 +525,33 @@
          test_duration_hold();
        end
        "log": begin
+@@ -2295,6 +2595,18 @@
+         watchdog_cycles = 2200000;
+         test_frame_carry();
+       end
++      "reset_frame": begin
++        watchdog_cycles = 60000;
++        test_reset_frame();
++      end
++      "ring_twice": begin
++        watchdog_cycles = 60000;
++        kept_command_case(1'b0);
++      end
++      "ring_kept_busy": begin
++        watchdog_cycles = 80000;
++        kept_command_case(1'b1);
++      end
+       default:
+         fail($sformatf("unknown test %s", name));
+     endcase
+@@ -2408,6 +2720,10 @@
+     ring_pending_maybe_idle = 1'b0;
+     ring_pending_status.delete();
+     cut_status.delete();
++    ack_held = 1'b0;
++    ack_held_identity = 0;
++    ack_held_lo = 0;
++    ack_held_hi = 0;
+     status_hold_set_zero();
+     ignored_count = 0;
+     last_loaded_status = '0;

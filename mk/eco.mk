@@ -1,5 +1,5 @@
-# late change of the front-end: the patched copy's synthesis, the patch on the routed release layout, and the
-# tops of both outlines on the changed front-end
+# release 1.2: the patched copy's front-end synthesis, the patch on the routed release front-end, and both
+# outlines' tops laid out again from the patched copy on the changed front-end
 ECO_BUILD = $(BUILD)/eco
 ECO_FE = $(ECO_BUILD)/dtg_frontend
 ECO_RTL_dtg_frontend = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_dtg_frontend))
@@ -96,8 +96,7 @@ eco-trial:
 
 # the changed front-end from the committed patch
 eco-final: $(ECO_FE)/final/dtg_frontend.gds $(ECO_FE)/views/dtg_frontend.lef $(ECO_FE)/views/dtg_frontend_typical.lib \
-  $(ECO_FE)/views/dtg_frontend_fast.lib $(ECO_BUILD)/dtg_top/final/dtg_top.gds \
-  $(ECO_BUILD)/dtg_top_reduced/final/dtg_top.gds
+  $(ECO_FE)/views/dtg_frontend_fast.lib
 
 $(ECO_FE)/final/inputs.sha: $(ECO_START).def FORCE
 	@scripts/stamp.sh $@ $(ECO_START).def $(ECO_START).odb $(ECO_PATCH) $(ECO_FLOW) $(FLOW_LIB) flow/lib/corners.tcl \
@@ -136,20 +135,17 @@ $(ECO_FE)/views/dtg_frontend_typical.lib $(ECO_FE)/views/dtg_frontend_fast.lib: 
 	  > $(ECO_FE)/views/run_$*.log 2>&1 || { tail -40 $(ECO_FE)/views/run_$*.log; exit 1; }
 	scripts/check_log.tcl $(ECO_FE)/views/run_$*.log
 
-# Both tops keep their own layouts. Their folders hold copies of the released files, and a stream that takes the
-# changed front-end's layout.
-ECO_TOP_LEFS = $(CELL_LEF) $(BUILD)/dtg_slice/views/dtg_slice.lef $(ECO_FE)/views/dtg_frontend.lef
-ECO_TOP_GDS = $(CELL_GDS) $(BUILD)/dtg_slice/final/dtg_slice.gds $(ECO_FE)/final/dtg_frontend.gds
+# Both tops are laid out from the patched copy under ECO_BUILD by the top's own stages, in a make of their own
+# that holds the top's rules alone. Its partitions are the release's slice and the changed front-end, which the
+# top's scripts find beside its folder, and the front-end's scan chains are the release's.
+ECO_RTL_dtg_top = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_dtg_top))
+ECO_TOP_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_LEVELS=dtg_top RTL_dtg_top="$(ECO_RTL_dtg_top)"
 
-$(ECO_BUILD)/dtg_top/final/dtg_top.gds $(ECO_BUILD)/dtg_top_reduced/final/dtg_top.gds: \
-  $(ECO_BUILD)/%/final/dtg_top.gds: $(BUILD)/%/final/dtg_top.def $(ECO_FE)/final/dtg_frontend.gds \
-  $(ECO_FE)/views/dtg_frontend.lef scripts/stream_gds.py
-	@mkdir -p $(dir $@)
-	for file in def v spef sdc odb; do cp $(BUILD)/$*/final/dtg_top.$$file $(dir $@); done
-	klayout -zz -r scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ECO_TOP_LEFS)" \
-	  -rd layouts="$(ECO_TOP_GDS)" -rd empty='fakeram.*' -rd design=$(dir $@)dtg_top.def -rd stream=$@ \
-	  > $(dir $@)stream.log 2>&1 || { cat $(dir $@)stream.log; exit 1; }
-	tail -1 $(dir $@)stream.log
+.PHONY: eco-tops
+eco-tops: eco-source eco-final final-dtg_slice views-dtg_slice
+	ln -sfn ../dtg_slice $(ECO_BUILD)/dtg_slice
+	ln -sfn ../../dtg_frontend/global_place $(ECO_FE)/global_place
+	$(ECO_TOP_MAKE) final-dtg_top final-dtg_top_reduced
 
 # a picture of the changed front-end with the patch's nets alone
 runs/img/dtg_frontend_eco.png: $(ECO_FE)/final/dtg_frontend.def flow/lib/eco_image.tcl

@@ -9,7 +9,7 @@ COPY_DESIGNS = design.json designs/dtg_frontend.json designs/dtg_slice.json
 # name the variant's clock period and constraints. GRADE=1100 is the 1.1 GHz grade. GRADE=r32 is the 32-row
 # derivative, which starts from the 1.1 GHz grade's RTL (the top's frame register reset and the memories'
 # clock gates) at release 1.2's clock, so the grade's testbench period change is left out.
-GRADE_BASE_PATCHES_r32 = grade/1100/memory-clock-gates.patch grade/1100/trig-frame-reset.patch
+GRADE_BASE_PATCHES_r32 = grade/1100/memory-clock-gates.patch
 GRADE_PATCHES = $(ECO_PATCHES) $(GRADE_BASE_PATCHES_$(GRADE)) $(sort $(wildcard grade/$(GRADE)/*.patch))
 GRADE_PERIOD_NS_1100 = 0.909
 GRADE_PERIOD_NS_r32 = 1.0
@@ -114,3 +114,56 @@ GRADE_BENCH = $(BUILD)/bench_bad
 
 grade-bench-bad: grade-source
 	$(call bench_bad,grade-bench-bad,$(GRADE_SRC),$(GRADE_BENCH),$(GRADE_PERIOD_NS),the grade's testbench passes the duration run at $(GRADE_PERIOD_NS) ns on the grade's copy and fails it on the frozen RTL)
+
+# The tests of the frame register repair (eco/04) and the command port repair (eco/05) run with the testbench and
+# model of the product that GRADE selects, at its period, on a copy of its sources without the repairs and on its
+# own copy. Release 1.2 lacks both repairs. The 1.1 GHz grade and the derivative always had the frame register
+# reset, so their copy leaves out eco/05 alone and reset_frame must pass on it.
+REPAIR_BAD = $(BUILD)/repair_bad
+REPAIR_SRC = $(if $(GRADE),$(GRADE_SRC),$(ECO_SRC))
+REPAIR_PATCHES = $(if $(GRADE),$(GRADE_PATCHES),$(ECO_PATCHES))
+REPAIR_LEFT_OUT = $(strip $(if $(GRADE),,eco/04-trig-frame-reset.patch) eco/05-command-keep.patch)
+REPAIR_PERIOD_NS = $(if $(GRADE),$(GRADE_PERIOD_NS),1)
+REPAIR_TESTS = reset_frame ring_twice ring_kept_busy
+REPAIR_OLD_FAILS = $(if $(GRADE),,reset_frame) ring_twice ring_kept_busy
+REPAIR_LINE_reset_frame = ^ERROR cycle [0-9]*: trig_frame [1-9][0-9]* with trig_pulse 0 at clk edge 3 after rst_n fell, expected 0 and 0 in reset$$
+REPAIR_LINE_ring_twice = ^ERROR cycle [0-9]*: density column [0-9]* (read in cycles [0-9]* to [0-9]*, map shifts [01]*) matches no state of the window$$
+REPAIR_LINE_ring_kept_busy = ^ERROR cycle [0-9]*: ring_sdo 0 does not match the expected shift register, 1 shifts after the strobe that loaded 4[0-9a-f]\{31\}$$
+
+# option file $(2) of the RTL in folder $(1) with the product's testbench and model
+define repair_files
+	printf '%s\n' $(addprefix $(1)/,$(ECO_BENCH_RTL)) $(REPAIR_SRC)/model/dtg_model.sv $(REPAIR_SRC)/tb/dtg_tb.sv > $(2)
+	for file in $$(cat $(2)); do test -f $$file || { echo "repair-bench-bad: $$file is missing"; exit 1; }; done
+endef
+
+# Test $(1) with the option file of RTL $(2), which must pass when $(3) is empty and otherwise fail with a first
+# error line that matches $(3). The simulator returns 0 after BENCH FAIL as well, so the lines alone decide, and
+# a run without its RESULT line (a crash or the watchdog) fails. The blank line ends the last command when
+# foreach repeats the macro.
+define repair_run
+	timeout 600 $(BENCH_SIM_RUN) $(REPAIR_BAD)/bench/$(2).f +test=$(1) +period_ns=$(REPAIR_PERIOD_NS) \
+	  > $(REPAIR_BAD)/bench/$(2)_$(1).log 2>&1 \
+	  || { tail -20 $(REPAIR_BAD)/bench/$(2)_$(1).log; echo "repair-bench-bad: $(1) did not finish on the $(2) RTL"; exit 1; }
+	grep -q '^RESULT $(1): ' $(REPAIR_BAD)/bench/$(2)_$(1).log \
+	  || { tail -20 $(REPAIR_BAD)/bench/$(2)_$(1).log; echo "repair-bench-bad: $(1) gave no result on the $(2) RTL"; exit 1; }
+	grep -q '^BENCH $(if $(3),FAIL,PASS$$)' $(REPAIR_BAD)/bench/$(2)_$(1).log \
+	  || { grep -m 5 '^ERROR\|^BENCH' $(REPAIR_BAD)/bench/$(2)_$(1).log; echo "repair-bench-bad: unexpected result of $(1) on the $(2) RTL"; exit 1; }
+	$(if $(3),grep -m 1 '^ERROR' $(REPAIR_BAD)/bench/$(2)_$(1).log | grep '$(3)' \
+	  || { grep -m 5 '^ERROR' $(REPAIR_BAD)/bench/$(2)_$(1).log; echo "repair-bench-bad: $(1) fails on the $(2) RTL with another first error"; exit 1; })
+
+endef
+
+.PHONY: repair-bench-bad
+
+repair-bench-bad: $(if $(GRADE),grade-source,eco-source)
+	@test -n "$(BENCH_SIM_RUN)" || { echo "repair-bench-bad: BENCH_SIM_RUN is not set"; exit 1; }
+	@test "$(filter $(REPAIR_LEFT_OUT),$(REPAIR_PATCHES))" = "$(REPAIR_LEFT_OUT)" \
+	  || { echo "repair-bench-bad: the product's patches lack $(REPAIR_LEFT_OUT)"; exit 1; }
+	$(call source_copy,$(REPAIR_BAD)/src,$(filter-out $(REPAIR_LEFT_OUT),$(REPAIR_PATCHES)),$(ECO_TREES) $(if $(GRADE),constraints),$(if $(GRADE),$(GRADE_DESIGN_EDITS)),repair-bench-bad)
+	rm -rf $(REPAIR_BAD)/bench
+	@mkdir -p $(REPAIR_BAD)/bench
+	$(call repair_files,$(REPAIR_SRC),$(REPAIR_BAD)/bench/repaired.f)
+	$(call repair_files,$(REPAIR_BAD)/src,$(REPAIR_BAD)/bench/old.f)
+	$(foreach test,$(REPAIR_TESTS),$(call repair_run,$(test),repaired,))
+	$(foreach test,$(REPAIR_TESTS),$(call repair_run,$(test),old,$(if $(filter $(test),$(REPAIR_OLD_FAILS)),$(REPAIR_LINE_$(test)))))
+	@echo "repair-bench-bad: the new tests pass on the repaired RTL and fail as expected without $(REPAIR_LEFT_OUT) at $(REPAIR_PERIOD_NS) ns"

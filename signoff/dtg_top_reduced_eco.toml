@@ -2,32 +2,21 @@ include = "signoff/dtg_top_reduced.limits.toml"
 patience = 2
 design = "$eco/src/design.json"
 
-# the patched copy and the changed front-end, which make writes under build/eco
+# the patched copy, the changed front-end and both tops laid out from the patched copy, which make writes under
+# build/eco
 [vars]
 eco = "build/eco"
 
 [files]
-synth = "build/dtg_top/synth/dtg_top.v"
+synth = "$eco/dtg_top/synth/dtg_top.v"
 def = "$eco/dtg_top_reduced/final/dtg_top.def"
 gds = "$eco/dtg_top_reduced/final/dtg_top.gds"
 
-# the top's own layout, which the front-end's change leaves as it is
+# release 1.1's top in the same outline, which the patched copy's changes reach
 [frozen]
-start = "build/dtg_top_reduced/final/dtg_top.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
-reason = "The front-end changes only inside its own outline, and the ECO stage copies the top's final DEF, netlist, parasitics and constraints from the release unchanged, streaming only the GDS again with the changed front-end merged. The start is the release's final netlist, because sign-off takes no start that is the final DEF itself byte for byte, so placement, pins, outline and wiring are held by make tops-unchanged, which compares the copied layout files with the release's."
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+start = "build/dtg_top_reduced/final/dtg_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "The trigger frame reset, the command port's kept command and the reset bypass gate change the top's logic, so the top is laid out again from the patched copy by its own stages, with a new netlist, placement, clock tree and wiring. The chip sees the same top: its ports, the place, layer and shape of every pin, the order of the pins along each edge, and the die and core are release 1.1's."
 
 [power]
 # supply bumps at a 38.4 um pitch, 8 by 6, with 20 um pads, one line a bump, from

@@ -6,8 +6,8 @@
  
 -  always_ff @(posedge clk)
 -    trig_frame <= frontend_trig_frame;
-+  // the frame clears with the pulse, since the front-end can still fire in the edge at which the reset reaches
-+  // this stage
++  // the frame clears with the pulse: at the edge at which the core reset arrives, the front-end still holds the
++  // last frame, and its own clear reaches this stage an edge later
 +  always_ff @(posedge clk) begin
 +    if (!core_reset_n)
 +      trig_frame <= '0;
