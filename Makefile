@@ -961,7 +961,8 @@ include mk/derivative.mk
 # with ECO=1. The 1.1 GHz grade follows the same way with GRADE=1100, with its pins also
 # compared with release 1.2's, its port buffers checked and its testbench seen to fail on the frozen RTL. The
 # 32-row derivative (GRADE=r32) has one outline, the order of its top's pins against release 1.2's, its own
-# function checks and its hand-off. make signoff-1.1 signs off release 1.1 itself.
+# function checks and its hand-off. make signoff-1.1 runs release 1.1's own sign-off, whose tops fail the
+# crossing check.
 # Every step runs, each failure is listed in failed.txt, and the run fails at the end if any step failed. A
 # target that is missed and listed in the open items is printed as MISS, gathered in listed.txt and named in
 # the last line, which then reads "open". The sign-off runs stand on a line of their own, because make -n runs

@@ -50,6 +50,11 @@ cycles that start at the first edge out of reset and then up to and
 including the first TLAST, so the FFT engine may keep streaming through a
 reset.
 
+With ``test_mode`` at 0 each reset pin reaches only the two
+asynchronous-clear flops of its synchronizer, because the test-mode bypass
+takes the pin through a gate of its own that ``test_mode`` blocks. The
+block's crossing check holds this in the functional mode.
+
 The chip's clock tree must be balanced to the block's own insertion
 delay, which the timing models give as the clock tree path of each clock
 pin. With a 20 ps transition at the pin the base outline's models give
@@ -127,7 +132,12 @@ applied at once.
 After a core reset the registers and masks are back at their reset values,
 and the host must send its configuration again. After a ring reset the
 first status word has its done bit clear, and any status still in flight
-is lost.
+is lost. A command whose request a ring reset drops is still applied when
+the core has seen it. A command strobed after that reset, while the core
+still completes the dropped one, is kept and applied right after it. If a
+second ring reset drops the kept command's request as well, every strobe
+is ignored and counted (bit 126 set) until the kept command starts, and the
+host sends those commands again.
 
 In a daisy chain, ``ring_sdo`` of one device feeds ``ring_sdi`` of the
 next, and all devices share ``ring_clk`` and ``ring_strobe``. The host
@@ -175,12 +185,16 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. In scan
-shift ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz,
-with 4 ns budgets on the scan ports. The six functional flops outside the
-chains are the asynchronous-clear stages of the two reset synchronizers and
-the first stages of the request and acknowledge synchronizers. The 74 spare
-flops are on no chain either (Spare cells). The chain lengths are given in
-the Lefkada-DTG design plan (Scan chains).
+shift ``test_mode`` is 1 and both clocks run at 100 MHz, with 4 ns budgets
+on the scan ports, each on the clock of its chain. ``scan_en`` reaches the
+registers and clock gates of both domains, so it must arrive within 4 ns of
+either clock. The block's shift SDC times it against each domain's own
+clock, bounds the arrival from the other clock by the 10 ns shift period,
+and times the functional paths at that period too. The six functional flops
+outside the chains are the asynchronous-clear stages of the two reset
+synchronizers and the first stages of the request and acknowledge
+synchronizers. The 74 spare flops are on no chain either (Spare cells). The
+chain lengths are given in the Lefkada-DTG design plan (Scan chains).
 
 Outlines
 --------
@@ -674,11 +688,14 @@ Release 1.2
 -----------
 
 Release 1.2 changes one rule of the trigger: a trigger now clears the
-front-end's duration count. The change is a metal-only ECO of release
-1.1's routed front-end that uses its spare cells. Both tops keep their
-own layouts and sit on the changed front-end, and the slices are
-unchanged. The ports, pins, outlines, timing budgets and power plan are
-those of release 1.1.
+front-end's duration count. Its top also clears ``trig_frame`` with the
+core reset, keeps a command that is strobed while a withdrawn one
+completes (Register ring), and blocks the reset pins behind a test-mode
+gate (Clocks and resets). The trigger change is a metal-only ECO of
+release 1.1's routed front-end that uses its spare cells. Both tops are
+laid out again from release 1.2's RTL on the changed front-end, and the
+slices are unchanged. The ports, pins, outlines, timing budgets and power
+plan are those of release 1.1.
 
 Behaviour at the trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,12 +765,12 @@ changed even where only the time stamps of its records differ.
        (sign-off's frozen check of ``dtg_frontend_eco``), and the
        abstract, which is the release's file
    * - ``dtg_top``, both outlines
-     - GDS, with the changed front-end merged, and the timing models,
-       which contain the front-end's
-     - DEF, netlist, parasitics and constraints byte for byte (``make
-       tops-unchanged``), and ports, netlist, logic and clock tree
-       (sign-off's frozen check of ``dtg_top_eco`` and
-       ``dtg_top_reduced_eco``)
+     - every file, from the tops laid out again from release 1.2's RTL on
+       the changed front-end (``make eco-tops``)
+     - ports, the place, layer and shape of every pin, the pin order
+       along each edge, and the die and core (sign-off's frozen check of
+       ``dtg_top_eco`` and ``dtg_top_reduced_eco`` against release 1.1's
+       top in the same outline)
    * - ``dtg_slice``
      - nothing
      - the whole layout and every view
@@ -785,10 +802,7 @@ partitions keep their outlines, macro places, pins and power grids. The
 top keeps its partition places, its rails and M5 to M7 straps, and has a
 denser M8 and M9 mesh (see Power). The register ring, scan and both resets
 are unchanged, and so is every rule of the interface specification,
-trigger rearm included. The grade's top clears ``trig_frame`` with the core
-reset, as the reset table above requires. Release 1.2's top can show the
-last frame without its pulse for one cycle when a trigger fires in the
-edge at which the core reset reaches the front-end.
+trigger rearm and release 1.2's repairs included.
 
 Each SRAM macro of the grade is clocked through a clock gate that its
 chip enable opens, so its clock pin pulses only in the cycles in which it
@@ -904,15 +918,14 @@ the supply. A chip that runs the grade needs no more bumps than release
 32-row derivative
 -----------------
 
-The 32-row derivative is a block of its own for a lower-cost analyzer,
-with 32 amplitude rows in place of 64 and 21 SRAM macros in place of 29.
-It has release 1.2's function, trigger rearm included, at the 1.0 GHz core
-clock, with the 1.1 GHz grade's two RTL changes: ``trig_frame`` is
-cleared with the core reset, and each memory is clocked through its clock
-gate. Seen from the chip it differs in the density map, which has 32 rows
-and 4 beats a column, and in MASK_WRITE, as the interface document gives
-(section 32-row derivative). Clocks, resets, the register ring, scan and
-every port budget are those of release 1.2, since the derivative's
+The 32-row derivative is a block of its own for a lower-cost analyzer, with
+32 amplitude rows in place of 64 and 21 SRAM macros in place of 29. It has
+release 1.2's function, trigger rearm and repairs included, at the 1.0 GHz
+core clock, and each memory is clocked through a clock gate as in the 1.1
+GHz grade. Seen from the chip it differs in the density map, which has 32
+rows and 4 beats a column, and in MASK_WRITE, as the interface document
+gives (section 32-row derivative). Clocks, resets, the register ring, scan
+and every port budget are those of release 1.2, since the derivative's
 constraints read the 1.0 GHz grade's.
 
 The derivative has one outline, and it is not a drop-in for release 1.2.

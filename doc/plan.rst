@@ -311,6 +311,23 @@ spectrum is processed with one set of settings although the pipeline spans
 two spectra for a few cycles. The interface document gives the exact rules
 (sections Spectrum framing, Register ring and When commands are applied).
 
+The core's side of the handshake is the command port (dtg_cmd_port) at the
+top. When the synchronized request rises it copies the command from the
+hold register into its command copy register and issues it to the
+front-end, and it raises the acknowledge when the front-end completes the
+command. It takes one command at a time. A ring reset drops the request,
+and the core then completes the command without an acknowledge. A request
+that rises while such a withdrawn command is still being completed is
+copied into the command copy register and kept, and the command port
+issues it as soon as the withdrawn command completes. The copy register is
+free for this because the front-end holds its own copy of the command that
+it applies. If a second ring reset drops the kept command's request as
+well, the command port holds the acknowledge high until it issues the kept
+command. The ring then sees the handshake busy, and it ignores and counts
+every strobe in that time (status bit 126 set). A core reset drops a kept
+command. Release 1.1's frozen RTL has no kept command, and
+``eco/05-command-keep.patch`` adds it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -341,18 +358,35 @@ are sampled only while the handshake keeps them stable.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
 passes through dtg_reset_sync at the top, which has two flops with
 asynchronous clear followed by two plain flops on the same clock and a
-multiplexer that takes the pin in ``test_mode``. The plain flops make the
+bypass that takes the pin in ``test_mode``. The plain flops make the
 assertion reach the logic on a clock edge, so a reset never lands between
 the edges at which the ring's command and request registers change. The
-partitions see the core reset as a synchronous active-low ``rst_n``. All
-logic uses synchronous reset, because ASAP7's scan flops have no
-asynchronous reset. ``rst_n`` must be low for at least 16 ``clk`` cycles
-and five ``ring_clk`` periods, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
+bypass's pin term (``test_mode`` and the pin) is a kept net, so it is a
+gate of its own, and its output is ORed with the last plain stage gated by
+the inverse of ``test_mode``. With ``test_mode`` at 0 that gate blocks the
+pin, and the raw reset reaches only the two asynchronous-clear stages.
+Merged into the reset logic behind it, the select would leave the pin a
+timed path to every register of the domain. Sign-off's crossing check
+holds this in the functional mode, where the bypass is not a listed
+crossing. In release 1.1's frozen RTL the bypass is a multiplexer, and
+``eco/06-reset-bypass.patch`` makes the gate. The partitions see the core
+reset as a synchronous active-low ``rst_n``. All logic uses synchronous
+reset, because ASAP7's scan flops have no asynchronous reset. ``rst_n``
+must be low for at least 16 ``clk`` cycles and five ``ring_clk`` periods,
+and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with the clock
 running. The interface document derives these lengths and gives what a
 reset of one domain does to the other (section Resets).
 
-The sign-off modes are func and shift. In shift, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 100 MHz.
+The sign-off modes are func and shift. In func, ``scan_en`` and
+``test_mode`` are held at 0 by case analysis. In shift, ``test_mode`` is
+held at 1 and both clocks run at 100 MHz. ``scan_en`` is left free there,
+so its paths to the scan flops and clock gates are timed against its 4 ns
+input budget at SS and FF in every level and outline, and the functional
+paths are timed at the 10 ns shift period as well. At the top ``scan_en``
+reaches both domains, so it arrives 4 ns after either clock. The registers
+and clock gates of each domain are timed against their own clock, and the
+arrival from the other clock is bounded by a maximum delay of one shift
+period (10 ns) in place of the crossing's core period.
 
 Scan
 ~~~~
@@ -452,9 +486,12 @@ setup and 8 ps for hold in every mode.
    * - register ring
      - 4 ns
      - ``ring_clk``
-   * - scan ports in shift
+   * - ``scan_in`` and ``scan_out`` in shift
      - 4 ns
      - clock of the chain
+   * - ``scan_en`` in shift
+     - input 4 ns
+     - both clocks at the top, ``clk`` in a partition
    * - every registered partition port
      - 650 ps
      - ``clk``
@@ -1036,33 +1073,97 @@ The reduced top has its own sign-off configuration,
 ``signoff/dtg_top_reduced.toml``, with a ``[frozen]`` table that keeps
 the logic, the ports and the pin order of the base top's placed layout.
 
-Late change: trigger rearm
---------------------------
+Release 1.2: trigger rearm and repairs
+--------------------------------------
 
 Release 1.2 lets a trigger clear the duration count, so that a long run of
 over spectra fires again at every further DURATION-th spectrum (see the
-trigger rule of the interface specification). The frozen RTL, model,
-testbench, proof and flow stay as they are and still build release 1.1.
-The change to the front-end's trigger, to the reference model and to the
-testbench is kept as patches in ``eco/``. ``make eco-source`` applies them
-in name order to a copy in ``build/eco/src`` and fails on a hunk that does
-not apply exactly. The copy's design files name only files of the copy,
-and the change's own sign-off configurations read them. In the layout the
-change is a metal-only ECO of the routed front-end, built from its spare
-cells.
+trigger rule of the interface specification). It also carries three
+repairs of the top. The frozen RTL, model, testbench, proof and flow stay
+as they are and still build release 1.1. Release 1.2's changes are kept as
+patches in ``eco/``. ``make eco-source`` applies them in name order to a
+copy in ``build/eco/src`` and fails on a hunk that does not apply exactly.
+The copy's design files name only files of the copy, and the release's own
+sign-off configurations read them. The 1.1 GHz grade and the derivative
+apply the same patches before their own, so all three products have them.
 
-The patched testbench checks the new rule inside its twelve runs, against
-the model and, for the counts and places of the triggers, at the pins. The
-duration run holds seven over spectra at DURATION 3, a run broken just
-after a trigger, DURATION 1, DURATION changed between triggers of one run,
-and DURATION 0 followed by a DURATION below the count. The duration_hold
-run holds a count held at 255, a new accumulation after it, and DURATION
-255 over 510 spectra. In the ring and frame_carry runs two over spectra
-in a row at DURATION 1 now fire twice. ``make eco-bench-bad`` requires the patched duration
-run to pass on the patched RTL and to fail on the frozen one, and ``make
-eco-formal`` runs the frame number proof on the copy.
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-The layout change starts from the front-end's routed release database and
+   * - Patch
+     - Change
+   * - ``01-trigger-rtl.patch``
+     - the front-end's trigger clears the duration count
+   * - ``02-trigger-model.patch``
+     - the same rule in the reference model
+   * - ``03-trigger-bench.patch``
+     - the testbench's checks of the rule, and the tests reset_frame,
+       ring_twice and ring_kept_busy
+   * - ``04-trig-frame-reset.patch``
+     - the top's north ``trig_frame`` register is cleared by the core
+       reset, with ``trig_pulse``
+   * - ``05-command-keep.patch``
+     - the command port keeps a command that arrives while a withdrawn one
+       completes (Framing and configuration)
+   * - ``06-reset-bypass.patch``
+     - the reset synchronizer's bypass with its pin term as a gate of its
+       own (Clocks, resets and modes)
+
+The top's ``trig_frame`` register needs a clear of its own because the
+front-end still holds the last frame at the edge at which the core reset
+reaches the top, and the front-end's clear arrives an edge later.
+
+The patched testbench checks the trigger rule inside the twelve runs of
+the frozen testbench, against the model and, for the counts and places of
+the triggers, at the pins. The duration run holds seven over spectra at
+DURATION 3, a run broken just after a trigger, DURATION 1, DURATION
+changed between triggers of one run, and DURATION 0 followed by a DURATION
+below the count. The duration_hold run holds a count held at 255, a new
+accumulation after it, and DURATION 255 over 510 spectra. In the ring and
+frame_carry runs two over spectra in a row at DURATION 1 now fire twice.
+``make eco-bench-bad`` requires the patched duration run to pass on the
+patched RTL and to fail on the frozen one, and ``make eco-formal`` runs
+the frame number proof on the copy.
+
+Three tests check the repairs. The sign-off command takes twelve runs at
+most, so the ring_reset run goes on with ring_twice and ring_kept_busy and
+the core_reset run with reset_frame, each after both resets at their
+minimum length, and each test also runs alone under its own name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - Case
+   * - reset_frame
+     - three rounds of two to four spectra that each fire, each round
+       followed 40 to 240 cycles after its last trigger by a core reset of
+       the minimum length, with ``trig_pulse`` and ``trig_frame`` required
+       to be 0 at every edge in reset
+   * - ring_twice
+     - a command that waits for the end of an open spectrum loses its
+       request to a ring reset, the next command is kept behind it, and a
+       second ring reset drops the kept command's request, after which
+       both commands must be applied in order
+   * - ring_kept_busy
+     - ring_twice with a strobe while the acknowledge is held, which must
+       be ignored and counted, and the same command sent again after the
+       kept command is applied, which must be accepted
+
+``make repair-bench-bad`` runs the three on a copy of the product's
+sources without the repairs and on the product's own copy, with
+``GRADE`` empty, ``1100`` or ``r32``. Release 1.2's copy leaves out
+``04-trig-frame-reset.patch`` and ``05-command-keep.patch``, and the
+grade's and the derivative's leave out ``05-command-keep.patch``. On the
+old RTL reset_frame must fail on release 1.2 alone, at the first edge in
+reset (for example "trig_frame 4 with trig_pulse 0 at clk edge 3 after
+rst_n fell, expected 0 and 0 in reset"), and ring_twice and
+ring_kept_busy must fail on all three. On the repaired RTL all three must
+pass. CI runs it for each product, and so does each product's sign-off.
+
+The front-end's change starts from its routed release database and
 adds, removes, moves or resizes no cell, fill included. The patch is
 derived from the netlists, not written by hand. The patched copy is
 synthesized with the release's settings, and every register's next state
@@ -1091,6 +1192,17 @@ to M4, while every other net's wires are held as special wiring, and the
 routed wires are joined into the patched layout. Nine nets change, and only
 M1 to M4 and the vias between them differ from the release.
 
+The slice is release 1.1's layout. Both tops are laid out again from the
+patched copy by the top's own stages, in a make of their own (``make
+eco-tops``, under ``build/eco/dtg_top`` and ``build/eco/dtg_top_reduced``),
+on the slice and the changed front-end. They take release 1.2's top
+settings, with no port buffers placed at the pins and the standard M8 and
+M9 mesh. The reduced top is made from the base top's placed layout as in
+Outline change. The ``[frozen]`` tables of ``signoff/dtg_top_eco.toml``
+and ``signoff/dtg_top_reduced_eco.toml`` start from release 1.1's final
+top in the same outline and keep its ports, pins, pin order and outline,
+which is what the chip sees.
+
 1.1 GHz grade
 -------------
 
@@ -1108,23 +1220,20 @@ before. The 1.0 GHz grade stays as it is and is still built and signed
 off.
 
 The grade's sources are a copy in ``build/grade_1100/src`` made by ``make
-grade-source GRADE=1100``. The copy holds the frozen files with the late
-change's patches (``eco/``) and then the grade's own RTL changes, one patch
-each in ``grade/1100``, applied in name order. Its design files give the
-core clock 0.909 ns, so the testbench runs with ``+period_ns=0.909``. The
-model is the locked one. The testbench takes one patch for the period
+grade-source GRADE=1100``. The copy holds the frozen files with release
+1.2's patches (``eco/``) and then the grade's own patches in
+``grade/1100``, applied in name order. Its design files give the core
+clock 0.909 ns, so the testbench runs with ``+period_ns=0.909``. The model
+is the locked one. The grade's one RTL change puts each memory's clock
+through a clock gate (``grade/1100/memory-clock-gates.patch``, see Power
+recovery). The testbench takes one patch for the period
 (``grade/1100/tb-period.patch``): a 100 fs time precision, so that the
 clock runs at exactly the period from which the testbench predicts the
-ring's arrivals, and frame_carry's ring pause sized from both periods. The
-grade's first RTL change clears the top's ``trig_frame`` register with the
-core reset (``grade/1100/trig-frame-reset.patch``), after the testbench
-showed the frame without its pulse in the cycle in which the reset arrives.
-Its second, in release 1.5, puts each memory's clock through a clock gate
-(``grade/1100/memory-clock-gates.patch``, see Power recovery). Each level's constraints for the
-grade (``constraints/*_1100.sdc``) set the period and then read the 1.0 GHz
-grade's, in which every figure that depends on the period is derived from
-it. ``GRADE=1100`` on any make target builds and checks the grade under
-``build/grade_1100``.
+ring's arrivals, and frame_carry's ring pause sized from both periods.
+Each level's constraints for the grade (``constraints/*_1100.sdc``) set
+the period and then read the 1.0 GHz grade's, in which every figure that
+depends on the period is derived from it. ``GRADE=1100`` on any make
+target builds and checks the grade under ``build/grade_1100``.
 
 Clocks and bounds
 ~~~~~~~~~~~~~~~~~
@@ -1161,12 +1270,18 @@ Clocks and bounds
      - scan shift
      - 5 ns
      - 5 ns
+   * - ``scan_en`` from the other clock (max delay)
+     - scan shift
+     - 10 ns
+     - 10 ns
 
 The reset and crossing bounds are one core period, as at 1.0 GHz. A
 crossing's data is sampled only after its request or acknowledge has
 passed a two-flop synchronizer, at least two core periods later, so one
-period keeps the data settled before it is used. Shift mode and every port
-budget in it (4 ns) do not depend on the functional period.
+period keeps the data settled before it is used. The scan enable's bound
+is the shift period, because it is an input that both domains time
+against their own clock. Shift mode and every port budget in it (4 ns) do
+not depend on the functional period.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1348,7 +1463,7 @@ a 64x256 or 256x128 macro, 0.88 mW for a 128x64 and 1.1 mW for the
 bumps, so the grade's top has M8 straps at half the pitch (9.6 um) and M8
 and M9 straps 2.0 um wide in place of 1.6 um, with the same bumps and the
 same M7 straps (``DENSE_MESH``, set only for the grade). Release 1.2's
-tops keep their mesh.
+tops have the standard mesh.
 
 Power recovery
 ~~~~~~~~~~~~~~
@@ -1500,10 +1615,9 @@ The 32-row derivative is the block for a lower-cost analyzer, with 32
 amplitude rows in place of 64. The requirements accept 32 to 64 rows at two
 64x256 count macros for each 32 rows, so a slice keeps two count macros in
 place of four and the block holds 21 SRAM macros. Its function is release
-1.2's with the 1.1 GHz grade's two RTL changes (``trig_frame`` cleared with
-the core reset, and each memory's clock through its clock gate), and its
-core clock is 1.0 GHz. Every other target is that of the 1.0 GHz grade:
-the corner and its OCV, the clock uncertainty, the port budgets, the
+1.2's with the 1.1 GHz grade's RTL change (each memory's clock through its
+clock gate), and its core clock is 1.0 GHz. Every other target is that of
+the 1.0 GHz grade: the corner and its OCV, the clock uncertainty, the port budgets, the
 interfaces and their edges, scan, the routing layers, the Vt mix, the IR
 drop shares and the outline rule. What changes at the ports and registers
 is given in the interface specification (section 32-row derivative). Its
@@ -1516,10 +1630,9 @@ and signed off. The derivative has one outline, the base, and no reduced
 outline.
 
 The derivative's sources are a copy in ``build/grade_r32/src`` made by
-``make grade-source GRADE=r32``. The copy holds the frozen files with the
-late change's patches (``eco/``), then the 1.1 GHz grade's
-``grade/1100/memory-clock-gates.patch`` and
-``grade/1100/trig-frame-reset.patch``, and then the derivative's own
+``make grade-source GRADE=r32``. The copy holds the frozen files with
+release 1.2's patches (``eco/``), then the 1.1 GHz grade's
+``grade/1100/memory-clock-gates.patch``, and then the derivative's own
 patches in ``grade/r32``, applied in name order. These set ROWS = 32 in
 dtg_pkg and fit the slice and the front-end to it. The 1.1 GHz grade's
 testbench period patch is left out, because the derivative keeps the
@@ -1936,7 +2049,8 @@ derivative-formal``).
 
 The derivative's RTL is frozen at its first full pass, that is at
 ``grade/r32/rows.patch`` of commit e2515a8. A later change to it needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test, as release 1.2's repairs
+in ``eco/`` had, which the derivative takes with the other products.
 
 Verification
 ------------
@@ -1947,7 +2061,9 @@ workload, the register ring, both resets, backpressure, framing errors,
 the duration rule, gaps in the input, the trigger log, CLEAR and the carry
 of the frame number into bit 21 (frame_carry, 2,097,149 one-beat frames).
 The sign-off command runs them on the RTL and on the synthesized and final
-netlists, and repeats them for coverage and against its mutants.
+netlists, and repeats them for coverage and against its mutants. In the
+three products' testbench the ring_reset and core_reset runs also hold the
+tests of the repairs (section Release 1.2: trigger rearm and repairs).
 
 No test reaches frame number bits 22 to 47, so the frame counter and its
 capture by the trigger are proved on the RTL of dtg_frontend by k-induction
@@ -2005,9 +2121,6 @@ Open points
   when the ring clock's edge falls in the first half of a core cycle, and
   its stimulus at a seed depends on the simulator's build
   (``runs/2026-12-26-testbench-period.rst``).
-* Release 1.2's top shows ``trig_frame`` without its pulse for one cycle
-  when a trigger fires in the edge at which the core reset reaches the
-  front-end. Its RTL is frozen, so only the grade mends it.
 
 RTL freeze
 ----------

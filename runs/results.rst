@@ -11,16 +11,19 @@ worse of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are est
 The two grades
 --------------
 
-The 1.0 GHz grade is release 1.2 as it was (run release-1.2, built from 18c2e96): the frozen RTL laid out as
-release 1.1, with the trigger rearm as a metal-only ECO of the routed front-end (``eco/``, ``make eco-patch``,
-``make eco-final``). Its layouts, views, derived patch and changed front-end rebuild byte for byte the same,
-GDS time stamps aside.
+The 1.0 GHz grade is release 1.2, which is release 1.1's frozen RTL with the six patches of ``eco/`` applied in a
+copy (``build/eco/src``, ``make eco-source``). They add the trigger rearm to the front-end, model and testbench,
+clear the top's ``trig_frame`` register with the core reset, keep a command that the ring strobes while a
+withdrawn one completes, and build the reset bypass's pin term as a gate of its own. The patched testbench has
+three tests of these repairs. The slice is release 1.1's layout, the front-end is release 1.1's routed layout
+with the trigger rearm as a metal-only ECO (``make eco-patch``, ``make eco-final``), and both tops are laid out
+again from the patched copy on the changed front-end (``make eco-tops``), with release 1.2's top settings.
 
 The 1.1 GHz grade is a full-layer implementation of release 1.2's function at a 909 ps clock, in both outlines,
 with the same die, top-level pins and supply bumps, so the chip needs no change to take it (``make
-compare-pins-release GRADE=1100``). Its RTL is release 1.2's with two changes. The top's ``trig_frame``
-register is cleared with the core reset, and each SRAM macro's clock comes through a clock gate opened by the
-macro's chip enable, which halves the grade's power at the workload.
+compare-pins-release GRADE=1100``). Its RTL is release 1.2's, repairs included, with one change. Each SRAM
+macro's clock comes through a clock gate opened by the macro's chip enable, which halves the grade's power at the
+workload.
 
 Run release-1.5 was one ``make signoff`` in a fresh clone of 61e4023 with the locked limits beside it
 (record ``2026-12-27-release-1.5.rst``), 131 minutes. It gave SIGNOFF PASS at all eight configurations,
@@ -34,8 +37,8 @@ GRADE=1100 memory-gate-proof memory-gate-proof-bad`` passed.
 
 Run signoff-bd3b7c8, a second whole ``make signoff`` in a fresh clone of bd3b7c8 after the job server fixes,
 passed every level and every check of both grades in 151 minutes (record ``2026-12-27-signoff-bd3b7c8.rst``).
-The 32-row derivative's later changes to the flow scripts leave both grades' 104 layout and view files and the
-derived patch byte for byte as that run built them, and the own checks whose scripts changed pass again on
+The 32-row derivative's later changes to the flow scripts left both grades' 104 layout and view files and the
+derived patch byte for byte as that run built them, and the own checks whose scripts changed passed again on
 both grades. ``signoff lock`` passes.
 
 Power of the 1.1 GHz grade
@@ -64,8 +67,10 @@ Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
 The 1.0 GHz columns are run release-1.2's, whose layouts runs release-1.5 and signoff-bd3b7c8 rebuilt
-unchanged. The 1.1 GHz columns come from run release-1.5, and run signoff-bd3b7c8 gave figures within 2% of
-them (the sign-off command's record check). The last column names the check or step that gave each figure.
+unchanged. In these runs both tops were release 1.1's layouts on the changed front-end, and the tops' figures in
+these columns are run release-1.2's, apart from the reduced top's port buffers. The 1.1 GHz columns come from
+run release-1.5, and run signoff-bd3b7c8 gave figures within 2% of them (the sign-off command's record check).
+The last column names the check or step that gave each figure.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +162,8 @@ them (the sign-off command's record check). The last column names the check or s
      - sign-off clocks
    * - Port buffers
      - (own check) each port's first cell, within 20 um of its pin
-     - not checked (release 1.2 as built)
-     - 64 over 20 um, 70 behind repair buffers (``make port-buffers-bad``)
+     - not checked (no port buffers placed at the pins)
+     - 98 over 20 um, 69 behind repair buffers (``make port-buffers-bad``)
      - all within 2.38 um
      - all within 1.84 um
      - make port-buffers
@@ -247,10 +252,9 @@ checks on the same testbench.
 
 (b) The slice is release 1.1's. Its count is the mutant record's run at 2b446c3 (``2026-12-25-mutants.rst``).
 
-Release 1.2 changed only the front-end, by the metal-only ECO, and run release-1.2 rebuilt release 1.1's slice
-and tops byte for byte. Figures of those levels that the release 1.2 record does not quote (flat timing in
-shift mode, scan chains, starting utilization) come from run release-1.1 at 63037fd
-(``2026-12-26-release.rst``).
+Run release-1.2 rebuilt release 1.1's slice and tops byte for byte. Figures of those levels that the release
+1.2 record does not quote (flat timing in shift mode, scan chains, starting utilization) come from run
+release-1.1 at 63037fd (``2026-12-26-release.rst``).
 
 32-row derivative
 -----------------
@@ -445,30 +449,30 @@ derivative's two rows, its slice's starting utilization and its memory clock mon
 - The top's functional-mode scan port budget is 409 ps at the grade, against 500 ps at 1.0 GHz. The ports
   carry no data in that mode, and shift mode keeps its 4 ns.
 - The grade's flow settings (``DENSE_MESH``, ``PORT_BUFFERS_AT_PINS``, ``SLEW_MARGIN``, ``GRADE_TOP_ENV``) are
-  special cases selected by ``GRADE``, so that release 1.2's layouts stay as built. Release 1.2's reduced top
-  therefore keeps 64 port buffers more than 20 um from their pins, and its top keeps the release 1.2 fault
-  below.
+  special cases selected by ``GRADE``, and release 1.2's tops are laid out without them. Release 1.2's reduced
+  top therefore has 98 port buffers more than 20 um from their pins, and repair buffers stand between 69 ports
+  and their port buffers (``make port-buffers-bad``).
 - ``scan_en`` and ``test_mode`` have no port buffer at either grade's tops. The flow's port buffering passes
-  over ports that the constraints hold by case analysis, and each net reaches a single buffer of the signal's
-  tree.
+  over ports that the functional constraints hold by case analysis, and each net reaches a single buffer of the
+  signal's tree.
 
 Release 1.2, and points common to both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.2's top shows the last trigger's frame on ``trig_frame`` without its pulse for one cycle when a
-  trigger fires in the edge at which the core reset reaches the front-end, against the interface's reset
-  values. Its RTL is frozen, so only the 1.1 GHz grade mends it. Release 1.2's sign-off starts do not reach it.
-- tool: the tops' own layouts are copied from release 1.1 unchanged, and the sign-off command refuses a frozen
-  start that is the final layout itself ("frozen.start is the final layout itself", tried again for releases
-  1.3 and 1.4 with signoff 1.6d, ``--only frozen`` on a scratch copy of ``dtg_top_eco.toml`` with the final
-  DEF as start), and reads no release database of another schema. The tops' [frozen] tables therefore start
-  from release 1.1's top netlists and hold ports, netlist, logic and clock tree, and ``make tops-unchanged``
-  holds each top's DEF, netlist, parasitics and constraints byte for byte to release 1.1's, which a moved cell
-  fails (``make tops-unchanged-bad``). Cells moved and nets routed again are not measured at the tops by the
-  sign-off command.
-- The change costs the front-end 6 ps of setup margin (+23.0 ps against +29.2 ps), and the changed paths have
-  +6.9 ps in the flow's own timing. The clear sits on the path from the reset port, whose budget is 650 ps of
-  outside delay, and the spares are of drive 1 and 2.
+- Release 1.2's tops are laid out again in full, so their [frozen] tables (``dtg_top_eco.toml``,
+  ``dtg_top_reduced_eco.toml``) hold only what the chip sees against release 1.1's final top in the same
+  outline: ports, pins, pin order and outline. Cells moved and nets routed again are not limited.
+- In all seven top configurations the crossing entry of the test-mode bypass (scheme "other" from ``rst_n`` and
+  ``ring_rst_n``) applies in shift alone, so in the functional mode the raw resets may reach only the two
+  asynchronous stages of their synchronizers (the two "reset" entries). The crossings check passes in that mode
+  on the five tops of the three products. Release 1.1's tops (``dtg_top.toml``, ``dtg_top_reduced.toml``, ``make
+  signoff-1.1``) keep the frozen bypass, whose reset pins reach ordinary registers such as ``u_ring.shift``,
+  ``u_cmd_port.*`` and the partitions' ``rst_n`` pins, so their crossings check fails in the functional mode
+  (289 crossings without an entry in ``dtg_top.toml``, ``signoff --only crossings`` at 46cd291). Release 1.1 is
+  therefore no longer signed off.
+- The trigger rearm costs the front-end 6 ps of setup margin (+23.0 ps against +29.2 ps), and the changed paths
+  have +6.9 ps in the flow's own timing. The clear sits on the path from the reset port, whose budget is 650 ps
+  of outside delay, and the spares are of drive 1 and 2.
 - The nets that lost pins keep their wires on M5 and above, so three branches of the reset tree's net
   ``net242`` and one of ``net243`` now end open at an M4 landing under an M5 via, with a patch added for the
   landing's minimum area. They add a little capacitance to the reset tree, which sign-off timing includes.
@@ -477,12 +481,13 @@ Release 1.2, and points common to both grades
   check. The choice of patch times every variant on estimated wires and lays out only the six best.
 - Front-end mutant 101 (``record_duration != 0`` stuck at 1) survives. With the new rule no input at the pins
   reaches it (``2026-12-26-trigger-rearm-function.rst``).
-- The patched bench's twelve runs take 46.7 s of CPU time on a nearly idle machine and 45 to 54 s with other
-  work beside them, against the 40 s that the sign-off command asks for (it does not enforce it). Release
-  1.1's bench took 43.3 s in the same idle measurement. frame_carry takes 23 to 34 s of it, in the simulation
-  of the design itself, because the carry into bit 21 needs 2,097,152 cycles, and the project keeps it at full
-  length as the only run that reaches the carry at the gate level and in the mutant count
-  (``2026-12-26-release-1.2.rst``).
+- The patched bench's twelve runs of run release-1.2 took 46.7 s of CPU time on a nearly idle machine and 45
+  to 54 s with other work beside them, against the 40 s that the sign-off command asks for (it does not enforce
+  it). Release 1.1's bench took 43.3 s in the same idle measurement. frame_carry takes 23 to 34 s of it, in the
+  simulation of the design itself, because the carry into bit 21 needs 2,097,152 cycles, and the project keeps it
+  at full length as the only run that reaches the carry at the gate level and in the mutant count
+  (``2026-12-26-release-1.2.rst``). These figures predate the repair tests, which lengthen the ring_reset and
+  core_reset runs.
 - Frame number bits 22 to 47 are set by no test. The proof covers them on the RTL of the front-end, under the
   assumptions its record lists. It does not cover when the trigger fires, the trigger log's copy of the frame
   number, or the top's output register of ``trig_frame``.
@@ -512,19 +517,22 @@ slice through global placement with its floorplan, scan and constraint checks, t
 netlist against the RTL, the early constraint checks of every level and of the reduced outline, and the frame
 number proof (``make formal``, which needs SymbiYosys, Yosys with read_slang, and z3).
 
-For release 1.2's late change it makes the patched copy (``make eco-source``), runs the front-end's design
-description and the top's description and testbench on it, shows the patched testbench failing on the frozen
-RTL (``make eco-bench-bad``) and proves the frame number on the copy (``make eco-formal``).
+For release 1.2 it makes the patched copy (``make eco-source``), runs the front-end's design description and the
+top's description and testbench on it, shows the patched testbench failing on the frozen RTL (``make
+eco-bench-bad``), runs the three repair tests on a copy without ``eco/04`` and ``eco/05`` and on the patched copy
+(``make repair-bench-bad``) and proves the frame number on the copy (``make eco-formal``).
 
 For the 1.1 GHz grade (``make ci-grade``) it makes the grade's copy, synthesizes every level, runs the top's
 design description and testbench at 909 ps, shows the grade's testbench failing on the frozen RTL (``make
-grade-bench-bad``), runs the memories' clock monitor in the grade's testbench (``make memory-clock-check``),
-and runs the early constraint checks of every level and of the reduced outline on the synthesized netlists. It
-also proves the memory clock gates on the memory models (``make memory-gate-proof``).
+grade-bench-bad``), runs the repair tests on a copy without ``eco/05`` and on the grade's copy (``make
+repair-bench-bad GRADE=1100``), runs the memories' clock monitor in the grade's testbench (``make
+memory-clock-check``), and runs the early constraint checks of every level and of the reduced outline on the
+synthesized netlists. It also proves the memory clock gates on the memory models (``make memory-gate-proof``).
 
 For the 32-row derivative (``make ci-r32``) it makes the derivative's copy, synthesizes every level, runs the
-top's lock, design description and testbench at 32 rows, shows the derivative's testbench failing on a copy
-whose mask writes take the upper data bits (``make derivative-bench-bad GRADE=r32``), and runs the early
+top's lock, design description and testbench at 32 rows, shows the derivative's testbench failing on a copy whose
+mask writes take the upper data bits (``make derivative-bench-bad GRADE=r32``), runs the repair tests on a copy
+without ``eco/05`` and on the derivative's copy (``make repair-bench-bad GRADE=r32``), and runs the early
 constraint checks of its three levels on the synthesized netlists.
 
 ``make ci`` runs these steps three at a time (``CI_JOBS``), the longest first, at ``THREADS=4``, and gives each
@@ -564,10 +572,11 @@ CI leaves the rest to ``make signoff``:
        grade's partitions
      - the changed front-end's description, the changed top's description and testbench, and the grade's top
        description and testbench at 909 ps
-   * - The late change's patch derived again and compared with the committed one, its metal-only change of the
-       routed front-end, and the tops' files compared with the release's (``make eco-patch``,
-       ``make eco-final``, ``make tops-unchanged``)
-     - the patched copy, the patched testbench failing on the frozen RTL, and the frame number proof on the copy
+   * - Release 1.2's patch derived again and compared with the committed one, its metal-only change of the
+       routed front-end, and both tops laid out again from the patched copy (``make eco-patch``, ``make
+       eco-final``, ``make eco-tops``)
+     - the patched copy, the patched testbench failing on the frozen RTL, the repair tests with and without
+       the repairs, and the frame number proof on the copy
    * - The own checks of the final layouts in both outlines: scan shift, four-state reset, flat timing, targets,
        bump feed points, size and spares, model check
      - the flow's floorplan, scan and constraint checks of the placed slice
@@ -586,10 +595,12 @@ Sign-off runs
 side under ``make -j``. Runs release-1.5 and signoff-bd3b7c8 ran the earlier ``make signoff`` of the two grades,
 and run signoff-r32 the derivative alone.
 
-For release 1.2 it rebuilds release 1.1's layouts of both outlines from the RTL to GDS, derives the late change's
+For release 1.2 it rebuilds release 1.1's layouts of both outlines from the RTL to GDS, derives the front-end's
 patch again and compares it with the committed one (``make eco-patch``), applies it to the routed front-end
-(``make eco-final``), and runs the sign-off command on dtg_slice, dtg_frontend_eco, dtg_top_eco and
-dtg_top_reduced_eco. It then runs the project's own checks on both outlines (scan shift, four-state reset, flat
+(``make eco-final``), lays out both tops again from the patched copy on the changed front-end (``make
+eco-tops``), and runs the sign-off command on dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco.
+It runs the frame number proof on the copy (``make eco-formal``) and the repair tests (``make
+repair-bench-bad``), and then the project's own checks on both outlines (scan shift, four-state reset, flat
 timing, targets, bump feed points, size with spares used and left, model check), the pin comparison and the
 hand-off (``build/handoff_eco``).
 
@@ -597,36 +608,39 @@ For the 1.1 GHz grade it builds every level and both outlines under ``build/grad
 command on dtg_slice_1100, dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100. It compares both outlines'
 pins with release 1.2's (``make compare-pins-release``), checks the port buffers of both outlines (``make
 port-buffers``, and ``make port-buffers-bad`` on release 1.2's reduced top), shows the grade's testbench failing
-on the frozen RTL (``make grade-bench-bad``), and runs the memory clock gates' proof, monitor, enable timing,
-power breakdown and stage power (``make memory-gate-proof memory-clock-check gate-enables power-breakdown
-stage-power``, each with its failing case). It ends with the same own checks, the pin comparison and the
-hand-off (``build/grade_1100/handoff``) with ``GRADE=1100``.
+on the frozen RTL (``make grade-bench-bad``) and the repair tests failing without ``eco/05`` (``make
+repair-bench-bad``), and runs the memory clock gates' proof, monitor, enable timing, power breakdown and stage
+power (``make memory-gate-proof memory-clock-check gate-enables power-breakdown stage-power``, each with its
+failing case). It ends with the same own checks, the pin comparison and the hand-off
+(``build/grade_1100/handoff``) with ``GRADE=1100``.
 
 For the 32-row derivative it builds its three levels to GDS and their views under ``build/grade_r32`` and runs
 the sign-off command on dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32 (with their coverage and mutants, which
 CI leaves out). It checks the order of the top's pins against release 1.2's (``make pin-order``, with
 ``pin-order-bad``), its port buffers, its memory clock gates' enables, the derivative's testbench on a broken
-copy, the memory clock monitor in every test and on three broken copies (``make derivative-memory-clock``, with
-``-bad``), the readout pace monitor (``make derivative-readout-pace``, with ``-bad``) and the frame number proof
-on its front-end (``make derivative-formal``). It ends with the own checks (scan shift, four-state reset, flat
-timing, targets, bump feed points, size, model check), the hand-off of the base outline's top and both
-partitions (``build/grade_r32/handoff``) and ``make targets-pending-bad``.
+copy, the repair tests failing without ``eco/05`` (``make repair-bench-bad``), the memory clock monitor in every
+test and on three broken copies (``make derivative-memory-clock``, with ``-bad``), the readout pace monitor
+(``make derivative-readout-pace``, with ``-bad``) and the frame number proof on its front-end (``make
+derivative-formal``). It ends with the own checks (scan shift, four-state reset, flat timing, targets, bump feed
+points, size, model check), the hand-off of the base outline's top and both partitions
+(``build/grade_r32/handoff``) and ``make targets-pending-bad``.
 
-Every step runs, and the run fails at the end if any step failed, listing each. A missed target whose row
-stands in ``tb/pending`` prints as MISS and does not fail the step. The run then ends with ``signoff: open:``
-and the list of those misses, and the product that holds them is not signed off. ``make signoff-1.2``, ``make
-signoff-1100`` and ``make signoff-r32`` run one product, and the last two also build release 1.2's layouts,
-with which they compare their tops' pins and port buffers. ``make signoff-1.1`` signs off release 1.1 itself,
-and ``make ir-estimate GRADE=1100`` gives the top's IR drop estimate. ``make final`` builds every level of the
-base outline to GDS, with ``GRADE=1100`` or ``GRADE=r32`` for the other products, and ``make
-final-dtg_top_reduced`` the reduced top of either grade.
+Every step runs, and the run fails at the end if any step failed, listing each. A missed target whose row stands
+in ``tb/pending`` prints as MISS and does not fail the step. The run then ends with ``signoff: open:`` and the
+list of those misses, and the product that holds them is not signed off. ``make signoff-1.2``, ``make
+signoff-1100`` and ``make signoff-r32`` run one product, and the last two also build release 1.2's layouts, with
+which they compare their tops' pins and port buffers. ``make signoff-1.1`` runs the sign-off of release 1.1
+itself, whose tops fail the crossings check (Closed and open), and ``make ir-estimate
+GRADE=1100`` gives the top's IR drop estimate. ``make final`` builds every level of release 1.1's base outline to
+GDS, with ``GRADE=1100`` or ``GRADE=r32`` for the other products, and ``make final-dtg_top_reduced`` the reduced
+top of release 1.1 or the 1.1 GHz grade. Release 1.2's tops are built by ``make eco-tops``.
 
 Failing cases
 ~~~~~~~~~~~~~
 
 Of the own checks' failing cases (the targets ending in ``-bad``, ``-cut`` and ``-mutants``), CI runs
-``eco-bench-bad``, ``grade-bench-bad`` and ``derivative-bench-bad``. ``make signoff`` runs
-``port-buffers-bad``, ``grade-bench-bad``, ``memory-gate-proof-bad``, ``memory-clock-check-mutants``,
-``gate-enables-bad`` and ``power-breakdown-bad`` for the 1.1 GHz grade, and ``pin-order-bad``,
-``derivative-bench-bad``, ``derivative-memory-clock-bad``, ``derivative-readout-pace-bad`` and
-``targets-pending-bad`` for the derivative. The others run in neither.
+``eco-bench-bad``, ``grade-bench-bad``, ``derivative-bench-bad`` and ``repair-bench-bad`` for each product.
+``make signoff`` runs ``repair-bench-bad`` for each product, ``port-buffers-bad``, ``grade-bench-bad``,
+``memory-gate-proof-bad``, ``memory-clock-check-mutants``, ``gate-enables-bad`` and ``power-breakdown-bad`` for
+the 1.1 GHz grade, and ``pin-order-bad``, ``derivative-bench-bad``, ``derivative-memory-clock-bad``,
+``derivative-readout-pace-bad`` and ``targets-pending-bad`` for the derivative. The others run in neither.
