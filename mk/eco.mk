@@ -147,6 +147,14 @@ eco-tops: eco-source eco-final final-dtg_slice views-dtg_slice
 	ln -sfn ../../dtg_frontend/global_place $(ECO_FE)/global_place
 	$(ECO_TOP_MAKE) final-dtg_top final-dtg_top_reduced
 
+# pictures of release 1.2's tops, under the names that make images gives release 1.1's
+ECO_TOP_IMAGES = runs/img/dtg_top_placed.png runs/img/dtg_top_routed.png runs/img/dtg_top_routed_small.png \
+  runs/img/dtg_top_reduced_routed.png
+
+.PHONY: eco-images
+eco-images: eco-tops
+	$(ECO_TOP_MAKE) $(ECO_TOP_IMAGES)
+
 # a picture of the changed front-end with the patch's nets alone
 runs/img/dtg_frontend_eco.png: $(ECO_FE)/final/dtg_frontend.def flow/lib/eco_image.tcl
 	@mkdir -p runs/img
