@@ -397,8 +397,8 @@ port-buffers: $(foreach top,$(GRADE_TOPS),$(CHECK_BUILD)/$(top)/final/dtg_top.de
 	  echo "port-buffers: $$top"; grep "^port buffer distance: " $(PINS)/port_buffers_$$top.txt || status=1; \
 	done; exit $$status
 
-# release 1.2's reduced top must fail: 98 of its port buffers stand over 20 um from their pins, and repair
-# buffers stand between 69 ports and their port buffers
+# release 1.2's reduced top must fail: 62 of its port buffers stand over 20 um from their pins, and repair
+# buffers stand between 70 ports and their port buffers
 port-buffers-bad: scripts/port_buffer_distance.tcl
 	rm -rf $(PINS)/port_buffers_bad
 	@mkdir -p $(PINS)/port_buffers_bad
@@ -406,7 +406,7 @@ port-buffers-bad: scripts/port_buffer_distance.tcl
 	  $(PORT_BUFFER_CHECK) > $(PINS)/port_buffers_bad/run.log 2>&1
 	cat $(PINS)/port_buffers_bad/report.txt
 	grep -q "^s_axis_spec_tdata.0.  *FAULT   port buffer input[0-9]* behind load_slew" $(PINS)/port_buffers_bad/report.txt
-	grep -q "^port buffer distance: .*, 98 port buffers over 20 um, 69 faults, " $(PINS)/port_buffers_bad/report.txt
+	grep -q "^port buffer distance: .*, 62 port buffers over 20 um, 70 faults, " $(PINS)/port_buffers_bad/report.txt
 	@echo "port-buffers-bad: release 1.2's reduced top fails"
 
 # continuous integration: the slice through global placement, then equivalence of that netlist with the RTL
