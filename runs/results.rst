@@ -3,10 +3,10 @@ Results
 
 Lefkada-DTG is built as three products of one function: release 1.2, which is the 1.0 GHz grade, the 1.1 GHz
 grade (``GRADE=1100``, ``build/grade_1100``) and the 32-row derivative (``GRADE=r32``, ``build/grade_r32``).
-Release 1.6 holds all three (run release-1.6 at fb75fa9, ``2026-12-27-release-1.6.rst``), and rebuilt every
-layout of the runs below byte for byte. Each figure below names its run, and the
-table in ``README.rst`` of this folder gives the run's commit. Setup is the sign-off command's at SS, hold the
-worse of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Release 1.7 holds all three (run release-1.7 at 7efa093, ``2026-12-27-release-1.7.rst``). It laid out the tops of
+every product again and rebuilt every slice and front-end of the runs below byte for byte. Each figure below
+names its run, and the table in ``README.rst`` of this folder gives the run's commit. Setup is the sign-off
+command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The two grades
 --------------
@@ -41,6 +41,21 @@ The 32-row derivative's later changes to the flow scripts left both grades' 104 
 derived patch byte for byte as that run built them, and the own checks whose scripts changed passed again on
 both grades. ``signoff lock`` passes.
 
+Run release-1.7 was one ``make -j4 THREADS=4 signoff`` in a fresh clone of 7efa093 (128 minutes). It laid out
+the tops of all three products again, with shift timing that now includes ``scan_en``. The sign-off command gave
+SIGNOFF PASS at all eleven configurations, every other step and own check passed, and the derivative's slice
+utilization was the one listed miss, but the run ended ``signoff: failed`` on one step. The failing case
+``make port-buffers-bad GRADE=1100`` requires release 1.2's reduced top to fail the port buffer check with 98
+port buffers over 20 um and 69 faults. The top laid out again still fails the check, but with other counts::
+
+  port buffer distance: 221 ports, 9 without a port buffer, 62 port buffers over 20 um, 70 faults, worst 110.88 um
+  signoff: failed:
+  make port-buffers-bad GRADE=1100
+
+The 98 and 69 had been counted on a layout of the top made before the reset bypass gate. Commit 8f51bdd makes
+the step expect 62 and 70, and the step alone then passed on run release-1.7's build. No whole ``make signoff``
+run of release 1.7 has passed every step yet.
+
 Power of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -52,8 +67,8 @@ The changes of release 1.5 are all in the 1.1 GHz grade (run power-recovery, rec
   enables are high in 0.06% to 12.9% of the workload's cycles (``make power-breakdown GRADE=1100`` gives the
   breakdown of every level). Each macro's clock now comes through a clock gate opened by its chip enable, with
   the scan enable on its test enable (``grade/1100/memory-clock-gates.patch``, five gates a slice and one in
-  the front-end). The block draws 67.93 mW at the base top and 67.75 mW at the reduced top, against the goal of
-  at most 131.2 mW.
+  the front-end). The block drew 67.93 mW at the base top and 67.75 mW at the reduced top in run release-1.5,
+  and 67.72 and 67.79 mW in run release-1.7 with the tops laid out again, against the goal of at most 131.2 mW.
 - A proof for each memory model shows the gated memory keeping the same array and read port as one on the free
   clock (``make memory-gate-proof``, with ``memory-gate-proof-bad``). A monitor in the grade's testbench
   requires each memory's clock to pulse exactly in the cycles in which a unit asked for an access (``make
@@ -66,11 +81,13 @@ The changes of release 1.5 are all in the 1.1 GHz grade (run power-recovery, rec
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-The 1.0 GHz columns are run release-1.2's, whose layouts runs release-1.5 and signoff-bd3b7c8 rebuilt
-unchanged. In these runs both tops were release 1.1's layouts on the changed front-end, and the tops' figures in
-these columns are run release-1.2's, apart from the reduced top's port buffers. The 1.1 GHz columns come from
-run release-1.5, and run signoff-bd3b7c8 gave figures within 2% of them (the sign-off command's record check).
-The last column names the check or step that gave each figure.
+Every figure of a top, and every row that spans the levels (verdict, flat timing, the scan enable, timing
+models, IR drop sums, power, scan chains, spare cells and size), comes from run release-1.7 at 7efa093, which
+laid out the four tops again. The slices' and front-ends' own figures are those of earlier runs, which
+release-1.7 rebuilt byte for byte: run release-1.2's in the 1.0 GHz columns, and run release-1.5's in the
+1.1 GHz columns. In run release-1.7 the sign-off command's record check passed at every configuration, with the
+tops' power within 0.4% of the figures recorded before the tops were laid out again. The last column names the
+check or step that gave each figure.
 
 .. list-table::
    :header-rows: 1
@@ -91,31 +108,40 @@ The last column names the check or step that gave each figure.
      - sign-off
    * - Core clock, setup
      - 1.0 GHz (1.1 GHz grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
-     - slice +51.9 ps, front-end +23.0 ps, top +138.7 ps
-     - top +115.5 ps
-     - slice +40.6 ps, front-end +32.3 ps, top +79.1 ps
-     - top +25.9 ps
+     - slice +51.9 ps, front-end +23.0 ps, top +122.8 ps
+     - top +71.7 ps
+     - slice +40.6 ps, front-end +32.3 ps, top +45.0 ps
+     - top +30.7 ps
      - sign-off slack
    * - Hold
      - met at SS and FF, 8 ps uncertainty
-     - slice +5.3 ps, front-end +10.1 ps, top +10.8 ps
-     - top +9.0 ps
-     - slice +8.2 ps, front-end +14.6 ps, top +8.7 ps
-     - top +11.0 ps
+     - slice +5.3 ps, front-end +10.1 ps, top +12.8 ps
+     - top +11.8 ps
+     - slice +8.2 ps, front-end +14.6 ps, top +11.8 ps
+     - top +5.1 ps (shift, from ``scan_en``)
      - sign-off slack
    * - Flat timing across the levels
      - met in func and shift at SS and FF
-     - func: setup +20.7 ps, hold +11.3 ps; shift: setup +799.6 ps
-     - func: setup +20.7 ps, hold +9.4 ps
-     - func: setup +24.8 ps, hold +9.4 ps; shift: setup +726.4 ps, hold +9.4 ps
-     - func: setup +24.8 ps, hold +7.5 ps; shift: setup +731.8 ps
+     - func: setup +20.7 ps, hold +4.3 ps; shift: setup +825.1 ps, hold +4.3 ps
+     - func: setup +20.7 ps, hold +9.5 ps; shift: setup +821.6 ps, hold +9.5 ps
+     - func: setup +5.1 ps, hold +9.4 ps; shift: setup +745.1 ps, hold +9.4 ps
+     - func: setup +24.8 ps, hold +9.4 ps; shift: setup +742.7 ps, hold +4.1 ps
      - make flat-timing
+   * - Scan enable in shift (c)
+     - 4 ns input budget, setup at SS and hold at FF
+     - setup: slice +5.06 ns, front-end +5.48 ns, top +5.02 ns; hold above the worst listed path: slice
+       +5.3 ps, front-end +10.1 ps, top +12.8 ps
+     - setup: top +4.96 ns; hold above the worst listed path, +11.8 ps
+     - setup: slice +4.97 ns, front-end +5.52 ns, top +4.94 ns; hold above the worst listed path: slice
+       +8.2 ps, front-end +14.6 ps, top +11.8 ps
+     - setup: top +5.14 ns; hold +5.1 ps (the top's worst hold path)
+     - sign-off timing, shift mode
    * - Timing models against the layouts
      - (own check) at most 2 ps optimistic, 10 ps pessimistic
-     - within +0.8 and -0.7 ps
-     - within +1.2 and -1.3 ps
-     - within +0.5 and -0.75 ps
-     - within +0.38 and -0.76 ps
+     - within +0.93 and -1.29 ps
+     - within +1.05 and -1.22 ps
+     - within +0.53 and -0.84 ps
+     - within +0.39 and -0.70 ps
      - make model-check
    * - Sustained input
      - one spectrum per 512 cycles
@@ -140,9 +166,9 @@ The last column names the check or step that gave each figure.
      - make formal, make eco-formal
    * - Coverage
      - 90% of lines and branches
-     - top: lines 100%, branches 321 of 322; front-end 100% and 100% (a)
+     - top: lines 100%, branches 100%; front-end 100% and 100% (a)
      - same RTL
-     - top: lines 100%, branches 99.4%; slice 100% and 100%; front-end 100% and 99.4%
+     - top: lines 100%, branches 100%; slice 100% and 100%; front-end 100% and 99.4%
      - same
      - sign-off coverage
    * - Mutants caught
@@ -155,15 +181,15 @@ The last column names the check or step that gave each figure.
      - sign-off mutants
    * - Port budgets
      - 450, 500, 550 ps; ring 4 ns
-     - met, port skew 17.0 ps (clk)
-     - met, 12.2 ps
-     - met, port skew 18.5 ps (at most 45.5)
-     - met, 18.8 ps
+     - met, port skew 18.2 ps (clk)
+     - met, 19.2 ps
+     - met, port skew 28.8 ps (at most 45.5)
+     - met, 22.4 ps
      - sign-off clocks
    * - Port buffers
      - (own check) each port's first cell, within 20 um of its pin
      - not checked (no port buffers placed at the pins)
-     - 98 over 20 um, 69 behind repair buffers (``make port-buffers-bad``)
+     - 62 over 20 um, 70 behind repair buffers, 9 without one (``make port-buffers-bad``)
      - all within 2.38 um
      - all within 1.84 um
      - make port-buffers
@@ -204,25 +230,25 @@ The last column names the check or step that gave each figure.
      - make targets
    * - SLVT share
      - at most 32% of cells
-     - 0.3% (slice), 4.7% (front-end), 2.1% (top)
-     - 2.2% (top)
-     - 2.1% (slice), 11.3% (front-end), 1.6% (top)
-     - 3.2% (top)
+     - 0.3% (slice), 4.7% (front-end), 1.8% (top)
+     - 1.7% (top)
+     - 2.1% (slice), 11.3% (front-end), 3.6% (top)
+     - 2.1% (top)
      - make targets
    * - Static IR drop
      - at most 3% per rail, 1.0% per partition and 2.0% at the top
      - top 1.85% VDD, 1.73% VSS; worst sum 2.26%
      - top 1.66% VDD, 1.39% VSS
-     - top 1.12% VDD, 0.96% VSS; slice 0.21% and 0.53%, front-end 0.45% and 0.52%; worst sum 1.57%; memories
+     - top 0.79% VDD, 0.79% VSS; slice 0.21% and 0.53%, front-end 0.45% and 0.52%; worst sum 1.32%; memories
        at their 1.1 GHz power
-     - top 0.57% VDD, 0.51% VSS; worst sum 1.04%
+     - top 0.66% VDD, 0.66% VSS; worst sum 1.19%
      - sign-off ir, make targets
    * - Power at the workload (estimate)
      - 1.1 GHz grade: at most 131.2 mW (release 1.4: 145.8 mW)
-     - block 132.8 mW, leakage 3.76 mW
-     - block 132.6 mW
-     - block 67.93 mW (slice 15.50, front-end 3.51), leakage 3.79 mW
-     - block 67.75 mW
+     - block 132.7 mW, leakage 3.76 mW
+     - block 133.0 mW
+     - block 67.72 mW (slice 15.50, front-end 3.51), leakage 3.79 mW
+     - block 67.79 mW
      - sign-off power and goals, make power-breakdown
    * - Scan
      - full scan, balanced chains
@@ -240,21 +266,26 @@ The last column names the check or step that gave each figure.
      - make size
    * - Size
      - about 107,000 cells
-     - 64,794 placed function cells
-     - 64,332
-     - 63,120 placed function cells
-     - 64,419
+     - 65,250 placed function cells
+     - 65,864
+     - 64,092 placed function cells
+     - 64,497
      - make size
 
-(a) The sign-off runs of the changed front-end and top that the trigger rearm's record gives
+(a) The sign-off run of the changed front-end that the trigger rearm's record gives
 (``2026-12-26-trigger-rearm-function.rst``, committed at 60be1fe). Run release-1.2 at 18c2e96 passed the same
 checks on the same testbench.
 
 (b) The slice is release 1.1's. Its count is the mutant record's run at 2b446c3 (``2026-12-25-mutants.rst``).
 
-Run release-1.2 rebuilt release 1.1's slice and tops byte for byte. Figures of those levels that the release
-1.2 record does not quote (flat timing in shift mode, scan chains, starting utilization) come from run
-release-1.1 at 63037fd (``2026-12-26-release.rst``).
+(c) Worst path from ``scan_en`` in each level's shift reports (five paths for each path group), setup at SS and
+hold at FF. Where no listed hold path starts at ``scan_en``, its slack is above the worst listed path, whose
+slack is given. At the tops the paths from ``scan_en`` into the other clock's domain, bounded by the 10 ns shift
+period, are not among the listed paths of their group, so their slack is above the top's worst shift setup
+path (+0.75 to +0.83 ns).
+
+Run release-1.2 rebuilt release 1.1's slice byte for byte. Its starting utilization, which the release 1.2
+record does not quote, comes from run release-1.1 at 63037fd (``2026-12-26-release.rst``).
 
 32-row derivative
 -----------------
@@ -279,7 +310,11 @@ targets GRADE=r32``, so it ended ``signoff: failed``. The derivative's rows in `
 sign-off runs of the first pass. The top's die goal of at most 63,104 um2 was locked at 9019079, after both
 runs. Run release-1.6 rebuilt the same layouts and gave SIGNOFF PASS at all three levels, with the goal met
 (63,103 um2), every own check passing and the slice's starting utilization as the one listed miss. It also
-built the derivative's hand-off views.
+built the derivative's hand-off views. Run release-1.7 laid out the top again with the top repairs and gave
+SIGNOFF PASS at the three levels, with the goal met, every own check and failing case of the derivative passing
+and the same listed miss. In the table below the top's figures and the rows that span the levels come from run
+release-1.7, and the slice's and front-end's own figures from the first pass, which release-1.7 rebuilt byte for
+byte.
 
 .. image:: img/dtg_top_r32_routed.png
    :width: 320
@@ -294,27 +329,32 @@ built the derivative's hand-off views.
      - From
    * - Sign-off verdict
      - SIGNOFF PASS at every level
-     - PASS at all three levels (second runs; the first runs failed only record, structure and levels)
+     - PASS at all three levels (run release-1.7)
      - sign-off
    * - Core clock, setup
      - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
-     - slice +37.1 ps, front-end +40.3 ps, top +100.2 ps
+     - slice +37.1 ps, front-end +40.3 ps, top +96.7 ps
      - sign-off slack
    * - Hold
      - met at SS and FF, 8 ps uncertainty
-     - slice +11.8 ps, front-end +13.0 ps, top +9.7 ps
+     - slice +11.8 ps, front-end +13.0 ps, top +9.5 ps
      - sign-off slack
    * - Placed timing before the clock tree
      - within about 5% of the period
-     - slice -3.3 ps (reset port), front-end +20.9 ps, top +0.9 ps
+     - slice -3.3 ps (reset port), front-end +20.9 ps, top +38.1 ps
      - flow, place stage
    * - Flat timing across the levels
      - met in func and shift at SS and FF
-     - func: setup +31.7 ps, hold +2.3 ps (FF); shift: setup +790.1 ps
+     - func: setup +31.7 ps, hold +10.3 ps (FF); shift: setup +802.2 ps, hold +10.3 ps
      - make flat-timing GRADE=r32
+   * - Scan enable in shift (c)
+     - 4 ns input budget, setup at SS and hold at FF
+     - setup: slice +5.03 ns, front-end +5.55 ns, top +5.24 ns; hold above the worst listed path: slice
+       +11.8 ps, front-end +13.0 ps, top +9.5 ps
+     - sign-off timing, shift mode
    * - Timing models against the layouts
      - (own check) at most 2 ps optimistic, 10 ps pessimistic
-     - within +0.47 and -0.70 ps
+     - within +0.63 and -0.91 ps
      - make model-check GRADE=r32
    * - Sustained input, trigger latency
      - one spectrum per 512 cycles, at most 19 cycles
@@ -326,16 +366,16 @@ built the derivative's hand-off views.
      - make derivative-formal GRADE=r32
    * - Coverage and mutants
      - 90% of lines and branches; 26 of 30 and 14 of 20 mutants caught
-     - top: 100%, 99.7%, 28 of 30, 19 of 20; slice: 100%, 100%, 29 of 30, 19 of 20; front-end: 100%, 100%,
+     - top: 100%, 100%, 28 of 30, 19 of 20; slice: 100%, 100%, 29 of 30, 19 of 20; front-end: 100%, 100%,
        28 of 30, 19 of 20
      - sign-off coverage, mutants
    * - Port budgets
      - 450, 500, 550 ps; ring 4 ns
-     - met, port skew 13.5 ps
+     - met, port skew 11.3 ps
      - sign-off clocks
    * - Port buffers
      - (own check) each port's first cell, within 20 um of its pin
-     - all within 1.30 um
+     - all within 1.32 um
      - make port-buffers GRADE=r32
    * - Top pins
      - release 1.2's edges, in its order on each edge
@@ -347,7 +387,7 @@ built the derivative's hand-off views.
        64.0% (front-end) of the area free of macros
      - make targets GRADE=r32, sign-off cell area
    * - Outline
-     - about 1.3 times as wide as tall; die at most 63,104 um2 (locked after these runs)
+     - about 1.3 times as wide as tall; die at most 63,104 um2 (locked after the first pass)
      - 286.416 x 220.32 um, 63,103 um2, 1.30; slice 83.376 x 105.84 um, front-end 50.922 x 45.36 um
      - sign-off figures
    * - Channels
@@ -360,7 +400,7 @@ built the derivative's hand-off views.
      - make targets GRADE=r32
    * - SLVT share
      - at most 32% of cells
-     - 2.9% (slice), 4.5% (front-end), 1.7% (top)
+     - 2.9% (slice), 4.5% (front-end), 1.9% (top)
      - make targets GRADE=r32
    * - Static IR drop
      - 1.0% per partition, 2.0% at the top, 3% in all
@@ -368,7 +408,7 @@ built the derivative's hand-off views.
      - sign-off ir, make targets GRADE=r32
    * - Power at the workload (estimate)
      - no limit
-     - block 44.58 mW (slice 9.92, front-end 3.18)
+     - block 44.56 mW (slice 9.92, front-end 3.18)
      - sign-off power
    * - Scan
      - full scan, balanced chains
@@ -376,21 +416,25 @@ built the derivative's hand-off views.
      - make scan-sim GRADE=r32
    * - Spare cells
      - about 1% of each level's placed cells
-     - 63 a slice, 72 front-end, 126 top (450 of 46,469)
+     - 63 a slice, 72 front-end, 126 top (450 of 46,986)
      - make size GRADE=r32
    * - Size
      - 32 to 64 rows accepted at two 64x256 macros per 32 rows
-     - 46,469 placed function cells, 21 macros
+     - 46,986 placed function cells, 21 macros
      - make size GRADE=r32
 
 Closed and open
 ---------------
 
-Both grades are signed off at every level of both outlines, with SIGNOFF PASS at all eight configurations in
-runs release-1.5 and signoff-bd3b7c8, and every own check passes on both outlines of both grades. The 1.1 GHz
-grade's pins are release 1.2's in both outlines, and both of its tops meet the power goal of at most 131.2 mW
-at the workload (67.93 and 67.75 mW). No sign-off item of either grade is pending. ``tb/pending`` holds the
-derivative's two rows, its slice's starting utilization and its memory clock monitor.
+Both grades were signed off at every level of both outlines with release 1.5's tops, with SIGNOFF PASS at all
+eight configurations in runs release-1.5 and signoff-bd3b7c8. Release 1.7, whose tops are laid out again, is
+not signed off yet. In run release-1.7 the sign-off command gave SIGNOFF PASS at all eleven configurations and
+every other step and own check passed, but the failing case ``make port-buffers-bad GRADE=1100`` failed on
+release 1.2's new reduced top (62 port buffers over 20 um and 70 faults, against the 98 and 69 it expected), so
+the run ended ``signoff: failed``. With the expectation mended at 8f51bdd the step passes on that run's build. The 1.1 GHz grade's pins are release 1.2's in both outlines, and both of its
+tops meet the power goal of at most 131.2 mW at the workload (67.72 and 67.79 mW). No sign-off item of either
+grade is pending. ``tb/pending`` holds the derivative's two rows, its slice's starting utilization and its memory
+clock monitor.
 
 32-row derivative
 ~~~~~~~~~~~~~~~~~
@@ -441,8 +485,12 @@ derivative's two rows, its slice's starting utilization and its memory clock mon
 - The 100 fs precision keeps the testbench's clock and its predictions equal only for periods that are a
   multiple of 200 fs.
 - No run at 909 ps reaches the saturating arm of the density scaler, which the runs at 1.0 ns reach.
-- The reduced top's worst path is the ``m_axis_dens_tready`` input to the density FIFO's output clock gate at
-  +25.9 ps, and flat timing's worst functional setup path has +24.8 ps in both outlines.
+- The worst setup path of both tops is the ``m_axis_dens_tready`` input to the density FIFO's output clock gate,
+  at +45.0 ps (base) and +30.7 ps (reduced). The reduced top's worst hold path starts at ``scan_en`` in shift
+  (+5.1 ps at FF). Flat timing's worst functional setup path has +24.8 ps in the reduced outline, in the
+  front-end, and +5.1 ps in the base outline at the ``m_axis_dens_tdata[59]`` output. There it counts the
+  500 ps budget from a register whose clock arrives about 92 ps before the launching register's, and sign-off of
+  the top gives the same path +82.4 ps.
 - The top's IR drop reads a partition's current along its M6 pins from the top's vias, so its figure depends
   on where the abstract's pin rectangles end. The pins hold the largest share of the drop with the grade's
   mesh.
@@ -450,8 +498,8 @@ derivative's two rows, its slice's starting utilization and its memory clock mon
   carry no data in that mode, and shift mode keeps its 4 ns.
 - The grade's flow settings (``DENSE_MESH``, ``PORT_BUFFERS_AT_PINS``, ``SLEW_MARGIN``, ``GRADE_TOP_ENV``) are
   special cases selected by ``GRADE``, and release 1.2's tops are laid out without them. Release 1.2's reduced
-  top therefore has 98 port buffers more than 20 um from their pins, and repair buffers stand between 69 ports
-  and their port buffers (``make port-buffers-bad``).
+  top therefore has 62 port buffers more than 20 um from their pins, repair buffers stand between 70 ports and
+  their port buffers, and 9 ports have none (``make port-buffers-bad``, run release-1.7).
 - ``scan_en`` and ``test_mode`` have no port buffer at either grade's tops. The flow's port buffering passes
   over ports that the functional constraints hold by case analysis, and each net reaches a single buffer of the
   signal's tree.
@@ -487,19 +535,25 @@ Release 1.2, and points common to both grades
   simulation of the design itself, because the carry into bit 21 needs 2,097,152 cycles, and the project keeps it
   at full length as the only run that reaches the carry at the gate level and in the mutant count
   (``2026-12-26-release-1.2.rst``). These figures predate the repair tests, which lengthen the ring_reset and
-  core_reset runs.
+  core_reset runs. In run release-1.7, with the repair tests and beside the other products' sign-off runs, the
+  twelve runs took 38.6 s (base top) and 53.1 s (reduced top) of CPU time on release 1.2, 47.1 and 55.9 s on
+  the 1.1 GHz grade and 40.0 s on the derivative (``rtl_simulation_s``).
 - Frame number bits 22 to 47 are set by no test. The proof covers them on the RTL of the front-end, under the
   assumptions its record lists. It does not cover when the trigger fires, the trigger log's copy of the frame
   number, or the top's output register of ``trig_frame``.
-- The block has 64,794 placed function cells against the requirements' estimate of about 107,000. Every unit
+- The block has 65,250 placed function cells against the requirements' estimate of about 107,000. Every unit
   and macro is at its specified size and ROWS at its largest accepted value, so no logic was added.
 - The base outline is 1.28 times as wide as tall, because the front-end at 52% cannot be shorter than its log
   macro.
-- The top's spare groups lie up to 60 um (base outline) and 38 um (reduced) from a point of its free area,
-  against 12 to 14 um in the partitions, because the top's free area is its channels and central column.
+- Release 1.1's tops had their spare groups up to 60 um (base outline) and 38 um (reduced) from a point of
+  their free area, against 12 to 14 um in the partitions, because the top's free area is its channels and
+  central column. No check of run release-1.7 measures this on the tops laid out again.
 - Flat timing reads less hold margin than sign-off of the top on the spectrum inputs, because it counts their
   port budgets from a register nearer the mean of every level's clock arrivals (about 4.7 ps), and its
-  extraction differs from sign-off's (2.2 ps). No model is optimistic (``2026-12-26-model-check.rst``).
+  extraction differs from sign-off's (2.2 ps). No model is optimistic (``2026-12-26-model-check.rst``). Those
+  figures are the record's, on release 1.1's top. In run release-1.7 flat timing gives the base top's
+  ``s_axis_spec_tdata[56]`` input +4.3 ps at SS, where sign-off of the top gives +22.0 ps, a gap larger than
+  those two effects, which no run has yet broken down.
 - The model check compares SS and FF in functional mode, with the flow's parasitics, one driving cell, one
   clock slew and one load. The typical corner and the shift mode are not compared.
 - Survivors of the mutant check that no test at the pins can catch are listed in ``2026-12-25-mutants.rst``.
