@@ -632,6 +632,28 @@ targets run are in ``results.rst``.
      - 0
      - as those runs
      - 35.71% (derivative slice, listed miss)
+   * - release-1.7-first
+     - 9c2211e
+     - every level of the three products
+     - make signoff in a clean clone, stopped after the slices: record check failed (timed endpoints and exceptions moved by the scan enable's timing)
+     - as release-1.7
+     - 0
+     - as release-1.7
+     - as release-1.7
+     - 0
+     - as release-1.7
+     - as release-1.6
+   * - release-1.7
+     - 7efa093
+     - every level of the three products, tops laid out again
+     - make signoff in a clean clone: SIGNOFF PASS at all eleven; failed, one failing case with stale counts (port-buffers-bad GRADE=1100, mended at 8f51bdd); open, one listed miss
+     - tops: +122.8 (1.2), +71.7 (1.2 reduced), +45.0 (1.1 GHz), +30.7 (reduced), +96.7 (r32) (sign-off)
+     - 0
+     - tops: +12.8, +11.8, +11.8, +5.1, +9.5 (sign-off)
+     - 0
+     - 0
+     - tops: 2049.6 (1.2), 1943.2 (1.1 GHz), 1957.9 (r32)
+     - partitions as release-1.6
 
 Records
 -------
@@ -723,3 +745,9 @@ Records
 ``2026-12-27-release-1.6.rst``
   Release 1.6: the three products in one make signoff in a clean clone, the derivative beside release 1.2,
   its listed utilization miss, and the byte-for-byte rebuild of every layout.
+
+``2026-12-27-release-1.7.rst``
+  Release 1.7: the top repairs (trig_frame in a core reset, a command kept across two ring resets), the scan
+  enable timed against its budget in shift, the reset bypass gate that the functional-mode crossing check
+  asked for, release 1.2's tops laid out again, the record renewed, and the release run's one stale failing
+  case.

@@ -10,17 +10,27 @@ history macros, four count macros and a mask macro, and the front-end holds the 
 
 There are three products of the same function and top-level pins:
 
-- Release 1.2, the 1.0 GHz grade. Its frozen RTL carries the trigger rearm as a metal-only ECO of the routed
-  front-end (`eco/`).
+- Release 1.2, the 1.0 GHz grade: release 1.1's frozen RTL with the patches of `eco/`. The trigger rearm is a
+  metal-only ECO of the routed front-end. Three repairs of the top (`trig_frame` cleared with the core reset, a
+  command port that keeps a command strobed while a withdrawn one completes, and a test-mode reset bypass that
+  passes the reset pins only in test mode) are laid out in both outlines' tops, which are laid out again from the patched copy.
 - The 1.1 GHz grade (`GRADE=1100`), release 1.2's function at a 909 ps clock on the same die, pins and bumps.
-  Its top clears `trig_frame` with the core reset, and each SRAM's clock is gated by the macro's chip enable.
+  Each SRAM's clock is gated by the macro's chip enable.
 - The 32-row derivative (`GRADE=r32`), at 1.0 GHz with 32 amplitude rows, two count macros a slice and 21 SRAM
   macros, on a die of 286.416 x 220.32 um.
 
 The two grades come in two outlines, the base outline and a reduced one without the north 8% of the height.
-Release 1.6 (commit fb75fa9, run release-1.6) holds all three products: one `make signoff` in a fresh clone gave
-SIGNOFF PASS at all eleven configurations and passed every own check but one listed miss. The two grades are
-signed off. The derivative is not, because its slice misses the starting utilization (below).
+Up to release 1.6 (commit fb75fa9), release 1.2's tops were release 1.1's top layouts, copied with the changed
+front-end merged into their GDS and held byte for byte by `make tops-unchanged`. That copy step and its check
+are no longer in the tree, since the tops are laid out again, and run at fb75fa9.
+
+Release 1.7 holds all three products with the top repairs, the scan enable timed in shift and the reset
+crossing checked in the functional mode. Run release-1.7 (one `make signoff` in a fresh clone of 7efa093) gave
+SIGNOFF PASS at all eleven configurations, and every own check passed but one failing case whose expected counts
+were stale (`make port-buffers-bad GRADE=1100`). That step was mended at 8f51bdd and passes on the run's build,
+but no whole `make signoff` run of release 1.7 has passed every step yet, so neither grade is signed off at
+release 1.7. The derivative is not signed off either, because its slice misses the starting utilization
+(below).
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
@@ -35,62 +45,68 @@ the check that made it, and both outlines in full.
 | Target | Specified | 1.0 GHz, release 1.2 (1) | 1.1 GHz grade (2) | 32-row derivative (3) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS at every level | PASS at all four configurations | PASS at all four | PASS at all three, not signed off |
-| Setup WNS (est.) | 1.0 GHz (grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +51.9 / +23.0 / +138.7 ps | +40.6 / +32.3 / +79.1 ps | +37.1 / +40.3 / +100.2 ps |
-| Hold WNS (est.) | met at SS and FF, 8 ps uncertainty | +5.3 / +10.1 / +10.8 ps | +8.2 / +14.6 / +8.7 ps | +11.8 / +13.0 / +9.7 ps |
-| Reduced top, setup / hold (est.) | as above | +115.5 / +9.0 ps | +25.9 / +11.0 ps | no reduced outline |
-| Flat timing, func setup / hold, shift setup (est.) | met in func and shift at SS and FF | +20.7 / +11.3, +799.6 ps | +24.8 / +9.4, +726.4 ps | +31.7 / +2.3, +790.1 ps |
-| Timing models, own check (est.) | at most 2 ps optimistic, 10 ps pessimistic | within +0.8, -0.7 ps | within +0.5, -0.75 ps | within +0.47, -0.70 ps |
+| Setup WNS (est.) | 1.0 GHz (grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +51.9 / +23.0 / +122.8 ps | +40.6 / +32.3 / +45.0 ps | +37.1 / +40.3 / +96.7 ps |
+| Hold WNS (est.) | met at SS and FF, 8 ps uncertainty | +5.3 / +10.1 / +12.8 ps | +8.2 / +14.6 / +11.8 ps | +11.8 / +13.0 / +9.5 ps |
+| Reduced top, setup / hold (est.) | as above | +71.7 / +11.8 ps | +30.7 / +5.1 ps | no reduced outline |
+| Flat timing, func setup / hold, shift setup (est.) | met in func and shift at SS and FF | +20.7 / +4.3, +825.1 ps | +5.1 / +9.4, +745.1 ps | +31.7 / +10.3, +802.2 ps |
+| Scan enable in shift, setup (est.) | input 4 ns, at SS and FF | +5.06 / +5.48 / +5.02 ns | +4.97 / +5.52 / +4.94 ns | +5.03 / +5.55 / +5.24 ns |
+| Timing models, own check (est.) | at most 2 ps optimistic, 10 ps pessimistic | within +0.93, -1.29 ps | within +0.53, -0.84 ps | within +0.63, -0.91 ps |
 | Throughput, trigger latency | one spectrum per 512 cycles, at most 19 cycles | 512, 16 cycles | 512, 16 cycles | 512, 16 cycles |
 | Frame number | 48 bits, one per spectrum | proved on the patched RTL | proved on the grade's copy | proved on the front-end |
-| Coverage, top | 90% of lines and branches | 100%, 99.7% | 100%, 99.4% | 100%, 99.7% |
+| Coverage, top | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 28 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 29 / 28 / 28 of 30, 19 / 19 / 19 of 20 |
-| Port budgets | 450, 500, 550 ps; ring 4 ns | met, skew 17.0 ps | met, skew 18.5 ps | met, skew 13.5 ps |
-| Port buffers (own check) | first cell within 20 um of its pin | not checked (as built) | within 2.38 um | within 1.30 um |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, skew 18.2 ps | met, skew 28.8 ps | met, skew 11.3 ps |
+| Port buffers (own check) | first cell within 20 um of its pin | not checked (as built) | within 2.38 um | within 1.32 um |
 | Starting utilization | 52% in slices and front-end | 52.07% / 51.98% | 52.15% / 51.90% | **35.71% (missed)** / 52.53% |
 | Die | about 1.3:1; at most 73,830 um2 (derivative 63,104 um2) | 307.908 x 239.76 um, 73,824 um2 | same die | 286.416 x 220.32 um, 63,103 um2 |
 | Top pins | reduced: west, south, east kept; later products on release 1.2's edges | 174 kept, 49 north pins moved in order | all 223 equal release 1.2's | all 223 on its edges, in order per layer |
 | Channels | at most 12 um | 11.862 um | 11.862 um | 11.67 um |
 | M7 for the chip's buses | a third of the tracks free | 33.5% blocked | 33.5% blocked | 33.5% blocked |
-| SLVT share | at most 32% | 0.3% / 4.7% / 2.1% | 2.1% / 11.3% / 1.6% | 2.9% / 4.5% / 1.7% |
-| Static IR drop (est.) | 3% per rail; 1.0% a partition, 2.0% at the top | top 1.85%, worst sum 2.26% | top 1.12%, worst sum 1.57% | top 0.58%, worst sum 1.13% |
-| Power at the workload (est.) | 1.1 GHz grade: at most 131.2 mW | 132.8 mW | 67.93 mW | 44.58 mW |
+| SLVT share | at most 32% | 0.3% / 4.7% / 1.8% | 2.1% / 11.3% / 3.6% | 2.9% / 4.5% / 1.9% |
+| Static IR drop (est.) | 3% per rail; 1.0% a partition, 2.0% at the top | top 1.85%, worst sum 2.26% | top 0.79%, worst sum 1.32% | top 0.58%, worst sum 1.13% |
+| Power at the workload (est.) | 1.1 GHz grade: at most 131.2 mW | 132.7 mW | 67.72 mW | 44.56 mW |
 | Scan | full scan, balanced chains | 15 chains of 923 or 924, ring 315, all shift | same | 15 chains of 662 or 663, ring 315, all shift |
 | Spare cells | about 1% of each level | 666, 2 used | 666, none used | 450 |
-| Size | about 107,000 cells, 29 macros | 64,794 placed cells | 63,120 | 46,469, 21 macros |
+| Size | about 107,000 cells, 29 macros | 65,250 placed cells | 64,092 | 46,986, 21 macros |
 
-1. Run release-1.2 at commit 18c2e96 (`runs/2026-12-26-release-1.2.rst`). Figures of the unchanged slice and
-   tops that its record does not quote are from run release-1.1 at 63037fd, whose layouts it rebuilt byte for
-   byte. Coverage and mutants are from the trigger rearm's sign-off runs (record committed at 60be1fe) and,
-   for the slice, the mutant run at 2b446c3. Runs release-1.5 (61e4023) and signoff-bd3b7c8 (bd3b7c8) rebuilt
-   these layouts byte for byte and passed again.
-2. Run release-1.5 at commit 61e4023 (`runs/2026-12-27-release-1.5.rst`), passed again by run signoff-bd3b7c8
-   at bd3b7c8 (`runs/2026-12-27-signoff-bd3b7c8.rst`).
-3. Runs r32-first-pass at f928657 (layouts from e2515a8 on) and signoff-r32 at cdded96
-   (`runs/2026-12-27-derivative-first-pass.rst`). The die goal was locked at 9019079, after these runs.
+Every figure of a top, and every row that spans the levels (verdict, flat timing, scan enable, timing models,
+IR drop sums, power, SLVT share of the top, size), is from run release-1.7 at commit 7efa093
+(`runs/2026-12-27-release-1.7.rst`), which laid out every top again and rebuilt every slice and front-end byte
+for byte. The slices' and front-ends' own figures are from earlier runs of those layouts:
 
-Run release-1.6 at commit fb75fa9 (`runs/2026-12-27-release-1.6.rst`) rebuilt every layout of the three
-products from a fresh clone, byte for byte equal to the runs above, gave SIGNOFF PASS at all eleven
-configurations with the derivative's die goal met (63,103 um2), and passed every own check but the listed miss.
+1. Run release-1.2 at commit 18c2e96 (`runs/2026-12-26-release-1.2.rst`); coverage and mutants of the
+   front-end from the trigger rearm's sign-off runs (record committed at 60be1fe) and of the slice from the
+   mutant run at 2b446c3.
+2. Run release-1.5 at commit 61e4023 (`runs/2026-12-27-release-1.5.rst`).
+3. Runs r32-first-pass at f928657 and signoff-r32 at cdded96 (`runs/2026-12-27-derivative-first-pass.rst`).
+
+The scan enable's row gives the setup slack at SS of its worst path in shift at each level (slice / front-end /
+top). Its hold at FF is above each level's worst hold path, which the hold row gives, except at the 1.1 GHz
+grade's reduced top, where the worst hold path (+5.1 ps) starts at `scan_en`. `runs/results.rst` gives both
+outlines of every level.
 
 ## Closed and open
 
 Release 1.2 (1.0 GHz):
 
-- Closed: SIGNOFF PASS at dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco, every own check of
-  both outlines, the pin comparison of the reduced outline, and the hand-off.
-- Open: its top shows the last trigger's frame on `trig_frame` without its pulse for one cycle when a trigger
-  fires in the edge at which the core reset reaches the front-end. The RTL is frozen, so only the later
-  products mend it.
-- Open: the reduced top keeps 64 port buffers more than 20 um from their pins (`make port-buffers-bad`).
-- tool: the sign-off command refuses a frozen start that is the final layout itself, so the tops' [frozen]
-  tables start from release 1.1's netlists, and `make tops-unchanged` holds the tops' files byte for byte.
-- Open: the patched bench's twelve runs take 46.7 s of CPU time against the 40 s that the sign-off command
-  asks for, which it does not enforce.
+- Closed in run release-1.7: SIGNOFF PASS at dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco,
+  every own check of both outlines, the pin comparison of the reduced outline, the repair tests (`make
+  repair-bench-bad`) and the hand-off. The tops' [frozen] tables hold ports, pins, pin order and outline to
+  release 1.1's tops.
+- Open: not signed off at release 1.7 until a whole `make signoff` passes every step (see above).
+- Open: the reduced top keeps 62 port buffers more than 20 um from their pins (`make port-buffers-bad`),
+  because release 1.2's tops are laid out without the grade's port buffer placement.
+- Open: the patched bench's twelve runs took 38.6 s (base top) and 53.1 s (reduced top) of simulation in run
+  release-1.7, beside the other products' runs, against the 40 s that the sign-off command asks for, which it
+  does not enforce.
+- Release 1.1 (`make signoff-1.1`) is no longer signed off: its frozen tops fail the crossing check in the
+  functional mode (289 raw-reset crossings), which release 1.2 mends with the reset bypass gate.
 
 1.1 GHz grade:
 
-- Closed: SIGNOFF PASS at all four configurations, the power goal met at both tops (67.93 and 67.75 mW), and
-  both outlines' pins equal to release 1.2's.
+- Closed in run release-1.7: SIGNOFF PASS at all four configurations, the power goal met at both tops (67.72
+  and 67.79 mW), both outlines' pins equal to release 1.2's, and the repair tests.
+- Open: not signed off at release 1.7 until a whole `make signoff` passes every step (see above).
 - Open: the power saving rests on the SRAMs' typical-only Liberty, which charges every clock edge whatever the
   enable. A compiled SRAM that draws less while deselected would gain less from the memory clock gates.
 - Open: the slice catches 28 of 30 mutants, one below release 1.4, because two survivors change only power.
@@ -101,14 +117,15 @@ Release 1.2 (1.0 GHz):
 32-row derivative:
 
 - Closed: SIGNOFF PASS at its three levels with the die goal met (63,103 of at most 63,104 um2), the top's
-  pins on release 1.2's edges, 19 of the 20 target lines, and its hand-off views (`make handoff GRADE=r32`),
-  all in run release-1.6.
+  pins on release 1.2's edges, 19 of the 20 target lines, the repair tests and its hand-off views (`make
+  handoff GRADE=r32`), all in run release-1.7.
 - Open: the slice starts at 35.71% utilization against 52%. This is a listed miss, the row
   `dtg_slice_r32-start_utilization` of `tb/pending`, the project's one list of open items, and `make targets
   GRADE=r32` prints it as MISS. At 52% the stacked count macros' write wires overflowed the global route in
   every floorplan tried, and only an 11.2 um datapath channel routed clean.
 - tool: the memory clock monitor is not in the sign-off testbench, whose design check refuses a bench that
-  binds into the design (`tb/pending`). `make derivative-memory-clock` runs it in every test.
+  binds into the design (`tb/pending`; tried again with signoff 1.6d for release 1.7). `make
+  derivative-memory-clock` runs it in every test.
 - Open: front-end mutant 2 (readout requests 6 cycles apart in place of 8) survives sign-off, because the
   locked testbench does not check the density stream's pace. `make derivative-readout-pace` catches it.
 
@@ -131,16 +148,18 @@ netlist, the early checks of every level and outline, and the frame number proof
 copy it runs the changed levels' descriptions and the top's testbench, shows that testbench failing on the
 frozen RTL, and proves the frame number. For the 1.1 GHz grade and the derivative it makes each copy,
 synthesizes every level, runs the top's testbench, shows the testbench failing on the frozen RTL (grade) or on a
-broken copy (derivative), and runs the early checks on the synthesized netlists. It also proves the memory clock
-gates on the memory models. `make ci` runs three steps at a time with four cores each, and fails at the end,
-naming each failed step. `.ci/run` installs any missing package and calls it. It passed in 12.3 minutes in a
-fresh clone of fb75fa9.
+broken copy (derivative), and runs the early checks on the synthesized netlists. On each product it shows the
+repair tests failing on a copy without the repairs and passing on the product's own (`make repair-bench-bad`).
+It also proves the memory clock gates on the memory models. `make ci` runs three steps at a time with four
+cores each, and fails at the end, naming each failed step. `.ci/run` installs any missing package and calls
+it. It passed in 16.9 minutes in a fresh clone of 7efa093 with an empty HOME, beside run release-1.7.
 
 | Target | What it runs |
 |---|---|
-| `make signoff` | release 1.6: the three products side by side under `make -j`, each from a clean checkout to GDS, with the late change's patch derived again and applied, the sign-off command on all eleven configurations, the own checks, pin comparisons and hand-off |
+| `make signoff` | release 1.7: the three products side by side under `make -j`, each from a clean checkout to GDS, with the front-end's patch derived again and applied and release 1.2's tops laid out from the patched copy, the sign-off command on all eleven configurations, the own checks, pin comparisons and hand-off |
 | `make signoff-1.2`, `make signoff-1100`, `make signoff-r32` | one product of `make signoff` (the other two also build release 1.2's layouts, whose pins they compare) |
-| `make final`, with `GRADE=1100` or `GRADE=r32` | every level of the base outline to GDS (`make final-dtg_top_reduced` for the reduced top) |
+| `make final`, with `GRADE=1100` or `GRADE=r32` | every level of the base outline to GDS (`make final-dtg_top_reduced` for the reduced top); without `GRADE`, release 1.1's levels |
+| `make eco-tops`, `make eco-images` | release 1.2's changed front-end and both tops to GDS, and the pictures of its tops |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin tables of each outline's top and both partitions (`ECO=1` for release 1.2) |
 
 Each sign-off target runs every step, names each failed step at its end, and fails if any did. A missed
