@@ -953,7 +953,7 @@ include mk/eco.mk
 include mk/memory_clock.mk
 include mk/derivative.mk
 
-# Sign-off of release 1.6: three products, each rebuilt from the sources to its final layouts and views and then
+# Sign-off of release 1.7: three products, each rebuilt from the sources to its final layouts and views and then
 # judged in one sequence. Release 1.2 (the 1.0 GHz grade): release 1.1's layouts, the patch derived again and
 # compared with the committed one, the ECO stage's changed front-end and both tops laid out from the patched
 # copy, the sign-off command on the slice, the changed front-end and both tops in turn, and release 1.1's
@@ -1072,7 +1072,7 @@ R32_STEPS = grade-reports pin-order pin-order-bad port-buffers gate-enables $(DE
 product-r32: layouts-r32 layouts-1.2
 	$(call signoff_sequence,$(R32_SIGNOFF_CONFIGS),$(R32_STEPS),GRADE=r32,_r32,,handoff targets-pending-bad)
 
-# release 1.6: the three products; make -j6 runs them side by side
+# release 1.7: the three products, which make -j runs side by side
 .PHONY: signoff signoff-1.2 signoff-1100 signoff-r32 signoff-1.1
 signoff:
 	$(signoff_start)

@@ -606,7 +606,8 @@ beside a sign-off run and the grades' own checks (15-minute load average 19 at i
 in 20.8 minutes in a fresh clone of e4c1159 (the readout pace monitor added) on a nearly idle machine, two steps
 at a time. With three steps at a time it passed in 15.3 minutes in a fresh clone of f866402 with an empty HOME
 (load average 8.4 during it). At release 1.6 (fb75fa9) it passed in 12.3 minutes with nothing else running,
-and in 21.9 minutes beside the release run (load about 30 on 15 cores).
+and in 21.9 minutes beside the release run (load about 30 on 15 cores). At 7efa093, with the repair tests, it
+passed in 16.9 minutes beside run release-1.7.
 
 CI leaves the rest to ``make signoff``:
 
@@ -645,7 +646,7 @@ CI leaves the rest to ``make signoff``:
 Sign-off runs
 ~~~~~~~~~~~~~
 
-``make signoff`` signs off release 1.6, which holds the three products, and runs each product's sequence side by
+``make signoff`` signs off release 1.7, which holds the three products, and runs each product's sequence side by
 side under ``make -j``. Runs release-1.5 and signoff-bd3b7c8 ran the earlier ``make signoff`` of the two grades,
 and run signoff-r32 the derivative alone.
 
