@@ -574,7 +574,8 @@ $(CI_GRADE_EARLY): ci-grade-early-%: ci-grade-synth
 
 # the 32-row derivative: its copy of the sources and its synthesized levels, the top's description and
 # testbench, the testbench failing on a broken copy, the repair tests failing without the command port repair,
-# and the early checks of every level on the synthesized netlists; its coverage, mutants, memory clock monitor and proof run in make signoff-r32
+# and the early checks of every level on the synthesized netlists; its coverage, mutants, memory clock monitor
+# and proof run in make signoff-r32
 R32_BUILD = build/grade_r32
 CI_R32_EARLY = $(foreach level,$(LEVELS),ci-r32-early-$(level))
 CI_R32_STEPS = ci-r32-bench ci-r32-bench-bad $(CI_R32_EARLY)
