@@ -13,7 +13,8 @@ There are three products of the same function and top-level pins:
 - Release 1.2, the 1.0 GHz grade: release 1.1's frozen RTL with the patches of `eco/`. The trigger rearm is a
   metal-only ECO of the routed front-end. Three repairs of the top (`trig_frame` cleared with the core reset, a
   command port that keeps a command strobed while a withdrawn one completes, and a test-mode reset bypass that
-  passes the reset pins only in test mode) are laid out in both outlines' tops, which are laid out again from the patched copy.
+  passes the reset pins only in test mode) are in both outlines' tops, which are laid out again from the
+  patched copy.
 - The 1.1 GHz grade (`GRADE=1100`), release 1.2's function at a 909 ps clock on the same die, pins and bumps.
   Each SRAM's clock is gated by the macro's chip enable.
 - The 32-row derivative (`GRADE=r32`), at 1.0 GHz with 32 amplitude rows, two count macros a slice and 21 SRAM
