@@ -654,6 +654,17 @@ targets run are in ``results.rst``.
      - 0
      - tops: 2049.6 (1.2), 1943.2 (1.1 GHz), 1957.9 (r32)
      - partitions as release-1.6
+   * - signoff-5396743
+     - 5396743
+     - every level of the three products
+     - make signoff in a clean clone: SIGNOFF PASS at all eleven, every own check passed; open, one listed miss (derivative slice starting utilization)
+     - as release-1.7 (every sign-off figure equal)
+     - 0
+     - as release-1.7
+     - 0
+     - 0
+     - as release-1.7
+     - 35.71% (derivative slice, listed miss)
 
 Records
 -------
@@ -751,3 +762,7 @@ Records
   enable timed against its budget in shift, the reset bypass gate that the functional-mode crossing check
   asked for, release 1.2's tops laid out again, the record renewed, and the release run's one stale failing
   case.
+
+``2026-12-28-signoff-5396743.rst``
+  The whole make signoff after the mended failing case, in a clean clone, passing every step of the three
+  products with the derivative's one listed miss; the lines of its log that give each verdict.
