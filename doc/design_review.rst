@@ -317,7 +317,8 @@ to P9 are its findings. The patch was not edited after the review.
        910 ps, so each test sweeps the phases fewer times.
      - changes 909 ps only
      - No change. The checks are windows.
-     - coverage at the grade (lines 100%, branches 99.4% at the tops)
+     - coverage at the grade (lines and branches 100% at both tops, run
+       signoff-5396743)
    * - P8
      - A ``timescale`` directive stays in force for files compiled after
        the testbench.

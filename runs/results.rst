@@ -3,10 +3,12 @@ Results
 
 Lefkada-DTG is built as three products of one function: release 1.2, which is the 1.0 GHz grade, the 1.1 GHz
 grade (``GRADE=1100``, ``build/grade_1100``) and the 32-row derivative (``GRADE=r32``, ``build/grade_r32``).
-Release 1.7 holds all three (run release-1.7 at 7efa093, ``2026-12-27-release-1.7.rst``). It laid out the tops of
-every product again and rebuilt every slice and front-end of the runs below byte for byte. Each figure below
-names its run, and the table in ``README.rst`` of this folder gives the run's commit. Setup is the sign-off
-command's at SS, hold the worse of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+Release 1.7 holds all three. Run signoff-5396743, one ``make signoff`` in a fresh clone of 5396743 with the
+locked limits beside it (record ``2026-12-28-signoff-5396743.rst``), gave SIGNOFF PASS at all eleven
+configurations and passed every own check, with the derivative's slice utilization as its one listed miss. Both
+grades are signed off at 5396743, and the derivative is not. Every figure of the tables below is from that run;
+the table in ``README.rst`` of this folder lists the runs. Setup is the sign-off command's at SS, hold the worse
+of SS and FF. Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
 The two grades
 --------------
@@ -25,37 +27,6 @@ compare-pins-release GRADE=1100``). Its RTL is release 1.2's, repairs included, 
 macro's clock comes through a clock gate opened by the macro's chip enable, which halves the grade's power at the
 workload.
 
-Run release-1.5 was one ``make signoff`` in a fresh clone of 61e4023 with the locked limits beside it
-(record ``2026-12-27-release-1.5.rst``), 131 minutes. It gave SIGNOFF PASS at all eight configurations,
-dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco for the 1.0 GHz grade and dtg_slice_1100,
-dtg_frontend_1100, dtg_top_1100 and dtg_top_reduced_1100 for the 1.1 GHz grade. Both outlines' pins of the
-1.1 GHz grade were identical to release 1.2's, both grades' hand-off views were built, and every own check of
-both outlines of both grades passed but one. ``memory-gate-proof-bad`` failed in that run, because its proof
-runs joined make's job server under ``make -j2`` and two of them waited for a slot until their time limit.
-Commit aa8410d gives those runs a job server of their own, and in the same clone at aa8410d ``make -j2
-GRADE=1100 memory-gate-proof memory-gate-proof-bad`` passed.
-
-Run signoff-bd3b7c8, a second whole ``make signoff`` in a fresh clone of bd3b7c8 after the job server fixes,
-passed every level and every check of both grades in 151 minutes (record ``2026-12-27-signoff-bd3b7c8.rst``).
-The 32-row derivative's later changes to the flow scripts left both grades' 104 layout and view files and the
-derived patch byte for byte as that run built them, and the own checks whose scripts changed passed again on
-both grades. ``signoff lock`` passes.
-
-Run release-1.7 was one ``make -j4 THREADS=4 signoff`` in a fresh clone of 7efa093 (128 minutes). It laid out
-the tops of all three products again, with shift timing that now includes ``scan_en``. The sign-off command gave
-SIGNOFF PASS at all eleven configurations, every other step and own check passed, and the derivative's slice
-utilization was the one listed miss, but the run ended ``signoff: failed`` on one step. The failing case
-``make port-buffers-bad GRADE=1100`` requires release 1.2's reduced top to fail the port buffer check with 98
-port buffers over 20 um and 69 faults. The top laid out again still fails the check, but with other counts::
-
-  port buffer distance: 221 ports, 9 without a port buffer, 62 port buffers over 20 um, 70 faults, worst 110.88 um
-  signoff: failed:
-  make port-buffers-bad GRADE=1100
-
-The 98 and 69 had been counted on a layout of the top made before the reset bypass gate. Commit 8f51bdd makes
-the step expect 62 and 70, and the step alone then passed on run release-1.7's build. No whole ``make signoff``
-run of release 1.7 has passed every step yet.
-
 Power of the 1.1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -67,8 +38,8 @@ The changes of release 1.5 are all in the 1.1 GHz grade (run power-recovery, rec
   enables are high in 0.06% to 12.9% of the workload's cycles (``make power-breakdown GRADE=1100`` gives the
   breakdown of every level). Each macro's clock now comes through a clock gate opened by its chip enable, with
   the scan enable on its test enable (``grade/1100/memory-clock-gates.patch``, five gates a slice and one in
-  the front-end). The block drew 67.93 mW at the base top and 67.75 mW at the reduced top in run release-1.5,
-  and 67.72 and 67.79 mW in run release-1.7 with the tops laid out again, against the goal of at most 131.2 mW.
+  the front-end). The block draws 67.72 mW at the base top and 67.79 mW at the reduced top (run
+  signoff-5396743), against the goal of at most 131.2 mW.
 - A proof for each memory model shows the gated memory keeping the same array and read port as one on the free
   clock (``make memory-gate-proof``, with ``memory-gate-proof-bad``). A monitor in the grade's testbench
   requires each memory's clock to pulse exactly in the cycles in which a unit asked for an access (``make
@@ -81,13 +52,7 @@ The changes of release 1.5 are all in the 1.1 GHz grade (run power-recovery, rec
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Every figure of a top, and every row that spans the levels (verdict, flat timing, the scan enable, timing
-models, IR drop sums, power, scan chains, spare cells and size), comes from run release-1.7 at 7efa093, which
-laid out the four tops again. The slices' and front-ends' own figures are those of earlier runs, which
-release-1.7 rebuilt byte for byte: run release-1.2's in the 1.0 GHz columns, and run release-1.5's in the
-1.1 GHz columns. In run release-1.7 the sign-off command's record check passed at every configuration, with the
-tops' power within 0.4% of the figures recorded before the tops were laid out again. The last column names the
-check or step that gave each figure.
+Every figure of this table is from run signoff-5396743. The last column names the check or step that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +92,7 @@ check or step that gave each figure.
      - func: setup +5.1 ps, hold +9.4 ps; shift: setup +745.1 ps, hold +9.4 ps
      - func: setup +24.8 ps, hold +9.4 ps; shift: setup +742.7 ps, hold +4.1 ps
      - make flat-timing
-   * - Scan enable in shift (c)
+   * - Scan enable in shift (a)
      - 4 ns input budget, setup at SS and hold at FF
      - setup: slice +5.06 ns, front-end +5.48 ns, top +5.02 ns; hold above the worst listed path: slice
        +5.3 ps, front-end +10.1 ps, top +12.8 ps
@@ -166,14 +131,14 @@ check or step that gave each figure.
      - make formal, make eco-formal
    * - Coverage
      - 90% of lines and branches
-     - top: lines 100%, branches 100%; front-end 100% and 100% (a)
+     - top: lines 100%, branches 100%; slice 100% and 100%; front-end 100% and 100%
      - same RTL
-     - top: lines 100%, branches 100%; slice 100% and 100%; front-end 100% and 99.4%
+     - top: lines 100%, branches 100%; slice 100% and 100%; front-end 100% and 100%
      - same
      - sign-off coverage
    * - Mutants caught
      - 26 of 30, and 14 of 20 in control logic
-     - top 28 of 30 and 20 of 20, front-end 29 of 30 and 19 of 20 (a); slice 29 of 30 and 19 of 20 (b)
+     - top 28 of 30 and 20 of 20, front-end 29 of 30 and 19 of 20, slice 29 of 30 and 19 of 20
      - same RTL
      - top 28 of 30 and 20 of 20, front-end 29 of 30 and 19 of 20, slice 28 of 30 and 19 of 20 (release 1.4:
        29 of 30)
@@ -181,10 +146,10 @@ check or step that gave each figure.
      - sign-off mutants
    * - Port budgets
      - 450, 500, 550 ps; ring 4 ns
-     - met, port skew 18.2 ps (clk)
+     - met, port skew 23.0 ps (clk)
      - met, 19.2 ps
      - met, port skew 28.8 ps (at most 45.5)
-     - met, 22.4 ps
+     - met, 22.5 ps
      - sign-off clocks
    * - Port buffers
      - (own check) each port's first cell, within 20 um of its pin
@@ -272,20 +237,11 @@ check or step that gave each figure.
      - 64,497
      - make size
 
-(a) The sign-off run of the changed front-end that the trigger rearm's record gives
-(``2026-12-26-trigger-rearm-function.rst``, committed at 60be1fe). Run release-1.2 at 18c2e96 passed the same
-checks on the same testbench.
-
-(b) The slice is release 1.1's. Its count is the mutant record's run at 2b446c3 (``2026-12-25-mutants.rst``).
-
-(c) Worst path from ``scan_en`` in each level's shift reports (five paths for each path group), setup at SS and
+(a) Worst path from ``scan_en`` in each level's shift reports (five paths for each path group), setup at SS and
 hold at FF. Where no listed hold path starts at ``scan_en``, its slack is above the worst listed path, whose
 slack is given. At the tops the paths from ``scan_en`` into the other clock's domain, bounded by the 10 ns shift
 period, are not among the listed paths of their group, so their slack is above the top's worst shift setup
 path (+0.75 to +0.83 ns).
-
-Run release-1.2 rebuilt release 1.1's slice byte for byte. Its starting utilization, which the release 1.2
-record does not quote, comes from run release-1.1 at 63037fd (``2026-12-26-release.rst``).
 
 32-row derivative
 -----------------
@@ -294,27 +250,15 @@ The derivative is the 1.1 GHz grade's RTL with ROWS = 32 at the 1.0 GHz clock, w
 slice and 21 SRAM macros in the block, made as a patched copy (``grade/r32``) so that release 1.2 and the
 1.1 GHz grade rebuild as they were. Its specification is the section "32-row derivative" of
 ``doc/interface.rst``, its plan the section of the same name in ``doc/plan.rst``, and its plan's review rows R1
-to R9 of ``doc/design_review.rst``. Its RTL is frozen at ``grade/r32/rows.patch`` of e2515a8. Its first full
-pass (run r32-first-pass, layouts at commits e2515a8 to f928657, record
-``2026-12-27-derivative-first-pass.rst``) took dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32 to GDS and
-through the sign-off command in every mode. The sign-off command gives SIGNOFF PASS at all three levels, but the
-derivative is not signed off. Its slice starts at 35.71% utilization against the requirements' 52%, which
-``make targets GRADE=r32`` failed in that pass (19 of 20 lines passed). The miss now stands as the row
-``dtg_slice_r32-start_utilization`` of ``tb/pending``, the project's one list of open items, because the sign-off
-command refuses a second list, and ``make targets`` prints the line as MISS (``make targets-pending-bad
-GRADE=r32`` shows the check failing without that row).
-
-``make signoff-r32`` ran end to end at cdded96 in the main checkout (run signoff-r32, 46 minutes), with the
-layouts unchanged. It gave SIGNOFF PASS at the three levels and every step and own check passed but ``make
-targets GRADE=r32``, so it ended ``signoff: failed``. The derivative's rows in ``signoff.csv`` come from its
-sign-off runs of the first pass. The top's die goal of at most 63,104 um2 was locked at 9019079, after both
-runs. Run release-1.6 rebuilt the same layouts and gave SIGNOFF PASS at all three levels, with the goal met
-(63,103 um2), every own check passing and the slice's starting utilization as the one listed miss. It also
-built the derivative's hand-off views. Run release-1.7 laid out the top again with the top repairs and gave
-SIGNOFF PASS at the three levels, with the goal met, every own check and failing case of the derivative passing
-and the same listed miss. In the table below the top's figures and the rows that span the levels come from run
-release-1.7, and the slice's and front-end's own figures from the first pass, which release-1.7 rebuilt byte for
-byte.
+to R9 of ``doc/design_review.rst``. Its RTL is frozen at ``grade/r32/rows.patch`` of e2515a8, and its first
+full pass, which set its floorplan, is recorded in ``2026-12-27-derivative-first-pass.rst``. In run
+signoff-5396743 the sign-off command gave SIGNOFF PASS at dtg_slice_r32, dtg_frontend_r32 and dtg_top_r32, with
+the top's die goal met (63,103 of at most 63,104 um2), and every own check and failing case of the derivative
+passed, but the derivative is not signed off. Its slice starts at 35.71% utilization against the requirements'
+52%. The miss stands as the row ``dtg_slice_r32-start_utilization`` of ``tb/pending``, the project's one list of
+open items, because the sign-off command refuses a second list, and ``make targets GRADE=r32`` prints the line
+as MISS (``make targets-pending-bad GRADE=r32`` shows the check failing without that row). Every figure of the
+table below is from run signoff-5396743.
 
 .. image:: img/dtg_top_r32_routed.png
    :width: 320
@@ -329,7 +273,7 @@ byte.
      - From
    * - Sign-off verdict
      - SIGNOFF PASS at every level
-     - PASS at all three levels (run release-1.7)
+     - PASS at all three levels, not signed off (listed miss)
      - sign-off
    * - Core clock, setup
      - 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty
@@ -347,7 +291,7 @@ byte.
      - met in func and shift at SS and FF
      - func: setup +31.7 ps, hold +10.3 ps (FF); shift: setup +802.2 ps, hold +10.3 ps
      - make flat-timing GRADE=r32
-   * - Scan enable in shift (c)
+   * - Scan enable in shift (a)
      - 4 ns input budget, setup at SS and hold at FF
      - setup: slice +5.03 ns, front-end +5.55 ns, top +5.24 ns; hold above the worst listed path: slice
        +11.8 ps, front-end +13.0 ps, top +9.5 ps
@@ -371,7 +315,7 @@ byte.
      - sign-off coverage, mutants
    * - Port budgets
      - 450, 500, 550 ps; ring 4 ns
-     - met, port skew 11.3 ps
+     - met, port skew 13.1 ps
      - sign-off clocks
    * - Port buffers
      - (own check) each port's first cell, within 20 um of its pin
@@ -426,15 +370,11 @@ byte.
 Closed and open
 ---------------
 
-Both grades were signed off at every level of both outlines with release 1.5's tops, with SIGNOFF PASS at all
-eight configurations in runs release-1.5 and signoff-bd3b7c8. Release 1.7, whose tops are laid out again, is
-not signed off yet. In run release-1.7 the sign-off command gave SIGNOFF PASS at all eleven configurations and
-every other step and own check passed, but the failing case ``make port-buffers-bad GRADE=1100`` failed on
-release 1.2's new reduced top (62 port buffers over 20 um and 70 faults, against the 98 and 69 it expected), so
-the run ended ``signoff: failed``. With the expectation mended at 8f51bdd the step passes on that run's build. The 1.1 GHz grade's pins are release 1.2's in both outlines, and both of its
-tops meet the power goal of at most 131.2 mW at the workload (67.72 and 67.79 mW). No sign-off item of either
-grade is pending. ``tb/pending`` holds the derivative's two rows, its slice's starting utilization and its memory
-clock monitor.
+Both grades are signed off at 5396743: in run signoff-5396743 the sign-off command gave SIGNOFF PASS at every
+level of both outlines of both grades, and every own check passed. The 1.1 GHz grade's pins are release 1.2's in
+both outlines, and both of its tops meet the power goal of at most 131.2 mW at the workload (67.72 and
+67.79 mW). No sign-off item of either grade is pending. ``tb/pending`` holds the derivative's two rows, its
+slice's starting utilization and its memory clock monitor.
 
 32-row derivative
 ~~~~~~~~~~~~~~~~~
@@ -455,7 +395,7 @@ clock monitor.
   every 6 cycles in place of 8) survives sign-off's mutant check. A monitor of the project's own (``make
   derivative-readout-pace GRADE=r32``) requires any two column requests to be at least 8 cycles apart in all 12
   tests, and ``derivative-readout-pace-bad`` shows it failing that mutant. Like the memory clock monitor it runs
-  outside sign-off. It joined ``make signoff-r32`` after run signoff-r32 and passed on its own at 1450d4b.
+  outside sign-off, in ``make signoff``.
 - The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
   pins differs.
 
@@ -499,7 +439,7 @@ clock monitor.
 - The grade's flow settings (``DENSE_MESH``, ``PORT_BUFFERS_AT_PINS``, ``SLEW_MARGIN``, ``GRADE_TOP_ENV``) are
   special cases selected by ``GRADE``, and release 1.2's tops are laid out without them. Release 1.2's reduced
   top therefore has 62 port buffers more than 20 um from their pins, repair buffers stand between 70 ports and
-  their port buffers, and 9 ports have none (``make port-buffers-bad``, run release-1.7).
+  their port buffers, and 9 ports have none (``make port-buffers-bad``).
 - ``scan_en`` and ``test_mode`` have no port buffer at either grade's tops. The flow's port buffering passes
   over ports that the functional constraints hold by case analysis, and each net reaches a single buffer of the
   signal's tree.
@@ -529,15 +469,14 @@ Release 1.2, and points common to both grades
   check. The choice of patch times every variant on estimated wires and lays out only the six best.
 - Front-end mutant 101 (``record_duration != 0`` stuck at 1) survives. With the new rule no input at the pins
   reaches it (``2026-12-26-trigger-rearm-function.rst``).
-- The patched bench's twelve runs of run release-1.2 took 46.7 s of CPU time on a nearly idle machine and 45
-  to 54 s with other work beside them, against the 40 s that the sign-off command asks for (it does not enforce
-  it). Release 1.1's bench took 43.3 s in the same idle measurement. frame_carry takes 23 to 34 s of it, in the
-  simulation of the design itself, because the carry into bit 21 needs 2,097,152 cycles, and the project keeps it
-  at full length as the only run that reaches the carry at the gate level and in the mutant count
-  (``2026-12-26-release-1.2.rst``). These figures predate the repair tests, which lengthen the ring_reset and
-  core_reset runs. In run release-1.7, with the repair tests and beside the other products' sign-off runs, the
-  twelve runs took 38.6 s (base top) and 53.1 s (reduced top) of CPU time on release 1.2, 47.1 and 55.9 s on
-  the 1.1 GHz grade and 40.0 s on the derivative (``rtl_simulation_s``).
+- The bench's twelve runs take more than the 40 s of CPU time that the sign-off command asks for (it does not
+  enforce it). In run signoff-5396743, beside the other products' sign-off runs, they took 41.5 s (base top)
+  and 43.1 s (reduced top) on release 1.2, 44.5 and 50.1 s on the 1.1 GHz grade and 38.9 s on the
+  derivative (``rtl_simulation_s``). frame_carry takes most of it, in the simulation of the design itself,
+  because the carry into bit 21 needs 2,097,152 cycles, and the project keeps it at full length as the only run
+  that reaches the carry at the gate level and in the mutant count (``2026-12-26-release-1.2.rst``, which
+  measured 23 to 34 s of it before the repair tests). The repair tests lengthen the ring_reset and core_reset
+  runs.
 - Frame number bits 22 to 47 are set by no test. The proof covers them on the RTL of the front-end, under the
   assumptions its record lists. It does not cover when the trigger fires, the trigger log's copy of the frame
   number, or the top's output register of ``trig_frame``.
@@ -547,11 +486,11 @@ Release 1.2, and points common to both grades
   macro.
 - Release 1.1's tops had their spare groups up to 60 um (base outline) and 38 um (reduced) from a point of
   their free area, against 12 to 14 um in the partitions, because the top's free area is its channels and
-  central column. No check of run release-1.7 measures this on the tops laid out again.
+  central column. No check measures this on the tops laid out again.
 - Flat timing reads less hold margin than sign-off of the top on the spectrum inputs, because it counts their
   port budgets from a register nearer the mean of every level's clock arrivals (about 4.7 ps), and its
   extraction differs from sign-off's (2.2 ps). No model is optimistic (``2026-12-26-model-check.rst``). Those
-  figures are the record's, on release 1.1's top. In run release-1.7 flat timing gives the base top's
+  figures are the record's, on release 1.1's top. In run signoff-5396743 flat timing gives the base top's
   ``s_axis_spec_tdata[56]`` input +4.3 ps at SS, where sign-off of the top gives +22.0 ps, a gap larger than
   those two effects, which no run has yet broken down.
 - The model check compares SS and FF in functional mode, with the flow's parasitics, one driving cell, one
@@ -594,20 +533,8 @@ sign-off run in them four cores (``signoff run -j 4``), because the command othe
 machine. CI therefore takes at most twelve of the machine's 15 cores. A failing step does not stop the others,
 and ``make ci`` fails at the end, naming each step that failed.
 
-In fresh clones of 1f50801 with an empty HOME, ``.ci/run`` took 13.6 and 13.0 minutes beside other work
-(mean load average 9.5 and 8.5, CI included), against 20.6 minutes for the same steps one after another at 9.7,
-and 14.1 minutes in a fresh clone of 3b56d92 with release 1.4's release run beside it (mean load average 13.7,
-record ``2026-12-26-ci-time.rst``). With the memory clock gates' proof and monitor added, ``.ci/run`` passed in
-15.4 minutes in a fresh clone of 61e4023 with an empty HOME and release 1.5's release run beside it (15-minute
-load average 12.5 at its end), and in 16.1 minutes in a fresh clone of caeb9f5, after the proof runs got a job
-server of their own, with nothing else running. With the 32-row derivative's steps added (``make ci-r32``,
-4.8 minutes on its own at ``-j 2``), it passed in 18.8 minutes in a fresh clone of 849fcf2 with an empty HOME,
-beside a sign-off run and the grades' own checks (15-minute load average 19 at its start and 15 at its end), and
-in 20.8 minutes in a fresh clone of e4c1159 (the readout pace monitor added) on a nearly idle machine, two steps
-at a time. With three steps at a time it passed in 15.3 minutes in a fresh clone of f866402 with an empty HOME
-(load average 8.4 during it). At release 1.6 (fb75fa9) it passed in 12.3 minutes with nothing else running,
-and in 21.9 minutes beside the release run (load about 30 on 15 cores). At 7efa093, with the repair tests, it
-passed in 16.9 minutes beside run release-1.7.
+``.ci/run`` passed in 16.9 minutes in a fresh clone of 7efa093 with an empty HOME, beside run release-1.7.
+The record ``2026-12-26-ci-time.rst`` gives how the steps were split and run side by side.
 
 CI leaves the rest to ``make signoff``:
 
@@ -647,8 +574,7 @@ Sign-off runs
 ~~~~~~~~~~~~~
 
 ``make signoff`` signs off release 1.7, which holds the three products, and runs each product's sequence side by
-side under ``make -j``. Runs release-1.5 and signoff-bd3b7c8 ran the earlier ``make signoff`` of the two grades,
-and run signoff-r32 the derivative alone.
+side under ``make -j``. Run signoff-5396743 is that run at 5396743.
 
 For release 1.2 it rebuilds release 1.1's layouts of both outlines from the RTL to GDS, derives the front-end's
 patch again and compares it with the committed one (``make eco-patch``), applies it to the routed front-end

@@ -21,17 +21,11 @@ There are three products of the same function and top-level pins:
   macros, on a die of 286.416 x 220.32 um.
 
 The two grades come in two outlines, the base outline and a reduced one without the north 8% of the height.
-Up to release 1.6 (commit fb75fa9), release 1.2's tops were release 1.1's top layouts, copied with the changed
-front-end merged into their GDS and held byte for byte by `make tops-unchanged`. That copy step and its check
-are no longer in the tree, since the tops are laid out again, and run at fb75fa9.
 
-Release 1.7 holds all three products with the top repairs, the scan enable timed in shift and the reset
-crossing checked in the functional mode. Run release-1.7 (one `make signoff` in a fresh clone of 7efa093) gave
-SIGNOFF PASS at all eleven configurations, and every own check passed but one failing case whose expected counts
-were stale (`make port-buffers-bad GRADE=1100`). That step was mended at 8f51bdd and passes on the run's build,
-but no whole `make signoff` run of release 1.7 has passed every step yet, so neither grade is signed off at
-release 1.7. The derivative is not signed off either, because its slice misses the starting utilization
-(below).
+Release 1.7 holds all three products. Run signoff-5396743, one `make signoff` in a fresh clone of commit
+5396743 with the locked limits beside it, gave SIGNOFF PASS at all eleven configurations and passed every own
+check, with the derivative's slice utilization as the one listed miss. Both grades are signed off at 5396743.
+The derivative is not signed off, because its slice misses the starting utilization (below).
 
 <img src="runs/img/dtg_top_routed_small.png" width="480" alt="Routed top level in the base outline: four slices, the front-end between them">
 
@@ -43,9 +37,9 @@ view only, which every corner uses with a 10% derate, so the rows marked (est.) 
 that start or end at an SRAM, the timing models, IR drop and power. `runs/results.rst` gives each figure with
 the check that made it, and both outlines in full.
 
-| Target | Specified | 1.0 GHz, release 1.2 (1) | 1.1 GHz grade (2) | 32-row derivative (3) |
+| Target | Specified | 1.0 GHz, release 1.2 | 1.1 GHz grade | 32-row derivative |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS at all four configurations | PASS at all four | PASS at all three, not signed off |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS at all four configurations, signed off at 5396743 | PASS at all four, signed off at 5396743 | PASS at all three, not signed off (listed miss) |
 | Setup WNS (est.) | 1.0 GHz (grade: 909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +51.9 / +23.0 / +122.8 ps | +40.6 / +32.3 / +45.0 ps | +37.1 / +40.3 / +96.7 ps |
 | Hold WNS (est.) | met at SS and FF, 8 ps uncertainty | +5.3 / +10.1 / +12.8 ps | +8.2 / +14.6 / +11.8 ps | +11.8 / +13.0 / +9.5 ps |
 | Reduced top, setup / hold (est.) | as above | +71.7 / +11.8 ps | +30.7 / +5.1 ps | no reduced outline |
@@ -56,7 +50,7 @@ the check that made it, and both outlines in full.
 | Frame number | 48 bits, one per spectrum | proved on the patched RTL | proved on the grade's copy | proved on the front-end |
 | Coverage, top | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 28 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 29 / 28 / 28 of 30, 19 / 19 / 19 of 20 |
-| Port budgets | 450, 500, 550 ps; ring 4 ns | met, skew 18.2 ps | met, skew 28.8 ps | met, skew 11.3 ps |
+| Port budgets | 450, 500, 550 ps; ring 4 ns | met, skew 23.0 ps | met, skew 28.8 ps | met, skew 13.1 ps |
 | Port buffers (own check) | first cell within 20 um of its pin | not checked (as built) | within 2.38 um | within 1.32 um |
 | Starting utilization | 52% in slices and front-end | 52.07% / 51.98% | 52.15% / 51.90% | **35.71% (missed)** / 52.53% |
 | Die | about 1.3:1; at most 73,830 um2 (derivative 63,104 um2) | 307.908 x 239.76 um, 73,824 um2 | same die | 286.416 x 220.32 um, 63,103 um2 |
@@ -70,16 +64,8 @@ the check that made it, and both outlines in full.
 | Spare cells | about 1% of each level | 666, 2 used | 666, none used | 450 |
 | Size | about 107,000 cells, 29 macros | 65,250 placed cells | 64,092 | 46,986, 21 macros |
 
-Every figure of a top, and every row that spans the levels (verdict, flat timing, scan enable, timing models,
-IR drop sums, power, SLVT share of the top, size), is from run release-1.7 at commit 7efa093
-(`runs/2026-12-27-release-1.7.rst`), which laid out every top again and rebuilt every slice and front-end byte
-for byte. The slices' and front-ends' own figures are from earlier runs of those layouts:
-
-1. Run release-1.2 at commit 18c2e96 (`runs/2026-12-26-release-1.2.rst`); coverage and mutants of the
-   front-end from the trigger rearm's sign-off runs (record committed at 60be1fe) and of the slice from the
-   mutant run at 2b446c3.
-2. Run release-1.5 at commit 61e4023 (`runs/2026-12-27-release-1.5.rst`).
-3. Runs r32-first-pass at f928657 and signoff-r32 at cdded96 (`runs/2026-12-27-derivative-first-pass.rst`).
+Every figure is from run signoff-5396743 (`runs/2026-12-28-signoff-5396743.rst`), the sign-off command's
+reports and the own checks of that one `make signoff`.
 
 The scan enable's row gives the setup slack at SS of its worst path in shift at each level (slice / front-end /
 top). Its hold at FF is above each level's worst hold path, which the hold row gives, except at the 1.1 GHz
@@ -90,24 +76,23 @@ outlines of every level.
 
 Release 1.2 (1.0 GHz):
 
-- Closed in run release-1.7: SIGNOFF PASS at dtg_slice, dtg_frontend_eco, dtg_top_eco and dtg_top_reduced_eco,
-  every own check of both outlines, the pin comparison of the reduced outline, the repair tests (`make
-  repair-bench-bad`) and the hand-off. The tops' [frozen] tables hold ports, pins, pin order and outline to
-  release 1.1's tops.
-- Open: not signed off at release 1.7 until a whole `make signoff` passes every step (see above).
+- Signed off at 5396743 (run signoff-5396743): SIGNOFF PASS at dtg_slice, dtg_frontend_eco, dtg_top_eco and
+  dtg_top_reduced_eco, every own check of both outlines, the pin comparison of the reduced outline, the repair
+  tests (`make repair-bench-bad`) and the hand-off. The tops' [frozen] tables hold ports, pins, pin order and
+  outline to release 1.1's tops.
 - Open: the reduced top keeps 62 port buffers more than 20 um from their pins (`make port-buffers-bad`),
   because release 1.2's tops are laid out without the grade's port buffer placement.
-- Open: the patched bench's twelve runs took 38.6 s (base top) and 53.1 s (reduced top) of simulation in run
-  release-1.7, beside the other products' runs, against the 40 s that the sign-off command asks for, which it
-  does not enforce.
+- Open: the patched bench's twelve runs took 41.5 s (base top) and 43.1 s (reduced top) of simulation in
+  run signoff-5396743, beside the other products' runs, against the 40 s that the sign-off command asks for,
+  which it does not enforce.
 - Release 1.1 (`make signoff-1.1`) is no longer signed off: its frozen tops fail the crossing check in the
   functional mode (289 raw-reset crossings), which release 1.2 mends with the reset bypass gate.
 
 1.1 GHz grade:
 
-- Closed in run release-1.7: SIGNOFF PASS at all four configurations, the power goal met at both tops (67.72
-  and 67.79 mW), both outlines' pins equal to release 1.2's, and the repair tests.
-- Open: not signed off at release 1.7 until a whole `make signoff` passes every step (see above).
+- Signed off at 5396743 (run signoff-5396743): SIGNOFF PASS at all four configurations, every own check of
+  both outlines, the power goal met at both tops (67.72 and 67.79 mW), both outlines' pins equal to release
+  1.2's, and the repair tests.
 - Open: the power saving rests on the SRAMs' typical-only Liberty, which charges every clock edge whatever the
   enable. A compiled SRAM that draws less while deselected would gain less from the memory clock gates.
 - Open: the slice catches 28 of 30 mutants, one below release 1.4, because two survivors change only power.
@@ -119,14 +104,14 @@ Release 1.2 (1.0 GHz):
 
 - Closed: SIGNOFF PASS at its three levels with the die goal met (63,103 of at most 63,104 um2), the top's
   pins on release 1.2's edges, 19 of the 20 target lines, the repair tests and its hand-off views (`make
-  handoff GRADE=r32`), all in run release-1.7.
+  handoff GRADE=r32`), all in run signoff-5396743.
 - Open: the slice starts at 35.71% utilization against 52%. This is a listed miss, the row
   `dtg_slice_r32-start_utilization` of `tb/pending`, the project's one list of open items, and `make targets
   GRADE=r32` prints it as MISS. At 52% the stacked count macros' write wires overflowed the global route in
   every floorplan tried, and only an 11.2 um datapath channel routed clean.
 - tool: the memory clock monitor is not in the sign-off testbench, whose design check refuses a bench that
-  binds into the design (`tb/pending`; tried again with signoff 1.6d for release 1.7). `make
-  derivative-memory-clock` runs it in every test.
+  binds into the design (`tb/pending`; tried with signoff 1.6d). `make derivative-memory-clock` runs it in
+  every test.
 - Open: front-end mutant 2 (readout requests 6 cycles apart in place of 8) survives sign-off, because the
   locked testbench does not check the density stream's pace. `make derivative-readout-pace` catches it.
 
