@@ -82,9 +82,6 @@ Release 1.2 (1.0 GHz):
   outline to release 1.1's tops.
 - Open: the reduced top keeps 62 port buffers more than 20 um from their pins (`make port-buffers-bad`),
   because release 1.2's tops are laid out without the grade's port buffer placement.
-- Open: the patched bench's twelve runs took 41.5 s (base top) and 43.1 s (reduced top) of simulation in
-  run signoff-5396743, beside the other products' runs, against the 40 s that the sign-off command asks for,
-  which it does not enforce.
 - Release 1.1 (`make signoff-1.1`) is no longer signed off: its frozen tops fail the crossing check in the
   functional mode (289 raw-reset crossings), which release 1.2 mends with the reset bypass gate.
 
@@ -116,7 +113,10 @@ Release 1.2 (1.0 GHz):
   locked testbench does not check the density stream's pace. `make derivative-readout-pace` catches it.
 
 In every product, frame number bits 22 to 47 are set by no test and rest on the proof, and the SRAMs are empty
-cells in every GDS. The full lists, with their causes, are in `runs/results.rst`.
+cells in every GDS. The sign-off command asks for at most 40 s of simulation for the bench's twelve runs, which
+it does not enforce: in run signoff-5396743, beside the other products' runs, they took 41.5 s (base top) and
+43.1 s (reduced top) on release 1.2, 44.5 and 50.1 s on the 1.1 GHz grade, and 38.9 s on the derivative.
+The full lists, with their causes, are in `runs/results.rst`.
 
 ## Use
 
