@@ -533,7 +533,7 @@ sign-off run in them four cores (``signoff run -j 4``), because the command othe
 machine. CI therefore takes at most twelve of the machine's 15 cores. A failing step does not stop the others,
 and ``make ci`` fails at the end, naming each step that failed.
 
-``.ci/run`` passed in 16.9 minutes in a fresh clone of 7efa093 with an empty HOME, beside run release-1.7.
+``.ci/run`` passed in 12.1 minutes in a fresh clone of 915c48f with an empty HOME, with nothing else running.
 The record ``2026-12-26-ci-time.rst`` gives how the steps were split and run side by side.
 
 CI leaves the rest to ``make signoff``:

@@ -138,7 +138,7 @@ broken copy (derivative), and runs the early checks on the synthesized netlists.
 repair tests failing on a copy without the repairs and passing on the product's own (`make repair-bench-bad`).
 It also proves the memory clock gates on the memory models. `make ci` runs three steps at a time with four
 cores each, and fails at the end, naming each failed step. `.ci/run` installs any missing package and calls
-it. It passed in 16.9 minutes in a fresh clone of 7efa093 with an empty HOME, beside run release-1.7.
+it. It passed in 12.1 minutes in a fresh clone of 915c48f with an empty HOME, with nothing else running.
 
 | Target | What it runs |
 |---|---|
