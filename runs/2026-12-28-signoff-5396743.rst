@@ -133,5 +133,15 @@ derivative's top (13.1 ps, was 11.3 ps), and the 1.1 GHz front-end's branch cove
 Not run
 -------
 
+``make signoff`` proves the frame number on release 1.2's patched copy (``make eco-formal``) and on the
+derivative's front-end (``make derivative-formal``), but not on the 1.1 GHz grade's copy, whose ``dtg_fe_log``
+and ``dtg_frontend`` carry the grade's memory clock gate and so differ from the proved release 1.2 files. After
+the run the same proof was run by hand from inside this run's copy of the grade's sources, with the proof's own
+make include, as ``make derivative-formal`` runs it for the derivative, and passed in 20 s::
+
+  make -C build/grade_1100/src -f /work/release17d/mk/formal.mk formal BUILD=/var/cache/formal1100
+  SBY  6:48:25 [/var/cache/formal1100/formal/frame_number] summary: successful proof by k-induction.
+  SBY  6:48:25 [/var/cache/formal1100/formal/frame_number] DONE (PASS, rc=0)
+
 ``make signoff-1.1`` (release 1.1, whose tops fail the crossings check in the functional mode) is not part of
 ``make signoff`` and was not run. CI was not run beside this run.

@@ -124,11 +124,11 @@ Every figure of this table is from run signoff-5396743. The last column names th
      - bench workload
    * - Frame number
      - 48 bits, one per spectrum
-     - proved on the RTL for all 48 bits
+     - proved on the patched copy for all 48 bits
      - same RTL
-     - proved on the copy
+     - proved on the grade's copy, outside ``make signoff`` (b)
      - same RTL
-     - make formal, make eco-formal
+     - make eco-formal; the grade's by hand (b)
    * - Coverage
      - 90% of lines and branches
      - top: lines 100%, branches 100%; slice 100% and 100%; front-end 100% and 100%
@@ -242,6 +242,11 @@ hold at FF. Where no listed hold path starts at ``scan_en``, its slack is above 
 slack is given. At the tops the paths from ``scan_en`` into the other clock's domain, bounded by the 10 ns shift
 period, are not among the listed paths of their group, so their slack is above the top's worst shift setup
 path (+0.75 to +0.83 ns).
+
+(b) ``make signoff`` proves the frame number on release 1.2's patched copy (``make eco-formal``) and on the
+derivative's front-end (``make derivative-formal``), not on the 1.1 GHz grade's copy, whose front-end differs
+from release 1.2's by the trigger log memory's clock gate. The same proof was run by hand on the grade's copy
+that run signoff-5396743 made, after that run, and passed (``2026-12-28-signoff-5396743.rst``).
 
 32-row derivative
 -----------------

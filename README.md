@@ -47,7 +47,7 @@ the check that made it, and both outlines in full.
 | Scan enable in shift, setup (est.) | input 4 ns, at SS and FF | +5.06 / +5.48 / +5.02 ns | +4.97 / +5.52 / +4.94 ns | +5.03 / +5.55 / +5.24 ns |
 | Timing models, own check (est.) | at most 2 ps optimistic, 10 ps pessimistic | within +0.93, -1.29 ps | within +0.53, -0.84 ps | within +0.63, -0.91 ps |
 | Throughput, trigger latency | one spectrum per 512 cycles, at most 19 cycles | 512, 16 cycles | 512, 16 cycles | 512, 16 cycles |
-| Frame number | 48 bits, one per spectrum | proved on the patched RTL | proved on the grade's copy | proved on the front-end |
+| Frame number | 48 bits, one per spectrum | proved on the patched RTL | proved on the grade's copy, by hand (below) | proved on the front-end |
 | Coverage, top | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 28 / 29 / 28 of 30, 19 / 19 / 20 of 20 | 29 / 28 / 28 of 30, 19 / 19 / 19 of 20 |
 | Port budgets | 450, 500, 550 ps; ring 4 ns | met, skew 23.0 ps | met, skew 28.8 ps | met, skew 13.1 ps |
@@ -65,7 +65,8 @@ the check that made it, and both outlines in full.
 | Size | about 107,000 cells, 29 macros | 65,250 placed cells | 64,092 | 46,986, 21 macros |
 
 Every figure is from run signoff-5396743 (`runs/2026-12-28-signoff-5396743.rst`), the sign-off command's
-reports and the own checks of that one `make signoff`.
+reports and the own checks of that one `make signoff`, but the grade's frame number proof, which was run by hand
+on that run's copy.
 
 The scan enable's row gives the setup slack at SS of its worst path in shift at each level (slice / front-end /
 top). Its hold at FF is above each level's worst hold path, which the hold row gives, except at the 1.1 GHz
@@ -94,6 +95,9 @@ Release 1.2 (1.0 GHz):
   enable. A compiled SRAM that draws less while deselected would gain less from the memory clock gates.
 - Open: the slice catches 28 of 30 mutants, one below release 1.4, because two survivors change only power.
   The memory clock monitor catches them outside sign-off (`make memory-clock-check-mutants`).
+- Open: `make signoff` does not prove the frame number on the grade's copy, whose front-end differs from
+  release 1.2's by the trigger log memory's clock gate. The proof passed on that copy by hand, after run
+  signoff-5396743 (its record).
 - Open: at exactly 909 ps the order of the testbench's core and ring steps at coinciding clock edges is the
   simulator's, and no run at 909 ps reaches the density scaler's saturating arm.
 
