@@ -400,7 +400,7 @@ slice's starting utilization and its memory clock monitor.
   every 6 cycles in place of 8) survives sign-off's mutant check. A monitor of the project's own (``make
   derivative-readout-pace GRADE=r32``) requires any two column requests to be at least 8 cycles apart in all 12
   tests, and ``derivative-readout-pace-bad`` shows it failing that mutant. Like the memory clock monitor it runs
-  outside sign-off, in ``make signoff``.
+  outside the sign-off command, as a step of ``make signoff``.
 - The top's west and east pins keep release 1.2's order on each layer, but the interleave of their M4 and M6
   pins differs.
 
